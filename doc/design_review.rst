@@ -1,0 +1,213 @@
+=========================
+Asabra-TSS design review
+=========================
+
+The plan was reviewed against the requirements before any design work, and
+every fault below was shown by a concrete failing case. DR-20 to DR-25 come
+from a second review of the plan. The fixes are part of the specification,
+and a later change to the architecture is reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - Two overflows in a row pick the same closed tile. The second spill
+       writes slots that now hold another tile over the first spill's good
+       DRAM copy.
+     - high
+     - A SPILLING state from pick to last B, never picked. A pick launches
+       only if its entry is still closed in the launch cycle, with that
+       cycle's updates bypassed.
+     - hazards run, message model
+   * - DR-02
+     - An OPEN arrives while records 0 to 2 are written and 3 to 7 queued.
+       Its bitmap read sees three bits, and records 3 to 7 are never read
+       back.
+     - high
+     - A command that hits a spilling or filling tile waits and replays from
+       its first cycle. An OPEN stops the spill at the next record boundary.
+     - hazards run, pipeline model
+   * - DR-03
+     - A tile is opened 400 cycles into its prefetch. Nothing records the
+       reads, so they are issued twice, or the core writes the tile under
+       arriving data, or the tile is evicted with beats still staged.
+     - high
+     - A prefetch takes its entry as FILLING. An OPEN that hits it issues no
+       reads and completes with it. Reads stay outstanding until the last
+       beat is taken.
+     - hazards run, message model
+   * - DR-04
+     - A base changes 300 cycles into a spill. Later records go to the new
+       base, and the next fill reads all eight from it.
+     - high
+     - Configuration packets are a barrier until nothing is in flight, and
+       are refused while records that depend on the value are spilled.
+     - config run
+   * - DR-05
+     - Prefetch reads sit ahead of a demand fill on the single read ID, and
+       the tile buffer has no room for them. R stalls and the demand fill
+       never completes.
+     - medium-high
+     - Reads are issued only into room already granted. Demand fills go
+       ahead of prefetches that are not yet issued.
+     - limits run, message model
+   * - DR-06
+     - With a ping-pong of half records, a tile of four 4 KB and four 1 KB
+       records moves 640 beats in 688 cycles, 0.93 beats per cycle.
+     - medium
+     - Turns of 32 beats, sizes of 1, 2 or 4 KB only, and the top Morton
+       bits taken from y, so every turn is 32 writes against 32 reads.
+     - workload run, beats-per-cycle goals of 1.0
+   * - DR-07
+     - A base of 0x1_2345_0800 with 4 KB records, or a 3 KB record, makes a
+       burst cross 4 KB. A base below the bank-bit alignment lets the XOR
+       move a record below the base.
+     - high
+     - Bases and pitch must be 32 KB aligned and sizes 1, 2 or 4 KB. Others
+       are refused with an error.
+     - config run
+   * - DR-08
+     - ``rst_n`` after 60 of 128 W beats leaves the fabric waiting, stale B
+       and R responses count against new transactions, and a ready that
+       resets synchronously takes one transfer at the first reset edge.
+     - high
+     - ``rst_n`` is shared with the partners. Valids and readies are ANDed
+       with the asynchronously asserted reset. The reset is ORed into every
+       clock gate's enable.
+     - resets run
+   * - DR-09
+     - A BIST start during a spill sends March data on W and leaves the
+       bitmap all zeros. With start still high, ``rst_n`` alone starts BIST
+       again over the bitmap clear.
+     - high
+     - Start on a rising edge, detector reset to "seen high", accepted only
+       when idle. Every handshake low during a run. Tables emptied and the
+       bitmap cleared at the end.
+     - bist run
+   * - DR-10
+     - ``rst_n`` clears done and the pass bits while the ``tck`` copy of done
+       is still high, so a status read shows done with reset pass bits.
+     - medium
+     - A ``tck`` result register loaded when the synchronized done rises,
+       reset only by ``trst_n``. The ``clk`` pass bits reset to fail.
+     - bist run, crossings check at sign-off
+   * - DR-11
+     - An SLVERR on R beat 100 arrives after 36 beats went to the tile
+       buffer. A B error leaves a bit pointing at unwritten DRAM.
+     - medium
+     - Error flag on the record's last fill beat, sticky error status on the
+       ``cmd_`` outputs, and a failed-record table that flags the later fill.
+     - errors run
+   * - DR-12
+     - With every entry open, an OPEN finds no victim and stalls the stream,
+       and the CLOSE that would free an entry waits behind it. A full
+       prefetch queue stalls the stream the same way.
+     - medium
+     - At most ``TILE_ENTRIES`` - 2 open tiles, and an OPEN beyond that is
+       refused. PREFETCH packets that do not fit are dropped and counted.
+     - limits run
+   * - DR-13
+     - The capture mode assumed a test state on clock gates whose enable is
+       ``scan_en`` = 0. Chains stitched before the clock tree cannot follow
+       its leaves. A chain end far from its pin misses the port window.
+     - low
+     - Capture uses the gates' functional enables. Shift hold is mended with
+       delay cells after the tree. Each chain ends near its pin, and
+       ``scan_out`` is ANDed with ``scan_en``.
+     - sign-off in every mode, chain shift simulation of the final netlist
+   * - DR-14
+     - At about 1.8 W/mm2, with same-rail bumps 57 um apart and one 2 um
+       strap per rail every 20 um on M8 and M9, the drop under the bitmap
+       group reads 5.6%.
+     - high
+     - A VDD and a VSS strap in every 10 um on M8 and M9, each bump a 16 um
+       landing fed at every strap crossing, and the bitmap group under bumps
+       of both rails.
+     - sign-off power and IR check on the first routed layout
+   * - DR-15
+     - The kit's macro Liberty already charges about 2.2 mW per macro, so
+       adding the stated figures gives 38 to 44 mW of macro load instead of
+       15.6 mW.
+     - medium-high
+     - Sign-off reads copies of the macro Liberty without internal power and
+       adds the stated figures. Macro clocks are never gated.
+     - power report shows 15.6 mW of macros plus leakage
+   * - DR-16
+     - Cell area grows 8 to 24% after synthesis, so an outline sized at 53%
+       on synthesis area reads 55 to 59% when routed.
+     - medium
+     - Utilization is measured on the routed layout. The outline allows for
+       the growth and is derived again from the first routed run.
+     - CI floorplan check, record of the first routed run
+   * - DR-17
+     - A staging array centred at y 53 to 147 um overlaps the bitmap group
+       at y 0 to 84 um.
+     - low
+     - The staging array moves up to about y 86 to 180 um.
+     - floorplan script's macro checks, layout picture
+   * - DR-18
+     - A macro clock 60 ps early at SS is about 30 ps early at FF, which
+       leaves 0 to 10 ps of hold slack with LVT or SLVT wrapper registers.
+     - low
+     - At least 45 ps of offset at FF, and RVT wrapper registers.
+     - hold at FF in every mode at sign-off
+   * - DR-19
+     - The 48-entry compare is about 760 ps derated at RVT, not under 700,
+       and the usable cycle is about 1,100 ps once setup and clock OCV are
+       counted.
+     - low
+     - Budgets restated. LVT on the compare where needed.
+     - placed timing at SS of the trial netlist
+   * - DR-20
+     - A half-filled prefetch holds tile-buffer room that a demand fill
+       needs, while the demand fill holds room the prefetch needs. Neither
+       completes.
+     - high
+     - Room for all of a tile's spilled records is reserved before its first
+       read. A waiting prefetch holds no entry and no room.
+     - limits run, message model
+   * - DR-21
+     - PITCH or a record size changes while records spilled under the old
+       value are still in DRAM, so their later fill reads the wrong
+       addresses.
+     - high
+     - Wider refusals: PIX_BASE and SCR_BASE while their surface has spilled
+       records, PITCH while any record is spilled, REC_SIZE also while any
+       tile is tracked.
+     - config run
+   * - DR-22
+     - Nothing retires a tile after its last pass. A dead tile is still
+       spilled to DRAM when evicted, and its spill bits keep every later
+       configuration change refused.
+     - medium
+     - A RELEASE command frees the entry, clears the bits without DRAM
+       traffic and tells the tile buffer to drop the tile.
+     - hazards and workload runs
+   * - DR-23
+     - The 8-cycle read latency left out the request for tile-buffer room,
+       a round trip that does not fit.
+     - medium
+     - Room is granted in advance as credits counted in the block. The
+       latency is 7 cycles with the job handshake.
+     - latency run
+   * - DR-24
+     - After ``rst_n`` or a refused start, the BIST status reads running for
+       ever.
+     - medium
+     - Running is the synchronized ``clk`` level. An aborted flag is set by
+       ``rst_n`` and by a refused start. The ``tck`` result is cleared at
+       each start.
+     - bist run
+   * - DR-25
+     - With the failed-record table full, a further failed write is
+       forgotten, and its record later comes back unflagged.
+     - medium
+     - A sticky ``cmd_err_lost`` bit, held until ``rst_n``, flags every
+       later fill.
+     - errors run
