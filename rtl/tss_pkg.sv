@@ -79,4 +79,17 @@ package tss_pkg;
   // BIST pass/fail bit map
   parameter int BIST_MACROS = 10;
 
+  // hazard entry states
+  typedef enum logic [2:0] {
+    ST_FREE          = 3'd0,
+    ST_OPEN          = 3'd1,
+    ST_CLOSED        = 3'd2,
+    ST_SPILLING      = 3'd3,
+    ST_FILL_DEMAND   = 3'd4,
+    ST_FILL_PREFETCH = 3'd5
+  } entry_state_e;
+
+  // tile row offset ty * PITCH[31:15], in 32 KB units
+  parameter int ROW_W = 24;
+
 endpackage
