@@ -1,0 +1,33 @@
+# Synthesis of tss at the slow corner. Called from tools/tools.mk with the
+# inputs in the environment.
+
+set out $::env(SYNTH_OUT)
+
+# libraries: standard cells first, since the first file sets ps and fF
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+  read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+set_thread_count $::env(SYNTH_THREADS)
+
+# Registers keep their names and stay even where equal or constant, so the
+# sign-off's register comparison with the RTL can follow them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+report_results
+report_cell_usage > $out/cells.txt
+report_checks -path_count 20 > $out/timing.txt
+write_netlist $out/tss.v

@@ -1,0 +1,42 @@
+# Commands of the team's synthesis, layout, simulation and equivalence tools.
+# The Makefile calls these macros only, so a change of tools stays in this folder.
+
+THREADS ?= 8
+
+# synthesis: $(call synthesize,OUT_DIR)
+define synthesize
+	@mkdir -p $(1) && rm -f $(1)/run.json
+	@echo "synthesis of $(DESIGN_NAME) into $(1)"
+	@SYNTH_OUT=$(1) SYNTH_TOP=$(DESIGN_NAME) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIB_FILES)" \
+	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_LEFS="$(SC_LEFS) $(MACRO_LEFS)" \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-6]|^cells|^area|^worst slack" $(1)/synth.log
+endef
+
+# layout stage: $(call layout_stage,SCRIPT,LOG)
+define layout_stage
+	@echo "layout stage $(1), log in $(2)"
+	@laypnr -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	@tools/check_layout_log.sh $(2)
+endef
+
+# equivalence of a netlist with the RTL: $(call prove,NETLIST,STAGES_DIR,WORK_DIR)
+# The netlist comes without its scan_out ports, and the reference drops them too.
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level down.
+define prove
+	@echo "equivalence of $(1) with the RTL, in $(3)"
+	@rm -rf $(3) && mkdir -p $(3)/in
+	@cp $(1) $(3)/in/net.v
+	@cp -r $(2) $(3)/in/stages
+	@gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES) $(MACRO_LIB_FILES)) \
+	  --remove-port scan_out --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(RTL_FILES) > $(3)/ref.log 2>&1 \
+	  || { tail -20 $(3)/ref.log; exit 1; }
+	@tools/equiv_job.sh "$(LIB_FILES) $(MACRO_LIB_FILES)" > $(3)/job.yaml
+	@cd $$(realpath $(3)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	@tail -1 $(3)/eqcheck.log
+endef
