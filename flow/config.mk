@@ -1,0 +1,46 @@
+# Flow settings for tss, by stage. Paths are from the project's root.
+
+export DESIGN_NAME     = tss
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+
+# libraries: slow corner, RVT first (it sets the units), LVT second
+LIB_DIR                = $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS                = RVT LVT
+export LIB_FILES       = $(foreach vt,$(VT_TAGS), \
+                           $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                           $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACROS                 = fakeram7_64x256 fakeram_256x64 fakeram7_256x32
+export MACRO_LIB_FILES = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS         = $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS      = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# synthesis
+# Flops without a scan twin (DFFHQx4, DFFLQx4) are barred, so every clk flop
+# can be swapped to SDFH after the floorplan. Latches and inferred gates are barred too.
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL* \
+                         ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+export FLOW_SDC        = constraints/tss_func.sdc
+
+# floorplan
+# The outline is sized for 53% utilization after 16% of cell growth, the middle
+# of the 8 to 24% seen from the scan netlist to routing.
+export TARGET_UTILIZATION = 0.53
+export CELL_GROWTH        = 1.16
+export ASPECT_RATIO       = 1.25
+export CORE_MARGIN        = 2.16
+export KEEPOUT_SIZE       = 24
+export MACRO_HALO         = 2
+export STAGE_CHANNEL      = 20
+export BITMAP_CHANNEL     = 12
+export AXI_BAND           = 22
+export TAP_DISTANCE       = 25
+export TAP_CELL           = TAPCELL_ASAP7_75t_R
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+# placement
+export PLACE_DENSITY      = 0.62
