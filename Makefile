@@ -20,6 +20,9 @@ LOAD         = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 
 ci: signoff_quick scan_stitch equiv early check_floorplan check_floorplan_faults
 
+# ordering models, outside CI
+include model/model.mk
+
 # synthesis
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/config.mk

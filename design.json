@@ -30,11 +30,14 @@
   "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tss_tb",
-    "files": ["tb/tss_fault_pkg.sv", "tb/tss_ref_model.sv", "tb/tss_tb.sv"],
-    "inc": [],
+    "files": ["tb/tss_fault_pkg.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram_256x64.sv",
+              "tb/models/fakeram7_256x32.sv", "tb/tss_ref_model.sv", "tb/tss_tb.sv"],
+    "inc": ["tb"],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=hazards", "+test=config", "+test=errors", "+test=limits", "+test=resets", "+test=bist"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=hazards", "+test=hazards +seed=7", "+test=config",
+                 "+test=errors", "+test=limits", "+test=resets", "+test=resets +seed=3", "+test=bist"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tss_ref_model.sv",

@@ -1,0 +1,311 @@
+=====================
+Asabra-TSS testbench
+=====================
+
+The top-level testbench ``tss_tb`` drives the block through its ports only.
+It instantiates ``tss`` once as ``dut`` with its default parameters, and
+surrounds it with a tile-buffer model, an AXI4 slave memory, a command
+driver and a TAP driver. Every transfer that completes at a port is handed
+to a reference model, which was written from the specification and the
+interface description and not from the RTL. The model decides whether the
+transfer was allowed and what it must carry. A run ends with ``BENCH PASS``
+as its last line, or with ``BENCH FAIL`` after the errors found.
+
+.. list-table:: Files
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/tss_tb.sv``
+     - The top: clocks, resets, the partner models, the monitor, the command
+       and TAP drivers.
+   * - ``tb/tss_tb_runs.svh``
+     - The runs, included into ``tss_tb``.
+   * - ``tb/tss_ref_model.sv``
+     - Package ``tss_ref_model_pkg``: address map, beat order, the data
+       pattern and the reference model class.
+   * - ``tb/tss_fault_pkg.sv``, ``tb/models/``
+     - Macro models with a stuck bit that a run can place.
+
+Structure
+=========
+
+Every port is sampled at the rising edge of ``clk`` in one monitor process,
+which hands the transfers of that edge to the model in a fixed order:
+command, eviction, tile-buffer request, spill beat, AW, W, AR, B, R, fill
+beat, answer and credit. AR comes before B, so a read issued in the cycle
+of its own write response is caught. The partner models then choose what
+they drive for the next edge. The command driver changes ``cmd_valid`` and
+``cmd_data`` at falling edges and learns of its handshake from the monitor,
+so test code never races a rising edge. The TAP driver changes ``tms`` and
+``tdi`` at falling edges of ``tck`` and samples ``tdo`` at rising edges.
+
+The clock period comes from ``+period_ns`` (1.25 ns if absent) and ``tck``
+runs at 20 ns, offset by 0.3 ns so that the two clocks never share an edge.
+Random choices come from a xorshift generator seeded by ``+seed`` (1 if
+absent), so a run repeats exactly in any simulator. A watchdog ends a run
+with ``BENCH FAIL`` when it passes its cycle limit, and every wait inside a
+run has its own limit.
+
+Reference model
+---------------
+
+The model keeps the state that the ports let us see: the configuration
+registers, a view of each tile's entry (free, open, closed, spilling,
+filling by demand or by prefetch), the spill bits with the pixel and scratch
+counts, the DRAM image (which version of each record was written where),
+the tile buffer's contents, the failed-record table, the sticky error
+status, the credits granted and used, and the answers still owed. Commands
+are applied in stream order at their handshake, which is the order in which
+the block carries them out.
+
+.. list-table:: Checks at each transfer
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Transfer
+     - Checked
+   * - SPILL request
+     - The tile was closed and an eviction or an overflowing OPEN asked for
+       a victim. A new victim ranks first by distance, then by age, among
+       the tiles closed at least 8 cycles before the pick. Records come in
+       order 0 to 7 with the configured size, and a spilling tile never
+       starts again at record 0.
+   * - DROP request
+     - A RELEASE asked for it, and it reaches the tile buffer before the
+       answer to any later OPEN of the tile.
+   * - AW and W
+     - Address from the address map, length, ID 0, size 5, INCR, cache and
+       protection, 32-byte alignment and no 4 KB crossing. Each W beat is
+       the raster beat that the Morton order puts there, with all strobes
+       and ``wlast`` on the last beat only.
+   * - B
+     - Sets the record's bit whatever the response. A response other than
+       OKAY raises a WRITE error and fills the failed-record table, or sets
+       ``cmd_err_lost`` when it is full.
+   * - AR
+     - The address was written and its B has returned, the record is
+       spilled and not already being read, the tile is being opened or
+       sits in the prefetch queue untracked, records of a tile come in
+       ascending order, at most four prefetched tiles fill at once, and the
+       room of every read so far was granted on ``tb_credit``.
+   * - R
+     - The first response other than OKAY in a burst raises a READ error.
+   * - fill beat
+     - Tile, record and data of every beat in raster order, ``tb_fill_last``
+       on the last beat only, and ``tb_fill_error`` set exactly when the
+       burst had a bad response, the write had failed or ``cmd_err_lost`` is
+       set. Data is not compared for a record whose write failed.
+   * - OPEN answer
+     - REFUSED exactly at the open limit. Otherwise no bit of the tile is
+       left set, no write of it is outstanding, the tile buffer holds all
+       eight records, and the status is DATA_ERROR when one of its own
+       fills was flagged.
+   * - CONFIG answer
+     - No spill or demand fill in flight, no answer owed to an OPEN ahead
+       of it, and OK or REFUSED by the legality and refusal rules.
+
+Besides these, the monitor checks at every edge that a valid driven by the
+block stays high with a stable payload until its handshake, and at every
+edge and just after ``rst_n`` falls that no valid or ready output of the
+block is high while ``rst_n`` is low. The error outputs, ``cmd_err_lost``
+and ``cmd_pf_dropped`` are compared with the model at quiet points, since
+their timing is not fixed.
+
+Where the interface description leaves an outcome free, the model accepts
+either outcome. An OPEN taken within a few cycles of the pick of its own
+tile may find the tile open or spilling. How many records a stopped spill
+leaves in DRAM is free, and the model then expects exactly those records to
+be read back. Whether a PREFETCH or an OPEN claims a tile first is free, and
+an OPEN that joined a prefetch is answered OK.
+
+Tile buffer
+-----------
+
+Beat ``i`` of record ``r`` of tile ``t`` carries a 256-bit pattern that
+names the tile, the record, the raster index and a version number in its
+low 64 bits, and a hash of these in the rest. The core's writes are
+modelled by a new version for every record of a tile at each CLOSE, so a
+stale copy in DRAM or in the tile buffer shows as a wrong version. A record
+leaves the tile buffer when it is requested for a spill and returns with
+its last fill beat.
+
+The tile buffer takes requests at once, or, in the hazards run, only one
+record ahead of the record it is sending, so that an OPEN can stop a spill.
+It raises ``tb_evict_valid`` for as many evictions as the run asks for. It
+grants a credit at each edge while its budget lasts and while less than
+240 KB are granted and not yet read, and never in the first two edges after
+``rst_n`` rises. In stall mode ``tb_req_ready`` and ``tb_fill_ready`` drop
+at random and spill beats come with random gaps.
+
+AXI memory
+----------
+
+The slave stores W data at the burst address and answers reads from it, or
+with ``0xDEADBEEF`` words where nothing was written. Bursts pair with their
+AW in order, so W may come before AW. It answers B two cycles after the
+last W beat and R three cycles after AR, one beat per cycle, or in stall
+mode with random ready and valid gaps and latencies. A run can hold B or R,
+hold ``wready`` low, and replace the response of a chosen B (or of every B)
+or of a chosen beat of a chosen read burst with SLVERR or DECERR. A write
+answered with an error is not stored.
+
+Runs
+====
+
+Each run starts with both resets and waits for ``cmd_ready``, which rises
+when the bitmap clear ends. It ends with every answer given, every transfer
+complete and every tile released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - Run
+     - What it does
+     - Review cases
+   * - workload
+     - Three phases with record sizes (pixel, scratch) of 4 and 1 KB, 2 and
+       4 KB, then 1 and 2 KB, changed only with the table empty. Each phase
+       spills four tiles, makes four others resident, then evicts the four
+       residents while opening the four spilled tiles, with 64 PREFETCH hints
+       for tiles that have nothing spilled. Nothing stalls.
+     - DR-06, DR-22
+   * - latency
+     - Ten tiles of 1 KB records, spread over the four bitmap macros, are
+       spilled, and each is opened alone with credits already granted.
+     - DR-23
+   * - hazards
+     - With random stalls: no credits while a demand OPEN waits behind
+       three queued prefetches, then exactly its room. A prefetch short of
+       room while a demand OPEN needs the same room. Six tiles with
+       distances 10, 200, 50, 200, 255 and 3 evicted four at once, then two.
+       An OPEN after each record of a spill. An OPEN at four points of a
+       prefetch. The same tile opened twice. An OPEN at eight offsets around
+       the pick of its own tile. An OPEN at twelve offsets around the last
+       B of a spill, whose eight B responses come back to back on one bitmap
+       word. RELEASE then OPEN while the spill side is held. RELEASE of a
+       spilled tile, then OPEN, a new spill and a fill of the new data.
+     - DR-01, DR-02, DR-03, DR-05, DR-20, DR-22; MSG-1, MSG-2, MSG-7,
+       PIPE-1 to PIPE-4, MSG-3 in part
+   * - config
+     - With random stalls: fourteen illegal packets, each refused with a
+       CONFIG error. A round trip through DRAM under the old map, then new
+       bases, pitch and sizes and a round trip under the new map. A packet
+       arriving in mid-spill (refused once the spill has left scratch
+       records) and in mid-fill (applied once the records are back). Base,
+       pitch and size changes with records spilled, then with one tile
+       tracked.
+     - DR-04, DR-07, DR-21
+   * - errors
+     - With random stalls: PROTOCOL errors from a CLOSE of an unopened tile
+       and two unknown opcodes. SLVERR and DECERR on a B and on an R beat,
+       each followed by the fill and the answer. A READ error behind an
+       uncleared WRITE error. Eight failed writes that fill the table, a
+       ninth that sets ``cmd_err_lost``, and the fills that follow.
+     - DR-11, DR-25
+   * - limits
+     - An eviction asked with no closed tile, which waits for a CLOSE.
+       ``MAX_OPEN`` tiles open, then OPENs of an unknown and of a closed
+       tile, both refused. A full table with no closed entry (open tiles,
+       spills whose B is held, a prefetch whose R is held): an OPEN waits,
+       the command behind it is not taken, and when the prefetch finishes
+       the waiting OPEN evicts that tile. An OPEN that overflows into a
+       closed victim. A full prefetch queue behind a head that waits for an
+       entry: two packets dropped, then the count stops at 255, then the
+       head fills once an entry is freed. Grants up to 300 KB unused, of
+       which the block keeps 255 KB: after 252 KB of fills the next OPEN
+       waits until 9 KB more are granted.
+     - DR-12; MSG-8
+   * - resets
+     - With random stalls and random commands: ``rst_n`` alone twice, at a
+       random cycle and phase, with an OPEN offered from the middle of the
+       reset, ``trst_n`` alone in traffic, and both together. Then ``rst_n``
+       in each of the four ``clk`` cycles after the TAP writes start, and
+       ``trst_n`` at four ``tck`` offsets around the run's done, with a stuck
+       bit placed.
+     - DR-08, DR-09, DR-10
+   * - bist
+     - A start while a spill is in flight (refused). A clean run. A stuck
+       bit in one macro of each type. ``rst_n`` after a failing run, in
+       mid-run, then ``trst_n`` in mid-run and after a run.
+     - DR-09, DR-10, DR-24
+
+The hazards and resets runs are also listed with a second seed, so the
+stall patterns and the reset points differ. All runs take about 15 seconds
+together in Verilator.
+
+Resets
+------
+
+Both resets are applied at their minimum lengths: ``rst_n`` falls between
+edges and stays low across exactly 4 rising edges of ``clk``, and ``trst_n``
+falls at a falling edge of ``tck`` and stays low across exactly 2 rising
+edges. The bench cannot place the block in a random state, so ``rst_n``
+falls at a random cycle of random traffic instead, with bursts and fills
+in flight. The partners reset with the block. During the reset
+the bench offers an OPEN, which must not be taken until the bitmap clear
+has ended (at least 256 edges after the release). That OPEN names a tile
+spilled before the reset and must be answered OK with no read, because
+every spilled record is forgotten. ``cmd_pf_dropped`` and the error outputs
+must read 0. A round trip through DRAM follows.
+
+After ``rst_n`` in any cycle of the start crossing, ``cmd_ready`` must rise
+after the clear and stay high for 600 cycles (no BIST starts over the
+clear), and the status must read aborted and neither running nor done.
+After ``trst_n`` around the done crossing, the status must read done with
+the pass bits of the run, since the ``tck`` copy loads again when done is
+seen (the specification, section Clocks and resets).
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Line
+     - Measured as
+     - Goal
+   * - ``FIGURE spill_beats_per_cycle X``
+     - W handshakes over the cycles from the first beat of the third write
+       burst of a workload phase to the first beat of its second-last
+       burst (28 records), the lowest of the three phases.
+     - at least 1.0
+   * - ``FIGURE fill_beats_per_cycle X``
+     - The same over the R handshakes of the phase's read bursts, which run
+       at the same time as the writes, and over the ``tb_fill`` handshakes
+       of the same records. The lower of the two counts.
+     - at least 1.0
+   * - ``FIGURE first_read_latency_cycles N``
+     - With the OPEN's handshake at edge 0, ``m_axi_arvalid`` is first
+       sampled high at edge N + 1, so it was raised just after edge N. The
+       worst of the ten OPENs of the latency run.
+     - at most 8
+   * - ``FIGURE bist_cycles N``
+     - ``clk`` edges from the start seen in ``clk`` to the Capture-DR of the
+       first status read that shows done. The start is taken as seen at the
+       second rising edge of ``clk`` after the falling ``tck`` edge of
+       Update-DR, that is, after the two synchronizer stages. Status reads
+       follow back to back, about 18 ``tck`` cycles apart, so the figure is
+       an upper bound by up to one read and the ``tck`` synchronizer.
+     - at most 19,999
+
+The workload's window leaves out two records at each end of a phase, so
+the pipeline's start and drain are not counted. The run also prints each
+phase's three rates and the edge at which each window starts, which shows
+that the write and read windows overlap.
+
+What is not covered
+===================
+
+The ordering counterexamples MSG-4, MSG-5 and MSG-6 are covered only in
+part, by the no-credit and room cases of the hazards run: the bench does
+not model a tile buffer whose room is freed by DROP. A CLOSE or RELEASE
+that waits on a spill or a prefetch of its tile is not driven, and neither
+is a PREFETCH racing an OPEN when a record comes back flagged, because the
+answer is then free and the model does not decide it. The random traffic of
+the resets run keeps away from these cases too. The scan ports are held at
+0, and a register behind a closed clock gate is seen only through the port
+behaviour after ``rst_n``.
