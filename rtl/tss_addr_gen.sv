@@ -1,9 +1,9 @@
 // Record address: surface base, tile row and column, bank swizzle
 //
-// The row offset ty * PITCH is the only product. PITCH has its low 15 bits zero, so we multiply ty by
-// PITCH[31:15] as seven shifted partial products summed over two registered stages, and keep the
-// result in 32 KB units. The record address is then one short three-input add above bit 15 and an
-// XOR of the bank bits, done combinationally for the job register that takes it.
+// The row offset ty * PITCH[31:15], in 32 KB units, is the only product. We take ty in four radix-4
+// digits, each picking 0, 1, 2 or 3 times the pitch, and sum them over three registered cycles. The
+// record address is a three-input add above bit 15 and an XOR of the bank bits, from operands that
+// are registered here a cycle after the caller presents them.
 module tss_addr_gen
   import tss_pkg::*;
 (
@@ -16,7 +16,7 @@ module tss_addr_gen
   input  logic [ADDR_W-1:0]     pitch,
   input  logic [3:0]            rec_size,
 
-  // row product ty * pitch, two cycles
+  // row product ty * pitch, three cycles
   input  logic                  row_valid,
   input  logic [TILE_W-1:0]     row_tile,
   input  logic                  row_tag,
@@ -39,39 +39,105 @@ module tss_addr_gen
   output logic [1:0]            spill_calc_size
 );
 
-  localparam int HIGH_W = ADDR_W - 15;
+  localparam int HIGH_W  = ADDR_W - 15;
+  localparam int LOW_W   = 12;
+  localparam int UPPER_W = HIGH_W - LOW_W;
 
-  logic [16:0]             pitch_units;
-  logic [6:0]              row_y;
-  logic [6:0][ROW_W-1:0]   partial;
-  logic [3:0][ROW_W-1:0]   pair_q;
+  typedef struct packed {
+    logic [HIGH_W-1:0] base;
+    logic [ROW_W-1:0]  row;
+    logic [9:0]        column;
+    logic [1:0]        code;
+    logic [2:0]        bank;
+  } operands_t;
+
+  logic                    request_valid_q;
+  logic                    request_tag_q;
+  logic [6:0]              request_y_q;
+  logic [18:0]             pitch_units;
+  logic [18:0]             pitch_triple_q;
+  logic [3:0][18:0]        multiple;
   logic                    pair_valid_q;
   logic                    pair_tag_q;
+  logic [1:0][ROW_W-1:0]   pair_sum_q;
+  logic [10:0]             row_low;
+  logic [9:0]              row_upper;
+  operands_t               fill_operands_q;
+  operands_t               spill_operands_q;
 
-  // row product
-  assign pitch_units = pitch[31:15];
-  assign row_y       = row_tile[12:6];
+  // Upper half plus the carry of the lower half (0, 1 or 2). It is written as AND prefixes so that
+  // synthesis cannot fold it back into one long ripple adder, which it builds while the clock is
+  // relaxed and which then misses the cycle after placement.
+  function automatic logic [UPPER_W-1:0] add_carry(input logic [UPPER_W-1:0] value, input logic [1:0] carry);
+    logic [UPPER_W-1:0] below;
+    logic [UPPER_W-1:0] plus_one;
+    logic [UPPER_W-1:0] plus_two;
+    for (int i = 0; i < UPPER_W; i++) begin
+      below       = (UPPER_W'(1) << i) - 1'b1;
+      plus_one[i] = value[i] ^ (&(value | ~below));
+      plus_two[i] = value[i] ^ ((i > 0) && (&(value | ~(below & ~UPPER_W'(1)))));
+    end
+    case (carry)
+      2'd0:    return value;
+      2'd1:    return plus_one;
+      default: return plus_two;
+    endcase
+  endfunction
 
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      partial[i] = row_y[i] ? (ROW_W'(pitch_units) << i) : '0;
+  // request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+      request_tag_q   <= 1'b0;
+      request_y_q     <= '0;
+    end else begin
+      request_valid_q <= row_valid;
+      request_tag_q   <= row_tag;
+      request_y_q     <= row_tile[12:6];
     end
   end
 
+  // digit multiples
+  // The triple follows PITCH a cycle late. PITCH changes only while no command or job is in
+  // flight, so no request can see the old triple.
+  assign pitch_units = 19'(pitch[31:15]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pitch_triple_q <= '0;
+    end else begin
+      pitch_triple_q <= pitch_units + (pitch_units << 1);
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      case (2'(request_y_q >> (2 * d)))
+        2'd0:    multiple[d] = '0;
+        2'd1:    multiple[d] = pitch_units;
+        2'd2:    multiple[d] = pitch_units << 1;
+        default: multiple[d] = pitch_triple_q;
+      endcase
+    end
+  end
+
+  // digit pairs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid_q <= 1'b0;
       pair_tag_q   <= 1'b0;
-      pair_q       <= '0;
+      pair_sum_q   <= '0;
     end else begin
-      pair_valid_q <= row_valid;
-      pair_tag_q   <= row_tag;
-      pair_q[0]    <= partial[0] + partial[1];
-      pair_q[1]    <= partial[2] + partial[3];
-      pair_q[2]    <= partial[4] + partial[5];
-      pair_q[3]    <= partial[6];
+      pair_valid_q  <= request_valid_q;
+      pair_tag_q    <= request_tag_q;
+      pair_sum_q[0] <= ROW_W'(multiple[0]) + (ROW_W'(multiple[1]) << 2);
+      pair_sum_q[1] <= ROW_W'(multiple[2]) + (ROW_W'(multiple[3]) << 2);
     end
   end
+
+  // row offset, split like the record address
+  assign row_low   = {1'b0, pair_sum_q[0][13:4]} + {1'b0, pair_sum_q[1][9:0]};
+  assign row_upper = pair_sum_q[0][23:14] + pair_sum_q[1][19:10];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,13 +147,16 @@ module tss_addr_gen
     end else begin
       row_out_valid <= pair_valid_q;
       row_out_tag   <= pair_tag_q;
-      row_out       <= (pair_q[0] + pair_q[1]) + (pair_q[2] + pair_q[3]);
+      row_out       <= {10'(add_carry(UPPER_W'(row_upper), {1'b0, row_low[10]})), row_low[9:0],
+                        pair_sum_q[0][3:0]};
     end
   end
 
   // Record address. Bases and pitch are 32 KB aligned (the decoder refuses anything else), so
-  // bits [14:0] come from the column term alone and the add starts at bit 15.
-  function automatic logic [ADDR_W+1:0] record_address(
+  // bits [14:0] come from the column term alone and the add starts at bit 15. The surface, size
+  // and column are chosen from the caller's next values and registered, so the add starts from
+  // flops and the caller's decision never reaches it.
+  function automatic operands_t record_operands(
     input logic [ROW_W-1:0]  row,
     input logic [TILE_W-1:0] tile,
     input logic [2:0]        record
@@ -95,19 +164,35 @@ module tss_addr_gen
     logic [1:0]        code;
     logic [ADDR_W-1:0] base;
     logic [19:0]       column;
-    logic [HIGH_W-1:0] high;
-    logic [ADDR_W-1:0] linear;
-    logic [2:0]        bank;
     code   = record[2] ? rec_size[3:2] : rec_size[1:0];
     base   = record[2] ? scr_base : pix_base;
     column = 20'({tile[5:0], record[1:0]}) << (5'd10 + 5'(code));
-    high   = base[ADDR_W-1:15] + HIGH_W'(row) + HIGH_W'(column[19:15]);
-    linear = {high, column[14:0]};
-    bank   = tile[8:6] ^ tile[5:3];
-    return {code, linear ^ (ADDR_W'(bank) << 12)};
+    return '{base: base[ADDR_W-1:15], row: row, column: column[19:10], code: code, bank: tile[8:6] ^ tile[5:3]};
   endfunction
 
-  assign {fill_calc_size, fill_calc_addr}   = record_address(fill_calc_row, fill_calc_tile, fill_calc_record);
-  assign {spill_calc_size, spill_calc_addr} = record_address(spill_calc_row, spill_calc_tile, spill_calc_record);
+  // The add is split at bit 27 and the halves run side by side.
+  function automatic logic [ADDR_W+1:0] record_address(input operands_t operands);
+    logic [LOW_W+1:0]   low;
+    logic [UPPER_W-1:0] upper;
+    logic [ADDR_W-1:0]  linear;
+    low    = (LOW_W+2)'(operands.base[LOW_W-1:0]) + (LOW_W+2)'(operands.row[LOW_W-1:0])
+             + (LOW_W+2)'(operands.column[9:5]);
+    upper  = operands.base[HIGH_W-1:LOW_W] + UPPER_W'(operands.row[ROW_W-1:LOW_W]);
+    linear = {add_carry(upper, low[LOW_W+1:LOW_W]), low[LOW_W-1:0], operands.column[4:0], 10'd0};
+    return {operands.code, linear ^ (ADDR_W'(operands.bank) << 12)};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_operands_q  <= '0;
+      spill_operands_q <= '0;
+    end else begin
+      fill_operands_q  <= record_operands(fill_calc_row, fill_calc_tile, fill_calc_record);
+      spill_operands_q <= record_operands(spill_calc_row, spill_calc_tile, spill_calc_record);
+    end
+  end
+
+  assign {fill_calc_size, fill_calc_addr}   = record_address(fill_operands_q);
+  assign {spill_calc_size, spill_calc_addr} = record_address(spill_operands_q);
 
 endmodule

@@ -4,8 +4,9 @@
 // cycle is compared with every entry, with that cycle's write taken into account, and the hit and
 // the first free entry are registered. All writes come through one port, and a victim launch takes
 // it only in a cycle with no other write. The victim is the CLOSED entry with the largest distance,
-// then the earliest close (kept as the number of CLOSED entries closed later), then the lowest
-// index, from a two-stage tree that counts only once the table has been quiet for both stages.
+// then the earliest close (kept as the number of CLOSED or SPILLING entries closed later), then
+// the lowest index, from a three-stage tree of four-way picks that counts only once the table has been quiet
+// for all three stages.
 module tss_hazard_table
   import tss_pkg::*;
 (
@@ -44,12 +45,16 @@ module tss_hazard_table
   output logic [TILE_ENTRIES-1:0]   entry_stop
 );
 
-  localparam int GROUP      = 4;
-  localparam int GROUPS     = (TILE_ENTRIES + GROUP - 1) / GROUP;
-  localparam int GROUP_W    = $clog2(GROUPS);
-  localparam int GROUPS_P2  = 1 << GROUP_W;
+  localparam int GROUPS     = (TILE_ENTRIES + 3) / 4;
+  localparam int SUPERS     = (GROUPS + 3) / 4;
   localparam int KEY_W      = 8 + ENTRY_W;
   localparam int COUNT_W    = ENTRY_W + 1;
+
+  typedef struct packed {
+    logic               found;
+    logic [KEY_W-1:0]   key;
+    logic [ENTRY_W-1:0] entry;
+  } candidate_t;
 
   // entry array
   logic                                 entry_clk;
@@ -63,15 +68,17 @@ module tss_hazard_table
   logic [TILE_ENTRIES-1:0]              used_vec;
   logic [TILE_ENTRIES-1:0]              open_vec;
   logic [TILE_ENTRIES-1:0]              closed_vec;
+  logic [TILE_ENTRIES-1:0]              aged_vec;
 
   // effective write: the scheduler's, else a launch
   logic                                 pick_found_q;
   logic [ENTRY_W-1:0]                   pick_entry_q;
   logic                                 quiet1_q;
   logic                                 quiet2_q;
+  logic                                 quiet3_q;
   logic                                 pick_valid;
+  logic [TILE_ENTRIES-1:0]              pick_sel;
   logic                                 eff_valid;
-  logic [ENTRY_W-1:0]                   eff_entry;
   logic [2:0]                           eff_state;
   logic [TILE_ENTRIES-1:0]              eff_sel;
   logic [TILE_ENTRIES-1:0]              wr_sel;
@@ -90,8 +97,9 @@ module tss_hazard_table
   // age and counts
   logic                                 prev_used;
   logic                                 prev_open;
-  logic                                 prev_closed;
+  logic                                 prev_aged;
   logic [ENTRY_W-1:0]                   prev_younger;
+  logic                                 new_aged;
   logic                                 new_used;
   logic                                 new_open;
   logic                                 entering;
@@ -102,34 +110,36 @@ module tss_hazard_table
   logic [COUNT_W-1:0]                   open_count_next;
 
   // pick tree
-  logic [GROUPS-1:0]                    group_found_q;
-  logic [GROUPS-1:0][KEY_W-1:0]         group_key_q;
-  logic [GROUPS-1:0][ENTRY_W-1:0]       group_entry_q;
-  logic [GROUPS-1:0]                    group_found;
-  logic [GROUPS-1:0][KEY_W-1:0]         group_key;
-  logic [GROUPS-1:0][ENTRY_W-1:0]       group_entry;
-  logic                                 final_found;
-  logic [ENTRY_W-1:0]                   final_entry;
+  candidate_t [4*GROUPS-1:0]            entry_candidate;
+  candidate_t [GROUPS-1:0]              group_best;
+  candidate_t [GROUPS-1:0]              group_best_q;
+  candidate_t [4*SUPERS-1:0]            group_padded;
+  candidate_t [SUPERS-1:0]              super_best;
+  candidate_t [SUPERS-1:0]              super_best_q;
+  candidate_t [3:0]                     super_padded;
+  candidate_t                           final_best;
 
   always_comb begin
     for (int k = 0; k < TILE_ENTRIES; k++) begin
       used_vec[k]   = state_q[k] != ST_FREE;
       open_vec[k]   = (state_q[k] == ST_OPEN) || (state_q[k] == ST_FILL_DEMAND);
       closed_vec[k] = state_q[k] == ST_CLOSED;
+      aged_vec[k]   = (state_q[k] == ST_CLOSED) || (state_q[k] == ST_SPILLING);
     end
   end
 
   // launch
-  assign pick_valid  = pick_found_q & quiet1_q & quiet2_q;
+  assign pick_valid  = pick_found_q & quiet1_q & quiet2_q & quiet3_q;
   assign launch_fire = launch_req & pick_valid & ~wr_valid;
   assign eff_valid   = wr_valid | launch_fire;
-  assign eff_entry   = wr_valid ? wr_entry : pick_entry_q;
   assign eff_state   = wr_valid ? wr_state : ST_SPILLING;
 
+  // A launch never coincides with a write, so the launch decision only gates the pick's select.
   always_comb begin
     for (int k = 0; k < TILE_ENTRIES; k++) begin
-      wr_sel[k]  = wr_valid && (wr_entry == ENTRY_W'(k));
-      eff_sel[k] = eff_valid && (eff_entry == ENTRY_W'(k));
+      wr_sel[k]   = wr_valid && (wr_entry == ENTRY_W'(k));
+      pick_sel[k] = pick_entry_q == ENTRY_W'(k);
+      eff_sel[k]  = wr_sel[k] || (launch_fire && pick_sel[k]);
     end
   end
 
@@ -185,21 +195,25 @@ module tss_hazard_table
     end
   end
 
-  // previous state of the written entry
+  // Previous state of the written entry. A launch turns a CLOSED entry into a SPILLING one, which
+  // changes neither count. Ages are kept over CLOSED and SPILLING entries alike, so a launch leaves
+  // them alone as well, and the launch decision reaches only the state of the picked entry. The
+  // order among CLOSED entries is the same as if only CLOSED entries were counted.
   always_comb begin
-    prev_used    = |(eff_sel & used_vec);
-    prev_open    = |(eff_sel & open_vec);
-    prev_closed  = |(eff_sel & closed_vec);
+    prev_used    = |(wr_sel & used_vec);
+    prev_open    = |(wr_sel & open_vec);
+    prev_aged    = |(wr_sel & aged_vec);
     prev_younger = '0;
     for (int k = 0; k < TILE_ENTRIES; k++) begin
-      prev_younger = prev_younger | (eff_sel[k] ? younger_q[k] : '0);
+      prev_younger = prev_younger | (wr_sel[k] ? younger_q[k] : '0);
     end
   end
 
-  assign new_used = eff_state != ST_FREE;
-  assign new_open = (eff_state == ST_OPEN) || (eff_state == ST_FILL_DEMAND);
-  assign entering = eff_valid && (eff_state == ST_CLOSED) && !prev_closed;
-  assign leaving  = eff_valid && (eff_state != ST_CLOSED) && prev_closed;
+  assign new_used = wr_state != ST_FREE;
+  assign new_open = (wr_state == ST_OPEN) || (wr_state == ST_FILL_DEMAND);
+  assign new_aged = (wr_state == ST_CLOSED) || (wr_state == ST_SPILLING);
+  assign entering = wr_valid && new_aged && !prev_aged;
+  assign leaving  = wr_valid && !new_aged && prev_aged;
 
   // The entry array changes only on a write, so its clock is gated. The enable carries the reset
   // and BIST so that both still clear the array.
@@ -232,7 +246,7 @@ module tss_hazard_table
           if (entering) begin
             younger_q[k] <= '0;
           end
-        end else if (closed_vec[k]) begin
+        end else if (aged_vec[k]) begin
           if (entering) begin
             younger_q[k] <= younger_q[k] + 1'b1;
           end else if (leaving && (younger_q[k] > prev_younger)) begin
@@ -247,7 +261,7 @@ module tss_hazard_table
   always_comb begin
     used_count_next = used_count_q;
     open_count_next = open_count_q;
-    if (eff_valid) begin
+    if (wr_valid) begin
       used_count_next = used_count_q + COUNT_W'(new_used) - COUNT_W'(prev_used);
       open_count_next = open_count_q + COUNT_W'(new_open) - COUNT_W'(prev_open);
     end
@@ -269,84 +283,65 @@ module tss_hazard_table
 
   assign closed_any = |closed_vec;
 
-  // pick, stage 1: best of each group of four
+  // pick: four-way compare, lower index first on equal keys
+  function automatic candidate_t better(input candidate_t first, input candidate_t second);
+    return (first.found && (!second.found || (first.key >= second.key))) ? first : second;
+  endfunction
+
+  function automatic candidate_t best_of_four(input candidate_t [3:0] four);
+    return better(better(four[0], four[1]), better(four[2], four[3]));
+  endfunction
+
+  // pick, stage 1: best of each group of four entries
   always_comb begin
-    logic [GROUP-1:0]              found;
-    logic [GROUP-1:0][KEY_W-1:0]   key;
-    logic [GROUP-1:0][ENTRY_W-1:0] entry;
+    for (int k = 0; k < 4 * GROUPS; k++) begin
+      if (k < TILE_ENTRIES) begin
+        entry_candidate[k] = '{found: closed_vec[k], key: {distance_q[k], younger_q[k]}, entry: ENTRY_W'(k)};
+      end else begin
+        entry_candidate[k] = '0;
+      end
+    end
     for (int g = 0; g < GROUPS; g++) begin
-      for (int i = 0; i < GROUP; i++) begin
-        if (g * GROUP + i < TILE_ENTRIES) begin
-          found[i] = closed_vec[g * GROUP + i];
-          key[i]   = {distance_q[g * GROUP + i], younger_q[g * GROUP + i]};
-          entry[i] = ENTRY_W'(g * GROUP + i);
-        end else begin
-          found[i] = 1'b0;
-          key[i]   = '0;
-          entry[i] = '0;
-        end
-      end
-      for (int step = 1; step < GROUP; step = step * 2) begin
-        for (int i = 0; i < GROUP; i = i + 2 * step) begin
-          if (!(found[i] && (!found[i + step] || (key[i] >= key[i + step])))) begin
-            found[i] = found[i + step];
-            key[i]   = key[i + step];
-            entry[i] = entry[i + step];
-          end
-        end
-      end
-      group_found[g] = found[0];
-      group_key[g]   = key[0];
-      group_entry[g] = entry[0];
+      group_best[g] = best_of_four(entry_candidate[4*g +: 4]);
     end
   end
 
-  // pick, stage 2: best of the groups
+  // pick, stage 2: best of each group of four groups
   always_comb begin
-    logic [GROUPS_P2-1:0]              found;
-    logic [GROUPS_P2-1:0][KEY_W-1:0]   key;
-    logic [GROUPS_P2-1:0][ENTRY_W-1:0] entry;
-    for (int g = 0; g < GROUPS_P2; g++) begin
-      if (g < GROUPS) begin
-        found[g] = group_found_q[g];
-        key[g]   = group_key_q[g];
-        entry[g] = group_entry_q[g];
-      end else begin
-        found[g] = 1'b0;
-        key[g]   = '0;
-        entry[g] = '0;
-      end
+    for (int g = 0; g < 4 * SUPERS; g++) begin
+      group_padded[g] = (g < GROUPS) ? group_best_q[g] : '0;
     end
-    for (int step = 1; step < GROUPS_P2; step = step * 2) begin
-      for (int i = 0; i < GROUPS_P2; i = i + 2 * step) begin
-        if (!(found[i] && (!found[i + step] || (key[i] >= key[i + step])))) begin
-          found[i] = found[i + step];
-          key[i]   = key[i + step];
-          entry[i] = entry[i + step];
-        end
-      end
+    for (int g = 0; g < SUPERS; g++) begin
+      super_best[g] = best_of_four(group_padded[4*g +: 4]);
     end
-    final_found = found[0];
-    final_entry = entry[0];
   end
+
+  // pick, stage 3: best of the supergroups
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      super_padded[g] = (g < SUPERS) ? super_best_q[g] : '0;
+    end
+  end
+
+  assign final_best = best_of_four(super_padded);
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_active) begin
-      group_found_q <= '0;
-      group_key_q   <= '0;
-      group_entry_q <= '0;
-      pick_found_q  <= 1'b0;
-      pick_entry_q  <= '0;
-      quiet1_q      <= 1'b0;
-      quiet2_q      <= 1'b0;
+      group_best_q <= '0;
+      super_best_q <= '0;
+      pick_found_q <= 1'b0;
+      pick_entry_q <= '0;
+      quiet1_q     <= 1'b0;
+      quiet2_q     <= 1'b0;
+      quiet3_q     <= 1'b0;
     end else begin
-      group_found_q <= group_found;
-      group_key_q   <= group_key;
-      group_entry_q <= group_entry;
-      pick_found_q  <= final_found;
-      pick_entry_q  <= final_entry;
-      quiet1_q      <= ~eff_valid;
-      quiet2_q      <= quiet1_q;
+      group_best_q <= group_best;
+      super_best_q <= super_best;
+      pick_found_q <= final_best.found;
+      pick_entry_q <= final_best.entry;
+      quiet1_q     <= ~eff_valid;
+      quiet2_q     <= quiet1_q;
+      quiet3_q     <= quiet2_q;
     end
   end
 

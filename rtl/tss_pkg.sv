@@ -2,7 +2,7 @@
 package tss_pkg;
 
   // size lever: 16..48 after trial synthesis
-  parameter int TILE_ENTRIES = 32;
+  parameter int TILE_ENTRIES = 48;
   parameter int MAX_OPEN     = TILE_ENTRIES - 2;
   parameter int ENTRY_W      = $clog2(TILE_ENTRIES);
 

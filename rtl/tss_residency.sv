@@ -266,23 +266,70 @@ module tss_residency
     end
   end
 
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bitmap
-    tss_sram_256x64 u_bitmap (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .ce        (macro_ce[bank]),
-      .we        (macro_we),
-      .addr      (macro_addr),
-      .wdata     (macro_wdata),
-      .rdata     (macro_rdata[bank]),
-      .bist_mode (bist_mode_q),
-      .bist_ce   (bist_ce_q),
-      .bist_we   (bist_we_q),
-      .bist_addr (bist_addr_q),
-      .bist_data (bist_data_q),
-      .bist_fail (bist_fail[bank])
-    );
-  end
+  // bitmap banks, by tile[12:11]
+  tss_sram_256x64 u_bitmap0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ce        (macro_ce[0]),
+    .we        (macro_we),
+    .addr      (macro_addr),
+    .wdata     (macro_wdata),
+    .rdata     (macro_rdata[0]),
+    .bist_mode (bist_mode_q),
+    .bist_ce   (bist_ce_q),
+    .bist_we   (bist_we_q),
+    .bist_addr (bist_addr_q),
+    .bist_data (bist_data_q),
+    .bist_fail (bist_fail[0])
+  );
+
+  tss_sram_256x64 u_bitmap1 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ce        (macro_ce[1]),
+    .we        (macro_we),
+    .addr      (macro_addr),
+    .wdata     (macro_wdata),
+    .rdata     (macro_rdata[1]),
+    .bist_mode (bist_mode_q),
+    .bist_ce   (bist_ce_q),
+    .bist_we   (bist_we_q),
+    .bist_addr (bist_addr_q),
+    .bist_data (bist_data_q),
+    .bist_fail (bist_fail[1])
+  );
+
+  tss_sram_256x64 u_bitmap2 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ce        (macro_ce[2]),
+    .we        (macro_we),
+    .addr      (macro_addr),
+    .wdata     (macro_wdata),
+    .rdata     (macro_rdata[2]),
+    .bist_mode (bist_mode_q),
+    .bist_ce   (bist_ce_q),
+    .bist_we   (bist_we_q),
+    .bist_addr (bist_addr_q),
+    .bist_data (bist_data_q),
+    .bist_fail (bist_fail[2])
+  );
+
+  tss_sram_256x64 u_bitmap3 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ce        (macro_ce[3]),
+    .we        (macro_we),
+    .addr      (macro_addr),
+    .wdata     (macro_wdata),
+    .rdata     (macro_rdata[3]),
+    .bist_mode (bist_mode_q),
+    .bist_ce   (bist_ce_q),
+    .bist_we   (bist_we_q),
+    .bist_addr (bist_addr_q),
+    .bist_data (bist_data_q),
+    .bist_fail (bist_fail[3])
+  );
 
   // spilled-record counters, one cycle after the write-back
   always_ff @(posedge clk) begin

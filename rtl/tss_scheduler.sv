@@ -238,16 +238,25 @@ module tss_scheduler
   logic [7:0]                prefetch_mask_q;
   logic [ROW_W-1:0]          prefetch_row_q;
   logic                      fill_slot_free;
+  logic                      fill_pend_free;
   logic                      fill_load;
+  logic                      fill_send;
   logic                      fill_from_front;
   logic                      fill_from_demand;
   logic                      fill_from_prefetch;
   logic [ENTRY_W-1:0]        fill_entry;
   logic [7:0]                fill_mask;
+  logic [ROW_W-1:0]          fill_row;
+  logic [TILE_W-1:0]         fill_tile;
   logic [2:0]                fill_record;
   logic [7:0]                fill_rest;
   logic                      fill_demand;
   logic                      fill_flag;
+  logic                      fill_pend_valid_q;
+  logic [ROW_W-1:0]          fill_pend_row_q;
+  logic [TILE_W-1:0]         fill_pend_tile_q;
+  logic [2:0]                fill_pend_record_q;
+  logic                      fill_pend_flag_q;
   logic                      fill_job_valid_q;
 
   // fill tracking
@@ -270,6 +279,9 @@ module tss_scheduler
   logic [TILE_W-1:0]         spill_tile_q;
   logic [2:0]                spill_record_q;
   logic [ROW_W-1:0]          spill_row_q;
+  logic [TILE_W-1:0]         spill_tile_next;
+  logic [2:0]                spill_record_next;
+  logic [ROW_W-1:0]          spill_row_next;
   logic                      spill_stop;
   logic                      spill_slot_free;
   logic                      spill_issue;
@@ -305,6 +317,8 @@ module tss_scheduler
   logic                      commit_fill;
   logic                      commit_finish;
   logic                      finish_free;
+  logic [TRACK_DEPTH-1:0]    spill_busy_q;
+  logic [TRACK_DEPTH-1:0]    spill_entry_match;
 
   // failed-record table
   logic [FAIL_ENTRIES-1:0]              fail_valid_q;
@@ -543,7 +557,7 @@ module tss_scheduler
             front_rsp      = 1'b1;
             front_next     = FRONT_IDLE;
           end
-        end else if (fill_from_front && fill_slot_free) begin
+        end else if (fill_from_front && fill_pend_free) begin
           demand_load = 1'b1;
           front_next  = FRONT_IDLE;
         end
@@ -595,7 +609,8 @@ module tss_scheduler
     end
   end
 
-  // Prefetch heads that could not be served wait for credits or an entry to come back.
+  // Prefetch heads that could not be served wait for credits or an entry to come back. Any table
+  // write counts, since a RELEASE frees its entry through the front end and not through a commit.
   always_ff @(posedge clk) begin
     if (!rst_n || bist_active) begin
       pf_blocked_q <= 1'b0;
@@ -603,7 +618,7 @@ module tss_scheduler
     end else begin
       if (front_block) begin
         pf_blocked_q <= 1'b1;
-      end else if (credit_q || commit_spill || commit_fill || commit_finish || fill_load) begin
+      end else if (credit_q || commit_spill || commit_fill || commit_finish || fill_load || write_valid) begin
         pf_blocked_q <= 1'b0;
       end
       pf_active_q <= pf_active_q + 3'(prefetch_load)
@@ -615,13 +630,17 @@ module tss_scheduler
 
   // fill issuers and job register
 
-  // The source is chosen from registers alone, so the packer's ready only gates the load.
+  // A fill job is picked into a pending register and sent to the job register a cycle later, so
+  // the record address is added from flops and never from the credit and source decision. The
+  // source is chosen from registers alone, so the packer's ready only gates the loads.
   assign fill_slot_free     = ~fill_job_valid_q | fill_job_ready;
+  assign fill_send          = fill_pend_valid_q & fill_slot_free;
+  assign fill_pend_free     = ~fill_pend_valid_q | fill_send;
   assign fill_from_front    = (front_q == FRONT_ISSUE) & ~front_prefetch_q & (front_mask_q != '0) & ~demand_busy_q
                               & (credits_q >= CREDIT_W'(front_need_q)) & ~fill_track_full;
   assign fill_from_demand   = ~fill_from_front & demand_busy_q;
   assign fill_from_prefetch = ~fill_from_front & ~demand_busy_q & prefetch_busy_q;
-  assign fill_load          = fill_slot_free & ~fill_track_full
+  assign fill_load          = fill_pend_free & ~fill_track_full
                               & (fill_from_front | fill_from_demand | fill_from_prefetch);
 
   always_comb begin
@@ -629,20 +648,20 @@ module tss_scheduler
       fill_entry       = front_entry_q;
       fill_mask        = front_mask_q;
       fill_demand      = 1'b1;
-      fill_calc_row    = front_row_q;
-      fill_calc_tile   = front_tile_q;
+      fill_row         = front_row_q;
+      fill_tile        = front_tile_q;
     end else if (fill_from_demand) begin
       fill_entry       = demand_entry_q;
       fill_mask        = demand_mask_q;
       fill_demand      = 1'b1;
-      fill_calc_row    = demand_row_q;
-      fill_calc_tile   = demand_tile_q;
+      fill_row         = demand_row_q;
+      fill_tile        = demand_tile_q;
     end else begin
       fill_entry       = prefetch_entry_q;
       fill_mask        = prefetch_mask_q;
       fill_demand      = 1'b0;
-      fill_calc_row    = prefetch_row_q;
-      fill_calc_tile   = prefetch_tile_q;
+      fill_row         = prefetch_row_q;
+      fill_tile        = prefetch_tile_q;
     end
   end
 
@@ -656,11 +675,15 @@ module tss_scheduler
   end
 
   assign fill_rest        = fill_mask & ~(8'd1 << fill_record);
-  assign fill_calc_record = fill_record;
+  // The address generator registers its operands, so it is given what the pending register takes
+  // next and holds the pending job's operands in step with it.
+  assign fill_calc_row    = fill_load ? fill_row : fill_pend_row_q;
+  assign fill_calc_tile   = fill_load ? fill_tile : fill_pend_tile_q;
+  assign fill_calc_record = fill_load ? fill_record : fill_pend_record_q;
 
   always_comb begin
     for (int i = 0; i < FAIL_ENTRIES; i++) begin
-      fail_job_match[i] = fail_valid_q[i] && (fail_tile_q[i] == fill_calc_tile) && (fail_record_q[i] == fill_record);
+      fail_job_match[i] = fail_valid_q[i] && (fail_tile_q[i] == fill_tile) && (fail_record_q[i] == fill_record);
     end
   end
 
@@ -704,19 +727,37 @@ module tss_scheduler
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_active) begin
+      fill_pend_valid_q  <= 1'b0;
+      fill_pend_row_q    <= '0;
+      fill_pend_tile_q   <= '0;
+      fill_pend_record_q <= '0;
+      fill_pend_flag_q   <= 1'b0;
+    end else if (fill_load) begin
+      fill_pend_valid_q  <= 1'b1;
+      fill_pend_row_q    <= fill_row;
+      fill_pend_tile_q   <= fill_tile;
+      fill_pend_record_q <= fill_record;
+      fill_pend_flag_q   <= fill_flag;
+    end else if (fill_send) begin
+      fill_pend_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_active) begin
       fill_job_valid_q <= 1'b0;
       fill_job_tile    <= '0;
       fill_job_record  <= '0;
       fill_job_size    <= '0;
       fill_job_addr    <= '0;
       fill_job_flag    <= 1'b0;
-    end else if (fill_load) begin
+    end else if (fill_send) begin
       fill_job_valid_q <= 1'b1;
-      fill_job_tile    <= fill_calc_tile;
-      fill_job_record  <= fill_record;
+      fill_job_tile    <= fill_pend_tile_q;
+      fill_job_record  <= fill_pend_record_q;
       fill_job_size    <= fill_calc_size;
       fill_job_addr    <= fill_calc_addr;
-      fill_job_flag    <= fill_flag;
+      fill_job_flag    <= fill_pend_flag_q;
     end else if (fill_job_ready) begin
       fill_job_valid_q <= 1'b0;
     end
@@ -742,7 +783,7 @@ module tss_scheduler
       fill_done_count_q <= '0;
     end else begin
       if (fill_load) begin
-        fill_track_q[fill_tail_q] <= '{entry: fill_entry, tile: fill_calc_tile, record: fill_record,
+        fill_track_q[fill_tail_q] <= '{entry: fill_entry, tile: fill_tile, record: fill_record,
                                        last: fill_rest == '0, demand: fill_demand, flag: fill_flag};
         fill_tail_q <= fill_tail_q + 1'b1;
       end
@@ -781,25 +822,47 @@ module tss_scheduler
   assign row_valid         = issue | spill_row_request;
   assign row_tile          = issue ? issue_tile : spill_tile_q;
   assign row_tag           = ~issue;
-  assign spill_calc_row    = spill_row_q;
-  assign spill_calc_tile   = spill_tile_q;
-  assign spill_calc_record = spill_record_q;
+
+  // spill operands of the next cycle
+  always_comb begin
+    spill_tile_next   = spill_tile_q;
+    spill_record_next = spill_record_q;
+    spill_row_next    = spill_row_q;
+    if (!rst_n || bist_active) begin
+      spill_tile_next   = '0;
+      spill_record_next = '0;
+      spill_row_next    = '0;
+    end else if ((spill_q == SPILL_IDLE) && launch_fire) begin
+      spill_tile_next   = launch_tile;
+      spill_record_next = '0;
+    end else if ((spill_q == SPILL_ROW_WAIT) && row_out_valid && row_out_tag) begin
+      spill_row_next = row_out;
+    end else if (spill_issue) begin
+      spill_record_next = spill_record_q + 1'b1;
+    end
+  end
+
+  // The address generator registers its operands, so it is given the values of the next cycle.
+  assign spill_calc_row    = spill_row_next;
+  assign spill_calc_tile   = spill_tile_next;
+  assign spill_calc_record = spill_record_next;
+
+  always_ff @(posedge clk) begin
+    spill_tile_q   <= spill_tile_next;
+    spill_record_q <= spill_record_next;
+    spill_row_q    <= spill_row_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_active) begin
-      spill_q        <= SPILL_IDLE;
-      spill_entry_q  <= '0;
-      spill_tile_q   <= '0;
-      spill_record_q <= '0;
-      spill_row_q    <= '0;
+      spill_q       <= SPILL_IDLE;
+      spill_entry_q <= '0;
     end else begin
       case (spill_q)
         SPILL_IDLE: begin
           if (launch_fire) begin
-            spill_q        <= SPILL_ROW;
-            spill_entry_q  <= launch_entry;
-            spill_tile_q   <= launch_tile;
-            spill_record_q <= '0;
+            spill_q       <= SPILL_ROW;
+            spill_entry_q <= launch_entry;
           end
         end
         SPILL_ROW: begin
@@ -809,15 +872,13 @@ module tss_scheduler
         end
         SPILL_ROW_WAIT: begin
           if (row_out_valid && row_out_tag) begin
-            spill_q     <= SPILL_RUN;
-            spill_row_q <= row_out;
+            spill_q <= SPILL_RUN;
           end
         end
         SPILL_RUN: begin
           if (spill_stop) begin
             spill_q <= SPILL_FINISH;
           end else if (spill_issue) begin
-            spill_record_q <= spill_record_q + 1'b1;
             if (spill_record_q == 3'd7) begin
               spill_q <= SPILL_FINISH;
             end
@@ -886,20 +947,19 @@ module tss_scheduler
   assign spill_head_last   = !spill_holds_entry
                              && !((spill_count_q > 1) && (spill_next.entry == spill_head.entry));
 
+  // Each tracking slot keeps a busy bit, so the finish check needs no walk from the head.
   always_comb begin
-    finish_free = 1'b1;
     for (int i = 0; i < TRACK_DEPTH; i++) begin
-      if ((TRACK_W+1)'(i) < spill_count_q) begin
-        if (spill_track_q[spill_head_q + TRACK_W'(i)].entry == spill_entry_q) begin
-          finish_free = 1'b0;
-        end
-      end
+      spill_entry_match[i] = spill_track_q[i].entry == spill_entry_q;
     end
   end
+
+  assign finish_free = ~|(spill_busy_q & spill_entry_match);
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_active) begin
       spill_track_q      <= '0;
+      spill_busy_q       <= '0;
       spill_resp_q       <= '0;
       spill_head_q       <= '0;
       spill_tail_q       <= '0;
@@ -910,6 +970,7 @@ module tss_scheduler
       if (spill_issue) begin
         spill_track_q[spill_tail_q] <= '{entry: spill_entry_q, tile: spill_tile_q, record: spill_record_q,
                                          last: 1'b0, demand: 1'b0, flag: 1'b0};
+        spill_busy_q[spill_tail_q] <= 1'b1;
         spill_tail_q <= spill_tail_q + 1'b1;
       end
       if (spill_done_valid) begin
@@ -917,6 +978,7 @@ module tss_scheduler
         spill_done_ptr_q <= spill_done_ptr_q + 1'b1;
       end
       if (commit_spill) begin
+        spill_busy_q[spill_head_q] <= 1'b0;
         spill_head_q <= spill_head_q + 1'b1;
       end
       spill_count_q      <= spill_count_q + (TRACK_W+1)'(spill_issue) - (TRACK_W+1)'(commit_spill);
@@ -1085,8 +1147,8 @@ module tss_scheduler
   // idle
 
   assign jobs_idle = ~demand_busy_q & ~prefetch_busy_q & (spill_q == SPILL_IDLE) & ~spill_job_valid_q
-                     & ~fill_job_valid_q & ~drop_pending_q & (spill_count_q == '0) & (fill_count_q == '0)
-                     & datapath_idle & ~upd_busy & ~evict_pending_q & ~victim_request_q;
+                     & ~fill_pend_valid_q & ~fill_job_valid_q & ~drop_pending_q & (spill_count_q == '0)
+                     & (fill_count_q == '0) & datapath_idle & ~upd_busy & ~evict_pending_q & ~victim_request_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
