@@ -1,5 +1,8 @@
 # Flow settings for tss, by stage. Paths are from the project's root.
 
+# the installed flow's platform files; CI may start without the variable
+FLOW_HOME             ?= /opt/orfs/flow
+
 export DESIGN_NAME     = tss
 export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
 
