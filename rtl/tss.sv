@@ -227,6 +227,8 @@ module tss
   logic [1:0] spill_done_resp;
   logic [TILE_W-1:0] spill_done_tile;
   logic spill_done_valid;
+  logic drop_done_valid;
+  logic [TILE_W-1:0] drop_done_tile;
   logic spill_idle;
   logic [ADDR_W-1:0] spill_job_addr;
   logic spill_job_op;
@@ -513,6 +515,8 @@ module tss
     .spill_done_tile     (spill_done_tile),
     .spill_done_record   (spill_done_record),
     .spill_done_resp     (spill_done_resp),
+    .drop_done_valid     (drop_done_valid),
+    .drop_done_tile      (drop_done_tile),
     .fill_job_valid      (fill_job_valid),
     .fill_job_ready      (fill_job_ready),
     .fill_job_tile       (fill_job_tile),
@@ -543,6 +547,8 @@ module tss
     .spill_done_tile     (spill_done_tile),
     .spill_done_record   (spill_done_record),
     .spill_done_resp     (spill_done_resp),
+    .drop_done_valid     (drop_done_valid),
+    .drop_done_tile      (drop_done_tile),
     .tb_req_valid        (tb_req_valid),
     .tb_req_ready        (tb_req_ready),
     .tb_req_op           (tb_req_op),

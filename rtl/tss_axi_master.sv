@@ -142,6 +142,7 @@ module tss_axi_master
     if (!rst_n) begin
       aw_out_valid_q  <= 1'b0;
       aw_skid_valid_q <= 1'b0;
+      aw_out_addr_q   <= '0;
       aw_out_len_q    <= '0;
     end else begin
       if (aw_free) begin
@@ -149,15 +150,13 @@ module tss_axi_master
       end
       aw_skid_valid_q <= (aw_skid_valid_q | aw_push) & ~aw_free;
       if (aw_free && (aw_skid_valid_q || aw_push)) begin
-        aw_out_len_q <= aw_skid_valid_q ? aw_skid_len_q : aw_len;
+        aw_out_addr_q <= aw_skid_valid_q ? aw_skid_addr_q : aw_addr;
+        aw_out_len_q  <= aw_skid_valid_q ? aw_skid_len_q : aw_len;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (aw_free && (aw_skid_valid_q || aw_push)) begin
-      aw_out_addr_q <= aw_skid_valid_q ? aw_skid_addr_q : aw_addr;
-    end
     if (aw_push && !aw_free) begin
       aw_skid_addr_q <= aw_addr;
       aw_skid_len_q  <= aw_len;
@@ -251,6 +250,7 @@ module tss_axi_master
     if (!rst_n) begin
       ar_out_valid_q  <= 1'b0;
       ar_skid_valid_q <= 1'b0;
+      ar_out_addr_q   <= '0;
       ar_out_len_q    <= '0;
     end else begin
       if (ar_free) begin
@@ -258,15 +258,13 @@ module tss_axi_master
       end
       ar_skid_valid_q <= (ar_skid_valid_q | ar_push) & ~ar_free;
       if (ar_free && (ar_skid_valid_q || ar_push)) begin
-        ar_out_len_q <= ar_skid_valid_q ? ar_skid_len_q : ar_len;
+        ar_out_addr_q <= ar_skid_valid_q ? ar_skid_addr_q : ar_addr;
+        ar_out_len_q  <= ar_skid_valid_q ? ar_skid_len_q : ar_len;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ar_free && (ar_skid_valid_q || ar_push)) begin
-      ar_out_addr_q <= ar_skid_valid_q ? ar_skid_addr_q : ar_addr;
-    end
     if (ar_push && !ar_free) begin
       ar_skid_addr_q <= ar_addr;
       ar_skid_len_q  <= ar_len;

@@ -120,6 +120,8 @@ module tss_fill_packer
   logic [1:0]        buffer_count_q;
   logic              buffer_pop;
   logic [DATA_W-1:0] macro_rdata;
+  logic [DATA_W-1:0] buffer_read_data;
+  logic [SIDE_W-1:0] buffer_read_side;
 
   // tile-buffer port register and its skid
   logic              port_valid_q;
@@ -328,10 +330,19 @@ module tss_fill_packer
     end
   end
 
+  // The bank selects are reset, so that no output is unknown after reset.
   always_ff @(posedge clk) begin
-    issued_bank_q <= read_bank_q;
+    if (!rst_n) begin
+      issued_bank_q <= 1'b0;
+      macro_bank_q  <= 1'b0;
+    end else begin
+      issued_bank_q <= read_bank_q;
+      macro_bank_q  <= issued_bank_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     issued_side_q <= read_side;
-    macro_bank_q  <= issued_bank_q;
     macro_side_q  <= issued_side_q;
   end
 
@@ -379,6 +390,24 @@ module tss_fill_packer
     end
   end
 
+  // The read pointer counts 0 to 2, and the unused code reads buffer 2.
+  always_comb begin
+    case (buffer_read_q)
+      2'd0: begin
+        buffer_read_data = buffer_data[0];
+        buffer_read_side = buffer_side_q[0];
+      end
+      2'd1: begin
+        buffer_read_data = buffer_data[1];
+        buffer_read_side = buffer_side_q[1];
+      end
+      default: begin
+        buffer_read_data = buffer_data[2];
+        buffer_read_side = buffer_side_q[2];
+      end
+    endcase
+  end
+
   // port register with skid
   assign tb_fill_valid = port_valid_q & rst_n & ~bist_active;
   assign port_fire     = tb_fill_valid & tb_fill_ready;
@@ -400,11 +429,11 @@ module tss_fill_packer
   );
 
   always_ff @(posedge port_clk) begin
-    port_data_q <= skid_valid_q ? skid_data_q : buffer_data[buffer_read_q];
+    port_data_q <= skid_valid_q ? skid_data_q : buffer_read_data;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data_q <= buffer_data[buffer_read_q];
+    skid_data_q <= buffer_read_data;
   end
 
   always_ff @(posedge clk) begin
@@ -419,10 +448,10 @@ module tss_fill_packer
       end
       skid_valid_q <= (skid_valid_q | buffer_pop) & ~port_free;
       if (port_load) begin
-        port_side_q <= skid_valid_q ? skid_side_q : buffer_side_q[buffer_read_q];
+        port_side_q <= skid_valid_q ? skid_side_q : buffer_read_side;
       end
       if (buffer_pop && !port_free) begin
-        skid_side_q <= buffer_side_q[buffer_read_q];
+        skid_side_q <= buffer_read_side;
       end
     end
   end

@@ -362,7 +362,8 @@ module tss_hazard_table
   end
 
   // a launch always finds its entry still CLOSED
-  assert property (@(posedge clk) disable iff (!rst_n) !launch_fire || (state_q[pick_entry_q] == ST_CLOSED));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !launch_fire || ((int'(pick_entry_q) < TILE_ENTRIES) && (state_q[pick_entry_q] == ST_CLOSED)));
 
   // a tile is never held by two entries
   assert property (@(posedge clk) disable iff (!rst_n) (stored_match & (stored_match - 1'b1)) == '0);

@@ -2,11 +2,13 @@
 //
 // A front end takes one tile command (or one prefetch queue head) at a time through a fixed
 // pipeline: lookup and row product, hazard compare, decision, bitmap bits, first fill job. A command
-// that must wait parks in the front end and is replayed from its first cycle. Spill jobs come from
-// one issuer that walks a launched victim's records, fill jobs from a demand and a prefetch issuer,
-// and every job is tracked in order until its completion updates the bitmap and, for the last
-// record of a tile, settles the tile's hazard entry. Completions, settles and front-end decisions
-// share one commit slot per cycle, so the hazard table sees at most one write per cycle.
+// that must wait stays in the front end and is replayed from its first cycle, except a demand OPEN
+// short of credits, which is parked in the demand issuer so that the stream goes on, and a RELEASE
+// holds the front end until its DROP has been taken. Spill jobs come from one issuer that walks a
+// launched victim's records, fill jobs from a demand and a prefetch issuer, and every job is tracked
+// in order until its completion updates the bitmap and, for the last record of a tile, settles the
+// tile's hazard entry. Completions, settles and front-end decisions share one commit slot per
+// cycle, so the hazard table sees at most one write per cycle.
 module tss_scheduler
   import tss_pkg::*;
 (
@@ -116,6 +118,8 @@ module tss_scheduler
   input  logic [TILE_W-1:0]         spill_done_tile,
   input  logic [2:0]                spill_done_record,
   input  logic [1:0]                spill_done_resp,
+  input  logic                      drop_done_valid,
+  input  logic [TILE_W-1:0]         drop_done_tile,
 
   // fill jobs and completions
   output logic                      fill_job_valid,
@@ -136,6 +140,7 @@ module tss_scheduler
   localparam int TRACK_DEPTH = 8;
   localparam int TRACK_W     = $clog2(TRACK_DEPTH);
   localparam int FAIL_W      = $clog2(FAIL_ENTRIES);
+  localparam int ENTRY_SPAN  = 1 << ENTRY_W;
 
   typedef enum logic [2:0] {
     FRONT_IDLE,
@@ -143,7 +148,8 @@ module tss_scheduler
     FRONT_DECIDE,
     FRONT_BITS,
     FRONT_ISSUE,
-    FRONT_WAIT
+    FRONT_WAIT,
+    FRONT_DROP
   } front_e;
 
   typedef enum logic [1:0] {
@@ -169,14 +175,22 @@ module tss_scheduler
     logic               flag;
   } track_t;
 
+  typedef struct packed {
+    logic [ENTRY_W-1:0] entry;
+    logic [TILE_W-1:0]  tile;
+    logic [2:0]         record;
+  } spill_track_t;
+
   // port registers
   logic                      credit_q;
   logic                      evict_ready_q;
   logic                      evict_pending_q;
   logic                      evict_accept;
   logic                      victim_request_q;
+  logic                      spill_evict_q;
   logic [CREDIT_W-1:0]       credits_q;
   logic [5:0]                reserve;
+  logic                      credits_short;
 
   // front end
   front_e                    front_q;
@@ -221,6 +235,7 @@ module tss_scheduler
   logic                      front_pop;
   logic                      front_block;
   logic                      demand_load;
+  logic                      park_load;
   logic                      prefetch_load;
   front_e                    front_next;
   wait_e                     wait_next;
@@ -228,6 +243,10 @@ module tss_scheduler
 
   // fill issuers and job register
   logic                      demand_busy_q;
+  logic                      demand_wait_q;
+  logic [5:0]                demand_need_q;
+  logic                      demand_claim;
+  logic                      demand_ready;
   logic [ENTRY_W-1:0]        demand_entry_q;
   logic [TILE_W-1:0]         demand_tile_q;
   logic [7:0]                demand_mask_q;
@@ -272,6 +291,12 @@ module tss_scheduler
   logic                      fill_track_full;
   logic                      fill_head_bad;
   logic [TILE_ENTRIES-1:0]   tile_error_q;
+  logic [ENTRY_SPAN-1:0]     tile_error_view;
+  logic                      fill_head_error;
+
+  // entry views padded to every index value
+  logic [ENTRY_SPAN-1:0][2:0] entry_state_view;
+  logic [ENTRY_SPAN-1:0]     entry_stop_view;
 
   // spill issuer and job register
   spill_e                    spill_q;
@@ -292,15 +317,15 @@ module tss_scheduler
   logic                      spill_row_request;
 
   // spill tracking
-  track_t [TRACK_DEPTH-1:0]  spill_track_q;
+  spill_track_t [TRACK_DEPTH-1:0] spill_track_q;
   logic [TRACK_DEPTH-1:0][1:0] spill_resp_q;
   logic [TRACK_W-1:0]        spill_head_q;
   logic [TRACK_W-1:0]        spill_tail_q;
   logic [TRACK_W-1:0]        spill_done_ptr_q;
   logic [TRACK_W:0]          spill_count_q;
   logic [TRACK_W:0]          spill_done_count_q;
-  track_t                    spill_head;
-  track_t                    spill_next;
+  spill_track_t              spill_head;
+  logic [ENTRY_W-1:0]        spill_next_entry;
   logic [1:0]                spill_head_resp;
   logic                      spill_track_full;
   logic                      spill_head_last;
@@ -342,7 +367,9 @@ module tss_scheduler
   end
 
   // A handshake means a victim will be launched. The request is held until a fresh pick exists,
-  // and ready stays low until then so there is never more than one outstanding.
+  // and ready stays low until then so there is never more than one outstanding. It counts as served
+  // only when the victim's first record is requested. A spill that an OPEN stops before that frees
+  // no room, so the request stays pending and picks another CLOSED tile.
   assign tb_evict_ready = evict_ready_q & rst_n & ~bist_active;
   assign evict_accept   = tb_evict_valid & tb_evict_ready;
 
@@ -351,11 +378,17 @@ module tss_scheduler
       evict_pending_q  <= 1'b0;
       evict_ready_q    <= 1'b0;
       victim_request_q <= 1'b0;
+      spill_evict_q    <= 1'b0;
     end else begin
       if (evict_accept) begin
         evict_pending_q <= 1'b1;
-      end else if (launch_fire && !victim_request_q) begin
+      end else if (spill_issue && spill_evict_q) begin
         evict_pending_q <= 1'b0;
+      end
+      if (launch_fire) begin
+        spill_evict_q <= ~victim_request_q;
+      end else if (spill_issue) begin
+        spill_evict_q <= 1'b0;
       end
       evict_ready_q <= ~evict_accept & ~evict_pending_q & closed_any;
       if (front_victim) begin
@@ -366,7 +399,19 @@ module tss_scheduler
     end
   end
 
-  assign reserve = (demand_load || prefetch_load) ? front_need_q : '0;
+  // A parked OPEN claims its credits from its own registers. The front end reserves nothing in
+  // that cycle, because a demand fill needs the issuer free and no prefetch enters while one is parked.
+  assign demand_claim = demand_wait_q & (credits_q >= CREDIT_W'(demand_need_q));
+
+  always_comb begin
+    if (demand_claim) begin
+      reserve = demand_need_q;
+    end else if (demand_load || prefetch_load) begin
+      reserve = front_need_q;
+    end else begin
+      reserve = '0;
+    end
+  end
 
   // A grant that would take the count past 255 KB is lost.
   always_ff @(posedge clk) begin
@@ -379,7 +424,10 @@ module tss_scheduler
 
   // front end: issue
 
-  assign wait_state = entry_state[3*wait_entry_q +: 3];
+  // Entries past TILE_ENTRIES read as FREE and not stopped, so no index runs off the end.
+  assign entry_state_view = (3*ENTRY_SPAN)'(entry_state);
+  assign entry_stop_view  = ENTRY_SPAN'(entry_stop);
+  assign wait_state       = entry_state_view[wait_entry_q];
 
   always_comb begin
     case (wait_q)
@@ -396,7 +444,7 @@ module tss_scheduler
   assign issue_replay   = (front_q == FRONT_WAIT) && replay_ready && issue_slot;
   assign issue_command  = (front_q == FRONT_IDLE) && cmd_head_valid && issue_slot;
   assign issue_prefetch = (front_q == FRONT_IDLE) && !cmd_head_valid && pf_head_valid && !pf_blocked_q
-                          && !config_waiting && (pf_active_q < 3'(PF_AHEAD)) && issue_slot;
+                          && !config_waiting && !demand_wait_q && (pf_active_q < 3'(PF_AHEAD)) && issue_slot;
   assign issue          = issue_replay | issue_command | issue_prefetch;
 
   always_comb begin
@@ -443,6 +491,7 @@ module tss_scheduler
     front_pop        = 1'b0;
     front_block      = 1'b0;
     demand_load      = 1'b0;
+    park_load        = 1'b0;
     prefetch_load    = 1'b0;
 
     case (front_q)
@@ -519,7 +568,7 @@ module tss_scheduler
               if (upd_ready && !drop_pending_q) begin
                 front_wr      = res_hit;
                 front_release = 1'b1;
-                front_next    = FRONT_IDLE;
+                front_next    = FRONT_DROP;
               end else begin
                 front_next = FRONT_WAIT;
                 wait_next  = WAIT_NONE;
@@ -560,6 +609,17 @@ module tss_scheduler
         end else if (fill_from_front && fill_pend_free) begin
           demand_load = 1'b1;
           front_next  = FRONT_IDLE;
+        end else if (!demand_busy_q && credits_short) begin
+          park_load  = 1'b1;
+          front_next = FRONT_IDLE;
+        end
+      end
+
+      // A RELEASE holds the stream until the tile buffer has taken its DROP, so that a later OPEN
+      // of the tile is never answered while the DROP could still discard new records.
+      FRONT_DROP: begin
+        if (drop_done_valid) begin
+          front_next = FRONT_IDLE;
         end
       end
 
@@ -636,10 +696,14 @@ module tss_scheduler
   assign fill_slot_free     = ~fill_job_valid_q | fill_job_ready;
   assign fill_send          = fill_pend_valid_q & fill_slot_free;
   assign fill_pend_free     = ~fill_pend_valid_q | fill_send;
+  // A demand OPEN short of credits is parked in the demand issuer, which then waits for its credits
+  // alone, so the front end goes on with the stream. A prefetch that holds its credits keeps issuing.
+  assign credits_short      = credits_q < CREDIT_W'(front_need_q);
+  assign demand_ready       = demand_busy_q & ~demand_wait_q;
   assign fill_from_front    = (front_q == FRONT_ISSUE) & ~front_prefetch_q & (front_mask_q != '0) & ~demand_busy_q
-                              & (credits_q >= CREDIT_W'(front_need_q)) & ~fill_track_full;
-  assign fill_from_demand   = ~fill_from_front & demand_busy_q;
-  assign fill_from_prefetch = ~fill_from_front & ~demand_busy_q & prefetch_busy_q;
+                              & ~credits_short & ~fill_track_full;
+  assign fill_from_demand   = ~fill_from_front & demand_ready;
+  assign fill_from_prefetch = ~fill_from_front & ~demand_ready & prefetch_busy_q;
   assign fill_load          = fill_pend_free & ~fill_track_full
                               & (fill_from_front | fill_from_demand | fill_from_prefetch);
 
@@ -692,6 +756,8 @@ module tss_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n || bist_active) begin
       demand_busy_q    <= 1'b0;
+      demand_wait_q    <= 1'b0;
+      demand_need_q    <= '0;
       demand_entry_q   <= '0;
       demand_tile_q    <= '0;
       demand_mask_q    <= '0;
@@ -708,9 +774,20 @@ module tss_scheduler
         demand_tile_q  <= front_tile_q;
         demand_mask_q  <= fill_rest;
         demand_row_q   <= front_row_q;
+      end else if (park_load) begin
+        demand_busy_q  <= 1'b1;
+        demand_wait_q  <= 1'b1;
+        demand_need_q  <= front_need_q;
+        demand_entry_q <= front_entry_q;
+        demand_tile_q  <= front_tile_q;
+        demand_mask_q  <= front_mask_q;
+        demand_row_q   <= front_row_q;
       end else if (fill_load && fill_from_demand) begin
         demand_busy_q <= fill_rest != '0;
         demand_mask_q <= fill_rest;
+      end
+      if (demand_claim) begin
+        demand_wait_q <= 1'b0;
       end
       if (prefetch_load) begin
         prefetch_busy_q  <= 1'b1;
@@ -800,11 +877,18 @@ module tss_scheduler
   end
 
   // Demand tiles report DATA_ERROR if any record came back flagged.
+  assign tile_error_view = ENTRY_SPAN'(tile_error_q);
+  assign fill_head_error = tile_error_view[fill_head.entry];
+
   always_ff @(posedge clk) begin
     if (!rst_n || bist_active) begin
       tile_error_q <= '0;
     end else if (commit_fill) begin
-      tile_error_q[fill_head.entry] <= ~fill_head.last & (tile_error_q[fill_head.entry] | fill_head_bad);
+      for (int k = 0; k < TILE_ENTRIES; k++) begin
+        if (fill_head.entry == ENTRY_W'(k)) begin
+          tile_error_q[k] <= ~fill_head.last & (fill_head_error | fill_head_bad);
+        end
+      end
     end
   end
 
@@ -813,7 +897,7 @@ module tss_scheduler
   // No launch while the front end decides, because its write to a CLOSED entry lands a cycle later.
   assign launch_req        = (evict_pending_q | victim_request_q) & (spill_q == SPILL_IDLE) & (front_q != FRONT_DECIDE)
                              & ~bist_active;
-  assign spill_stop        = entry_stop[spill_entry_q];
+  assign spill_stop        = entry_stop_view[spill_entry_q];
   assign spill_slot_free   = ~spill_job_valid_q | spill_job_ready;
   assign drop_issue        = spill_slot_free & drop_pending_q;
   assign spill_issue       = spill_slot_free & ~drop_pending_q & ~spill_track_full
@@ -938,14 +1022,14 @@ module tss_scheduler
 
   assign spill_track_full = spill_count_q == (TRACK_W+1)'(TRACK_DEPTH);
   assign spill_head       = spill_track_q[spill_head_q];
-  assign spill_next       = spill_track_q[spill_head_q + 1'b1];
+  assign spill_next_entry = spill_track_q[spill_head_q + 1'b1].entry;
   assign spill_head_resp  = spill_resp_q[spill_head_q];
 
   // A spill settles on its last B, unless the issuer is still on the tile. If the issuer stops
   // after that B, the settle happens when it finishes.
   assign spill_holds_entry = (spill_q != SPILL_IDLE) && (spill_entry_q == spill_head.entry);
   assign spill_head_last   = !spill_holds_entry
-                             && !((spill_count_q > 1) && (spill_next.entry == spill_head.entry));
+                             && !((spill_count_q > 1) && (spill_next_entry == spill_head.entry));
 
   // Each tracking slot keeps a busy bit, so the finish check needs no walk from the head.
   always_comb begin
@@ -968,8 +1052,7 @@ module tss_scheduler
       spill_done_count_q <= '0;
     end else begin
       if (spill_issue) begin
-        spill_track_q[spill_tail_q] <= '{entry: spill_entry_q, tile: spill_tile_q, record: spill_record_q,
-                                         last: 1'b0, demand: 1'b0, flag: 1'b0};
+        spill_track_q[spill_tail_q] <= '{entry: spill_entry_q, tile: spill_tile_q, record: spill_record_q};
         spill_busy_q[spill_tail_q] <= 1'b1;
         spill_tail_q <= spill_tail_q + 1'b1;
       end
@@ -993,7 +1076,8 @@ module tss_scheduler
   assign commit_finish = (spill_q == SPILL_FINISH) & ~commit_spill & ~commit_fill;
 
   // The hazard table takes its write from these registers one cycle after the commit, so every
-  // input of its compare comes straight from a flop.
+  // input of its compare comes straight from a flop. The payload loads every cycle and is read only
+  // with wr_valid, which keeps the settle decision off its load enable.
   always_comb begin
     write_valid    = 1'b0;
     write_entry    = front_wr_entry;
@@ -1032,14 +1116,12 @@ module tss_scheduler
       wr_distance <= '0;
       wr_stop     <= 1'b0;
     end else begin
-      wr_valid <= write_valid;
-      if (write_valid) begin
-        wr_entry    <= write_entry;
-        wr_state    <= write_state;
-        wr_tile     <= write_tile;
-        wr_distance <= write_distance;
-        wr_stop     <= write_stop;
-      end
+      wr_valid    <= write_valid;
+      wr_entry    <= write_entry;
+      wr_state    <= write_state;
+      wr_tile     <= write_tile;
+      wr_distance <= write_distance;
+      wr_stop     <= write_stop;
     end
   end
 
@@ -1069,7 +1151,7 @@ module tss_scheduler
     if (commit_fill && fill_head.last && fill_head.demand) begin
       sched_rsp_valid  = 1'b1;
       sched_rsp_tile   = fill_head.tile;
-      sched_rsp_status = (tile_error_q[fill_head.entry] || fill_head_bad) ? RSP_DATA_ERROR : RSP_OK;
+      sched_rsp_status = (fill_head_error || fill_head_bad) ? RSP_DATA_ERROR : RSP_OK;
     end
   end
 
@@ -1170,5 +1252,9 @@ module tss_scheduler
   assert property (@(posedge clk) disable iff (!rst_n || bist_active)
                    !fill_done_valid || (fill_track_q[fill_done_ptr_q].tile == fill_done_tile)
                                        && (fill_track_q[fill_done_ptr_q].record == fill_done_record));
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active)
+                   !drop_done_valid || ((front_q == FRONT_DROP) && (drop_done_tile == drop_tile_q)));
+  assert property (@(posedge clk) disable iff (!rst_n || bist_active)
+                   !(prefetch_load && demand_wait_q));
 
 endmodule

@@ -26,6 +26,9 @@ module tss_spill_packer
   output logic [2:0]        spill_done_record,
   output logic [1:0]        spill_done_resp,
 
+  output logic              drop_done_valid,
+  output logic [TILE_W-1:0] drop_done_tile,
+
   output logic              tb_req_valid,
   input  logic              tb_req_ready,
   output logic              tb_req_op,
@@ -129,6 +132,8 @@ module tss_spill_packer
   logic [1:0]        buffer_count_q;
   logic              buffer_pop;
   logic [DATA_W-1:0] macro_rdata;
+  logic [DATA_W-1:0] buffer_read_data;
+  logic              buffer_read_last;
 
   // BIST controls, registered near the macros
   logic              bist_mode_q;
@@ -167,6 +172,19 @@ module tss_spill_packer
       request_pending_q <= 1'b0;
     end
   end
+
+  // DROP handshake, for the scheduler
+  // The request register loads a new job only while it is empty, so the tile of a DROP still
+  // stands in it in the cycle after the handshake.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_done_valid <= 1'b0;
+    end else begin
+      drop_done_valid <= request_fire & tb_req_op;
+    end
+  end
+
+  assign drop_done_tile = tb_req_tile;
 
   // job slots, freed in order by B
   always_ff @(posedge clk) begin
@@ -353,10 +371,19 @@ module tss_spill_packer
     end
   end
 
+  // The bank selects are reset, so that no output is unknown after reset.
   always_ff @(posedge clk) begin
-    issued_bank_q <= read_bank_q;
+    if (!rst_n) begin
+      issued_bank_q <= 1'b0;
+      macro_bank_q  <= 1'b0;
+    end else begin
+      issued_bank_q <= read_bank_q;
+      macro_bank_q  <= issued_bank_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     issued_last_q <= read_record_end;
-    macro_bank_q  <= issued_bank_q;
     macro_last_q  <= issued_last_q;
   end
 
@@ -404,9 +431,27 @@ module tss_spill_packer
     end
   end
 
+  // The read pointer counts 0 to 2, and the unused code reads buffer 2.
+  always_comb begin
+    case (buffer_read_q)
+      2'd0: begin
+        buffer_read_data = buffer_data[0];
+        buffer_read_last = buffer_last_q[0];
+      end
+      2'd1: begin
+        buffer_read_data = buffer_data[1];
+        buffer_read_last = buffer_last_q[1];
+      end
+      default: begin
+        buffer_read_data = buffer_data[2];
+        buffer_read_last = buffer_last_q[2];
+      end
+    endcase
+  end
+
   assign w_valid = buffer_count_q != '0;
-  assign w_data  = buffer_data[buffer_read_q];
-  assign w_last  = buffer_last_q[buffer_read_q];
+  assign w_data  = buffer_read_data;
+  assign w_last  = buffer_read_last;
 
   // BIST controls
   always_ff @(posedge clk) begin

@@ -136,7 +136,9 @@ module tss_tap #(
   assign running_sync = status_sync[0];
   assign done_sync    = status_sync[1];
   assign aborted_sync = status_sync[2];
-  assign status_word  = {result_q, aborted_sync, done_sync, running_sync};
+  // Done is reported from the register that loads with the pass bits, so a
+  // capture never shows done with the result still cleared.
+  assign status_word  = {result_q, aborted_sync, done_seen_q, running_sync};
 
   // shared data register: 32 bits for IDCODE, 13 for status, 1 otherwise
   always_comb begin
