@@ -4,7 +4,9 @@ Asabra-TSS design review
 
 The plan was reviewed against the requirements before any design work, and
 every fault below was shown by a concrete failing case. DR-20 to DR-25 come
-from a second review of the plan. The fixes are part of the specification,
+from a second review of the plan. DR-26 and DR-27 are counterexamples of the
+message model (MSG-6 and MSG-7 in Ordering models), which changed the
+command ordering after the plan. The fixes are part of the specification,
 and a later change to the architecture is reviewed the same way.
 
 .. list-table::
@@ -193,8 +195,9 @@ and a later change to the architecture is reviewed the same way.
      - The 8-cycle read latency left out the request for tile-buffer room,
        a round trip that does not fit.
      - medium
-     - Room is granted in advance as credits counted in the block. The
-       latency is 7 cycles with the job handshake.
+     - Room is granted in advance as credits counted in the block. The fill
+       job is raised at E6 and ``m_axi_arvalid`` rises just after E7, so the
+       latency is 7 cycles.
      - latency run
    * - DR-24
      - After ``rst_n`` or a refused start, the BIST status reads running for
@@ -211,3 +214,24 @@ and a later change to the architecture is reviewed the same way.
      - A sticky ``cmd_err_lost`` bit, held until ``rst_n``, flags every
        later fill.
      - errors run
+   * - DR-26
+     - An OPEN misses, and its records need credits that the full tile
+       buffer cannot grant, because an open tile holds the room. The OPEN
+       holds the command stream while it waits, so the RELEASE or CLOSE that
+       would free the room never enters.
+     - high
+     - A demand OPEN short of credits is parked in a one-deep slot and the
+       stream moves on. Commands for the parked tile wait on its FILLING
+       entry, CONFIG waits for it, a second OPEN that needs credits waits
+       holding the stream, and no prefetch takes credits meanwhile.
+     - hazards run, message model
+   * - DR-27
+     - RELEASE A is taken while the spill side is busy, and OPEN A behind it
+       finds no bit set and is answered at once. The core writes A, and the
+       DROP of A reaches the tile buffer afterwards and discards the new
+       records.
+     - high
+     - A RELEASE holds the command stream until the tile buffer has accepted
+       its DROP on ``tb_req``. The spill packer reports each accepted DROP
+       to the scheduler.
+     - hazards run, message model

@@ -9,7 +9,7 @@ on the south and south-west. This document gives what a partner or a
 testbench sees at those ports. The specification describes the design behind
 them and derives its sizes.
 
-All sizes below are for the block as built, with ``TILE_ENTRIES`` = 32.
+All sizes below are for the block as built, with ``TILE_ENTRIES`` = 48.
 
 .. list-table:: Sizes seen at the ports
    :header-rows: 1
@@ -19,10 +19,10 @@ All sizes below are for the block as built, with ``TILE_ENTRIES`` = 32.
      - Value
      - Meaning
    * - ``TILE_ENTRIES``
-     - 32
+     - 48
      - Tiles the block tracks at once (open, closed, spilling or filling).
    * - ``MAX_OPEN``
-     - 30
+     - 46
      - Tiles that may be open at once (``TILE_ENTRIES`` - 2).
    * - ``FAIL_ENTRIES``
      - 8
@@ -36,6 +36,14 @@ All sizes below are for the block as built, with ``TILE_ENTRIES`` = 32.
    * - Credit limit
      - 255
      - KB of tile-buffer room that may be granted and not yet used.
+   * - Spill records in flight
+     - 8
+     - Records requested on ``tb_req`` whose B response has not yet been
+       taken.
+   * - Fill records in flight
+     - 8
+     - Records whose AR has been sent and whose last beat the tile buffer
+       has not yet taken.
 
 
 Clocks and resets
@@ -69,7 +77,7 @@ Clocks and resets
    * - ``trst_n``
      - in
      - 1
-     - Reset of the TAP, active low, asserted asynchronously.
+     - Reset of the TAP, active low, sampled on the rising edge of ``tck``.
      - south-west
 
 Every functional port belongs to ``clk`` and is sampled or changes on its
@@ -90,8 +98,10 @@ A valid raised early simply waits for its ready.
 After reset the block clears its spill bitmap, which takes 256 cycles, and
 ``cmd_ready`` stays low until the clear ends. The credit count starts at 0.
 
-``trst_n`` must be held low for at least 2 rising edges of ``tck``, with
-``tck`` running. It is also held low in scan shift and capture.
+``trst_n`` is a synchronous reset. It must be held low for at least 2
+rising edges of ``tck``, with ``tck`` running, so the tester gives ``tck``
+pulses while ``trst_n`` is low. It is also held low in scan shift and
+capture. Without ``tck`` edges the TAP is not reset.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -108,10 +118,12 @@ After reset the block clears its spill bitmap, which takes 256 cycles, and
        run. The TAP must write start 0 and then 1.
    * - ``trst_n`` alone
      - Traffic on every functional port goes on. The start bit and the
-       ``tck`` copy of the pass bits are cleared. A BIST run in progress
-       finishes, and its pass bits are loaded when its done is seen in
-       ``tck``. After ``trst_n`` the pass bits of a run that had already
-       finished are loaded again once its done is seen.
+       ``tck`` copy of the pass bits are cleared, and status reads show
+       done 0 until the synchronized done is high again. The pass bits are
+       then loaded again. This holds for a run in progress, when it
+       finishes, and for a run that had already finished before
+       ``trst_n``, whose pass bits the block still holds. For the finished
+       run, done reads 1 again within three ``tck`` cycles of the release.
 
 
 Handshakes
@@ -301,11 +313,20 @@ CLEAR_ERROR clears ``cmd_err_valid`` and the status fields to 0. It leaves
 
 Commands are taken in order. A command that must wait is held inside the
 block, and every command behind it waits too. The block may take one further
-command into its input buffer before ``cmd_ready`` falls. The block answers at
-most one command per cycle. Answers for one tile come in command order, and
-a CONFIG answer comes after the answers of every command ahead of it.
-Answers to OPENs of different tiles may come in any order, since an OPEN
-whose records are being read does not hold up the commands behind it.
+command into its input buffer before ``cmd_ready`` falls, and that command
+takes effect in order, after the waiting one. A RELEASE waits in this way
+until the tile buffer has accepted its DROP on ``tb_req``. An OPEN whose
+tile buffer room (credits) is short is the one exception. It is parked
+inside the block, and the commands behind it go on, except a CONFIG, which
+waits until the parked OPEN is answered, and a further OPEN that needs
+credits, which waits until the parked OPEN has its credits and has issued
+its reads. At most one OPEN is parked at a time.
+
+The block answers at most one command per cycle. Answers for one tile come
+in command order, and a CONFIG answer comes after the answers of every
+command ahead of it. Answers to OPENs of different tiles may come in any
+order, since an OPEN whose records are being read, or that is parked for
+credits, does not hold up the commands behind it.
 
 .. list-table:: Answer status
    :header-rows: 1
@@ -460,7 +481,7 @@ Tile-buffer port
    * - ``tb_evict_ready``
      - out
      - 1
-     - The block has picked a victim for the request.
+     - The block has sent the first SPILL request of a victim.
      - west
    * - ``tb_credit``
      - in
@@ -566,7 +587,9 @@ size. The tile buffer must then send that record's beats on ``tb_spill`` in
 raster order, with ``tb_spill_last`` high on exactly the last one. Records
 follow in request order, and the block sends the next request before the
 current record ends, so the tile buffer should take a request while it
-sends the previous record. A victim's records are requested in order 0 to 7.
+sends the previous record. Up to eight records can be requested and not yet
+written (the spill records in flight above). A victim's records are
+requested in order 0 to 7.
 The tile buffer must send spill beats whatever state its fill side is in.
 
 Spills are not only started by ``tb_evict``. The block also evicts a tile
@@ -599,11 +622,16 @@ without an error.
 Eviction
 --------
 
-A handshake on ``tb_evict`` picks one victim among the closed tiles. The
-victim's SPILL requests follow on ``tb_req``. While no tile is closed,
-``tb_evict_ready`` stays low until one is. A tile buffer that needs room
-while the command stream is stalled must evict rather than wait for a CLOSE,
-because the CLOSE may be behind the stalled command.
+A handshake on ``tb_evict`` completes when the first SPILL request of a
+victim, picked among the closed tiles, is sent on ``tb_req``; the rest of
+the victim's SPILL requests follow. While no tile is closed,
+``tb_evict_ready`` stays low until one is. If an OPEN stops the victim's
+spill before its first request, the eviction stays pending and another
+closed tile is picked. An OPEN parked for credits does
+not stall the stream, so a CLOSE or RELEASE behind it can still free room.
+A tile buffer that needs room while the command stream is stalled for
+another reason must evict rather than wait for a CLOSE, because the CLOSE
+may be behind the stalled command.
 
 
 AXI4 master
@@ -753,9 +781,11 @@ Each record moves as exactly one burst, and no burst crosses a 4 KB
 boundary. Writes use ID 0 and reads ID 1, so the fabric returns each
 direction's responses in issue order. The fabric must not return a B or R
 that was not asked for, and must set ``m_axi_rlast`` on exactly the last beat
-of each burst. The block keeps several bursts outstanding in each direction.
-Their number is bounded only by the table entries and the credits, and the
-fabric throttles with its readies. The AXI4 channel dependencies hold, so the
+of each burst. The block keeps several bursts outstanding in each direction,
+at most eight writes and eight reads (the records in flight at the top of
+this document). The bound comes from the block's job tracking, not from the
+number of tiles it tracks, and the fabric throttles with its readies. The
+AXI4 channel dependencies hold, so the
 block may offer W beats before the AW handshake of their burst.
 
 Addresses
@@ -949,7 +979,10 @@ while the block is busy is refused, which sets aborted and leaves the
 functional state untouched. An accepted run clears done and aborted, sets
 running, and runs March C- on all ten macros at once. At the end it sets done
 and loads the pass bits, which reach the TAP when done is seen in ``tck``.
-The status levels lag the ``clk`` side by up to three ``tck`` cycles.
+The status levels lag the ``clk`` side by up to three ``tck`` cycles. The
+pass bits are loaded one ``tck`` cycle after done first reads 1, so a
+Capture-DR in that cycle may still show them cleared. Every later read shows
+the loaded bits.
 
 BIST overwrites the macros. At the end of a run the block empties its tile
 table, its prefetch queue and its failed-record table, and clears the spill
@@ -979,12 +1012,13 @@ or one resource. Where the order is free, either outcome passes.
    * - OPEN of a closed tile
      - The tile is opened without traffic and answered OK.
    * - OPEN during a spill of that tile
-     - The OPEN waits and stops the spill at the next record boundary. Some
-       first records of the tile, possibly none, have been spilled. When
-       their B responses have returned, the OPEN is carried out from the
-       start and reads back exactly those records. The records never
-       requested stay in the tile buffer. How many records were spilled is
-       free.
+     - The OPEN waits and stops the spill at the next record boundary. No
+       further SPILL request of the tile is sent, but every record already
+       requested on ``tb_req`` is still written. So some first records of the
+       tile, possibly none and possibly all eight, are spilled. When their B
+       responses have returned, the OPEN is carried out from the start and
+       reads back exactly those records. The records never requested stay in
+       the tile buffer. How many records were spilled is free.
    * - OPEN during a prefetch of that tile
      - The OPEN waits and causes no reads of its own. When the tile buffer
        has taken the prefetch's last beat, the OPEN is answered OK. An error
@@ -1003,6 +1037,12 @@ or one resource. Where the order is free, either outcome passes.
      - The tile is closed and retired, and DROP is sent.
    * - RELEASE of a tile the block does not know, or a second RELEASE
      - Only DROP is sent.
+   * - RELEASE followed by an OPEN of the same tile
+     - The OPEN is not carried out until the tile buffer has accepted the
+       DROP on ``tb_req``, so the DROP always comes before the OPEN's answer
+       and never discards records written after it. This holds while the
+       spill side is busy too, since the DROP waits behind SPILL requests
+       already queued.
    * - ``tb_evict`` with no closed tile
      - ``tb_evict_ready`` stays low until a tile is closed by CLOSE or by a
        finished prefetch.
@@ -1021,11 +1061,23 @@ or one resource. Where the order is free, either outcome passes.
        With no closed tile it waits until one exists. The stream is held
        meanwhile.
    * - OPEN waiting for credits
-     - Holds the stream. Room can then come only from evictions, so the tile
-       buffer must evict through ``tb_evict``. A demand OPEN takes credits
-       before any prefetch.
-   * - CONFIG with spills or fills in flight
-     - Held until none is left and no AXI transaction is outstanding, then
+     - The OPEN is parked and the stream goes on. CLOSE, RELEASE and
+       PREFETCH behind it are carried out, and a CLOSE, RELEASE or OPEN of
+       the parked tile waits until the OPEN is answered, holding the stream.
+       No prefetch takes credits while the OPEN waits, and the OPEN takes
+       its credits as soon as the count covers its records.
+   * - Second OPEN that needs credits while one is parked
+     - Waits, holding the stream, until the parked OPEN has taken its
+       credits and issued its reads. Room can then come only from evictions,
+       so the tile buffer must evict through ``tb_evict``. When no tile is
+       closed, nothing can be evicted, so the command source must send the
+       CLOSE or RELEASE that frees room ahead of such an OPEN.
+   * - OPEN parked for credits and a prefetch that already holds credits
+     - The prefetch keeps issuing its reads. Its credits were taken before
+       the OPEN was parked.
+   * - CONFIG with spills or fills in flight, or an OPEN parked
+     - Held until none is left, the parked OPEN is answered and no AXI
+       transaction is outstanding, then
        checked and applied. Whether queued prefetches start before it is
        applied is free, and the refusal rules use the state at that moment.
    * - B or R not OKAY

@@ -253,8 +253,20 @@ counterexample that shows what happens without it.
     committed in the same cycle. A spill may then settle in the cycle its
     last B is committed (PIPE-4).
 
-Rule 6 needs the spill packer to report when the tile buffer has accepted a
-DROP, since its completions cover SPILL jobs only.
+Rules 5 and 6 came from MSG-6 and MSG-7 and changed the design after the
+plan. Both are now in the RTL. For rule 5 the scheduler parks a demand OPEN
+that is short of credits in a one-deep credit-wait slot and lets the stream
+go on. For rule 6 the spill packer reports to the scheduler each DROP that
+the tile buffer accepts, since its completions cover SPILL jobs only, and
+the scheduler holds the stream behind a RELEASE until that report.
+
+The RTL's rule 5 differs from the model's in two details. The model holds
+every later OPEN while a demand fill waits for credits, and the RTL holds
+only a later OPEN that needs credits, so an OPEN of a tile that is open,
+closed or has nothing spilled passes the parked one. And the model holds a
+later OPEN before it takes an entry, while the RTL finds out that the OPEN
+needs credits only after its bitmap read, so the waiting OPEN already holds
+its entry as FILLING. Neither detail is checked by the models.
 
 
 Counterexamples
@@ -307,13 +319,13 @@ become a case for the bench. The numbered steps are in
      - messages 6
      - A demand fill waiting for credits holds the stream, so the RELEASE
        that would free room never enters.
-     - DR-05
-     - the limits run
+     - DR-26
+     - the hazards run
    * - MSG-7
      - messages 7
      - RELEASE A, then OPEN A is answered and written before DROP A reaches
        the tile buffer.
-     - new
+     - DR-27
      - the hazards run
    * - MSG-8
      - messages_wide 8
@@ -346,9 +358,12 @@ become a case for the bench. The numbered steps are in
      - DR-02
      - the hazards run
 
-MSG-7 is not a case of the design review. The models found it, and rule 6
-closes it. MSG-6 is a variant of DR-05 in which the stream, not the read
-channel, is held.
+MSG-6 and MSG-7 were not cases of the plan's design review. The models
+found them, and they are recorded as DR-26 and DR-27. MSG-6 is a variant of
+DR-05 in which the stream, not the read channel, is held. Both are fixed in
+the RTL by rules 5 and 6 and are cases of the bench's hazards run. The
+testbench document lists which parts of MSG-6 the bench drives, since it
+does not model a tile buffer whose room is freed by DROP.
 
 The faults are kept in the models behind the constant ``FAULT``, which is 0
 for the rules as specified. ``make model-faults`` sets each value in turn
@@ -372,3 +387,8 @@ What the models leave out
   which the message model covers, and the free-entry search, since it has
   as many entries as tiles.
 - Liveness under fairness, as noted above.
+- The two details in which the RTL's credit-wait slot differs from rule 5,
+  as described under Rules that the models decided.
+- In the pipeline model, the exact cycles of the RTL after the bitmap bits
+  (job choice, address add, job handshake into the AR register). They hold
+  no table state, and the model has a single address stage for them.
