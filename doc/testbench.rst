@@ -56,9 +56,11 @@ registers, a view of each tile's entry (free, open, closed, spilling,
 filling by demand or by prefetch), the spill bits with the pixel and scratch
 counts, the DRAM image (which version of each record was written where),
 the tile buffer's contents, the failed-record table, the sticky error
-status, the credits granted and used, and the answers still owed. Commands
-are applied in stream order at their handshake, which is the order in which
-the block carries them out.
+status, the credits granted, used and reserved by fills, the RELEASEs whose
+DROP is still owed, and the answers still owed. Commands are applied in
+stream order at their handshake, which is the order in which the block
+carries them out. An OPEN parked for credits has already taken its entry,
+so the commands that pass it find its tile filling.
 
 .. list-table:: Checks at each transfer
    :header-rows: 1
@@ -73,8 +75,9 @@ the block carries them out.
        order 0 to 7 with the configured size, and a spilling tile never
        starts again at record 0.
    * - DROP request
-     - A RELEASE asked for it, and it reaches the tile buffer before the
-       answer to any later OPEN of the tile.
+     - A RELEASE asked for it, and DROPs come in the order of their
+       RELEASEs. Until the DROP is taken the block takes at most one further
+       command (its input buffer) and answers no command behind the RELEASE.
    * - AW and W
      - Address from the address map, length, ID 0, size 5, INCR, cache and
        protection, 32-byte alignment and no 4 KB crossing. Each W beat is
@@ -89,7 +92,9 @@ the block carries them out.
        spilled and not already being read, the tile is being opened or
        sits in the prefetch queue untracked, records of a tile come in
        ascending order, at most four prefetched tiles fill at once, and the
-       room of every read so far was granted on ``tb_credit``.
+       room of every read so far was granted on ``tb_credit``. At the first
+       read of a fill, the room granted and not yet used or taken by another
+       fill covers every spilled record of the tile.
    * - R
      - The first response other than OKAY in a burst raises a READ error.
    * - fill beat
@@ -177,18 +182,20 @@ complete and every tile released.
        spilled, and each is opened alone with credits already granted.
      - DR-23
    * - hazards
-     - With random stalls: no credits while a demand OPEN waits behind
-       three queued prefetches, then exactly its room. A prefetch short of
-       room while a demand OPEN needs the same room. Six tiles with
+     - With random stalls: an OPEN parked for credits with CLOSE, RELEASE,
+       a second OPEN and a CONFIG behind it (see Ordering cases). No credits
+       while a demand OPEN waits behind three queued prefetches, then
+       exactly its room. A prefetch short of room while a demand OPEN needs
+       the same room. Six tiles with
        distances 10, 200, 50, 200, 255 and 3 evicted four at once, then two.
        An OPEN after each record of a spill. An OPEN at four points of a
        prefetch. The same tile opened twice. An OPEN at eight offsets around
        the pick of its own tile. An OPEN at twelve offsets around the last
        B of a spill, whose eight B responses come back to back on one bitmap
-       word. RELEASE then OPEN while the spill side is held. RELEASE of a
-       spilled tile, then OPEN, a new spill and a fill of the new data.
-     - DR-01, DR-02, DR-03, DR-05, DR-20, DR-22; MSG-1, MSG-2, MSG-7,
-       PIPE-1 to PIPE-4, MSG-3 in part
+       word. RELEASE then two OPENs while the spill side is held. RELEASE of
+       a spilled tile, then OPEN, a new spill and a fill of the new data.
+     - DR-01, DR-02, DR-03, DR-05, DR-20, DR-22, DR-26, DR-27; MSG-1,
+       MSG-2, MSG-4, MSG-5, MSG-6, MSG-7, PIPE-1 to PIPE-4, MSG-3 in part
    * - config
      - With random stalls: fourteen illegal packets, each refused with a
        CONFIG error. A round trip through DRAM under the old map, then new
@@ -258,6 +265,81 @@ After ``trst_n`` around the done crossing, the status must read done with
 the pass bits of the run, since the ``tck`` copy loads again when done is
 seen (the specification, section Clocks and resets).
 
+Ordering cases
+--------------
+
+Each counterexample of the ordering models is a case of the hazards or
+limits run, named by its number in a comment at the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Case
+     - Run
+     - What the bench does and checks
+   * - MSG-1, PIPE-2
+     - hazards
+     - An OPEN of the victim at eight offsets around its pick, with a
+       second closed tile of lower rank. Either the spill goes first and
+       the tile is filled back, or the OPEN wins, no SPILL of the tile
+       follows and the eviction must spill the second tile within 400
+       cycles.
+   * - MSG-2
+     - hazards
+     - Evictions back to back. A spilling tile is never picked again and no
+       record is requested twice (model checks at every SPILL request).
+   * - MSG-3
+     - hazards
+     - An OPEN at four points of a prefetch of the same tile, answered after
+       the prefetch's last beat with no reads of its own.
+   * - MSG-4
+     - hazards
+     - A spilled tile is queued as a prefetch, which waits at the head with
+       no credits. An OPEN of the tile is then parked, and a RELEASE behind
+       it must send its DROP within 400 cycles. Only then is the room
+       granted, and the tile is read once, as a demand fill.
+   * - MSG-5
+     - hazards, every run
+     - No read while credits are short (checked by the run), and at the
+       first read of every fill the unreserved room covers all the tile's
+       spilled records (checked by the model).
+   * - MSG-6
+     - hazards
+     - With no credits, the OPEN of a tile stops its own spill and waits
+       for the room of the records that reached DRAM. Behind it a RELEASE
+       must send its DROP within 400 cycles, and a CLOSE must make its tile
+       a victim that a ``tb_evict`` spills within 600 cycles. Only then is
+       exactly the missing room granted. Next, with a parked OPEN, a second
+       OPEN that needs credits must hold a RELEASE behind it for 400 cycles.
+       Once the first has its room, the second is parked and the RELEASE is
+       carried out. An OPEN of a closed tile sent then passes the parked
+       OPEN and is answered, and a CONFIG behind it stays unanswered until
+       the parked OPEN is answered.
+   * - MSG-7
+     - hazards
+     - RELEASE of a closed tile, OPEN of the same tile and OPEN of another
+       closed tile, with W held so that the DROP waits behind a spill. The
+       model checks that at most one command is taken behind the RELEASE
+       and nothing behind it is answered before the DROP.
+   * - MSG-8
+     - limits
+     - OPENs of an unknown and of a closed tile at ``MAX_OPEN`` open tiles,
+       both refused.
+   * - PIPE-1
+     - hazards
+     - An OPEN after each record of a spill, reading back exactly the
+       records that reached DRAM.
+   * - PIPE-3, PIPE-4
+     - hazards
+     - Eight B responses back to back on one bitmap word, with an OPEN at
+       twelve offsets around the last one.
+
+The bench has no model of tile-buffer room. In MSG-4 and MSG-6 the run
+stands in for it, granting room only after the DROP that frees it has been
+seen on ``tb_req``. A tile buffer that would grant room on its own after a
+DROP is not modelled.
+
 Figures
 =======
 
@@ -300,12 +382,12 @@ that the write and read windows overlap.
 What is not covered
 ===================
 
-The ordering counterexamples MSG-4, MSG-5 and MSG-6 are covered only in
-part, by the no-credit and room cases of the hazards run: the bench does
-not model a tile buffer whose room is freed by DROP. A CLOSE or RELEASE
-that waits on a spill or a prefetch of its tile is not driven, and neither
-is a PREFETCH racing an OPEN when a record comes back flagged, because the
-answer is then free and the model does not decide it. The random traffic of
-the resets run keeps away from these cases too. The scan ports are held at
-0, and a register behind a closed clock gate is seen only through the port
+The deadlock of MSG-4 and MSG-6 is not reproduced as such, because room is
+granted by the run and not by a tile-buffer model. A CLOSE or RELEASE of
+the parked tile itself, which must wait for its answer, is not driven. A CLOSE or RELEASE that
+waits on a spill or a prefetch of its tile is not driven, and neither is a
+PREFETCH racing an OPEN when a record comes back flagged, because the answer
+is then free and the model does not decide it. The random traffic of the
+resets run keeps away from these cases too. The scan ports are held at 0,
+and a register behind a closed clock gate is seen only through the port
 behaviour after ``rst_n``.
