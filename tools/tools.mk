@@ -40,3 +40,18 @@ define prove
 	  || { tail -20 eqcheck.log; exit 1; }
 	@tail -1 $(3)/eqcheck.log
 endef
+
+# every bench run in the simulator, four-state: $(call simulate,OUT_DIR)
+# SIM_RUNS holds the runs' plusargs with commas for blanks. The clock gate is
+# the kit's cell, so its model comes from the installed platform.
+define simulate
+	@mkdir -p $(1)
+	@failed=0; for run in $(SIM_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); log=$(1)/$$(echo $$run | tr -d '+' | tr '=,' '__').log; \
+	  poppy sim --timescale 1ns/1ps -I tb $(SIM_FILES) \
+	    -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    --top tss_tb $$args +period_ns=1.25 > $$log 2>&1; \
+	  printf '%-26s %s\n' "$$args" "$$(tail -1 $$log)"; \
+	  tail -1 $$log | grep -qx "BENCH PASS" || failed=1; \
+	done; exit $$failed
+endef
