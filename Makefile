@@ -14,11 +14,17 @@ export RESULTS_DIR   = $(FLOW_DIR)
 export SYNTH_NETLIST = $(SYNTH_DIR)/tss.v
 LOAD         = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 
-.PHONY: ci synth floorplan power_grid scan_swap place scan_stitch equiv early \
+.PHONY: sim ci synth floorplan power_grid scan_swap place scan_stitch equiv early \
         check_floorplan check_floorplan_faults signoff_quick clean
 .DELETE_ON_ERROR:
 
 ci: signoff_quick scan_stitch equiv early check_floorplan check_floorplan_faults
+
+# every bench run in the simulator, from the runs listed in design.json
+SIM_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+SIM_RUNS  = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+sim:
+	$(call simulate,build/sim)
 
 # ordering models, outside CI
 include model/model.mk
