@@ -41,6 +41,16 @@ design area (standard cells, taps and macros) at the last stage reached.
      -
      -
      - 16,274
+   * - ci-cc46560
+     - cc46560
+     - 48
+     - scan stitch
+     - +1.4
+     - 0
+     - -4.5
+     -
+     -
+     - 16,292
 
 Cell counts
 -----------
@@ -66,11 +76,19 @@ Cell counts
      - 39,895
      - 9,543
      - 50.1%
+   * - ci-cc46560
+     - 37,554
+     - 9,617
+     - 40,082
+     - 9,552
+     - 50.2%
 
 trial-32 ran on the working tree a few minutes before commit dd8c095, while
 the datapath units were still being committed, so it cannot be repeated
 exactly from a commit. trial-48 is the CI flow on a clean checkout of
-b71c4b0.
+b71c4b0. ci-cc46560 is the CI flow on a clean checkout of cc46560, after
+the ordering fixes; it lost 13 ps of margin on ``u_addr_gen.pitch_triple_q``
+(the registered ``3 * PITCH``), which those fixes did not touch.
 
 The records of the runs that decided something:
 
