@@ -96,7 +96,7 @@ var
   core  : array [tile_t] of core_state_t;
   ghost : word_t;
 
--- helpers
+-- shared functions
 
 function spill_pending(e : entry_t) : boolean;
 begin

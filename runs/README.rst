@@ -92,4 +92,4 @@ the ordering fixes; it lost 13 ps of margin on ``u_addr_gen.pitch_triple_q``
 
 The records of the runs that decided something:
 
-* `Trial placement <trial_placement.rst>`_ (trial-32 and trial-48).
+* Trial placement (trial-32 and trial-48).

@@ -1,6 +1,6 @@
 # Asabra-TSS
 
-Asabra-TSS is the tile-memory spill and prefetch scheduler of a mobile GPU's shader core. When a tile's records overflow the tile buffer, it evicts them to DRAM over a 256-bit AXI4 master in a swizzled layout, and it reads them back ahead of the tile's next pass. It is built in ASAP7 at 800 MHz as one flat block with ten SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP. The specification is `doc/specification.rst` and the ports and registers are in `doc/interface.rst`.
+Asabra-TSS is the tile-memory spill and prefetch scheduler of a mobile GPU's shader core. When a tile's records overflow the tile buffer, it evicts them to DRAM over a 256-bit AXI4 master in a swizzled layout, and it reads them back ahead of the tile's next pass. It is built in ASAP7 at 800 MHz as one flat block with ten SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP. Its behaviour is set out in the Asabra-TSS specification and, port by port, in the interface document, both under `doc/`.
 
 <img src="runs/placed_small.png" alt="placed layout of tss" width="200">
 
@@ -41,4 +41,4 @@ The stages can also be run one at a time (`make synth`, `floorplan`, `power_grid
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off; it is configured in `signoff/tss.toml` with the locked limits in `signoff/tss.limits.toml`. Synthesis, layout, simulation and equivalence run on the tools listed in `tools/README.rst`, with their versions. OpenROAD, KLayout, Verilator, Rumur and the ASAP7 platform of the installed flow do the rest.
+The project needs the installed `signoff` command, which is its sign-off; it is configured in `signoff/tss.toml` with the locked limits in `signoff/tss.limits.toml`. Synthesis, layout, simulation and equivalence run on the tools described, with their versions, in the notes under `tools/`. OpenROAD, KLayout, Verilator, Rumur and the ASAP7 platform of the installed flow do the rest.
