@@ -202,9 +202,15 @@ module tss_residency
   assign old_bits = read_data[8*read_byte +: 8];
   assign new_bits = stage2_q.set ? (old_bits | stage2_q.mask) : (old_bits & ~stage2_q.mask);
 
+  // Write the byte back through constant selects. Yosys turns an indexed part-select on the left
+  // into a select with a negative base, and Verilator gets that wrong in the netlist Yosys writes.
   always_comb begin
     new_data = read_data;
-    new_data[8*read_byte +: 8] = new_bits;
+    for (int b = 0; b < 8; b++) begin
+      if (read_byte == 3'(b)) begin
+        new_data[8*b +: 8] = new_bits;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
