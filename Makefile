@@ -66,7 +66,7 @@ $(EQUIV_DIR)/passed: $(FLOW_DIR)/5_scan_stitch.odb
 
 # sign-off: the quick groups, and constraints and taps on the placed layout
 signoff_quick:
-	signoff run signoff/tss.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/quick
+	signoff run signoff/tss.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/quick
 
 early: $(FLOW_DIR)/5_scan_stitch.odb
 	signoff run signoff/tss.toml -j $(THREADS) --early $(FLOW_DIR)/5_scan_stitch.def --out $(SIGNOFF_DIR)/early
