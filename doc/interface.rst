@@ -979,10 +979,14 @@ while the block is busy is refused, which sets aborted and leaves the
 functional state untouched. An accepted run clears done and aborted, sets
 running, and runs March C- on all ten macros at once. At the end it sets done
 and loads the pass bits, which reach the TAP when done is seen in ``tck``.
-The status levels lag the ``clk`` side by up to three ``tck`` cycles. The
-pass bits are loaded one ``tck`` cycle after done first reads 1, so a
-Capture-DR in that cycle may still show them cleared. Every later read shows
-the loaded bits.
+The status levels lag the ``clk`` side by up to three ``tck`` cycles. Done
+reads 1 from the same ``tck`` edge that loads the pass bits, so a status that
+shows done always carries that run's pass bits. For the first four ``tck``
+cycles after the Update-DR that writes start 1, the status can still show
+the previous run's done and aborted bits (with the pass bits already
+cleared), because the new start has not yet crossed into ``clk`` and back. A
+test program must wait those four cycles, or until running or aborted
+changes, before it takes done as the end of the new run.
 
 BIST overwrites the macros. At the end of a run the block empties its tile
 table, its prefetch queue and its failed-record table, and clears the spill
