@@ -152,7 +152,7 @@ with ``0xDEADBEEF`` words where nothing was written. Bursts pair with their
 AW in order, so W may come before AW. It answers B two cycles after the
 last W beat and R three cycles after AR, one beat per cycle, or in stall
 mode with random ready and valid gaps and latencies. A run can hold B or R,
-hold ``wready`` low, and replace the response of a chosen B (or of every B)
+hold ``wready`` or ``arready`` low, and replace the response of a chosen B (or of every B)
 or of a chosen beat of a chosen read burst with SLVERR or DECERR. A write
 answered with an error is not stored.
 
@@ -234,14 +234,44 @@ complete and every tile released.
        bit placed.
      - DR-08, DR-09, DR-10
    * - bist
-     - A start while a spill is in flight (refused). A clean run. A stuck
-       bit in one macro of each type. ``rst_n`` after a failing run, in
-       mid-run, then ``trst_n`` in mid-run and after a run.
+     - A start while a spill is in flight (refused). A clean run. The start
+       bit is then written from 1 to 0, which must start nothing
+       (``cmd_ready`` stays high for 3,000 cycles and the status still
+       reads done with every pass bit), and from 0 to 1, after which the
+       next status read must show running. A stuck bit in one macro of
+       each type. ``rst_n`` after a failing run, in mid-run, then
+       ``trst_n`` in mid-run and after a run.
      - DR-09, DR-10, DR-24
+   * - mapping
+     - With 1 KB records, a round trip through DRAM under each of six
+       pitches (``0xFFFF8000``, ``0x55550000``, ``0xAAAA8000``,
+       ``0x96968000``, ``0x800000`` and ``0x18000``) for tiles in rows
+       0, 85, 42, 127, 27 and 100. These rows put every base-4 digit value
+       at every digit of the row number, and the pitches set every bit of
+       the row product's multiples, three times the pitch included. A
+       96 KB pitch is shorter than one row of records, so only row 127 is
+       used with it.
+     -
+   * - table
+     - With one tile open throughout, an eviction is asked just before the
+       OPEN of its only closed tile, at eight offsets. Where the OPEN wins,
+       the eviction stays owed, and no open tile may be spilled for it. A
+       spill stopped by an OPEN leaves a partial fill, after which a
+       PROTOCOL error must still carry record 0. A prefetch is held on
+       ``arready`` while an OPEN of another spilled tile overtakes it, and
+       the prefetch's first read returns SLVERR: the OPEN is answered OK.
+       This is done four times, with 0 to 3 tiles held open beforehand so
+       that the OPEN's tile takes a different entry each time. An OPEN
+       right behind a CLOSE of its tile, and an OPEN of a tile issued from
+       8 beats before to 5 cycles after the last fill beat of its prefetch,
+       at 14 points. Last, all 48
+       entries hold closed tiles, and every tile is opened and closed
+       again, with no transfer on ``tb_req``, AW or AR.
+     - DR-12
 
 The hazards and resets runs are also listed with a second seed, so the
-stall patterns and the reset points differ. All runs take about 15 seconds
-together in Verilator.
+stall patterns and the reset points differ. All twelve runs take under
+30 seconds together in Verilator.
 
 Resets
 ------
@@ -391,3 +421,35 @@ is then free and the model does not decide it. The random traffic of the
 resets run keeps away from these cases too. The scan ports are held at 0,
 and a register behind a closed clock gate is seen only through the port
 behaviour after ``rst_n``.
+
+Mutants
+-------
+
+The sign-off mutants check, run in CI on the twelve runs, caught 29 of 30
+mutants drawn over all modules and 16 of 20 in control logic (from a run in a clean clone
+with this bench and the RTL of caf6b5e). These survived, and no
+test catches them yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run shows it
+   * - A packer's buffer clock gate with its clock inverted
+     - At zero delay the buffer captures half a cycle early, but it is never
+       read in the cycle it is loaded and the macro data is stable all
+       cycle. This is reasoning, not a proof.
+   * - The same-cycle write bypass of the hazard compare stuck at no match
+     - An OPEN right behind a CLOSE and an OPEN at 14 points around the last
+       fill beat of its own prefetch both pass with the mutant in. No cycle
+       was found where a compare meets a write that keeps the tile, so
+       whether it can be seen at the ports is still open.
+   * - The reset value of the BIST engine's settle counter
+     - The early start pulse falls in the bitmap clear and is refused, which
+       shows as aborted, as a reset already does.
+   * - Bit 2 of the held response opcode
+     - The opcode changes only while ``cmd_rsp_valid`` is low, where the
+       interface gives it no meaning.
+   * - The reset of the scheduler's fill address register
+     - The address is loaded with its valid bit, and the AXI address
+       register behind it is reset.
