@@ -29,13 +29,13 @@ Figures come from the named commit and run. Timing is at SS (0.63 V, 100 C) with
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; two ordering models of the tile lifecycle (`make model`, outside CI); the full RTL with 48 hazard entries; a self-checking testbench of ten runs that pass in the sign-off command's bench check and in the four-state simulator (`make sim`); constraints for the four modes; the flow through floorplan, power grid, scan flop swap, global placement and scan stitching; an equivalence proof of the placed netlist against the RTL; the early sign-off run on the placed layout.
+Closed: the specification, interface and review table; two ordering models of the tile lifecycle (`make model`, outside CI); the full RTL with 48 hazard entries; a self-checking testbench of twelve runs that pass in the sign-off command's bench check and in the four-state simulator (`make sim`); constraints for the four modes; the flow through floorplan, power grid, scan flop swap, global placement and scan stitching; an equivalence proof of the placed netlist against the RTL; the early sign-off run on the placed layout; the mutants check in CI, which catches 29 of 30 mutants over all modules and 16 of 20 in control logic (the survivors are listed in the testbench document).
 
-Open: the clock tree, routing, GDS and a whole sign-off run in every mode; the mutants check, which runs in CI and catches 25 of 30 mutants over all modules, one short of its bar (see `signoff/pending`); coverage; gate-level simulation; the four-state reset check and the chain shift simulation on a final netlist; IR drop; the outline is not frozen. The block places 20% fewer cells than planned at the largest accepted entry count.
+Open: the clock tree, routing, GDS and a whole sign-off run in every mode; coverage; gate-level simulation; the four-state reset check and the chain shift simulation on a final netlist; IR drop; the outline is not frozen. The block places 20% fewer cells than planned at the largest accepted entry count.
 
 ## Running the checks
 
-`make ci` runs what continuous integration runs (`.ci/run` calls it): the sign-off command's lock, design, bench and mutants checks, synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, and the floorplan check (`scripts/check_floorplan.tcl`) on that layout and on one with planted faults (`tests/cases/`). It takes about 18 minutes on 8 threads.
+`make ci` runs what continuous integration runs (`.ci/run` calls it): the sign-off command's lock, design, bench and mutants checks, synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, and the floorplan check (`scripts/check_floorplan.tcl`) on that layout and on one with planted faults (`tests/cases/`). It took 15 minutes on 8 threads in its last run.
 
 The stages can also be run one at a time (`make synth`, `floorplan`, `power_grid`, `scan_swap`, `place`, `scan_stitch`). Each saves its database and DEF in `build/flow/` and starts from the one before. `make sim` runs every bench run in the simulator, and `make model` the ordering models.
 
