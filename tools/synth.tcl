@@ -26,6 +26,16 @@ set_design_rules -same_polarity
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# rst_n budget
+# We time rst_n from a virtual clock of the core period in place of its bound,
+# because gatesyn gives a set_max_delay -ignore_clock_latency from an unclocked
+# port no time at all, whatever its value. It then judged clk out of reach
+# (FLOW-042) and let every path miss. Both forms count from the clock edge at
+# the registers, and layout and sign-off keep the bound.
+unset_path_exceptions -from [get_ports rst_n]
+create_clock -name rst_n_budget -period [get_property [get_clocks clk] period]
+set_input_delay -clock rst_n_budget -max 0 [get_ports rst_n]
+
 synthesize -stages $out/stages
 report_results
 report_cell_usage > $out/cells.txt

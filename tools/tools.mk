@@ -41,6 +41,9 @@ define prove
 	@tail -1 $(3)/eqcheck.log
 endef
 
+# kit cells that the RTL instantiates: the clock gate, and the reset select
+RTL_CELL_MODELS = asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
 # every bench run in the simulator, four-state: $(call simulate,OUT_DIR)
 # SIM_RUNS holds the runs' plusargs with commas for blanks. The clock gate is
 # the kit's cell, so its model comes from the installed platform.
@@ -49,9 +52,18 @@ define simulate
 	@failed=0; for run in $(SIM_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); log=$(1)/$$(echo $$run | tr -d '+' | tr '=,' '__').log; \
 	  poppy sim --timescale 1ns/1ps -I tb $(SIM_FILES) \
-	    -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    $(addprefix -v $(PLATFORM_DIR)/verilog/stdcell/,$(RTL_CELL_MODELS)) \
 	    --top tss_tb $$args +period_ns=1.25 > $$log 2>&1; \
 	  printf '%-26s %s\n' "$$args" "$$(tail -1 $$log)"; \
 	  tail -1 $$log | grep -qx "BENCH PASS" || failed=1; \
 	done; exit $$failed
 endef
+
+# one run of a bench of the scan and reset checks, with its log:
+# $(call simulate_bench,TOP,FILES,LIBRARIES,PLUSARGS,LOG)
+# Libraries are read with -v, so only the cells in use are elaborated. A gate
+# netlist runs from X without its specify blocks. The exit status is the
+# simulator's, and a recipe reads the verdict from the log's last line.
+SIM_THREADS ?= 4
+simulate_bench = poppy sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) -I tb/scan \
+  $(2) $(addprefix -v ,$(3)) --top $(1) $(4) > $(5) 2>&1
