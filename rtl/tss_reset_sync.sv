@@ -21,6 +21,22 @@ module tss_reset_sync (
   end
 
   // In shift and capture the reset comes straight from the pin, so the tester controls it.
-  assign rst_n_sync = test_mode ? rst_n : stage2_q;
+  // The select is built from kit cells because synthesis maps a plain mux with a
+  // consensus term (rst_n & stage2_q) that lets the pin reach every register in
+  // functional mode, where only these two flops may see it.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (stage2_q),
+    .Y  (rst_n_sync)
+  );
 
 endmodule
