@@ -6,7 +6,7 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(CHECK_DEF)
 
-# a known fault from tests/cases, for the check's own failing run
+# a known fault from tests/cases, for the check's own failing runs
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
   source $::env(CHECK_EDIT)
 }
@@ -14,6 +14,7 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
+set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL) eq "1"}]
 set failures 0
 
 proc result {ok text} {
@@ -27,6 +28,42 @@ proc result {ok text} {
 
 proc um {value} {
   expr {$value / double($::dbu)}
+}
+
+# up to four examples for a result line
+proc some {items} {
+  if {[llength $items] == 0} {
+    return ""
+  }
+  set text ": [join [lrange $items 0 3] {, }]"
+  if {[llength $items] > 4} {
+    append text ", ..."
+  }
+  return $text
+}
+
+proc file_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# layers
+# Every rule below names layers by routing level, so a technology without
+# exactly M1 to M9 at levels 1 to 9 stops the check here.
+for {set level 1} {$level <= 9} {incr level} {
+  set layer [$tech findLayer M$level]
+  if {$layer eq "NULL" || [$layer getRoutingLevel] != $level} {
+    puts "FAIL  routing layer M$level at level $level"
+    puts "floorplan check: cannot run"
+    exit 1
+  }
+}
+if {[llength [$block getInsts]] == 0 || [llength [$block getBTerms]] == 0} {
+  puts "FAIL  the layout holds cells and pins"
+  puts "floorplan check: cannot run"
+  exit 1
 }
 
 # outline
@@ -45,81 +82,192 @@ set keepout_box [list [expr {[$die xMax] - round($keepout * $dbu)}] [expr {[$die
 set overlap_x [expr {max(0, [$core xMax] - [lindex $keepout_box 0])}]
 set overlap_y [expr {max(0, [$core yMax] - [lindex $keepout_box 1])}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]] - [um $overlap_x] * [um $overlap_y]}]
-set used 0.0
+set cell_area 0.0
+set macro_area 0.0
 set cells 0
 set slvt 0
+set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[string match FILLER* $name] || [string match DECAP* $name]} continue
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
-  if {![$master isBlock] && ![string match TAPCELL* $name]} {
+  if {[string match FILLER* $name] || [string match DECAP* $name] || [$master getType] eq "CORE_SPACER"} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {![string match TAPCELL* $name] && [$master getType] ne "CORE_WELLTAP"} {
     incr cells
     if {[string match *_SL $name]} {
       incr slvt
     }
   }
 }
-set utilization [expr {100.0 * $used / $core_area}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "NOTE  standard cells %.1f um2 with taps, macros %.1f um2, core %.1f um2 less the keep-out" \
+  $cell_area $macro_area $core_area]
+
 # The routed layout (CHECK_FINAL=1) must come within 3 points of the target.
 # Before the tree and repair the cells have not grown yet, so only the ceiling holds.
-if {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL) eq "1"} {
-  result [expr {$utilization >= 50.0 && $utilization <= 56.0}] [format "utilization %.1f%% (53%% target, routed)" $utilization]
+if {$final} {
+  result [expr {$utilization >= 50.0 && $utilization <= 56.0}] [format "utilization %.1f%% (53%% target, 50 to 56 routed)" $utilization]
 } else {
   result [expr {$utilization <= 53.0}] [format "utilization %.1f%% before growth (53%% at most)" $utilization]
 }
-result [expr {$slvt <= 0.25 * $cells}] [format "SLVT %d of %d cells (25%% at most)" $slvt $cells]
+result [expr {$slvt <= 0.25 * $cells}] [format "SLVT %d of %d cells, %.1f%% (25%% at most)" $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}]]
 
 # keep-out
-# No instance, no row, and no wire on M1 to M7 may touch the north-east corner.
-proc touches {box} {
-  lassign $::keepout_box x0 y0 x1 y1
-  expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
+# No cell, row, pin, fill, wire or via on M1 to M7 may touch the north-east
+# corner, special nets included. M8 and M9 pass over it.
+proc box_touches {box} {
+  lassign $::keepout_box left bottom right top
+  expr {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top}
+}
+proc low {layer} {
+  set level [$layer getRoutingLevel]
+  expr {$level >= 1 && $level <= 7}
 }
 set inside {}
 foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && [touches [$inst getBBox]]} {
+  if {[$inst isPlaced] && [box_touches [$inst getBBox]]} {
     lappend inside [$inst getName]
   }
 }
-result [expr {[llength $inside] == 0}] "no cell in the keep-out ([llength $inside] found [lrange $inside 0 3])"
+result [expr {[llength $inside] == 0}] "no cell in the keep-out ([llength $inside] found[some $inside])"
+
 set rows_inside 0
 foreach row [$block getRows] {
-  if {[touches [$row getBBox]]} {
+  if {[box_touches [$row getBBox]]} {
     incr rows_inside
   }
 }
 result [expr {$rows_inside == 0}] "no row in the keep-out ($rows_inside found)"
-set low_layers {M1 M2 M3 M4 M5 M6 M7}
-set wires_inside 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      if {[[$box getTechLayer] getName] in $low_layers && [touches $box]} {
-        incr wires_inside
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] in $low_layers && [touches [$shape getBox]]} {
-        incr wires_inside
+
+set pins_inside {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[low [$box getTechLayer]] && [box_touches $box]} {
+        lappend pins_inside [$bterm getName]
       }
     }
   }
 }
-result [expr {$wires_inside == 0}] "no wire on M1 to M7 in the keep-out ($wires_inside found)"
+result [expr {[llength $pins_inside] == 0}] "no pin on M1 to M7 in the keep-out ([llength $pins_inside] found[some $pins_inside])"
+
+set fill_inside 0
+foreach fill [$block getFills] {
+  if {[low [$fill getTechLayer]] && [box_touches [$fill getRect]]} {
+    incr fill_inside
+  }
+}
+result [expr {$fill_inside == 0}] "no fill on M1 to M7 in the keep-out ($fill_inside found)"
+
+# wires and vias, one pass over every net
+# The same pass finds signal shapes above M7. A via counts on both its layers,
+# so a VIA78 in the corner puts metal on M7.
+set wires_inside {}
+set vias_inside {}
+set high {}
+set routed 0
+set shapes 0
+proc via_levels {via} {
+  list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  set name [$net getName]
+
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [via_levels $via] bottom top
+        if {$bottom <= 7 && [box_touches $box]} {
+          lappend vias_inside $name
+        }
+        if {!$supply && $top > 7} {
+          lappend high $name
+        }
+      } else {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$level <= 7 && [box_touches $box]} {
+          lappend wires_inside $name
+        }
+        if {!$supply && $level > 7} {
+          lappend high $name
+        }
+      }
+    }
+  }
+
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr routed
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      incr shapes
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [via_levels $via] bottom top
+        if {$bottom <= 7 && [box_touches $shape]} {
+          lappend vias_inside $name
+        }
+      } else {
+        set top [[$piece cget -layer] getRoutingLevel]
+        if {$top <= 7 && [box_touches $shape]} {
+          lappend wires_inside $name
+        }
+      }
+      if {$top > 7 && !$supply} {
+        lappend high $name
+      }
+    }
+  }
+}
+# A routed layout whose wires were not read would pass the keep-out vacuously.
+if {$final} {
+  result [expr {$shapes > 0}] "routed wires read ($routed nets, $shapes shapes)"
+}
+set wires_inside [lsort -unique $wires_inside]
+set vias_inside [lsort -unique $vias_inside]
+result [expr {[llength $wires_inside] == 0}] "no wire on M1 to M7 in the keep-out ([llength $wires_inside] nets[some $wires_inside])"
+result [expr {[llength $vias_inside] == 0}] "no via onto M1 to M7 in the keep-out ([llength $vias_inside] nets[some $vias_inside])"
+
+# blockages
+proc covers_keepout {box} {
+  lassign $::keepout_box left bottom right top
+  expr {[$box xMin] <= $left && [$box yMin] <= $bottom && [$box xMax] >= $right && [$box yMax] >= $top}
+}
 set blocked {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box xMin] <= [lindex $keepout_box 0] && [$box yMin] <= [lindex $keepout_box 1]
-      && [$box xMax] >= [lindex $keepout_box 2] && [$box yMax] >= [lindex $keepout_box 3]} {
+  if {[covers_keepout $box]} {
     lappend blocked [[$box getTechLayer] getName]
   }
 }
-result [expr {[llength [lsort -unique $blocked]] == 7}] "routing blockages over the keep-out on M1 to M7 ([lsort -unique $blocked])"
+set blocked [lsort -unique $blocked]
+result [expr {[llength [lsearch -all -inline -regexp $blocked {^M[1-7]$}]] == 7}] "routing blockages over the keep-out on M1 to M7 ($blocked)"
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  if {[covers_keepout [$blockage getBBox]]} {
+    set placement_blocked 1
+  }
+}
+result $placement_blocked "placement blockage over the keep-out"
 
 # pins
 # tb_ west and m_axi_ east on M4 or M6, the AXI pins below the keep-out. The
@@ -160,7 +308,7 @@ foreach bterm [$block getBTerms] {
     lappend misplaced [format "%s at (%.1f, %.1f) on %s" $name $x $y $layer]
   }
 }
-result [expr {[llength $misplaced] == 0}] "pins on their edges and layers ([llength $misplaced] off [lrange $misplaced 0 3])"
+result [expr {[llength $misplaced] == 0}] "pins on their edges and layers ([llength $misplaced] off[some $misplaced])"
 
 # macros
 # Found by master and path. Staging: 2x2 about the vertical centre line in the
@@ -169,7 +317,7 @@ result [expr {[llength $misplaced] == 0}] "pins on their edges and layers ([llen
 # west of the bitmap group, pins facing west.
 proc macro {master pattern} {
   set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst $::macros {
     if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
       lappend found $inst
     }
@@ -208,40 +356,21 @@ if {$spill_west ne "" && $fill_west ne "" && $spill_east ne ""} {
     [format "staging channel %.1f to %.1f um about the centre, spill row above fill row" $channel_west $channel_east]
 }
 set south_east {$x0 > $::centre && $y1 <= 0.5 * $::height}
-macro_at [macro fakeram_256x64 {bitmap\D*0}] MY $south_east "bitmap, west column"
+set bitmap0 [macro fakeram_256x64 {bitmap\D*0}]
+macro_at $bitmap0 MY $south_east "bitmap, west column"
 macro_at [macro fakeram_256x64 {bitmap\D*1}] R0 $south_east "bitmap, east column"
 macro_at [macro fakeram_256x64 {bitmap\D*2}] MY $south_east "bitmap, west column"
 macro_at [macro fakeram_256x64 {bitmap\D*3}] R0 $south_east "bitmap, east column"
-set bitmap_west [um [[[macro fakeram_256x64 {bitmap\D*0}] getBBox] xMin]]
-set beside "\$y1 <= 0.5 * \$::height && \$x1 <= $bitmap_west"
-macro_at [macro fakeram7_256x32 {queue\D*0}] R0 $beside "prefetch queue, west of the bitmap group"
-macro_at [macro fakeram7_256x32 {queue\D*1}] R0 $beside "prefetch queue, west of the bitmap group"
+if {$bitmap0 ne ""} {
+  set beside "\$y1 <= 0.5 * \$::height && \$x1 <= [um [[$bitmap0 getBBox] xMin]]"
+  macro_at [macro fakeram7_256x32 {queue\D*0}] R0 $beside "prefetch queue, west of the bitmap group"
+  macro_at [macro fakeram7_256x32 {queue\D*1}] R0 $beside "prefetch queue, west of the bitmap group"
+}
 
 # routing layers
-# Signal wires and pins stay on M1 to M7. M8 and M9 carry VDD and VSS alone.
-set high {}
-foreach net [$block getNets] {
-  set type [$net getSigType]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-        lappend high [$net getName]
-        break
-      }
-    }
-  }
-  if {$type ni {POWER GROUND}} {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > 7} {
-          lappend high [$net getName]
-        }
-      }
-    }
-  }
-}
-result [expr {[llength $high] == 0}] "no signal above M7 ([llength [lsort -unique $high]] nets)"
+# Signal wires, vias and pins stay on M1 to M7. M8 and M9 carry VDD and VSS alone.
+set high [lsort -unique $high]
+result [expr {[llength $high] == 0}] "no signal above M7 ([llength $high] nets[some $high])"
 set supply_layers {}
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -261,97 +390,191 @@ set supply_layers [lsort -unique $supply_layers]
 result [expr {"M8" in $supply_layers && "M9" in $supply_layers}] "supply mesh on M8 and M9 ($supply_layers)"
 
 # scan chains
-# A chain is followed from its scan_in port through SI and QN to scan_out.
-# Before stitching no SI hangs on a scan_in port or another flop's QN, and then
-# no chain is judged.
+# A chain is followed from its scan_in port through SI and QN to scan_out,
+# across lockup latches and the buffers, inverters and hold cells that repair
+# may put in a link.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lappend flops $inst
   }
 }
-set stitched 0
-foreach flop $flops {
-  set si_net [[$flop findITerm SI] getNet]
-  if {$si_net eq "NULL"} continue
-  foreach bterm [$si_net getBTerms] {
-    if {[string match scan_in* [$bterm getName]]} {
-      incr stitched
-    }
-  }
-  foreach iterm [$si_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "QN" && [$iterm getInst] ne $flop} {
-      incr stitched
-    }
-  }
+
+proc passes_through {inst} {
+  regexp {^(DLL|BUF|HB|INV)} [[$inst getMaster] getName]
 }
-# The scan flop whose SI a net reaches, directly or through lockup latches,
-# buffers and hold delay cells, searched breadth first a few cells deep.
+
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# the scan flop whose SI a net reaches, breadth first
 proc next_scan_flop {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
     set further {}
     foreach current $frontier {
       foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
           return $inst
         }
-        if {![$iterm isInputSignal]} continue
-        if {[string match DLL* $master]} {
-          lappend further [[$inst findITerm Q] getNet]
-        } elseif {[string match BUF* $master] || [string match HB* $master]} {
-          lappend further [[$inst findITerm Y] getNet]
+        if {[passes_through $inst]} {
+          lappend further {*}[output_nets $inst]
         }
       }
     }
-    set frontier [lsearch -all -inline -not $further NULL]
+    set frontier $further
   }
   return ""
 }
 
-if {$stitched == 0} {
-  puts "NOTE  [llength $flops] scan flops, chains not stitched yet: lengths not judged"
-} else {
-  set lengths {}
-  set unterminated {}
-  for {set chain 0} {$chain < 16} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set seen {}
-    while {$net ne "NULL"} {
-      set flop [next_scan_flop $net]
-      if {$flop eq "" || [dict exists $seen [$flop getName]]} break
-      dict set seen [$flop getName] 1
-      incr length
-      set net [[$flop findITerm QN] getNet]
-    }
-    lappend lengths $length
-
-    # the chain's last QN reaches its scan_out pin through the scan_en gate
-    set reaches 0
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        set output [[$iterm getInst] findITerm Y]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        foreach bterm [[$output getNet] getBTerms] {
-          if {[$bterm getName] eq "scan_out\[$chain\]"} {
-            set reaches 1
-          }
+# Whether a net reaches the named port through buffers and at most one gate
+# (the scan_en AND).
+proc reaches_port {net port} {
+  set frontier [list [list $net 0]]
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+    set further {}
+    foreach entry $frontier {
+      lassign $entry current gates
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return 1
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set used [expr {[passes_through $inst] ? $gates : $gates + 1}]
+        if {$used > 1} continue
+        foreach output [output_nets $inst] {
+          lappend further [list $output $used]
         }
       }
     }
-    if {!$reaches} {
-      lappend unterminated $chain
+    set frontier $further
+  }
+  return 0
+}
+
+# synchronizer first stages
+# The tss_sync and tss_reset_sync instances are found from the RTL's
+# hierarchy, and their first stage is the register stage1_q. Generate scopes
+# may sit between the path's parts, so the parts are joined by a wildcard.
+package require json
+set design [json::json2dict [file_text design.json]]
+set children {}
+foreach file [dict get $design files] {
+  set text [file_text $file]
+  regsub -all {//[^\n]*} $text {} text
+  regsub -all {/\*.*?\*/} $text {} text
+  foreach body [split [string map {endmodule \x01} $text] \x01] {
+    if {![regexp {\mmodule\s+(\w+)} $body -> module]} continue
+    dict set children $module [regexp -all -inline \
+      {\m(\w+)\s*(?:#\s*\((?:[^()]|\((?:[^()]|\([^()]*\))*\))*\)\s*)?(\w+)\s*(?:\[[^\]]*\]\s*)?\(} $body]
+  }
+}
+proc instance_paths {module} {
+  if {$module eq [dict get $::design top]} {
+    return [list ""]
+  }
+  set found {}
+  dict for {parent triples} $::children {
+    foreach {match child instance} $triples {
+      if {$child eq $module} {
+        foreach above [instance_paths $parent] {
+          lappend found "$above*$instance."
+        }
+      }
     }
   }
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  set total [tcl::mathop::+ {*}$lengths]
-  result [expr {$total == [llength $flops]}] "every scan flop on a chain ($total of [llength $flops])"
-  result [expr {[llength $unterminated] == 0}] "every chain ends on its scan_out pin ([llength $unterminated] do not: $unterminated)"
-  result [expr {$shortest > 0 && ($longest - $shortest) <= 0.02 * $longest}] "16 chains within 2% ($shortest to $longest flops)"
+  return $found
+}
+set first_stage_patterns {}
+foreach module {tss_sync tss_reset_sync} {
+  foreach instance_path [instance_paths $module] {
+    lappend first_stage_patterns "[string range $instance_path 1 end]stage1_q*"
+  }
+}
+set first_stages {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *stage1_q* $name] || [$inst findITerm CLK] eq "NULL"} continue
+  foreach pattern $first_stage_patterns {
+    if {[string match $pattern $name]} {
+      dict set first_stages $name 1
+    }
+  }
+}
+
+set lengths {}
+set unterminated {}
+set on_sync {}
+set on_chain {}
+set twice 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set last ""
+  while {$net ne "NULL"} {
+    set flop [next_scan_flop $net]
+    if {$flop eq ""} break
+    if {[dict exists $on_chain [$flop getName]]} {
+      incr twice
+      break
+    }
+    dict set on_chain [$flop getName] $chain
+    incr length
+    set last $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  lappend lengths $length
+
+  if {$last eq "" || $net eq "NULL" || ![reaches_port $net "scan_out\[$chain\]"]} {
+    lappend unterminated $chain
+  }
+  if {$last ne "" && [dict exists $first_stages [$last getName]]} {
+    lappend on_sync "chain $chain on [$last getName]"
+  }
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set chained [dict size $on_chain]
+result [expr {$chained == [llength $flops] && $twice == 0}] \
+  "every scan flop on a chain ($chained of [llength $flops], $twice reached twice)"
+result [expr {[llength $unterminated] == 0}] "every chain ends on its scan_out pin ([llength $unterminated] do not[some $unterminated])"
+result [expr {$shortest > 0 && ($longest - $shortest) <= 0.02 * $longest}] "16 chains within 2% ($shortest to $longest flops)"
+set synchronized [llength [lmap name [dict keys $first_stages] {expr {[dict exists $on_chain $name] ? 1 : [continue]}}]]
+result [expr {[dict size $first_stages] > 0 && [llength $on_sync] == 0}] \
+  "no chain ends on a synchronizer's first stage ([dict size $first_stages] first stages, $synchronized on chains, [llength $on_sync] at an end[some $on_sync])"
+
+# clock-pin slew
+# This script reads no timing, so a clock-path slew limit in any mode's
+# constraints fails here until a measurement on the final layout replaces it.
+set constraints [lsort [glob -nocomplain constraints/*.sdc constraints/*.tcl]]
+if {[llength $constraints] == 0} {
+  result 0 "constraints found to look for a clock-path slew limit"
+}
+set limiting {}
+foreach file $constraints {
+  set text [file_text $file]
+  regsub -all {\\\n} $text { } text
+  if {[regexp {(?n)^\s*set_max_transition\M[^#\n]*-clock_path} $text]} {
+    lappend limiting [file tail $file]
+  }
+}
+if {[llength $limiting] == 0} {
+  puts "NOTE  no constraint limits clock-path slew (set_max_transition -clock_path), so clock-pin slew is not limited and not measured"
+} else {
+  result 0 "clock-path slew limited in $limiting is not measured by this check"
 }
 
 if {$failures} {
