@@ -14,11 +14,13 @@ export RESULTS_DIR   = $(FLOW_DIR)
 export SYNTH_NETLIST = $(SYNTH_DIR)/tss.v
 LOAD         = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 
-.PHONY: sim ci synth floorplan power_grid scan_swap place scan_stitch equiv early \
-        check_floorplan check_floorplan_faults signoff_quick clean
+.PHONY: sim ci synth floorplan power_grid scan_swap place scan_stitch clock_tree global_route \
+        detail_route final macro_libs power_sources signoff equiv early signoff_quick \
+        scan_checks_placed clean
 .DELETE_ON_ERROR:
 
-ci: signoff_quick scan_stitch equiv early check_floorplan check_floorplan_faults
+ci: signoff_quick scan_stitch equiv early check_floorplan check_floorplan_faults check_layout_faults \
+    check_layout_cannot_run scan_checks_placed reset_x reset_x_fault
 
 # every bench run in the simulator, from the runs listed in design.json
 SIM_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
@@ -28,6 +30,11 @@ sim:
 
 # ordering models, outside CI
 include model/model.mk
+
+# scan shift and four-state reset simulations; CI runs the chains of the placed netlist
+include scripts/sim_checks.mk
+scan_checks_placed: $(FLOW_DIR)/5_scan_stitch.odb
+	$(MAKE) scan_shift scan_shift_fault SCAN_NETLIST=$(FLOW_DIR)/5_scan_stitch.v SIM_CHECKS_DIR=build/sim_checks/placed
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -58,6 +65,49 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.t
 	$(call layout_stage,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan_stitch.log)
 	grep -E "^scan stitch|^worst slack|^tns" $(FLOW_DIR)/5_scan_stitch.log
 
+clock_tree: $(FLOW_DIR)/6_clock_tree.odb
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/clock_tree.tcl $(LOAD)
+	$(call layout_stage,flow/clock_tree.tcl,$(FLOW_DIR)/6_clock_tree.log)
+	grep -E "^macro clock|^worst slack|^tns" $(FLOW_DIR)/6_clock_tree.log
+
+global_route: $(FLOW_DIR)/7_global_route.odb
+$(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_clock_tree.odb flow/global_route.tcl $(LOAD)
+	$(call layout_stage,flow/global_route.tcl,$(FLOW_DIR)/7_global_route.log)
+	grep -E "^worst slack|^tns|overflow" $(FLOW_DIR)/7_global_route.log
+
+detail_route: $(FLOW_DIR)/8_detail_route.odb
+$(FLOW_DIR)/8_detail_route.odb: $(FLOW_DIR)/7_global_route.odb flow/detail_route.tcl $(LOAD)
+	$(call layout_stage,flow/detail_route.tcl,$(FLOW_DIR)/8_detail_route.log)
+	grep -E "^open wiring|violations" $(FLOW_DIR)/8_detail_route.log | tail -3
+
+final: $(FLOW_DIR)/9_final.gds
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_detail_route.odb flow/final.tcl $(LOAD)
+	$(call layout_stage,flow/final.tcl,$(FLOW_DIR)/9_final.log)
+	grep -E "^open wiring|^worst slack|^tns" $(FLOW_DIR)/9_final.log
+
+# the GDS, streamed from the final DEF with the open layout tools
+PYTHON_EXE ?= /opt/eda/bin/python
+$(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.odb scripts/merge_gds.py
+	GDS_VARIANTS="$(GDS_VARIANTS)" $(PYTHON_EXE) scripts/merge_gds.py $(FLOW_DIR)/9_final.def $@
+
+# sign-off inputs: the SRAM views without internal power, and the bump feed points
+# of the final grid, which signoff/power_sources.toml holds
+macro_libs: $(addprefix build/macros/,$(addsuffix .lib,$(MACROS)))
+build/macros/%.lib: scripts/macro_liberty.py
+	python3 scripts/macro_liberty.py build/macros $(LIB_DIR)/$*.lib
+
+power_sources: $(FLOW_DIR)/9_final.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/9_final.def signoff/power_sources.toml
+	git diff --exit-code signoff/power_sources.toml
+
+# the whole sign-off on the final layout, then the project's own checks on it,
+# which run even when the sign-off fails
+OWN_CHECKS = check_layout_final check_layout_final_faults scan_shift scan_shift_fault reset_x reset_x_fault
+signoff: final macro_libs power_sources
+	signoff run signoff/tss.toml -j $(THREADS) --out $(SIGNOFF_DIR)/tss; status=$$?; \
+	$(MAKE) $(OWN_CHECKS) && $(MAKE) reset_x RESET_NETLIST=$(FLOW_DIR)/9_final.v \
+	  SIM_CHECKS_DIR=build/sim_checks/final && exit $$status
+
 # equivalence of the placed and stitched netlist with the RTL, in functional mode
 equiv: $(EQUIV_DIR)/passed
 $(EQUIV_DIR)/passed: $(FLOW_DIR)/5_scan_stitch.odb
@@ -71,19 +121,8 @@ signoff_quick:
 early: $(FLOW_DIR)/5_scan_stitch.odb
 	signoff run signoff/tss.toml -j $(THREADS) --early $(FLOW_DIR)/5_scan_stitch.def --out $(SIGNOFF_DIR)/early
 
-# floorplan and scan targets, and the same check on a layout with known faults
-CHECK = openroad -exit -no_splash scripts/check_floorplan.tcl
-check_floorplan: $(FLOW_DIR)/5_scan_stitch.odb
-	CHECK_DEF=$(FLOW_DIR)/5_scan_stitch.def $(CHECK) > $(FLOW_DIR)/check_floorplan.log 2>&1 \
-	  || { grep -E "^(PASS|FAIL|NOTE)|check" $(FLOW_DIR)/check_floorplan.log; exit 1; }
-	grep -E "^(PASS|FAIL|NOTE)|floorplan check" $(FLOW_DIR)/check_floorplan.log
-
-check_floorplan_faults: $(FLOW_DIR)/5_scan_stitch.odb
-	! CHECK_DEF=$(FLOW_DIR)/5_scan_stitch.def CHECK_EDIT=tests/cases/floorplan_faults.tcl \
-	  $(CHECK) > $(FLOW_DIR)/check_floorplan_faults.log 2>&1
-	grep -q "^FAIL  no cell in the keep-out" $(FLOW_DIR)/check_floorplan_faults.log
-	grep -q "^FAIL  .*spill.*stage0.* R0 at" $(FLOW_DIR)/check_floorplan_faults.log
-	grep -E "^FAIL|floorplan check" $(FLOW_DIR)/check_floorplan_faults.log
+# floorplan, layout and scan targets, each check also on layouts with known faults
+include scripts/layout_checks.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIGNOFF_DIR)/quick $(SIGNOFF_DIR)/early

@@ -15,6 +15,13 @@ export LIB_FILES       = $(foreach vt,$(VT_TAGS), \
                            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                            $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+# fast corner, for hold from the clock tree on
+export FAST_LIB_FILES  = $(foreach vt,$(VT_TAGS), \
+                           $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+                           $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz)
 MACROS                 = fakeram7_64x256 fakeram_256x64 fakeram7_256x32
 export MACRO_LIB_FILES = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -47,3 +54,24 @@ export MAX_ROUTING_LAYER  = M7
 
 # placement
 export PLACE_DENSITY      = 0.62
+
+# clock tree
+# Macro clock pins hang on the register tree this far ahead of their wrapper
+# registers at the fast corner, so the macros' input hold is met by skew.
+export MACRO_CLOCK_LEAD   = 45
+export CLOCK_MIN_LAYER    = M5
+export CTS_MAX_SKEW       = 25
+export CTS_BUFFERS        = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_ROOT_BUFFER    = BUFx16f_ASAP7_75t_R
+export HOLD_MARGIN        = 5
+export SETUP_MARGIN       = 10
+
+# routing
+export ROUTING_ADJUSTMENT = 0.25
+
+# GDS: the standard cells' layouts, one file for each threshold voltage
+export GDS_VARIANTS       = R L
+# Each threshold voltage needs fill of its own implant.
+export FILL_CELLS         = $(foreach vt,$(GDS_VARIANTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                            DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                            DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

@@ -10,10 +10,26 @@ proc read_libraries {} {
   }
 }
 
+# Both corners' libraries, for the scenes below. The SRAMs have a typical view
+# only, which both corners read.
+proc read_corner_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES) $::env(FAST_LIB_FILES)] {
+    read_liberty $lib
+  }
+}
+
 # Reads the database of the previous stage, or the netlist for the first one,
 # with the functional constraints and the platform's wire values.
-proc load_stage {previous} {
-  read_libraries
+proc load_stage {previous {corners single}} {
+  if {$corners eq "both"} {
+    read_corner_libraries
+  } else {
+    read_libraries
+  }
   if {[string match *.odb $previous]} {
     read_db $previous
   } else {
@@ -29,9 +45,37 @@ proc load_stage {previous} {
 # from the log, where the timer reports them as warnings.
 proc check_constraints {} {
   set report [with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}]
+  # Library warnings that the first timing update prints are not findings.
+  set text [join [lsearch -all -inline -not -regexp [split $text \n] {^\[WARNING }] \n]
   if {[string trim $text] ne ""} {
     puts $text
     error "constraints leave endpoints or clocks open"
+  }
+}
+
+# From the clock tree on, every stage times the functional, shift and capture
+# modes at both corners (the BIST mode has the functional constraints). The
+# functional mode comes last, so it is the mode of commands.
+set ::timing_modes {shift constraints/tss_shift.sdc capture constraints/tss_capture.sdc func constraints/tss_func.sdc}
+
+proc load_stage_modes {previous} {
+  read_corner_libraries
+  read_db $previous
+  read_mode_constraints
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc read_mode_constraints {} {
+  set slow [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)]
+  set fast [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)]
+  foreach {mode sdc} $::timing_modes {
+    set_mode $mode
+    read_sdc $sdc
+    if {"${mode}_slow" ni [lmap scene [sta::scenes] {$scene name}]} {
+      define_scene ${mode}_slow -mode $mode -liberty $slow
+      define_scene ${mode}_fast -mode $mode -liberty $fast
+    }
   }
 }
 

@@ -11,15 +11,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # Rails and the M5 and M6 straps follow the kit's grid. M7 ties them to the mesh.
 # M8 and M9 carry a VDD and a VSS strap in every 10 um, 2 um wide, out to the
-# die edges, so two or three straps of each rail pass under every bump landing.
+# die edges. The offset puts VSS centres at 2.5 um and VDD at 7.5 um past each
+# 10 um line of the die, so on the 40 um bump grid two straps of each rail pass
+# under every 16 um landing, 2.5 and 7.5 um either side of its centre.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 1.5 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 1.5 -extend_to_boundary
+set mesh_offset [expr {2.5 - $::env(CORE_MARGIN)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset $mesh_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -76,7 +76,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend outs [list [$box xMin] $chain]
 }
 set outs [lmap entry [lsort -integer -index 0 $outs] {lindex $entry 1}]
+
+# The south edge's other pins keep their places, and the scan pins step round them.
 set used_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]]} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMin] == 0} {
+      lappend used_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
 for {set strip 0} {$strip < $chains} {incr strip} {
   set chain [lindex $outs $strip]
   set x [expr {max(30.0, [lindex [[lindex $chain_lists $strip end] getLocation] 0] / double($dbu))}]

@@ -1,0 +1,38 @@
+# Routed repairs of tss, then fill and the hand-off netlist
+source flow/load.tcl
+set ::clock_tree_built 1
+load_stage_modes $::env(RESULTS_DIR)/8_detail_route.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# routed timing
+# The last setup and hold misses are mended on the extracted routes, each round
+# routed again in place and undone if it loses.
+unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -extract_args [list -ext_model_file $rules]
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+puts "open wiring faults: [check_wiring]"
+detailed_route -check_only -output_drc $::env(RESULTS_DIR)/9_final_drc.rpt
+
+save_stage 9_final
+write_verilog $::env(RESULTS_DIR)/9_final.v
+
+# extracted timing, every mode and corner
+extract_parasitics -for_timing -ext_model_file $rules
+report_design_area
+foreach scene {func_slow func_fast shift_slow shift_fast capture_slow capture_fast} {
+  puts "scene $scene"
+  report_checks -path_delay max -scenes $scene -format end -group_path_count 1
+  report_checks -path_delay min -scenes $scene -format end -group_path_count 1
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
