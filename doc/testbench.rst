@@ -228,13 +228,21 @@ complete and every tile released.
    * - resets
      - With random stalls and random commands: ``rst_n`` alone twice, at a
        random cycle and phase, with an OPEN offered from the middle of the
-       reset, ``trst_n`` alone in traffic, and both together. Then ``rst_n``
-       in each of the four ``clk`` cycles after the TAP writes start, and
+       reset, ``trst_n`` alone in traffic, and both together. ``rst_n``
+       once with ``test_mode`` low and once with it high, where the bypassed
+       synchronizer must end the bitmap clear exactly two edges earlier.
+       Then ``rst_n`` in each of the four ``clk`` cycles after the TAP
+       writes start, and
        ``trst_n`` at four ``tck`` offsets around the run's done, with a stuck
        bit placed.
      - DR-08, DR-09, DR-10
    * - bist
-     - A start while a spill is in flight (refused). A clean run. The start
+     - TAP paths first: an instruction scan and IDCODE and status reads
+       paused part way and before Update, scans that go from Capture
+       straight to Exit1, and the bypass register under EXTEST,
+       SAMPLE/PRELOAD, an unused code and BYPASS. ``tdo`` must read 0 in
+       every state passed outside Shift-IR and Shift-DR. Then a start while
+       a spill is in flight (refused). A clean run. The start
        bit is then written from 1 to 0, which must start nothing
        (``cmd_ready`` stays high for 3,000 cycles and the status still
        reads done with every pass bit), and from 0 to 1, after which the
@@ -409,6 +417,68 @@ the pipeline's start and drain are not counted. The run also prints each
 phase's three rates and the edge at which each window starts, which shows
 that the write and read windows overlap.
 
+Coverage
+========
+
+The sign-off coverage check builds the RTL with line coverage and runs all
+twelve runs. Together they reach these figures, against a bar of 90% each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Measure
+     - Covered
+     - Share
+   * - Lines
+     - 1,683 of 1,685
+     - 99.9%
+   * - Branches
+     - 744 of 745
+     - 99.9%
+
+Two pieces of the scheduler's front end can't be reached by any input. The
+first is the else arm of the RELEASE decision, taken when the bitmap update
+queue is full or an earlier DROP is still pending. A RELEASE is decided two
+cycles after its lookup, and a lookup starts only on an empty queue, which
+gains at most one update per cycle. The earlier RELEASE ends only when the
+tile buffer has taken its DROP, which comes after the pending flag has
+cleared. This arm is excluded in the sign-off coverage settings. The second
+is the default arm of the front end's state case, since the state has seven
+codes in three bits. It stays counted and is the one line and branch left,
+because its text matches two default arms that are reached, and an
+exclusion by text would take them out as well.
+
+Gate-level simulation
+=====================
+
+The sign-off gatesim check runs every run on the synthesized netlist and on
+the routed netlist, from three random start states and from all ones. These
+starts change nothing that the bench judges, because it reads none of its
+own variables before setting them, every valid and ready that it drives is
+low until ``rst_n`` rises, and no output is compared before the power-on
+reset of its domain (``tdo`` only after Test-Logic-Reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Netlist
+     - Runs
+     - Starts each
+     - Result
+   * - Synthesized
+     - 12
+     - 4
+     - all 48 pass
+   * - Routed
+     - 12
+     - 4
+     - all 48 pass
+
+The scan inputs of the routed netlist are held at 0 in these runs, so the
+chains themselves are not exercised here.
+
 What is not covered
 ===================
 
@@ -419,16 +489,16 @@ waits on a spill or a prefetch of its tile is not driven, and neither is a
 PREFETCH racing an OPEN when a record comes back flagged, because the answer
 is then free and the model does not decide it. The random traffic of the
 resets run keeps away from these cases too. The scan ports are held at 0,
-and a register behind a closed clock gate is seen only through the port
-behaviour after ``rst_n``.
+``test_mode`` is raised only around one reset, and a register behind a
+closed clock gate is seen only through the port behaviour after ``rst_n``.
 
 Mutants
 -------
 
 The sign-off mutants check, run in CI on the twelve runs, caught 29 of 30
-mutants drawn over all modules and 16 of 20 in control logic (from a run in a clean clone
-with this bench and the RTL of caf6b5e). These survived, and no
-test catches them yet:
+mutants drawn over all modules and 16 of 20 in control logic, with this
+bench and the RTL whose reset synchronizer selects through kit cells. These
+survived, and no test catches them yet:
 
 .. list-table::
    :header-rows: 1
@@ -441,12 +511,16 @@ test catches them yet:
        cycle. This is reasoning, not a proof.
    * - The same-cycle write bypass of the hazard compare stuck at no match
      - An OPEN right behind a CLOSE and an OPEN at 14 points around the last
-       fill beat of its own prefetch both pass with the mutant in. No cycle
-       was found where a compare meets a write that keeps the tile, so
-       whether it can be seen at the ports is still open.
+       fill beat of its own prefetch both pass with the mutant in. A write
+       that keeps its tile comes either from the front end, which starts no
+       lookup while it decides, or from a fill's settle, whose bitmap update
+       keeps a lookup out of that cycle. So only a write that frees an entry
+       can meet a compare, and there the mutant changes nothing. This is
+       reasoning, not a proof.
    * - The reset value of the BIST engine's settle counter
-     - The early start pulse falls in the bitmap clear and is refused, which
-       shows as aborted, as a reset already does.
+     - With the start bit held at 1, the mutant makes a start pulse just
+       after ``rst_n`` rises. It falls in the bitmap clear and is refused,
+       which shows as aborted, as the reset already does.
    * - Bit 2 of the held response opcode
      - The opcode changes only while ``cmd_rsp_valid`` is low, where the
        interface gives it no meaning.
