@@ -26,27 +26,6 @@ proc driver_of {net} {
   return ""
 }
 
-# Nets from a register's clock pin up to the port, each with a flag that says
-# whether a clock gate lies between it and the register.
-proc clock_path {flop} {
-  set path {}
-  set gated 0
-  set net [[$flop findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    lappend path [list $net $gated]
-    set driver [driver_of $net]
-    if {$driver eq ""} break
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set gated 1
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-  return $path
-}
-
 proc arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -56,13 +35,16 @@ proc arrival {pin scene} {
 }
 
 # SRAM clocks ahead of their wrapper registers
-# The tree builder balances each macro's clock pin with the registers. The pin
-# is then moved one level nearer the root at a time, on ungated nets, until the
-# hold checks at its inputs pass at the fast corner, so that the macros' input
-# hold is met by skew and not by hold buffers. It goes no further, since the
-# registers that take the macro's read data lose that lead from their own hold
-# margin. The lead is the mean clock arrival of the registers that drive the
-# macro's inputs less the macro's own, at the fast corner.
+# The tree builder balances each macro's clock pin with the registers. The
+# macro then gets a clock buffer of its own, whose input is moved one level
+# nearer the root at a time, on ungated nets, until the macro leads the
+# registers that drive its inputs by MACRO_CLOCK_LEAD at the fast corner and
+# their hold passes, so that the macros' input hold is met by skew and not by
+# hold buffers. It goes no further, since the registers that take the macro's
+# read data lose that lead from their own hold margin. The buffer stands at the
+# tapped net's driver and drives the long wire to the macro, so the tree's
+# branches keep their load and their balance. The lead is the mean clock
+# arrival of the input registers less the macro's own.
 proc hold_slack {pins scene {side -to}} {
   with_output_to_variable text {report_checks -path_delay min -scenes $scene $side $pins -format end -group_path_count 1 -digits 3}
   set worst 1e9
@@ -104,9 +86,25 @@ foreach macro [$block getInsts] {
     set net [[$driver findITerm A] getNet]
   }
 
+  set index [llength [get_cells -quiet macro_clock_buffer_*]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] macro_clock_buffer_$index]
+  set buffer_net [odb::dbNet_create $block macro_clock_$index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  $macro_pin disconnect
+  $macro_pin connect $buffer_net
+  set buffer_input [$buffer findITerm A]
+
   foreach net $candidates {
-    $macro_pin disconnect
-    $macro_pin connect $net
+    $buffer_input disconnect
+    $buffer_input connect $net
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+      $buffer setLocation {*}[$driver getLocation]
+    } else {
+      $buffer setLocation {*}[[$macro_pin getBBox] ll]
+    }
+    $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     set slack [hold_slack $input_pins func_fast]
     set register_mean 0.0
@@ -118,6 +116,7 @@ foreach macro [$block getInsts] {
     set lead [expr {$register_mean - $macro_mean}]
     if {$slack >= $::env(HOLD_MARGIN) && $lead >= $::env(MACRO_CLOCK_LEAD)} break
   }
+  set_dont_touch [get_cells macro_clock_buffer_$index]
   puts [format "macro clock: %s on %s, %.1f ps ahead of its %d input registers, hold slack %.1f ps at its inputs and %.1f ps behind its outputs at the fast corner" \
     [$macro getName] [$net getName] $lead [llength $drivers] $slack [hold_slack [get_pins -filter "direction == output" [$macro getName]/*] func_fast -through]]
 }

@@ -59,6 +59,7 @@ export PLACE_DENSITY      = 0.62
 # Macro clock pins hang on the register tree this far ahead of their wrapper
 # registers at the fast corner, so the macros' input hold is met by skew.
 export MACRO_CLOCK_LEAD   = 45
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 export CLOCK_MIN_LAYER    = M5
 export CTS_MAX_SKEW       = 25
 export CTS_BUFFERS        = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R

@@ -167,6 +167,22 @@ for {set strip 0} {$strip < $chains} {incr strip} {
 }
 puts "scan stitch: $total flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"
 
+# port buffers
+# Every port that switches gets a buffer at its pin, the scan ports too now
+# that they are wired. The command passes over ports that the functional case
+# analysis holds constant: test_mode, scan_en and the gated scan_out pins get
+# theirs by hand.
+buffer_ports -inputs -outputs
+set held {test_mode scan_en}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend held "scan_out\[$chain\]"
+}
+foreach port $held {
+  set net [[[$block findBTerm $port] getNet] getName]
+  set name [string map {[ _ ] {}} $port]
+  insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
 global_connect
 detailed_placement
 check_placement
