@@ -115,10 +115,10 @@ $(EQUIV_DIR)/passed: $(FLOW_DIR)/5_scan_stitch.odb
 	touch $@
 
 # sign-off: the quick groups, and constraints and taps on the placed layout
-signoff_quick:
-	signoff run signoff/tss.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/quick
+signoff_quick: macro_libs
+	signoff run signoff/tss.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/quick
 
-early: $(FLOW_DIR)/5_scan_stitch.odb
+early: $(FLOW_DIR)/5_scan_stitch.odb macro_libs
 	signoff run signoff/tss.toml -j $(THREADS) --early $(FLOW_DIR)/5_scan_stitch.def --out $(SIGNOFF_DIR)/early
 
 # floorplan, layout and scan targets, each check also on layouts with known faults

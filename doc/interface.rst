@@ -584,7 +584,8 @@ Spill
 
 To spill a record the block sends a SPILL request naming tile, record and
 size. The tile buffer must then send that record's beats on ``tb_spill`` in
-raster order, with ``tb_spill_last`` high on exactly the last one. Records
+raster order, with ``tb_spill_last`` high on exactly the last one. The block
+counts the beats itself and does not read ``tb_spill_last``. Records
 follow in request order, and the block sends the next request before the
 current record ends, so the tile buffer should take a request while it
 sends the previous record. Up to eight records can be requested and not yet
@@ -781,7 +782,8 @@ Each record moves as exactly one burst, and no burst crosses a 4 KB
 boundary. Writes use ID 0 and reads ID 1, so the fabric returns each
 direction's responses in issue order. The fabric must not return a B or R
 that was not asked for, and must set ``m_axi_rlast`` on exactly the last beat
-of each burst. The block keeps several bursts outstanding in each direction,
+of each burst. The block counts the beats of each burst itself, so it does not
+read ``m_axi_rlast``, ``m_axi_bid`` or ``m_axi_rid``. The block keeps several bursts outstanding in each direction,
 at most eight writes and eight reads (the records in flight at the top of
 this document). The bound comes from the block's job tracking, not from the
 number of tiles it tracks, and the fabric throttles with its readies. The

@@ -1,8 +1,15 @@
-include = "signoff/tss.limits.toml"
+include = ["signoff/tss.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-[files]
+# the netlist and layout under judgement; -D layout=build/flow/5_scan_stitch for a placed one
+[vars]
 synth = "build/synth/tss.v"
+layout = "build/flow/9_final"
+
+[files]
+synth = "$synth"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # modes
 [[mode]]
@@ -21,18 +28,23 @@ sdc = ["constraints/tss_capture.sdc"]
 name = "bist"
 sdc = ["constraints/tss_bist.sdc"]
 
-# SRAMs: the kit has no model for fakeram7_64x256, so all three use our own
+# SRAMs: the kit has no model for fakeram7_64x256, so all three use our own.
+# Their Liberty is a run-time copy without internal power (make macro_libs), so
+# that the stated macro powers are their whole dynamic power.
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+lib = { slow = "build/macros/fakeram7_64x256.lib", typical = "build/macros/fakeram7_64x256.lib", fast = "build/macros/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { slow = "build/macros/fakeram_256x64.lib", typical = "build/macros/fakeram_256x64.lib", fast = "build/macros/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+lib = { slow = "build/macros/fakeram7_256x32.lib", typical = "build/macros/fakeram7_256x32.lib", fast = "build/macros/fakeram7_256x32.lib" }
 
 # scan
 [[inserted]]
@@ -40,6 +52,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched after placement; scan_out is tied low in the RTL"
+
+# fixed AXI fields and unread inputs, as the interface specifies them
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid*", "m_axi_awsize*", "m_axi_awburst*", "m_axi_awcache*", "m_axi_awprot*", "m_axi_wstrb*",
+         "m_axi_arid*", "m_axi_arsize*", "m_axi_arburst*", "m_axi_arcache*", "m_axi_arprot*"]
+reason = "every burst has one ID, full 32-byte beats, INCR bursts, the same cache and protection attributes and all write strobes, so these fields are tied"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[54]", "cmd_data[55]"]
+reason = "no command names bits 55:54; they must be 0 and are ignored, while every other bit is a field of some command"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid*", "m_axi_rid*"]
+reason = "writes use ID 0 and reads ID 1, so the fabric returns each direction in issue order and the response IDs are not checked"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast", "tb_spill_last"]
+reason = "the block counts the beats of every record and burst from the size it asked for, so the senders' last flags are not checked"
 
 [[allow]]
 what = "latch"
