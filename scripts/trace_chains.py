@@ -144,6 +144,15 @@ def main():
         fail("no model for " + ", ".join(sorted(unknown)))
     scan_enable = find("scan_en")
 
+    def behind_buffers(net):
+        while net in driver:
+            name, _ = driver[net]
+            cell, pins = instances[name]
+            if not re.match(r"(BUFx\d+f?|HB\dxp67)_ASAP7_75t_(R|L|SL)$", cell) or "A" not in pins:
+                break
+            net = find(pins["A"])
+        return net
+
     rules = [(re.compile(rf"{pattern}_ASAP7_75t_(R|L|SL)$"), pin, flops, inverts)
              for pattern, pin, flops, inverts in PASS_RULES]
     in_chain = {}
@@ -154,8 +163,9 @@ def main():
         if ports.get(out_port) != "output" or ports.get(in_port) != "input":
             fail(f"chain {chain}: no port {out_port} or {in_port}")
 
-        # the scan_out gate: an AND2 with scan_en on its other input
-        net = find(out_port)
+        # the scan_out gate: an AND2 with scan_en on its other input, each
+        # reached through any port or repair buffers
+        net = behind_buffers(find(out_port))
         if net not in driver:
             fail(f"chain {chain}: nothing drives {out_port}")
         gate, _ = driver[net]
@@ -163,9 +173,10 @@ def main():
         if not re.match(r"AND2x\d+_ASAP7_75t_(R|L|SL)$", cell):
             fail(f"chain {chain}: {out_port} comes from {cell} {gate}, not from an AND2")
         inputs = [find(pins.get(pin, "")) for pin in ("A", "B")]
-        if scan_enable not in inputs:
+        sources = [behind_buffers(net) for net in inputs]
+        if scan_enable not in sources:
             fail(f"chain {chain}: gate {gate} of {out_port} is not gated by scan_en")
-        net = inputs[1] if inputs[0] == scan_enable else inputs[0]
+        net = inputs[1] if sources[0] == scan_enable else inputs[0]
 
         flops = 0
         latches = 0
