@@ -1,12 +1,15 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build of the named commit, at
-the slow corner (SS, 0.63 V, 100 C) with the ``func`` constraints (5% derates,
-10% on the macros, 40 ps setup and 8 ps hold uncertainty) and ideal clocks,
-since no clock tree is built yet. Overflow and DRC need global and detailed
-routing, which no run has reached, so they are blank. Area is OpenROAD's
-design area (standard cells, taps and macros) at the last stage reached.
+Each row is one run of the flow from a clean build of the named commit.
+Placed runs are timed by the flow at the slow corner (SS, 0.63 V, 100 C) with
+the ``func`` constraints (5% derates, 10% on the macros, 40 ps setup and 8 ps
+hold uncertainty) and ideal clocks. Routed runs give sign-off's figures: the
+worst setup slack over the four modes at SS, the worst hold slack over the
+modes at FF, and sign-off's total of failing setup slack. Overflow is the
+global router's, DRC the router's violations and then the kit's deck. Area is
+OpenROAD's design area (standard cells, taps and macros, no fill) at the last
+stage reached.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +54,26 @@ design area (standard cells, taps and macros) at the last stage reached.
      -
      -
      - 16,292
+   * - run2
+     - 29bb381 (see note)
+     - 48
+     - GDS, whole sign-off
+     - +5.6
+     - 0
+     - +9.3
+     - 0
+     - 0, 0
+     - 16,420
+   * - run5
+     - 97eaed9
+     - 48
+     - GDS, SIGNOFF PASS
+     - +171.7
+     - 0
+     - +10.0
+     - 0
+     - 0, 0
+     - 16,267
 
 Cell counts
 -----------
@@ -83,6 +106,13 @@ Cell counts
      - 9,552
      - 50.2%
 
+run2 ran on the layout of 29bb381 with the testbench changes of f777a9e
+already in the working tree; its sign-off record is in ``first_routed.rst``.
+Its global route left 19 gcell edges over the 0.25 layer adjustment, all with
+free tracks, so no real overflow. run5 is the flow of 97eaed9 (16 such edges)
+and the first whole sign-off to pass; ``runs/signoff.csv`` holds its figures
+for the record check, and ``routed_run5.png`` is its picture.
+
 trial-32 ran on the working tree a few minutes before commit dd8c095, while
 the datapath units were still being committed, so it cannot be repeated
 exactly from a commit. trial-48 is the CI flow on a clean checkout of
@@ -93,3 +123,5 @@ the ordering fixes; it lost 13 ps of margin on ``u_addr_gen.pitch_triple_q``
 The records of the runs that decided something:
 
 * Trial placement (trial-32 and trial-48).
+* First routed layout and whole sign-off (run1, run2, run4 and run5), in ``first_routed.rst``.
+* RTL freeze, with the routed areas for the outline, in ``rtl_freeze.rst``.
