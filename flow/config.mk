@@ -36,11 +36,10 @@ export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DL
 export FLOW_SDC        = constraints/tss_func.sdc
 
 # floorplan
-# The outline is sized for 53% utilization after 16% of cell growth, the middle
-# of the 8 to 24% seen from the scan netlist to routing.
-export TARGET_UTILIZATION = 0.53
-export CELL_GROWTH        = 1.16
-export ASPECT_RATIO       = 1.25
+# The outline frozen at the RTL freeze: 53% of the routed cells and macros,
+# height 1.25 times width.
+export DIE_WIDTH          = 162.00
+export DIE_HEIGHT         = 202.50
 export CORE_MARGIN        = 2.16
 export KEEPOUT_SIZE       = 24
 export MACRO_HALO         = 2

@@ -7,46 +7,28 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # outline
-# The core less the keep-out must hold the grown cell area and the macros at the
-# target utilization. H = 1.25 W, and the core sits CORE_MARGIN inside the die.
-# The growth counts from the scan netlist, so each flop is taken at the size of
-# its scan twin.
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^DFFHQNx([123])_ASAP7_75t_([RL])$} [$master getName] -> drive vt]} {
-    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
-  }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+# The outline is frozen at the RTL freeze, on the floorplan's grid: the width a
+# multiple of 40 sites and the height whole rows. It was derived from the first
+# routed run for 53% utilization (Asabra-TSS specification, Cells, outline and
+# utilization).
 set margin $::env(CORE_MARGIN)
 set keepout $::env(KEEPOUT_SIZE)
-set aspect $::env(ASPECT_RATIO)
-set needed [expr {($cell_area * $::env(CELL_GROWTH) + $macro_area) / $::env(TARGET_UTILIZATION)}]
-set width 100.0
-while {($width - 2 * $margin) * ($aspect * $width - 2 * $margin) - pow($keepout - $margin, 2) < $needed} {
-  set width [expr {$width + 0.1}]
+set width $::env(DIE_WIDTH)
+set height $::env(DIE_HEIGHT)
+if {abs(fmod($width, 2.16)) > 1e-6 && abs(fmod($width, 2.16) - 2.16) > 1e-6} {
+  error "outline: width $width is off the 2.16 um grid"
+}
+if {abs($height / 0.27 - round($height / 0.27)) > 1e-6} {
+  error "outline: height $height is not whole rows"
 }
 
 # The macro stack sets a floor on the height: two bitmap rows under two staging
 # rows, with the halo gaps placed below and one halo clear of the core's top.
 set stack [expr {2 * 42.0 + 2 * 46.8 + 8 * $::env(MACRO_HALO) + 2 * $margin}]
-if {$aspect * $width < $stack} {
-  puts "outline: the macro stack sets the height"
-  set width [expr {$stack / $aspect}]
+if {$height < $stack} {
+  error "outline: height $height is below the macro stack of $stack um"
 }
-
-# Die width on a multiple of 40 sites and height on whole rows
-set width [expr {ceil($width / 2.16) * 2.16}]
-set height [expr {round($aspect * $width / 0.27) * 0.27}]
-puts [format "outline: scan cells %.0f um2 (x %.2f growth), macros %.0f um2, die %.2f x %.2f um" \
-  $cell_area $::env(CELL_GROWTH) $macro_area $width $height]
+puts [format "outline: die %.2f x %.2f um" $width $height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
