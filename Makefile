@@ -102,7 +102,8 @@ power_sources: $(FLOW_DIR)/9_final.odb
 
 # the whole sign-off on the final layout, then the project's own checks on it,
 # which run even when the sign-off fails
-OWN_CHECKS = check_layout_final check_layout_final_faults scan_shift scan_shift_fault reset_x reset_x_fault
+OWN_CHECKS = check_layout_final check_layout_final_faults check_sram_lead check_sram_lead_fault \
+             check_sram_lead_cannot_run scan_shift scan_shift_fault reset_x reset_x_fault
 signoff: final macro_libs power_sources
 	signoff run signoff/tss.toml -j $(THREADS) --out $(SIGNOFF_DIR)/tss; status=$$?; \
 	$(MAKE) $(OWN_CHECKS) && $(MAKE) reset_x RESET_NETLIST=$(FLOW_DIR)/9_final.v \

@@ -109,10 +109,11 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "NOTE  standard cells %.1f um2 with taps, macros %.1f um2, core %.1f um2 less the keep-out" \
   $cell_area $macro_area $core_area]
 
-# The routed layout (CHECK_FINAL=1) must come within 3 points of the target.
+# The routed layout (CHECK_FINAL=1) must come within one point of the target,
+# the spread between routed runs on the frozen outline.
 # Before the tree and repair the cells have not grown yet, so only the ceiling holds.
 if {$final} {
-  result [expr {$utilization >= 50.0 && $utilization <= 56.0}] [format "utilization %.1f%% (53%% target, 50 to 56 routed)" $utilization]
+  result [expr {$utilization >= 52.0 && $utilization <= 54.0}] [format "utilization %.1f%% (53%% target, 52 to 54 routed)" $utilization]
 } else {
   result [expr {$utilization <= 53.0}] [format "utilization %.1f%% before growth (53%% at most)" $utilization]
 }
