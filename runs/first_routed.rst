@@ -27,13 +27,15 @@ run5   all scan_out ports buffered, commit 97eaed9       **SIGNOFF PASS**
 What the first runs showed, and what followed
 ---------------------------------------------
 
-Synthesis relaxed the clock. ``gatesyn`` gave the constraints'
+Synthesis relaxed the clock. It gave the constraints'
 ``set_max_delay -ignore_clock_latency`` bound on ``rst_n`` no time at all
-and then judged ``clk`` out of reach (FLOW-042), so every path was let miss.
-The synthesis script now times ``rst_n`` from a virtual clock of the core
-period, which the constraints' bound stands for (see ``tools/README.rst``).
-The estimate's miss fell from 438 to 18 ps, the netlist from 37,554 to
-35,065 cells, and the stitched layout's setup margin from +1.4 to +27.9 ps.
+and then judged ``clk`` out of reach, so every path was let miss. The
+synthesis script now times ``rst_n`` from a virtual clock of the core
+period, which the constraints' bound stands for. The log lines before and
+after are in ``tools/logs/synthesis.txt``, and ``tools/README.rst`` gives
+the reason. The estimate's miss fell from 438 to 18 ps, the netlist from
+37,554 to 35,065 cells, and the stitched layout's setup margin from +1.4 to
++27.9 ps.
 
 run1's crossings check failed::
 

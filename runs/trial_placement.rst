@@ -107,7 +107,7 @@ What was not checked
 Timing is with ideal clocks and placement parasitics, with no clock tree,
 no repair and no hold fixing, so the 14.5 ps of margin is thin and will
 move. The worst path of trial-48 ends at ``pitch_triple_q``, the registered
-``3 * PITCH``. Synthesis still reports the clock out of reach (FLOW-042)
+``3 * PITCH``. Synthesis still reports the clock out of reach
 and builds ripple adders; with the ``set_max_delay`` on ``rst_n`` left out
 of a private copy of the constraints it did not, which is still to be
 understood. At 48 entries the block places 39,895 cells, 20% short of the
