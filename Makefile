@@ -14,13 +14,20 @@ export RESULTS_DIR   = $(FLOW_DIR)
 export SYNTH_NETLIST = $(SYNTH_DIR)/tss.v
 LOAD         = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 
-.PHONY: sim ci synth floorplan power_grid scan_swap place scan_stitch clock_tree global_route \
+.PHONY: sim ci ci_layout synth floorplan power_grid scan_swap place scan_stitch clock_tree global_route \
         detail_route final macro_libs power_sources signoff equiv early signoff_quick \
         scan_checks_placed clean
 .DELETE_ON_ERROR:
 
-ci: signoff_quick scan_stitch equiv early check_floorplan check_floorplan_faults check_layout_faults \
-    check_layout_cannot_run scan_checks_placed reset_x reset_x_fault
+# The quick sign-off groups, mutants most of all, run beside the layout checks,
+# which run one after another in their own make.
+CI_LAYOUT = scan_stitch equiv early check_floorplan check_floorplan_faults check_layout_faults \
+            check_layout_cannot_run scan_checks_placed reset_x reset_x_fault
+ci: macro_libs
+	$(MAKE) -k -j2 signoff_quick ci_layout
+
+ci_layout: macro_libs
+	$(MAKE) -k $(CI_LAYOUT)
 
 # every bench run in the simulator, from the runs listed in design.json
 SIM_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
