@@ -139,7 +139,9 @@ Every channel named ``*_valid`` and ``*_ready`` (``m_axi_*valid`` and
 * A source never waits for ready before raising valid. A destination may
   wait for valid before raising ready, and may lower ready without a transfer.
 * Every output of the block comes from a register, and no input reaches an
-  output in the same cycle. The only exception is the reset gating above.
+  output in the same cycle. The exceptions are the reset gating above and, in
+  test, each ``scan_out`` pin, which is ``scan_en`` ANDed with the last flop
+  of its chain.
 * During a BIST run the block holds ``cmd_ready``, ``tb_evict_ready``,
   ``tb_spill_ready``, ``tb_req_valid``, ``tb_fill_valid`` and every AXI
   valid low, and ``m_axi_bready`` and ``m_axi_rready`` as well. Like every
