@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before any design work, and
 every fault below was shown by a concrete failing case. DR-20 to DR-25 come
 from a second review of the plan. DR-26 and DR-27 are counterexamples of the
 message model (MSG-6 and MSG-7 in Ordering models), which changed the
-command ordering after the plan. The fixes are part of the specification,
-and a later change to the architecture is reviewed the same way.
+command ordering after the plan. DR-28 and DR-29 come from a review of those
+changes. The fixes are part of the specification, and a later change to the
+architecture is reviewed the same way.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +236,27 @@ and a later change to the architecture is reviewed the same way.
        its DROP on ``tb_req``. The spill packer reports each accepted DROP
        to the scheduler.
      - hazards run, message model
+   * - DR-28
+     - A 64 KB tile buffer holds open A and closed B, 32 KB each, no room
+       is granted, and OPEN C needs 32 KB. C is parked, and a tile buffer
+       that keeps the written rules grants nothing and evicts only to place
+       records of its own, so B is never evicted and C waits for ever.
+     - high
+     - The interface states the tile buffer's duties. It keeps granting
+       while it has free room and less than a whole tile is granted and
+       unused, and asks for an eviction whenever it has no free room and
+       nothing on its way out. The command source must not wait on an OPEN
+       while its open and opening tiles need more room than the tile buffer
+       has. No RTL change.
+     - limits run (tile buffer with the written duties, every answer within
+       4,000 cycles), message model (MSG-10)
+   * - DR-29
+     - The tile buffer is full with open A and D, and OPEN C is parked. A
+       CONFIG taken next waits for the parked OPEN and holds the stream, so
+       the RELEASE A that would free the room never enters.
+     - high
+     - The CONFIG barrier waits for jobs and AXI only, not for a parked
+       OPEN, whose tile the refusal rules already protect. The CONFIG
+       answer may come before the parked OPEN's.
+     - hazards run (CONFIG and RELEASE behind the parked OPEN, both answers
+       within 3,000 cycles), message model (MSG-9)

@@ -317,16 +317,19 @@ command into its input buffer before ``cmd_ready`` falls, and that command
 takes effect in order, after the waiting one. A RELEASE waits in this way
 until the tile buffer has accepted its DROP on ``tb_req``. An OPEN whose
 tile buffer room (credits) is short is the one exception. It is parked
-inside the block, and the commands behind it go on, except a CONFIG, which
-waits until the parked OPEN is answered, and a further OPEN that needs
-credits, which waits until the parked OPEN has its credits and has issued
-its reads. At most one OPEN is parked at a time.
+inside the block, and the commands behind it go on, a CONFIG included. Only
+a further OPEN that needs credits waits until the parked OPEN has its
+credits and has issued its reads. At most one OPEN is parked at a time.
 
 The block answers at most one command per cycle. Answers for one tile come
 in command order, and a CONFIG answer comes after the answers of every
-command ahead of it. Answers to OPENs of different tiles may come in any
-order, since an OPEN whose records are being read, or that is parked for
-credits, does not hold up the commands behind it.
+command ahead of it, except a parked OPEN. Answers to OPENs of different
+tiles may come in any order, since an OPEN whose records are being read, or
+that is parked for credits, does not hold up the commands behind it. For
+example, take a tile buffer filled by open tiles A and D, no room granted,
+and the stream OPEN C (spilled), CONFIG, RELEASE A. OPEN C is parked, the
+CONFIG is answered, DROP A follows on ``tb_req``, and OPEN C is answered
+once the room that A held has been granted.
 
 .. list-table:: Answer status
    :header-rows: 1
@@ -446,8 +449,11 @@ Configuration registers
 
 A CONFIG packet is a barrier. The block holds it, with ``cmd_ready`` low
 behind it, until no spill or fill is queued or in flight and no AXI
-transaction is outstanding. It then checks the packet against the state at
-that moment and refuses it, leaving the register unchanged, when:
+transaction is outstanding. An OPEN parked for credits has issued nothing,
+so the CONFIG does not wait for it. Its tile has spilled records and an
+entry, so the refusals below keep every value that its fill will use. The
+block then checks the packet against the state at that moment and refuses
+it, leaving the register unchanged, when:
 
 * the value is not legal,
 * it writes PIX_BASE while any pixel record (0 to 3) of any tile is spilled,
@@ -620,6 +626,22 @@ room without waiting for anything else the block does. It must never have
 more than 255 KB granted and not yet used. A grant beyond that is lost
 without an error.
 
+The block cannot ask for room, so the tile buffer keeps two duties that
+make progress on its own. Free room below is room that holds no record and
+is not granted, and a record requested for a spill holds its room until
+its last beat has been sent.
+
+* While it has free room and less than one whole tile of room (every record
+  of a tile at the configured sizes) is granted and not yet used, it must
+  keep granting.
+* While it has no free room, and no record that it was asked to spill and
+  no eviction that it asked for is still on its way out, it must ask for an
+  eviction on ``tb_evict``.
+
+A tile buffer that grants only room it has free and evicts only to place
+records of its own can wait for ever. With open A and closed B filling it,
+no room granted and OPEN C parked, nothing would evict B.
+
 Eviction
 --------
 
@@ -630,9 +652,13 @@ the victim's SPILL requests follow. While no tile is closed,
 spill before its first request, the eviction stays pending and another
 closed tile is picked. An OPEN parked for credits does
 not stall the stream, so a CLOSE or RELEASE behind it can still free room.
-A tile buffer that needs room while the command stream is stalled for
-another reason must evict rather than wait for a CLOSE, because the CLOSE
-may be behind the stalled command.
+
+Only closed tiles can be evicted. The command source must therefore not
+wait for an OPEN's answer while the tiles that it holds open, together with
+the tiles that it is opening, need more room than the tile buffer has. It
+must first send the CLOSE or RELEASE that makes room. As long as it keeps
+to this and the tile buffer keeps its duties under Credits, every OPEN is
+answered.
 
 
 AXI4 master
@@ -1067,25 +1093,28 @@ or one resource. Where the order is free, either outcome passes.
        With no closed tile it waits until one exists. The stream is held
        meanwhile.
    * - OPEN waiting for credits
-     - The OPEN is parked and the stream goes on. CLOSE, RELEASE and
-       PREFETCH behind it are carried out, and a CLOSE, RELEASE or OPEN of
+     - The OPEN is parked and the stream goes on. CLOSE, RELEASE, PREFETCH
+       and CONFIG behind it are carried out, and a CLOSE, RELEASE or OPEN of
        the parked tile waits until the OPEN is answered, holding the stream.
        No prefetch takes credits while the OPEN waits, and the OPEN takes
        its credits as soon as the count covers its records.
    * - Second OPEN that needs credits while one is parked
      - Waits, holding the stream, until the parked OPEN has taken its
-       credits and issued its reads. Room can then come only from evictions,
-       so the tile buffer must evict through ``tb_evict``. When no tile is
-       closed, nothing can be evicted, so the command source must send the
-       CLOSE or RELEASE that frees room ahead of such an OPEN.
+       credits and issued its reads. Room can then come only from the tile
+       buffer's evictions, which need a closed tile, so the command source
+       must send the CLOSE or RELEASE that frees room ahead of such an OPEN
+       when none is closed.
    * - OPEN parked for credits and a prefetch that already holds credits
      - The prefetch keeps issuing its reads. Its credits were taken before
        the OPEN was parked.
-   * - CONFIG with spills or fills in flight, or an OPEN parked
-     - Held until none is left, the parked OPEN is answered and no AXI
-       transaction is outstanding, then
+   * - CONFIG with spills or fills in flight
+     - Held until none is left and no AXI transaction is outstanding, then
        checked and applied. Whether queued prefetches start before it is
        applied is free, and the refusal rules use the state at that moment.
+   * - CONFIG behind an OPEN parked for credits
+     - Not held for the parked OPEN, but held for its reads once it has its
+       credits. Which of the two is answered first is free. The refusal
+       rules count the parked tile as tracked with its records spilled.
    * - B or R not OKAY
      - As in the AXI section above.
    * - Write fails with the failed-record table full

@@ -25,21 +25,28 @@ Message model
 interleaving of messages is explored. A message that a state does not
 expect stops the run with an assertion.
 
-The core sends OPEN, CLOSE, RELEASE and PREFETCH on an in-order command
-stream with one command in flight. It writes records only of tiles whose
-OPEN has been answered, and closes a tile only when the tile buffer holds
-every record of it, because a victim spill asks for all of them.
+The core sends OPEN, CLOSE, RELEASE, PREFETCH and CONFIG on an in-order
+command stream with one command in flight. It writes records only of tiles
+whose OPEN has been answered, and closes a tile only when the tile buffer
+holds every record of it, because a victim spill asks for all of them. A
+core that may always send one more RELEASE hides every deadlock that the
+command source could break, so the core may also stop sending until its
+OPENs are answered. It does so only while the tiles it uses and opens fit
+into the tile buffer together, which is its duty in the interface.
 
 The block has the hazard table with its five states, the spill bits, the
 credit count, the registered victim pick and its launch, the spill issuer
 (one tb_req per record in order, stopped at a record boundary by an OPEN),
-demand and prefetch fills with their credit reservation, and a one-deep
-prefetch queue.
+demand and prefetch fills with their credit reservation, a one-deep
+prefetch queue, and the CONFIG barrier, which waits for spill and fill work
+and AXI traffic. A CONFIG changes no register in the model, so it is only
+a barrier message.
 
-The tile buffer grants a credit whenever it has a free slot that is not
-already granted, asks for a victim when it is full, answers a tb_req SPILL
-with the record's data, discards a tile on DROP, and takes a fill record
-into granted room.
+The tile buffer keeps the duties that the interface gives it and no more.
+It grants a credit while it has a free slot and less than a whole tile is
+granted and unused, and asks for a victim whenever it has no free slot. It
+answers a tb_req SPILL with the record's data, discards a tile on DROP, and
+takes a fill record into granted room.
 
 The fabric has an in-order write channel and an in-order read channel (one
 ID each). DRAM performs each write and each read at any time between issue
@@ -170,8 +177,9 @@ What the models check
      - The same, checked at cycle 6.
    * - Deadlock
      - No state without a way on, and from every state some continuation
+       answers every pending OPEN and CONFIG.
+     - No state without a way on, and from every state some continuation
        answers every pending OPEN.
-     - The same.
 
 The liveness check is rumur's: from every reachable state, some path
 reaches a state with no OPEN pending. It is not a check under fairness, so
@@ -188,7 +196,8 @@ Runs
 
 The figures are from ``make model`` run from an empty build folder, with
 the checker's own count and time. Across our runs the times varied by up
-to about 15%, and the counts not at all.
+to about 20% with the load of the machine, and the counts not at all. The
+slowest whole run took 3 minutes 59 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -199,20 +208,22 @@ to about 15%, and the counts not at all.
      - Time
      - Result
    * - ``messages``
-     - 415,998
-     - 15 s
+     - 592,212
+     - 22 s
      - no error
    * - ``messages_wide``
-     - 642,670
-     - 20 s
+     - 814,030
+     - 27 s
      - no error
    * - ``pipeline``
      - 1,135,715
-     - 134 s
+     - 125 s
      - no error
 
-The whole target took 3 minutes 32 seconds with the C compiles, and
-``make model-faults`` found all twelve planted faults.
+The whole target took 3 minutes 24 seconds with the C compiles, and
+``make model-faults`` found all fourteen planted faults. CONFIG and the
+waiting core added 42% to the states of ``messages`` and 27% to those of
+``messages_wide``.
 
 
 Rules that the models decided
@@ -252,6 +263,12 @@ counterexample that shows what happens without it.
 10. A lookup starts only when no bitmap update is queued and none is
     committed in the same cycle. A spill may then settle in the cycle its
     last B is committed (PIPE-4).
+11. A CONFIG waits for spill and fill work and AXI traffic, but not for a
+    demand fill waiting for credits. Otherwise the RELEASE that would free
+    its room waits behind the CONFIG (MSG-9).
+12. The tile buffer asks for a victim whenever it has no free slot. A tile
+    buffer that asks only to place a record of the core never evicts the
+    closed tile whose room a waiting demand fill needs (MSG-10).
 
 Rules 5 and 6 came from MSG-6 and MSG-7 and changed the design after the
 plan. Both are now in the RTL. For rule 5 the scheduler parks a demand OPEN
@@ -333,6 +350,21 @@ become a case for the bench. The numbered steps are in
        waits for a victim that cannot exist.
      - DR-12
      - the limits run
+   * - MSG-9
+     - messages 9
+     - Tile 0 is open and holds room, and the OPEN of spilled tile 1 waits
+       for credits. A CONFIG behind it waits for that OPEN, so the RELEASE
+       of tile 0 cannot be sent.
+     - DR-29
+     - the hazards run
+   * - MSG-10
+     - messages 10
+     - Tile 0 is closed and fills the tile buffer, and the OPEN of spilled
+       tile 1 waits for credits while the core waits for its answer. The
+       tile buffer has no record of the core to place and asks for no
+       victim.
+     - DR-28
+     - the limits run
    * - PIPE-1
      - pipeline 1
      - An OPEN that stopped a spill resumes with its old bitmap read and
@@ -362,8 +394,13 @@ MSG-6 and MSG-7 were not cases of the plan's design review. The models
 found them, and they are recorded as DR-26 and DR-27. MSG-6 is a variant of
 DR-05 in which the stream, not the read channel, is held. Both are fixed in
 the RTL by rules 5 and 6 and are cases of the bench's hazards run. The
-testbench document lists which parts of MSG-6 the bench drives, since it
-does not model a tile buffer whose room is freed by DROP.
+testbench document lists which parts of MSG-6 the bench drives.
+
+MSG-9 and MSG-10 were added to the message model after a review of those
+fixes had found DR-29 and DR-28. Both end in a deadlock with their faults
+planted. Rule 11 is in the RTL, and rule 12 is a duty that the interface
+gives the tile buffer. The bench drives both with a tile buffer that has
+room of its own and keeps only its written duties.
 
 The faults are kept in the models behind the constant ``FAULT``, which is 0
 for the rules as specified. ``make model-faults`` sets each value in turn
@@ -376,7 +413,8 @@ What the models leave out
 =========================
 
 - AXI error responses, the failed-record table and DATA_ERROR answers.
-- Configuration packets and their barrier.
+- Configuration registers and the refusal rules. A CONFIG is a barrier
+  message only.
 - Record sizes. Every record takes one credit.
 - The victim order by distance and age. Any CLOSED entry may be picked,
   which covers every order.

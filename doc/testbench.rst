@@ -60,7 +60,9 @@ status, the credits granted, used and reserved by fills, the RELEASEs whose
 DROP is still owed, and the answers still owed. Commands are applied in
 stream order at their handshake, which is the order in which the block
 carries them out. An OPEN parked for credits has already taken its entry,
-so the commands that pass it find its tile filling.
+so the commands that pass it find its tile filling. The model takes an OPEN
+whose tile is filling for a demand OPEN with no read issued yet to be
+parked, and lets a CONFIG pass it.
 
 .. list-table:: Checks at each transfer
    :header-rows: 1
@@ -109,7 +111,8 @@ so the commands that pass it find its tile filling.
        fills was flagged.
    * - CONFIG answer
      - No spill or demand fill in flight, no answer owed to an OPEN ahead
-       of it, and OK or REFUSED by the legality and refusal rules.
+       of it unless that OPEN is parked, and OK or REFUSED by the legality
+       and refusal rules.
 
 Besides these, the monitor checks at every edge that a valid driven by the
 block stays high with a stable payload until its handshake, and at every
@@ -143,6 +146,37 @@ grants a credit at each edge while its budget lasts and while less than
 240 KB are granted and not yet read, and never in the first two edges after
 ``rst_n`` rises. In stall mode ``tb_req_ready`` and ``tb_fill_ready`` drop
 at random and spill beats come with random gaps.
+
+For DR-28 and DR-29 a run can give the tile buffer a size of its own. It
+then grants and evicts by itself and keeps exactly the two duties of the
+interface (section Credits), and nothing more. Its held room is the model's
+records in the tile buffer plus the records requested for a spill whose
+last beat has not been sent, and its granted room is counted from
+``tb_credit`` down to each record's last fill beat. It grants at each edge
+while it has free room and less than one whole tile is granted and unused.
+It raises ``tb_evict_valid`` when it has no free room, no spill record on
+its way out and no eviction of its own waiting for its first SPILL request,
+and holds it until the handshake. In this mode every answer must come
+within a bound of its command's handshake, checked at every edge. A run
+stops the mode at a quiet point once any eviction it asked for has been
+served.
+
+.. list-table:: Answer bounds
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Run
+     - Bound
+     - Worst case it covers
+   * - limits
+     - 4,000 cycles
+     - With 4 KB records, a victim's spill of 1,024 beats, then the OPEN's
+       own fill of 1,024 beats, and the pipelines of both, about 2,200
+       cycles without stalls.
+   * - hazards
+     - 3,000 cycles
+     - With 2 KB and 1 KB records, a DROP, then a fill of 384 beats under
+       random stalls of the tile buffer and the fabric.
 
 AXI memory
 ----------
@@ -183,7 +217,9 @@ complete and every tile released.
      - DR-23
    * - hazards
      - With random stalls: an OPEN parked for credits with CLOSE, RELEASE,
-       a second OPEN and a CONFIG behind it (see Ordering cases). No credits
+       a second OPEN and a CONFIG behind it (see Ordering cases). With the
+       tile buffer of its own room full of two open tiles, an OPEN of a
+       spilled tile, a CONFIG and a RELEASE of one open tile. No credits
        while a demand OPEN waits behind three queued prefetches, then
        exactly its room. A prefetch short of room while a demand OPEN needs
        the same room. Six tiles with
@@ -194,8 +230,9 @@ complete and every tile released.
        B of a spill, whose eight B responses come back to back on one bitmap
        word. RELEASE then two OPENs while the spill side is held. RELEASE of
        a spilled tile, then OPEN, a new spill and a fill of the new data.
-     - DR-01, DR-02, DR-03, DR-05, DR-20, DR-22, DR-26, DR-27; MSG-1,
-       MSG-2, MSG-4, MSG-5, MSG-6, MSG-7, PIPE-1 to PIPE-4, MSG-3 in part
+     - DR-01, DR-02, DR-03, DR-05, DR-20, DR-22, DR-26, DR-27, DR-29;
+       MSG-1, MSG-2, MSG-4 to MSG-7, MSG-9, PIPE-1 to PIPE-4, MSG-3 in
+       part
    * - config
      - With random stalls: fourteen illegal packets, each refused with a
        CONFIG error. A round trip through DRAM under the old map, then new
@@ -206,15 +243,27 @@ complete and every tile released.
        tracked.
      - DR-04, DR-07, DR-21
    * - errors
-     - With random stalls: PROTOCOL errors from a CLOSE of an unopened tile
-       and two unknown opcodes. SLVERR and DECERR on a B and on an R beat,
-       each followed by the fill and the answer. A READ error behind an
-       uncleared WRITE error. Eight failed writes that fill the table, a
-       ninth that sets ``cmd_err_lost``, and the fills that follow.
+     - Without stalls and with 1 KB records, a CLOSE of a tile that is not
+       open at 40 offsets from the first fill beat of another tile and from
+       its first W beat, and an OPEN at the open limit at 40 offsets from
+       the first fill beat. A record commits about every 32 cycles, so one
+       offset of each puts the front end's decision on a job's commit, and
+       every error must still be held. Then, with random stalls: PROTOCOL
+       errors from a CLOSE of an unopened tile and two unknown opcodes.
+       SLVERR and DECERR on a B and on an R beat, each followed by the fill
+       and the answer. A READ error behind an uncleared WRITE error. Eight
+       failed writes that fill the table, a ninth that sets
+       ``cmd_err_lost``, and the fills that follow.
      - DR-11, DR-25
    * - limits
-     - An eviction asked with no closed tile, which waits for a CLOSE.
-       ``MAX_OPEN`` tiles open, then OPENs of an unknown and of a closed
+     - First the tile buffer of its own room, 64 KB with 4 KB records.
+       Open A and closed B fill it, no room is granted, and the OPEN of
+       spilled C is parked until the tile buffer evicts B. The same tile
+       buffer at 96 KB then takes 300 random OPEN, CLOSE, RELEASE and
+       PREFETCH commands on eleven tiles, from a core that holds at most two
+       tiles open or opening and opens a tile it writes afresh only into
+       free room. Then an eviction asked with no closed tile, which waits
+       for a CLOSE. ``MAX_OPEN`` tiles open, then OPENs of an unknown and of a closed
        tile, both refused. A full table with no closed entry (open tiles,
        spills whose B is held, a prefetch whose R is held): an OPEN waits,
        the command behind it is not taken, and when the prefetch finishes
@@ -224,7 +273,7 @@ complete and every tile released.
        head fills once an entry is freed. Grants up to 300 KB unused, of
        which the block keeps 255 KB: after 252 KB of fills the next OPEN
        waits until 9 KB more are granted.
-     - DR-12; MSG-8
+     - DR-12, DR-28; MSG-8, MSG-10
    * - resets
      - With random stalls and random commands: ``rst_n`` alone twice, at a
        random cycle and phase, with an OPEN offered from the middle of the
@@ -352,8 +401,9 @@ limits run, named by its number in a comment at the case.
        OPEN that needs credits must hold a RELEASE behind it for 400 cycles.
        Once the first has its room, the second is parked and the RELEASE is
        carried out. An OPEN of a closed tile sent then passes the parked
-       OPEN and is answered, and a CONFIG behind it stays unanswered until
-       the parked OPEN is answered.
+       OPEN and is answered, and a CONFIG behind it must be answered (once
+       the first OPEN's reads are done) while the second OPEN stays
+       parked.
    * - MSG-7
      - hazards
      - RELEASE of a closed tile, OPEN of the same tile and OPEN of another
@@ -364,6 +414,17 @@ limits run, named by its number in a comment at the case.
      - limits
      - OPENs of an unknown and of a closed tile at ``MAX_OPEN`` open tiles,
        both refused.
+   * - MSG-9
+     - hazards
+     - The tile buffer of its own room (24 KB) holds two open tiles, and no
+       room is granted. OPEN of a spilled tile, then CONFIG (PITCH, refused
+       because records are spilled), then RELEASE of one open tile. The
+       CONFIG must be answered and the RELEASE taken, and the OPEN answered
+       once the DROP's room is granted, both within 3,000 cycles.
+   * - MSG-10
+     - limits
+     - The DR-28 case above. The OPEN must be answered within 4,000
+       cycles, through the tile buffer's own eviction of the closed tile.
    * - PIPE-1
      - hazards
      - An OPEN after each record of a spill, reading back exactly the
@@ -373,10 +434,15 @@ limits run, named by its number in a comment at the case.
      - Eight B responses back to back on one bitmap word, with an OPEN at
        twelve offsets around the last one.
 
-The bench has no model of tile-buffer room. In MSG-4 and MSG-6 the run
-stands in for it, granting room only after the DROP that frees it has been
-seen on ``tb_req``. A tile buffer that would grant room on its own after a
-DROP is not modelled.
+In MSG-4 and MSG-6 the run stands in for the tile buffer's room, granting
+room only after the DROP that frees it has been seen on ``tb_req``. MSG-9,
+MSG-10 and the random part of the limits run use the tile buffer of its own
+room, which grants after a DROP or an eviction by itself. Before the fixes
+of DR-28 and DR-29, the limits run failed with ``OPEN of tile/register_number
+5824 taken at edge 1500 not answered within 4000 cycles`` under a tile
+buffer that evicts only to place records of its own, and the hazards run
+with the same error for the OPEN and for the CONFIG, the RELEASE never
+taken.
 
 Figures
 =======
@@ -482,8 +548,13 @@ chains themselves are not exercised here.
 What is not covered
 ===================
 
-The deadlock of MSG-4 and MSG-6 is not reproduced as such, because room is
-granted by the run and not by a tile-buffer model. A CLOSE or RELEASE of
+The deadlocks of MSG-4 and MSG-6 are not reproduced as such, because room
+is granted there by the run and not by the tile buffer of its own room. The
+random part of the limits run parks only a few OPENs (one to four over the
+seeds 1 to 4), since the tile buffer keeps a whole tile granted ahead, and
+it keeps its core from sending commands while an OPEN waits on a spill or a
+prefetch of its tile, whose later commands the model would apply too early.
+A CLOSE or RELEASE of
 the parked tile itself, which must wait for its answer, is not driven. A CLOSE or RELEASE that
 waits on a spill or a prefetch of its tile is not driven, and neither is a
 PREFETCH racing an OPEN when a record comes back flagged, because the answer

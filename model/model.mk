@@ -12,6 +12,7 @@ MODEL_WIDE := -e 's/^  TILES     : 2;/  TILES     : 3;/' \
 
 # planted faults, run:value, each of which must give a counterexample
 MODEL_FAULTS := messages:1 messages:2 messages:3 messages:4 messages:5 messages:6 messages:7 \
+                messages:9 messages:10 \
                 messages_wide:8 pipeline:1 pipeline:2 pipeline:3 pipeline:4
 
 MODEL_RUNS := messages messages_wide pipeline

@@ -19,6 +19,8 @@ const
   --   6 the command stream waits while a demand fill waits for credits
   --   7 RELEASE retires before the tile buffer has its DROP
   --   8 open limit checked for equality, and not on an OPEN that hits CLOSED
+  --   9 a CONFIG also waits for an OPEN parked for credits
+  --  10 the tile buffer asks for a victim only to place a record of the core
   FAULT : 0;
 
 type
@@ -34,7 +36,7 @@ type
   core_state_t  : enum { IDLE, PENDING, USING };
   data_t        : enum { NONE, OLD, NEW };
   place_t       : enum { NOWHERE, IN_TB, TO_DRAM, IN_DRAM, TO_TB };
-  command_op_t  : enum { OPEN_TILE, CLOSE_TILE, RELEASE_TILE, PREFETCH_TILE };
+  command_op_t  : enum { OPEN_TILE, CLOSE_TILE, RELEASE_TILE, PREFETCH_TILE, CONFIG_PACKET };
   request_op_t  : enum { SPILL, DROP };
 
   entry_r : record
@@ -70,9 +72,11 @@ type
 
 var
   -- core
-  core         : array [tile_t] of core_state_t;
-  command      : command_r;
-  release_wait : boolean;
+  core           : array [tile_t] of core_state_t;
+  command        : command_r;
+  release_wait   : boolean;
+  config_pending : boolean;
+  quiet          : boolean;   -- the core sends nothing until its OPENs are answered
 
   -- block
   entry          : array [entry_t] of entry_r;
@@ -177,6 +181,37 @@ begin
   return n;
 end;
 
+function wanted_count() : 0..TILES;
+  var n : 0..TILES;
+begin
+  n := 0;
+  for t : tile_t do
+    if core[t] != IDLE then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- A record of a tile in use that the core has yet to write, with no room for it.
+function core_must_place() : boolean;
+begin
+  return held() + granted = ROOM
+         & exists t : tile_t do
+             core[t] = USING & exists r : record_t do slot[t][r] = NONE endexists
+           endexists;
+end;
+
+-- Spill and fill work and AXI traffic, which a CONFIG waits for. An OPEN parked
+-- for credits has issued nothing and holds no credits.
+function jobs_in_flight() : boolean;
+begin
+  return write_count > 0 | read_count > 0 | request_count > 0 | pick_valid
+         | exists e : entry_t do
+             entry[e].state = SPILLING | (entry[e].state = FILLING & entry[e].reserved)
+           endexists;
+end;
+
 function closed_exists() : boolean;
 begin
   return exists e : entry_t do entry[e].state = CLOSED endexists;
@@ -217,6 +252,13 @@ begin
   entry[e].state := FREE;
 end;
 
+procedure wake_core();
+begin
+  if forall t : tile_t do core[t] != PENDING endforall then
+    quiet := false;
+  endif;
+end;
+
 procedure answer(t : tile_t);
 begin
   for r : record_t do
@@ -225,6 +267,7 @@ begin
     endif;
   endfor;
   core[t] := USING;
+  wake_core();
 end;
 
 procedure settle_spill(e : entry_t);
@@ -276,6 +319,9 @@ begin
   if release_wait then
     return true;
   endif;
+  if command.op = CONFIG_PACKET then
+    return jobs_in_flight() | (FAULT = 9 & demand_waiting());
+  endif;
   t := command.tile;
   s := tile_state(t);
   switch command.op
@@ -306,7 +352,7 @@ end;
 ruleset t : tile_t do
 
   rule "core sends OPEN"
-    !command.valid & core[t] = IDLE
+    !command.valid & !quiet & core[t] = IDLE
   ==>
   begin
     command.valid := true;
@@ -318,7 +364,7 @@ ruleset t : tile_t do
   -- A tile is closed only when the tile buffer holds all its records, so a
   -- victim spill always finds every record it asks for.
   rule "core sends CLOSE"
-    !command.valid & core[t] = USING
+    !command.valid & !quiet & core[t] = USING
     & forall r : record_t do place[t][r] = IN_TB & !dropping[t][r] endforall
   ==>
   begin
@@ -329,7 +375,7 @@ ruleset t : tile_t do
   endrule;
 
   rule "core sends RELEASE"
-    !command.valid & core[t] != PENDING
+    !command.valid & !quiet & core[t] != PENDING
   ==>
   begin
     command.valid := true;
@@ -339,7 +385,7 @@ ruleset t : tile_t do
   endrule;
 
   rule "core sends PREFETCH"
-    !command.valid & core[t] = IDLE
+    !command.valid & !quiet & core[t] = IDLE
   ==>
   begin
     command.valid := true;
@@ -363,6 +409,26 @@ ruleset t : tile_t do
 
 endruleset;
 
+rule "core sends CONFIG"
+  !command.valid & !quiet & !config_pending
+==>
+begin
+  command.valid := true;
+  command.op := CONFIG_PACKET;
+  config_pending := true;
+endrule;
+
+-- The core may stop sending and wait for its OPENs only while the tiles it uses
+-- and opens fit into the tile buffer together. Otherwise it owes the CLOSE or
+-- RELEASE that frees room, since the tile buffer can evict only closed tiles.
+rule "core waits for its answers"
+  !quiet & (exists t : tile_t do core[t] = PENDING endexists)
+  & wanted_count() * RECORDS <= ROOM
+==>
+begin
+  quiet := true;
+endrule;
+
 -- command decoder and hazard table
 
 rule "decode a command"
@@ -372,7 +438,9 @@ rule "decode a command"
   var done : boolean;
   var placed : boolean;
 begin
-  t := command.tile;
+  if command.op != CONFIG_PACKET then
+    t := command.tile;
+  endif;
   done := true;
   switch command.op
 
@@ -383,6 +451,7 @@ begin
     case CLOSED:
       if open_count() >= MAX_OPEN & FAULT != 8 then
         core[t] := IDLE;
+        wake_core();
       else
         for e : entry_t do
           if entry[e].state = CLOSED & entry[e].tile = t then
@@ -410,6 +479,7 @@ begin
     case FREE:
       if open_count() = MAX_OPEN | (FAULT != 8 & open_count() > MAX_OPEN) then
         core[t] := IDLE;
+        wake_core();
       endif;
       placed := open_count() = MAX_OPEN | (FAULT != 8 & open_count() > MAX_OPEN);
       for e : entry_t do
@@ -463,6 +533,9 @@ begin
       prefetch_queue[prefetch_count] := t;
       prefetch_count := prefetch_count + 1;
     endif;
+
+  case CONFIG_PACKET:
+    config_pending := false;
 
   endswitch;
 
@@ -550,8 +623,11 @@ endruleset;
 
 -- tile buffer
 
+-- The tile buffer keeps the duties of the interface and no more: it grants while
+-- it has free room and less than a whole tile is granted and unused, and asks for
+-- a victim when it has no free room.
 rule "tile buffer grants a credit"
-  held() + granted < ROOM & FAULT != 5
+  held() + granted < ROOM & granted < RECORDS & FAULT != 5
 ==>
 begin
   granted := granted + 1;
@@ -559,7 +635,7 @@ begin
 endrule;
 
 rule "tile buffer asks for a victim"
-  !evict & held() + granted = ROOM
+  !evict & held() + granted = ROOM & (FAULT != 10 | core_must_place())
 ==>
 begin
   evict := true;
@@ -675,7 +751,7 @@ ruleset e : entry_t do
 endruleset;
 
 rule "prefetch queue head"
-  prefetch_count > 0 & !demand_waiting()
+  prefetch_count > 0 & !demand_waiting() & !(command.valid & command.op = CONFIG_PACKET)
   & (tile_state(prefetch_queue[0]) != FREE
      | spilled_count(prefetch_queue[0]) = 0
      | (free_entry_exists()
@@ -805,6 +881,8 @@ begin
   undefine command;
   command.valid := false;
   release_wait := false;
+  config_pending := false;
+  quiet := false;
   for e : entry_t do
     free_entry(e);
   endfor;
@@ -849,8 +927,8 @@ invariant "one entry per tile"
 invariant "credits held are granted room"
   credits <= granted & held() + granted <= ROOM;
 
-liveness "every OPEN is answered"
-  forall t : tile_t do core[t] != PENDING endforall;
+liveness "every OPEN and CONFIG is answered"
+  !config_pending & forall t : tile_t do core[t] != PENDING endforall;
 
 cover "an OPEN waits on a prefetch fill"
   command.valid & command.op = OPEN_TILE & tile_state(command.tile) = FILLING;
@@ -870,3 +948,9 @@ cover "a RELEASE waits for its DROP"
 
 cover "a read is issued while the tile buffer is full"
   read_count > 0 & held() + granted = ROOM;
+
+cover "a CONFIG can pass an OPEN parked for credits"
+  command.valid & command.op = CONFIG_PACKET & demand_waiting() & !jobs_in_flight();
+
+cover "the core waits on a parked OPEN with the tile buffer full"
+  quiet & demand_waiting() & held() + granted = ROOM;
