@@ -1228,7 +1228,10 @@ module tss_scheduler
 
   // idle
 
-  assign jobs_idle = ~demand_busy_q & ~prefetch_busy_q & (spill_q == SPILL_IDLE) & ~spill_job_valid_q
+  // A parked OPEN holds no credits and has issued no read, so a CONFIG does not wait for it. If it
+  // did, the RELEASE that frees the OPEN's room could be stuck behind the CONFIG (DR-29). The CONFIG
+  // refusals keep the parked tile's base, pitch and sizes unchanged.
+  assign jobs_idle = ~demand_ready & ~prefetch_busy_q & (spill_q == SPILL_IDLE) & ~spill_job_valid_q
                      & ~fill_pend_valid_q & ~fill_job_valid_q & ~drop_pending_q & (spill_count_q == '0)
                      & (fill_count_q == '0) & datapath_idle & ~upd_busy & ~evict_pending_q & ~victim_request_q;
 
