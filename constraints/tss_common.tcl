@@ -74,10 +74,11 @@ set_output_delay {*}$tap -min 0 [get_ports tdo]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_n]
 # Its hold check would compare an unclocked pin with the core clock and means nothing.
 set_false_path -hold -from [get_ports rst_n]
-# trst_n clears the TAP alone. The bound is half a tck period because tdo is
-# launched on the falling edge.
+# trst_n resets the TAP's rising-edge registers asynchronously. The tester changes
+# it on a falling edge of tck, so its tree must reach them within half a period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports trst_n]
-# Its release is not timed against tck, as the TAP sits in Test-Logic-Reset then.
+# Its removal is not timed against tck, because TMS is high at the release and the
+# TAP stays in Test-Logic-Reset whichever edge sees the release first.
 set_false_path -hold -from [get_ports trst_n]
 
 # tck and clk crossings

@@ -235,3 +235,48 @@ and a later change to the architecture is reviewed the same way.
        its DROP on ``tb_req``. The spill packer reports each accepted DROP
        to the scheduler.
      - hazards run, message model
+   * - DR-30
+     - A start accepted one or two cycles after an idle CONFIG is taken
+       loses the CONFIG's answer, since ``cmd_rsp_valid`` reads 0 during a
+       run, and a RELEASE taken in the same cycles loses its DROP. The idle
+       level that the engine read was two registers old. A start with a DROP
+       already held on ``tb_req`` was refused, because the RELEASE keeps the
+       front end busy until the DROP is taken.
+     - medium
+     - A start edge closes the command stream for three cycles before it is
+       decided. It is accepted only with no command in the decoder or its
+       input buffer, no answer waiting and the front end idle, besides the
+       registered idle level, which covers a request on offer or queued on
+       ``tb_req``.
+     - bist run: a start with a DROP held, the start swept over six cycles
+       around a CONFIG and around a RELEASE with its DROP held, and the
+       monitor's valid-stability checks through every run
+   * - DR-31
+     - ``rst_n`` comes within two ``tck`` cycles after a run ends with all
+       ten macros passing. The ``tck`` side has already seen done and loads
+       the pass bits after ``rst_n`` has reset them to fail, so a status
+       read shows done, not aborted, with every macro failed.
+     - medium
+     - ``rst_n`` leaves the pass bits alone, in place of the reset to fail
+       of DR-10. An accepted start sets them and only fails clear them, so
+       they hold still whenever done can be seen.
+     - bist run: ``rst_n`` in each ``clk`` cycle from 4 before to 40 after
+       the end of a run, at a random ``tck`` phase, with status reads back
+       to back. Each resets run: four such offsets at random
+   * - DR-32
+     - ``trst_n`` is a synchronous reset, so with ``tck`` stopped nothing
+       resets. From a DR state after Capture with MBIST_CTRL selected and a
+       1 shifted in, the tester's five TMS-high edges pass Update-DR and
+       write start = 1, and an unrequested run starts.
+     - medium
+     - Every rising-edge ``tck`` register resets asynchronously from
+       ``trst_n``, on the kit's ``DFFASRHQNx1``, which the ``tck`` domain can
+       use because it is outside the scan chains. The release is taken with
+       TMS high.
+     - bist run: ``trst_n`` with ``tck`` stopped in each of Shift-DR,
+       Exit1-DR, Pause-DR and Exit2-DR, then TMS high. Four-state reset
+       simulation: ``trst_n`` pulsed with ``tck`` stopped, then a scan with
+       TMS low from the first edge
+
+DR-30 to DR-32 come from a later review of the BIST start, the BIST status
+and the TAP reset, which were changed after the plan.

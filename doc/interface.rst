@@ -77,7 +77,7 @@ Clocks and resets
    * - ``trst_n``
      - in
      - 1
-     - Reset of the TAP, active low, sampled on the rising edge of ``tck``.
+     - Reset of the TAP, active low, asynchronous.
      - south-west
 
 Every functional port belongs to ``clk`` and is sampled or changes on its
@@ -98,10 +98,14 @@ A valid raised early simply waits for its ready.
 After reset the block clears its spill bitmap, which takes 256 cycles, and
 ``cmd_ready`` stays low until the clear ends. The credit count starts at 0.
 
-``trst_n`` is a synchronous reset. It must be held low for at least 2
-rising edges of ``tck``, with ``tck`` running, so the tester gives ``tck``
-pulses while ``trst_n`` is low. It is also held low in scan shift and
-capture. Without ``tck`` edges the TAP is not reset.
+``trst_n`` resets every ``tck`` register asynchronously, as TRST* does in
+IEEE 1149.1. From the moment it falls the TAP is in Test-Logic-Reset, with
+IDCODE selected, the start bit 0 and the result register cleared, whether
+``tck`` runs or not. It must be low at power-up and held low for at least
+20 ns, and TMS must be high when it rises, so that the TAP stays in
+Test-Logic-Reset whichever ``tck`` edge first sees the release. It is also
+held low in scan shift and capture. ``tdo`` reads 0 from the first falling
+edge of ``tck`` after the reset.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -113,9 +117,11 @@ capture. Without ``tck`` edges the TAP is not reset.
      - The TAP, its instruction and its data registers are untouched. A BIST
        run in progress is aborted. The status read through the TAP shows
        running 0, done 0 and aborted 1 within three ``tck`` cycles. The
-       ``tck`` copy of the pass bits keeps its value but is meaningless
-       while done reads 0. A start bit that is still 1 does not restart the
-       run. The TAP must write start 0 and then 1.
+       pass bits keep their values on both sides. The ``tck`` copy is
+       meaningless while done reads 0, and a read that still shows done
+       just after ``rst_n`` carries the run's own pass bits. A start bit
+       that is still 1 does not restart the run. The TAP must write start 0
+       and then 1.
    * - ``trst_n`` alone
      - Traffic on every functional port goes on. The start bit and the
        ``tck`` copy of the pass bits are cleared, and status reads show
@@ -974,21 +980,29 @@ Data registers shift least significant bit first.
      - prefetch queue macros 0 and 1 (256 x 32)
 
 A BIST run starts when the start bit goes from 0 to 1. The write also clears
-the ``tck`` copy of the pass bits. The block accepts the start only while it
-is idle, with no tile tracked, no spill or fill queued or in flight, no AXI
-transaction outstanding and the bitmap clear finished. A start that comes
-while the block is busy is refused, which sets aborted and leaves the
-functional state untouched. An accepted run clears done and aborted, sets
-running, and runs March C- on all ten macros at once. At the end it sets done
-and loads the pass bits, which reach the TAP when done is seen in ``tck``.
-The status levels lag the ``clk`` side by up to three ``tck`` cycles. Done
-reads 1 from the same ``tck`` edge that loads the pass bits, so a status that
-shows done always carries that run's pass bits. For the first four ``tck``
-cycles after the Update-DR that writes start 1, the status can still show
-the previous run's done and aborted bits (with the pass bits already
-cleared), because the new start has not yet crossed into ``clk`` and back. A
-test program must wait those four cycles, or until running or aborted
-changes, before it takes done as the end of the new run.
+the ``tck`` copy of the pass bits. Once the start has crossed into ``clk``,
+the block holds ``cmd_ready`` low for four cycles while it decides, and
+accepts the start only if it is idle then: no tile tracked, no spill or fill
+queued or in flight, no request on offer or queued on ``tb_req`` (a DROP
+included), no AXI transaction outstanding, the bitmap clear finished, no
+command in its input buffer and no answer waiting. A start that comes while
+the block is busy is refused, which sets aborted and leaves the functional
+state untouched. No answer is lost to a run, because a command taken before
+the start is decided is answered first, and one offered later is taken after
+the decision, or after the run.
+
+An accepted run clears done and aborted, sets running, and runs March C- on
+all ten macros at once. At the end it sets done and loads the pass bits,
+which reach the TAP when done is seen in ``tck``. The status levels lag the
+``clk`` side by up to three ``tck`` cycles. Done reads 1 from the same
+``tck`` edge that loads the pass bits, and the block keeps its pass bits
+through ``rst_n``, so a status that shows done always carries that run's
+pass bits, even when ``rst_n`` follows the end of the run at once. For the
+first four ``tck`` cycles after the Update-DR that writes start 1, the
+status can still show the previous run's done and aborted bits (with the
+pass bits already cleared), because the new start has not yet crossed into
+``clk`` and back. A test program must wait those four cycles, or until
+running or aborted changes, before it takes done as the end of the new run.
 
 BIST overwrites the macros. At the end of a run the block empties its tile
 table, its prefetch queue and its failed-record table, and clears the spill

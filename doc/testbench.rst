@@ -43,6 +43,9 @@ so test code never races a rising edge. The TAP driver changes ``tms`` and
 
 The clock period comes from ``+period_ns`` (1.25 ns if absent) and ``tck``
 runs at 20 ns, offset by 0.3 ns so that the two clocks never share an edge.
+A run can stretch one half period of ``tck``, to stop it for a while or to
+move its phase against ``clk``. The stretch is a multiple of 0.625 ns, which
+keeps the edges apart.
 Random choices come from a xorshift generator seeded by ``+seed`` (1 if
 absent), so a run repeats exactly in any simulator. A watchdog ends a run
 with ``BENCH FAIL`` when it passes its cycle limit, and every wait inside a
@@ -112,7 +115,8 @@ so the commands that pass it find its tile filling.
        of it, and OK or REFUSED by the legality and refusal rules.
 
 Besides these, the monitor checks at every edge that a valid driven by the
-block stays high with a stable payload until its handshake, and at every
+block (AW, W, AR, ``tb_req`` and ``tb_fill``) stays high with a stable
+payload until its handshake, through BIST runs as well, and at every
 edge and just after ``rst_n`` falls that no valid or ready output of the
 block is high while ``rst_n`` is low. The error outputs, ``cmd_err_lost``
 and ``cmd_pf_dropped`` are compared with the model at quiet points, since
@@ -234,8 +238,9 @@ complete and every tile released.
        Then ``rst_n`` in each of the four ``clk`` cycles after the TAP
        writes start, and
        ``trst_n`` at four ``tck`` offsets around the run's done, with a stuck
-       bit placed.
-     - DR-08, DR-09, DR-10
+       bit placed. Last, ``rst_n`` at four random offsets around the end of
+       a run (see BIST start and status).
+     - DR-08, DR-09, DR-10, DR-31
    * - bist
      - TAP paths first: an instruction scan and IDCODE and status reads
        paused part way and before Update, scans that go from Capture
@@ -246,10 +251,13 @@ complete and every tile released.
        bit is then written from 1 to 0, which must start nothing
        (``cmd_ready`` stays high for 3,000 cycles and the status still
        reads done with every pass bit), and from 0 to 1, after which the
-       next status read must show running. A stuck bit in one macro of
-       each type. ``rst_n`` after a failing run, in mid-run, then
-       ``trst_n`` in mid-run and after a run.
-     - DR-09, DR-10, DR-24
+       next status read must show running. ``trst_n`` with ``tck``
+       stopped, a start with a DROP held, and the start swept around a
+       CONFIG and a RELEASE (see BIST start and status). A stuck bit in one
+       macro of each type. ``rst_n`` after a failing run, in mid-run, then
+       ``trst_n`` in mid-run and after a run. Last, ``rst_n`` around the
+       end of a run.
+     - DR-09, DR-10, DR-24, DR-30, DR-31, DR-32
    * - mapping
      - With 1 KB records, a round trip through DRAM under each of six
        pitches (``0xFFFF8000``, ``0x55550000``, ``0xAAAA8000``,
@@ -278,17 +286,18 @@ complete and every tile released.
      - DR-12
 
 The hazards and resets runs are also listed with a second seed, so the
-stall patterns and the reset points differ. All twelve runs take under
-30 seconds together in Verilator.
+stall patterns and the reset points differ. All twelve runs take about 20
+seconds together in Verilator, half of it in the bist run.
 
 Resets
 ------
 
-Both resets are applied at their minimum lengths: ``rst_n`` falls between
-edges and stays low across exactly 4 rising edges of ``clk``, and ``trst_n``
-falls at a falling edge of ``tck`` and stays low across exactly 2 rising
-edges. The bench cannot place the block in a random state, so ``rst_n``
-falls at a random cycle of random traffic instead, with bursts and fills
+``rst_n`` is applied at its minimum length: it falls between edges and
+stays low across exactly 4 rising edges of ``clk``. ``trst_n`` falls at a
+falling edge of ``tck`` with TMS high and stays low across 2 rising edges,
+and it is pulsed for its minimum of 20 ns only with ``tck`` stopped. The
+bench cannot place the block in a random state, so ``rst_n`` falls at a
+random cycle of random traffic instead, with bursts and fills
 in flight. The partners reset with the block. During the reset
 the bench offers an OPEN, which must not be taken until the bitmap clear
 has ended (at least 256 edges after the release). That OPEN names a tile
@@ -302,6 +311,55 @@ clear), and the status must read aborted and neither running nor done.
 After ``trst_n`` around the done crossing, the status must read done with
 the pass bits of the run, since the ``tck`` copy loads again when done is
 seen (the specification, section Clocks and resets).
+
+BIST start and status
+---------------------
+
+A start with a DROP held is made by a RELEASE of an untracked tile while
+``tb_req_ready`` is held low. The start must be refused (status aborted
+alone), ``tb_req_valid`` must stay high, and the DROP must be taken once
+``tb_req_ready`` rises.
+
+For the start sweeps, start 1 is shifted in and the TAP waits in Pause-DR,
+so the ``clk`` edge at which start is written is known before the TAP
+moves. A first start with nothing offered finds the edge at which
+``cmd_ready`` falls. Then the command is offered so that its handshake
+would fall at that edge plus each offset from -4 to 1. For a CONFIG, the
+model requires exactly one answer, whether the start is accepted or
+refused. For a RELEASE, ``tb_req_ready`` is held low, and the model
+requires the DROP, sent once and after the run if the start was accepted.
+The run prints which offsets were accepted.
+
+For ``rst_n`` around done, a first run with an error status standing finds
+the edge that ends the run, since ``cmd_err_valid`` reads 0 from the edge
+that starts a run to the edge that ends it. With a stuck bit placed, runs
+follow, each with ``rst_n`` falling so that the first edge it resets is a
+given offset from that end. Just after each start write ``tck`` is stretched
+by a random multiple of 0.625 ns. A run's length is fixed from the start
+write, so only then does its end fall at a random ``tck`` phase. The first
+status read captures at the fourth rising ``tck`` edge after the end, and
+reads follow back to back until the reset shows as aborted alone. Every read
+that shows done must carry the run's pass bits and not running. The bist run
+takes every offset from -4 to 40. Each resets run takes four offsets at
+random in the same range, after its random traffic and in stall mode.
+
+For ``trst_n`` with ``tck`` stopped, the TAP is left with MBIST_CTRL
+selected and a 1 shifted in, in each of Shift-DR, Exit1-DR, Pause-DR and
+Exit2-DR. ``tck`` then stops low for 110 ns, in which ``trst_n`` is pulsed
+for 20 ns with TMS high, and five TMS-high steps follow. ``cmd_ready`` must
+stay high for the next 300 cycles, by which time a start written on the way
+to Test-Logic-Reset would have been decided. The status must still read done
+with all pass bits, and start must read 0.
+
+The four-state reset simulation (``tb/scan/tss_reset_tb.sv``, run by
+``make reset_x`` on the RTL or on a netlist) starts every register unknown
+and pulses ``trst_n`` for 20 ns before ``tck`` has ever run. ``tck`` stays
+stopped while the control outputs are checked for 400 cycles after
+``rst_n``. Then ``tck`` starts with TMS low from its first edge, which
+leaves Test-Logic-Reset for Run-Test/Idle only if ``trst_n`` put the TAP
+there, and an instruction scan and a status scan must read 4'b0001 and
+13'b0000000000_100, every bit known. ``tdo`` is checked from the first
+falling edge of ``tck``.
 
 Ordering cases
 --------------
@@ -491,6 +549,11 @@ is then free and the model does not decide it. The random traffic of the
 resets run keeps away from these cases too. The scan ports are held at 0,
 ``test_mode`` is raised only around one reset, and a register behind a
 closed clock gate is seen only through the port behaviour after ``rst_n``.
+
+``trst_n`` is always released with TMS high, as the interface requires, so
+a release with TMS low is not driven. ``tdo`` is not checked between
+``trst_n`` and the first falling edge of ``tck``, where it has no defined
+value.
 
 Mutants
 -------

@@ -96,7 +96,7 @@ reason = "test mode bypasses the reset synchronizer, so the tester drives the re
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the TAP's reset, asynchronous to tck by IEEE 1149.1; it is held for at least two tck edges and released while TMS is high, so the TAP leaves it in Test-Logic-Reset"
+reason = "the TAP's reset, TRST* of IEEE 1149.1: it resets every rising-edge tck register asynchronously, with tck running or stopped, and is released while TMS is high, so at the release every register's next state is its reset value, the status synchronizer's first stage aside"
 
 # tck and clk
 [[crossing]]
@@ -107,9 +107,9 @@ reason = "the BIST start level from the TAP's control register, into clk through
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.active_q", "u_mbist.done_q", "u_mbist.aborted_q"]
-reason = "BIST running, done and aborted levels, into tck through u_tap.u_status_sync"
+reason = "BIST running, done and aborted levels, into tck through the TAP's two stages u_tap.status_stage1_q and u_tap.status_stage2_q"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.pass_q"]
-reason = "the pass bits hold still from before done rises; the tck result register loads them on the rising edge of the synchronized done"
+reason = "the pass bits hold still from before done rises until the next accepted start, rst_n included; the tck result register loads them on the rising edge of the synchronized done"
