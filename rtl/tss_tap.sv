@@ -1,9 +1,9 @@
 // IEEE 1149.1 test access port with the memory BIST data registers.
-// The tck registers run on the rising edge with trst_n as a synchronous reset,
-// which is held low for at least two tck edges, and tdo is retimed to the
-// falling edge. MBIST_CTRL holds the BIST start level, and MBIST_STATUS reads
-// the engine's levels through synchronizers beside a result register that
-// loads the pass bits when done rises.
+// The tck registers run on the rising edge and reset asynchronously from
+// trst_n, so the TAP reaches Test-Logic-Reset with tck stopped, and tdo is
+// retimed to the falling edge. MBIST_CTRL holds the BIST start level, and
+// MBIST_STATUS reads the engine's levels through synchronizers beside a result
+// register that loads the pass bits when done rises.
 module tss_tap #(
   // Manufacturer field [11:1] is left 0 and is set at chip integration.
   parameter logic [31:0] IDCODE = 32'h0A5B_0001
@@ -54,11 +54,12 @@ module tss_tap #(
   logic [9:0]  result_q;
   logic        done_seen_q;
   logic        tdo_q;
+  logic [2:0]  status_stage1_q;
+  logic [2:0]  status_stage2_q;
 
   logic        select_idcode;
   logic        select_ctrl;
   logic        select_status;
-  logic [2:0]  status_sync;
   logic        running_sync;
   logic        done_sync;
   logic        aborted_sync;
@@ -89,7 +90,7 @@ module tss_tap #(
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state_q <= TEST_LOGIC_RESET;
     end else begin
@@ -98,8 +99,10 @@ module tss_tap #(
   end
 
   // instruction register
-  always_ff @(posedge tck) begin
-    if (state_q == CAPTURE_IR) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_shift_q <= 4'b0001;
+    end else if (state_q == CAPTURE_IR) begin
       ir_shift_q <= 4'b0001;
     end else if (state_q == SHIFT_IR) begin
       ir_shift_q <= {tdi, ir_shift_q[3:1]};
@@ -108,7 +111,7 @@ module tss_tap #(
 
   // The new instruction takes effect on the rising edge that leaves Update-IR,
   // half a tck period after the standard's falling edge, to keep tck on one edge.
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_q <= INSTR_IDCODE;
     end else if (state_q == TEST_LOGIC_RESET) begin
@@ -124,18 +127,20 @@ module tss_tap #(
   assign select_status = (ir_q == INSTR_MBIST_STATUS);
 
   // status from the clk domain
-  tss_sync #(
-    .WIDTH (3)
-  ) u_status_sync (
-    .clk   (tck),
-    .rst_n (trst_n),
-    .d     ({bist_aborted, bist_done, bist_running}),
-    .q     (status_sync)
-  );
+  // Two stages like tss_sync, but reset asynchronously with the rest of the TAP.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_stage1_q <= 3'b000;
+      status_stage2_q <= 3'b000;
+    end else begin
+      status_stage1_q <= {bist_aborted, bist_done, bist_running};
+      status_stage2_q <= status_stage1_q;
+    end
+  end
 
-  assign running_sync = status_sync[0];
-  assign done_sync    = status_sync[1];
-  assign aborted_sync = status_sync[2];
+  assign running_sync = status_stage2_q[0];
+  assign done_sync    = status_stage2_q[1];
+  assign aborted_sync = status_stage2_q[2];
   // Done is reported from the register that loads with the pass bits, so a
   // capture never shows done with the result still cleared.
   assign status_word  = {result_q, aborted_sync, done_seen_q, running_sync};
@@ -151,8 +156,10 @@ module tss_tap #(
     end
   end
 
-  always_ff @(posedge tck) begin
-    if (state_q == CAPTURE_DR) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      dr_shift_q <= 32'd0;
+    end else if (state_q == CAPTURE_DR) begin
       if (select_idcode) begin
         dr_shift_q <= IDCODE;
       end else if (select_status) begin
@@ -170,7 +177,7 @@ module tss_tap #(
   // BIST start level
   assign start_write = (state_q == UPDATE_DR) && select_ctrl;
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_q <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin
@@ -187,7 +194,7 @@ module tss_tap #(
   // it is sampled without its own synchronizer on the synchronized done edge.
   // done_seen_q resets to 0, so a done that is still high after trst_n loads
   // the result again.
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_seen_q <= 1'b0;
     end else begin
@@ -197,7 +204,7 @@ module tss_tap #(
 
   assign done_rise = done_sync & ~done_seen_q;
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       result_q <= 10'd0;
     end else if (start_write && !start_q && dr_shift_q[0]) begin
@@ -208,8 +215,10 @@ module tss_tap #(
   end
 
   // tdo on the falling edge
-  // tdo needs no reset of its own, because the state machine reaches
-  // Test-Logic-Reset at the first rising edge of tck in reset.
+  // tdo has no reset, because the kit has no falling-edge flop with an
+  // asynchronous reset. After trst_n it reads 0 from the first falling edge of
+  // tck, since the state machine is then in Test-Logic-Reset, and a tester
+  // samples it only in Shift-IR and Shift-DR.
   always_ff @(negedge tck) begin
     if (state_q == SHIFT_IR) begin
       tdo_q <= ir_shift_q[0];
