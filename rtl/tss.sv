@@ -112,6 +112,7 @@ module tss
   // reset and BIST
   logic bist_aborted;
   logic bist_active;
+  logic bist_claim;
   logic [7:0] bist_addr;
   logic bist_ce;
   logic bist_data;
@@ -136,6 +137,7 @@ module tss
   logic cmd_head_valid;
   logic config_waiting;
   logic decoder_empty;
+  logic decoder_idle;
   logic front_idle;
   logic jobs_idle;
   logic [ADDR_W-1:0] pitch;
@@ -304,12 +306,14 @@ module tss
     .cmd_head_take       (cmd_head_take),
     .decoder_empty       (decoder_empty),
     .config_waiting      (config_waiting),
+    .decoder_idle        (decoder_idle),
     .front_idle          (front_idle),
     .jobs_idle           (jobs_idle),
     .table_empty         (table_empty),
     .pix_spilled_none    (pix_spilled_none),
     .scr_spilled_none    (scr_spilled_none),
-    .clear_busy          (clear_busy),
+    // A BIST start being decided holds cmd_ready low as the bitmap clear does.
+    .clear_busy          (clear_busy | bist_claim),
     .sched_rsp_valid     (sched_rsp_valid),
     .sched_rsp_tile      (sched_rsp_tile),
     .sched_rsp_status    (sched_rsp_status),
@@ -681,6 +685,9 @@ module tss
     .bist_start          (bist_start),
     .core_idle           (core_idle),
     .datapath_idle       (datapath_idle),
+    .front_idle          (front_idle),
+    .decoder_idle        (decoder_idle),
+    .bist_claim          (bist_claim),
     .bist_active         (bist_active),
     .bist_mode           (bist_mode),
     .bist_ce             (bist_ce),

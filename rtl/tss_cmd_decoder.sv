@@ -38,6 +38,7 @@ module tss_cmd_decoder
   input  logic                  cmd_head_take,
   output logic                  decoder_empty,
   output logic                  config_waiting,
+  output logic                  decoder_idle,
 
   // scheduler and residency state
   input  logic                  front_idle,
@@ -263,6 +264,8 @@ module tss_cmd_decoder
   end
 
   assign cmd_err_valid = err_valid_q & rst_n & ~bist_active;
+
+  assign decoder_idle = ~main_valid_q & ~skid_valid_q & ~rsp_valid_q;
 
   // a CONFIG answer never meets an OPEN answer, since CONFIG needs the scheduler idle
   assert property (@(posedge clk) disable iff (!rst_n) !(config_go && sched_rsp_valid));

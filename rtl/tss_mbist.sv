@@ -1,8 +1,9 @@
 // March C- engine for the ten macros, started from the TAP.
-// A rising edge of the synchronized start level begins a run when the core and
-// datapath are idle, and is refused otherwise. One operation per cycle is
-// broadcast to every wrapper over 256 words, and each wrapper's fail bit clears
-// its macro's pass bit. done is set after the last read has been compared.
+// A rising edge of the synchronized start level closes the command stream, and
+// three cycles later begins a run if the core and datapath are idle, or is
+// refused. One operation per cycle is broadcast to every wrapper over 256 words,
+// and each wrapper's fail bit clears its macro's pass bit. done is set after the
+// last read has been compared.
 module tss_mbist (
   input  logic       clk,
   input  logic       rst_n,
@@ -10,6 +11,9 @@ module tss_mbist (
   input  logic       bist_start,
   input  logic       core_idle,
   input  logic       datapath_idle,
+  input  logic       front_idle,
+  input  logic       decoder_idle,
+  output logic       bist_claim,
 
   output logic       bist_active,
   output logic       bist_mode,
@@ -37,6 +41,8 @@ module tss_mbist (
   logic       start_seen_q;
   logic       start_rise;
   logic       idle_q;
+  logic [2:0] claim_q;
+  logic       idle_now;
   logic       accept;
   logic       refuse;
 
@@ -103,9 +109,23 @@ module tss_mbist (
     end
   end
 
-  // A start during a run is ignored.
-  assign accept = start_rise & idle_q & ~active_q;
-  assign refuse = start_rise & ~idle_q & ~active_q;
+  // A start edge closes the command stream for three cycles before it is decided,
+  // so that idle_q, two registers behind the scheduler, has seen the last command
+  // taken. The decoder and the front end are also read as they stand, so a command,
+  // an answer or a prefetch still in them refuses the start. A start during a run
+  // is ignored.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_q <= 3'b000;
+    end else begin
+      claim_q <= {claim_q[1:0], start_rise & ~active_q};
+    end
+  end
+
+  assign bist_claim = start_rise | (|claim_q);
+  assign idle_now   = idle_q & front_idle & decoder_idle;
+  assign accept     = claim_q[2] & idle_now;
+  assign refuse     = claim_q[2] & ~idle_now;
 
   // March C- sequence
   // element 0 up (w0), 1 up (r0,w1), 2 up (r1,w0), 3 down (r0,w1),
@@ -205,12 +225,12 @@ module tss_mbist (
     end
   end
 
-  // The pass bits reset to fail. A run sets them all, each wrapper's fail bit
-  // clears its own, and the TAP reads them only once done is set.
+  // The pass bits have no reset. An accepted start sets them all and each
+  // wrapper's fail bit clears its own, so they hold still from the end of a run
+  // to the next start. rst_n just after done must not change them, because the
+  // TAP may already have seen done and still be about to load them.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pass_q <= 10'd0;
-    end else if (accept) begin
+    if (accept) begin
       pass_q <= 10'h3FF;
     end else if (active_q) begin
       pass_q <= pass_q & ~bist_fail;
