@@ -134,5 +134,8 @@ early: $(FLOW_DIR)/5_scan_stitch.odb macro_libs
 # floorplan, layout and scan targets, each check also on layouts with known faults
 include scripts/layout_checks.mk
 
+# hand-off views from the final layout and its sign-off run, each with a check
+include scripts/handoff.mk
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIGNOFF_DIR)/quick $(SIGNOFF_DIR)/early

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Trace the scan chains of a tss netlist from scan_out back to scan_in.
 
-usage: trace_chains.py NETLIST.v CELL_MODEL.v... -o CHAINS.txt
+usage: trace_chains.py NETLIST.v CELL_MODEL.v... -o CHAINS.txt [--chain-file FILE]
 """
 import argparse
 import re
@@ -106,11 +106,34 @@ def clean(name):
     return re.sub(r"\s+", "", name)
 
 
+def write_chain_file(path, netlist, results, orders):
+    """Each chain's flops and lockup latches from scan_in to scan_out. A flop's
+    position counts shift cycles from scan_in, and the last column is 1 where
+    the value that a flop or latch holds reaches scan_out inverted."""
+    with open(path, "w") as out:
+        out.write(f"# scan chains of tss, traced from {netlist}\n")
+        out.write("# chain INDEX SCAN_IN SCAN_OUT flops N inverts 0|1 lockups N, then in shift order:\n")
+        out.write("#   flop POSITION INSTANCE CELL INVERTED_AT_SCAN_OUT\n")
+        out.write("#   lockup - INSTANCE CELL INVERTED_AT_SCAN_OUT\n")
+        for (chain, flops, inverted, latches, _), stages in zip(results, orders):
+            out.write(f"chain {chain} scan_in[{chain}] scan_out[{chain}] flops {flops} "
+                      f"inverts {inverted} lockups {latches}\n")
+            position = 0
+            for kind, name, cell, to_out in stages:
+                if kind == "flop":
+                    out.write(f"  flop {position} {name} {cell} {to_out}\n")
+                    position += 1
+                else:
+                    out.write(f"  lockup - {name} {cell} {to_out}\n")
+            out.write("end\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("models", nargs="+")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--chain-file", help="also write every chain's flops and lockup latches in shift order")
     arguments = parser.parse_args()
 
     outputs = read_directions(arguments.models)
@@ -157,6 +180,7 @@ def main():
              for pattern, pin, flops, inverts in PASS_RULES]
     in_chain = {}
     results = []
+    orders = []
     for chain in range(CHAINS):
         out_port = f"scan_out[{chain}]"
         in_port = f"scan_in[{chain}]"
@@ -182,6 +206,7 @@ def main():
         latches = 0
         inverted = False
         path = []
+        stages = []
         while net != find(in_port):
             if net in ports:
                 fail(f"chain {chain}: reaches port {net} instead of {in_port}")
@@ -201,10 +226,13 @@ def main():
             latches += cell.startswith("DLL")
             inverted ^= inverts
             path.append(name)
+            if adds or cell.startswith("DLL"):
+                stages.append(("flop" if adds else "lockup", name, cell, int(inverted)))
             if pin not in pins:
                 fail(f"chain {chain}: pin {pin} of {name} is unconnected")
             net = find(pins[pin])
         results.append((chain, flops, int(inverted), latches, len(path)))
+        orders.append(stages[::-1])
 
     # every scan flop in exactly one chain
     scan_flops = [name for name, (cell, _) in instances.items() if re.match(r"SDF[HL]x", cell)]
@@ -213,6 +241,9 @@ def main():
     with open(arguments.output, "w") as table:
         for chain, flops, inverted, _, _ in results:
             table.write(f"{chain} {flops} {inverted}\n")
+
+    if arguments.chain_file:
+        write_chain_file(arguments.chain_file, arguments.netlist, results, orders)
 
     print(f"{'chain':>5} {'flops':>6} {'inverts':>7} {'lockups':>7} {'cells':>6}")
     for chain, flops, inverted, latches, cells in results:

@@ -1,0 +1,261 @@
+# Hand-off views of tss and a check of each, from the final layout and its sign-off run
+
+HANDOFF_FROM    ?= build/flow
+HANDOFF_SIGNOFF ?= build/signoff/tss
+HANDOFF_DIR     ?= build/handoff
+
+# The final layout is named by its absolute path, so that no rule of the flow
+# rebuilds it here. The views must come from the layout that sign-off judged.
+HANDOFF_LAYOUT   = $(abspath $(HANDOFF_FROM))/9_final
+HANDOFF_WORK     = $(HANDOFF_DIR)/work
+HANDOFF_CORNERS  = SS TT FF
+HANDOFF_MODES    = func shift capture bist
+HANDOFF_MODELS   = func shift
+
+HANDOFF_GDS      = $(HANDOFF_DIR)/gds/tss.gds
+HANDOFF_LEF      = $(HANDOFF_DIR)/lef/tss.lef
+HANDOFF_LIBERTY  = $(foreach mode,$(HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/tss_$(mode)_$(corner).lib))
+HANDOFF_NETLIST  = $(HANDOFF_DIR)/netlist/tss.v
+HANDOFF_LOGIC    = $(HANDOFF_DIR)/netlist/tss_logic.v
+HANDOFF_SPEF     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/tss_$(corner).spef)
+HANDOFF_SDC      = $(HANDOFF_DIR)/sdc/tss_common.tcl $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/tss_$(mode).sdc)
+HANDOFF_RESOLVED = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/tss_$(mode)_resolved.sdc)
+HANDOFF_CHAINS   = $(HANDOFF_DIR)/scan/tss_chains.txt
+HANDOFF_CHECK    = python3 scripts/handoff/check_views.py
+
+.PHONY: handoff handoff_checks handoff_faults handoff_check_gds handoff_check_lef handoff_check_liberty \
+        handoff_check_netlist handoff_check_spef handoff_check_sdc handoff_check_chains \
+        handoff_fault_gds handoff_fault_lef handoff_fault_liberty handoff_fault_netlist \
+        handoff_fault_spef handoff_fault_sdc handoff_fault_chains
+
+handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) $(HANDOFF_LOGIC) \
+         $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_RESOLVED) $(HANDOFF_CHAINS) $(HANDOFF_DIR)/README.rst
+
+$(HANDOFF_DIR)/README.rst: scripts/handoff/README.rst
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+handoff_checks: handoff_check_gds handoff_check_lef handoff_check_liberty handoff_check_netlist \
+                handoff_check_spef handoff_check_sdc handoff_check_chains
+
+handoff_faults: handoff_fault_gds handoff_fault_lef handoff_fault_liberty handoff_fault_netlist \
+                handoff_fault_spef handoff_fault_sdc handoff_fault_chains
+
+# GDS, the merged and filled one that sign-off judged
+$(HANDOFF_GDS): $(HANDOFF_LAYOUT).gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# abstract and netlist without physical-only cells, from one layout session
+$(HANDOFF_WORK)/raw.lef $(HANDOFF_LOGIC): export HANDOFF_ODB = $(HANDOFF_LAYOUT).odb
+$(HANDOFF_WORK)/raw.lef $(HANDOFF_LOGIC): export HANDOFF_RAW_LEF = $(HANDOFF_WORK)/raw.lef
+$(HANDOFF_WORK)/raw.lef $(HANDOFF_LOGIC): export HANDOFF_LOGIC_NETLIST = $(HANDOFF_LOGIC)
+$(HANDOFF_WORK)/raw.lef $(HANDOFF_LOGIC) &: $(HANDOFF_LAYOUT).odb scripts/handoff/layout_views.tcl
+	@mkdir -p $(HANDOFF_WORK) $(dir $(HANDOFF_LOGIC))
+	$(call layout_stage,scripts/handoff/layout_views.tcl,$(HANDOFF_WORK)/layout_views.log)
+
+$(HANDOFF_LEF): $(HANDOFF_WORK)/raw.lef $(HANDOFF_LAYOUT).def scripts/handoff/abstract_lef.py
+	@mkdir -p $(dir $@)
+	python3 scripts/handoff/abstract_lef.py $< $(HANDOFF_LAYOUT).def $(TECH_LEF) $(KEEPOUT_SIZE) $@
+
+$(HANDOFF_NETLIST): $(HANDOFF_LAYOUT).v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# parasitics of each corner, as sign-off extracted them
+$(HANDOFF_DIR)/spef/tss_%.spef: $(HANDOFF_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# constraints of every mode, as signed off
+$(HANDOFF_DIR)/sdc/%: constraints/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The same constraints as sign-off resolved them at SS, with the port budgets
+# counted from the reference registers, so that the top needs no helper.
+$(HANDOFF_DIR)/sdc/tss_%_resolved.sdc: $(HANDOFF_SIGNOFF)/timing/%/SS/effective.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# scan chains in shift order
+$(HANDOFF_CHAINS): $(HANDOFF_LAYOUT).v scripts/trace_chains.py $(VT_CELL_MODELS)
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)
+	python3 scripts/trace_chains.py $< $(CELL_MODELS) $(MACRO_MODELS) -o $(HANDOFF_WORK)/chains.txt \
+	  --chain-file $@ > $(HANDOFF_WORK)/trace.log || { cat $(HANDOFF_WORK)/trace.log; exit 1; }
+	@tail -1 $(HANDOFF_WORK)/trace.log
+
+# timing models
+# Sign-off times the clock gates without the 'when' of their clock arcs, so
+# the models read the sequential libraries the same way.
+$(HANDOFF_WORK)/lib/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	sed '/timing_type : combinational_fall;/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/}' $< > $@
+
+handoff_libs = $(foreach lib,$(subst _SS_,_$(1)_,$(LIB_FILES)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_WORK)/lib/$(notdir $(lib)),$(lib))) $(MACRO_LIB_FILES)
+HANDOFF_SEQ_LIBS = $(sort $(foreach corner,$(HANDOFF_CORNERS),$(filter $(HANDOFF_WORK)/lib/%,$(call handoff_libs,$(corner)))))
+
+# The views' constraints have no set_driving_cell. The check's context keeps
+# the data ports' drivers and leaves the clock ports ideal, as in the top.
+$(HANDOFF_WORK)/views_sdc/tss_common.tcl: constraints/tss_common.tcl
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_WORK)/context_sdc/tss_common.tcl: constraints/tss_common.tcl
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell .*\[get_ports {clk tck}\]/d' $< > $@
+	@test $$(diff $< $@ | grep -c '^<') -eq 1 || { echo "$@: no one driver of the clock ports to take out"; exit 1; }
+
+$(HANDOFF_WORK)/views_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_WORK)/context_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+HANDOFF_VIEWS_SDC   = $(addprefix $(HANDOFF_WORK)/views_sdc/,tss_common.tcl $(addsuffix .sdc,$(addprefix tss_,$(HANDOFF_MODELS))))
+HANDOFF_CONTEXT_SDC = $(addprefix $(HANDOFF_WORK)/context_sdc/,tss_common.tcl $(addsuffix .sdc,$(addprefix tss_,$(HANDOFF_MODELS))))
+
+# one session for each mode and corner, so no view mixes corners
+handoff_mode   = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+$(HANDOFF_DIR)/lib/tss_%.lib: export HANDOFF_LIBS = $(call handoff_libs,$(call handoff_corner,$*))
+$(HANDOFF_DIR)/lib/tss_%.lib: export HANDOFF_ODB = $(HANDOFF_LAYOUT).odb
+$(HANDOFF_DIR)/lib/tss_%.lib: export HANDOFF_SPEF = $(HANDOFF_SIGNOFF)/parasitics/$(call handoff_corner,$*).spef
+$(HANDOFF_DIR)/lib/tss_%.lib: export HANDOFF_SDC = $(HANDOFF_WORK)/views_sdc/tss_$(call handoff_mode,$*).sdc
+$(HANDOFF_DIR)/lib/tss_%.lib: export HANDOFF_LIBRARY = tss_$*
+$(HANDOFF_DIR)/lib/tss_%.lib: export HANDOFF_LIBERTY = $@
+$(HANDOFF_DIR)/lib/tss_%.lib: $(HANDOFF_LAYOUT).odb $(HANDOFF_SEQ_LIBS) $(HANDOFF_VIEWS_SDC) \
+                              $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef) \
+                              scripts/handoff/timing_model.tcl
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)
+	$(call layout_stage,scripts/handoff/timing_model.tcl,$(HANDOFF_WORK)/tss_$*.log)
+	@grep -q "^library (tss_$*)" $@ || { echo "$@: no library tss_$*"; exit 1; }
+
+# checks
+# GDS: sign-off's checksum, one top cell, the die as bounding box
+handoff_check_gds: $(HANDOFF_GDS)
+	$(PYTHON_EXE) scripts/handoff/check_views.py gds $< $(HANDOFF_LAYOUT).def $(HANDOFF_SIGNOFF)/report.json
+
+# LEF: pins as in the DEF, the keep-out open, supplies on their straps
+handoff_check_lef: $(HANDOFF_LEF)
+	$(HANDOFF_CHECK) lef $< $(HANDOFF_LAYOUT).def $(KEEPOUT_SIZE)
+
+# netlists: the same logic with and without the physical-only cells
+handoff_check_netlist: $(HANDOFF_NETLIST) $(HANDOFF_LOGIC)
+	$(HANDOFF_CHECK) netlist $(HANDOFF_NETLIST) $(HANDOFF_LOGIC)
+
+# SPEF: the nets and connections of the netlist, in every corner
+handoff_check_spef: $(HANDOFF_LOGIC) $(HANDOFF_SPEF)
+	$(HANDOFF_CHECK) spef $(HANDOFF_LOGIC) $(HANDOFF_SPEF)
+
+# SDC: the files that sign-off judged
+handoff_check_sdc: $(HANDOFF_SDC)
+	$(HANDOFF_CHECK) sdc $(HANDOFF_DIR)/sdc signoff/tss.toml $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF)/timing
+
+# chains: what the scan shift simulation of the same netlist traced and shifted
+HANDOFF_SCAN_DIR = $(HANDOFF_WORK)/sim_checks/scan_shift
+handoff_check_chains: $(HANDOFF_CHAINS)
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(HANDOFF_LAYOUT).v SIM_CHECKS_DIR=$(HANDOFF_WORK)/sim_checks
+	$(HANDOFF_CHECK) chains $< $(HANDOFF_SCAN_DIR)
+
+# Liberty: each model's port slacks in a top of its own, against sign-off's
+# port slacks of the same mode and corner
+$(HANDOFF_WORK)/context.v: $(HANDOFF_NETLIST) scripts/handoff/context_netlist.py
+	python3 scripts/handoff/context_netlist.py $< $@
+
+$(HANDOFF_WORK)/context/%.references: $(HANDOFF_SIGNOFF)/report.json
+	@mkdir -p $(dir $@)
+	grep -P '^reference\t' $(HANDOFF_SIGNOFF)/timing/$(call handoff_mode,$*)/$(call handoff_corner,$*)/sta.tsv | cut -f2,3 > $@
+	@test -s $@ || { echo "$@: sign-off names no reference register"; exit 1; }
+
+$(HANDOFF_WORK)/context/%.arrivals: export HANDOFF_LIBS = $(call handoff_libs,$(call handoff_corner,$*))
+$(HANDOFF_WORK)/context/%.arrivals: export HANDOFF_ODB = $(HANDOFF_LAYOUT).odb
+$(HANDOFF_WORK)/context/%.arrivals: export HANDOFF_SPEF = $(HANDOFF_SIGNOFF)/parasitics/$(call handoff_corner,$*).spef
+$(HANDOFF_WORK)/context/%.arrivals: export HANDOFF_SDC = constraints/tss_$(call handoff_mode,$*).sdc
+$(HANDOFF_WORK)/context/%.arrivals: export HANDOFF_CONTEXT_SDC = $(HANDOFF_WORK)/context_sdc/tss_$(call handoff_mode,$*).sdc
+$(HANDOFF_WORK)/context/%.arrivals: export HANDOFF_REFERENCES = $(HANDOFF_WORK)/context/$*.references
+$(HANDOFF_WORK)/context/%.arrivals: export HANDOFF_ARRIVALS = $@
+$(HANDOFF_WORK)/context/%.arrivals: $(HANDOFF_WORK)/context/%.references $(HANDOFF_CONTEXT_SDC) $(HANDOFF_SEQ_LIBS) \
+                                    scripts/handoff/reference_arrival.tcl
+	$(call layout_stage,scripts/handoff/reference_arrival.tcl,$(HANDOFF_WORK)/context/$*.arrivals.log)
+
+$(HANDOFF_WORK)/context/%.max: export HANDOFF_LIBS = $(call handoff_libs,$(call handoff_corner,$*))
+$(HANDOFF_WORK)/context/%.max: export HANDOFF_LIBERTY = $(HANDOFF_DIR)/lib/tss_$*.lib
+$(HANDOFF_WORK)/context/%.max: export HANDOFF_WRAPPER = $(HANDOFF_WORK)/context.v
+$(HANDOFF_WORK)/context/%.max: export HANDOFF_CONTEXT_SDC = $(HANDOFF_WORK)/context_sdc/tss_$(call handoff_mode,$*).sdc
+$(HANDOFF_WORK)/context/%.max: export HANDOFF_PORTS = $(HANDOFF_WORK)/context/$*
+$(HANDOFF_WORK)/context/%.max: $(HANDOFF_DIR)/lib/tss_%.lib $(HANDOFF_WORK)/context.v $(HANDOFF_CONTEXT_SDC) \
+                               scripts/handoff/model_context.tcl
+	@mkdir -p $(dir $@)
+	$(call layout_stage,scripts/handoff/model_context.tcl,$(HANDOFF_WORK)/context/$*.log)
+
+HANDOFF_CONTEXTS = $(patsubst $(HANDOFF_DIR)/lib/tss_%.lib,%,$(HANDOFF_LIBERTY))
+.SECONDARY: $(foreach run,$(HANDOFF_CONTEXTS),$(HANDOFF_WORK)/context/$(run).references)
+handoff_check_liberty: $(foreach run,$(HANDOFF_CONTEXTS),$(HANDOFF_WORK)/context/$(run).max $(HANDOFF_WORK)/context/$(run).arrivals)
+	@failed=0; for run in $(HANDOFF_CONTEXTS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  $(HANDOFF_CHECK) liberty $(HANDOFF_DIR)/lib/tss_$$run.lib $(HANDOFF_SIGNOFF)/timing/$$mode/$$corner/sta.tsv \
+	    $(HANDOFF_WORK)/context/$$run.arrivals $(HANDOFF_WORK)/context/$$run || failed=1; \
+	done; exit $$failed
+
+# faults
+# Each check must fail on a view with one known fault, with the FAIL line named.
+# $(call handoff_fault,CHECK,LOG,EXPECTED)
+HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
+define handoff_fault
+	@$(1) > $(2) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q -- "$(3)" $(2) && ! grep -q "cannot run" $(2); then \
+	  echo "$(notdir $(2)): caught"; grep "^FAIL" $(2) | sed 's/^/  /'; \
+	else \
+	  echo "$(notdir $(2)): NOT CAUGHT (exit $$status)"; tail -5 $(2); exit 1; \
+	fi
+endef
+
+handoff_fault_gds: $(HANDOFF_GDS)
+	@mkdir -p $(HANDOFF_FAULTS)
+	$(PYTHON_EXE) scripts/handoff/plant_faults.py gds $< $(HANDOFF_FAULTS)/tss.gds
+	$(call handoff_fault,$(PYTHON_EXE) scripts/handoff/check_views.py gds $(HANDOFF_FAULTS)/tss.gds $(HANDOFF_LAYOUT).def $(HANDOFF_SIGNOFF)/report.json,$(HANDOFF_FAULTS)/gds.log,^FAIL  bounding box)
+
+handoff_fault_lef: $(HANDOFF_LEF)
+	@mkdir -p $(HANDOFF_FAULTS)
+	python3 scripts/handoff/plant_faults.py lef $< $(HANDOFF_FAULTS)/tss.lef
+	$(call handoff_fault,$(HANDOFF_CHECK) lef $(HANDOFF_FAULTS)/tss.lef $(HANDOFF_LAYOUT).def $(KEEPOUT_SIZE),$(HANDOFF_FAULTS)/lef.log,^FAIL  each on the DEF's layer and place)
+
+handoff_fault_netlist: $(HANDOFF_NETLIST) $(HANDOFF_LOGIC)
+	@mkdir -p $(HANDOFF_FAULTS)
+	python3 scripts/handoff/plant_faults.py netlist $(HANDOFF_LOGIC) $(HANDOFF_FAULTS)/tss_logic.v
+	$(call handoff_fault,$(HANDOFF_CHECK) netlist $(HANDOFF_NETLIST) $(HANDOFF_FAULTS)/tss_logic.v,$(HANDOFF_FAULTS)/netlist.log,^FAIL  every logic instance)
+
+handoff_fault_spef: $(HANDOFF_LOGIC) $(HANDOFF_DIR)/spef/tss_SS.spef
+	@mkdir -p $(HANDOFF_FAULTS)
+	python3 scripts/handoff/plant_faults.py spef $(HANDOFF_DIR)/spef/tss_SS.spef $(HANDOFF_FAULTS)/tss_SS.spef
+	$(call handoff_fault,$(HANDOFF_CHECK) spef $(HANDOFF_LOGIC) $(HANDOFF_FAULTS)/tss_SS.spef,$(HANDOFF_FAULTS)/spef.log,^FAIL  tss_SS.spef: .* without 1)
+
+handoff_fault_sdc: $(HANDOFF_SDC)
+	@mkdir -p $(HANDOFF_FAULTS)
+	python3 scripts/handoff/plant_faults.py sdc $(HANDOFF_DIR)/sdc $(HANDOFF_FAULTS)/sdc
+	$(call handoff_fault,$(HANDOFF_CHECK) sdc $(HANDOFF_FAULTS)/sdc signoff/tss.toml $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF)/timing,$(HANDOFF_FAULTS)/sdc.log,^FAIL  func: tss_func.sdc)
+
+handoff_fault_chains: handoff_check_chains
+	@mkdir -p $(HANDOFF_FAULTS)
+	python3 scripts/handoff/plant_faults.py chains $(HANDOFF_CHAINS) $(HANDOFF_FAULTS)/tss_chains.txt
+	$(call handoff_fault,$(HANDOFF_CHECK) chains $(HANDOFF_FAULTS)/tss_chains.txt $(HANDOFF_SCAN_DIR),$(HANDOFF_FAULTS)/chains.log,^FAIL  chain 5: .*shifted as)
+
+# The typical model handed over as the slow one, a mix-up of corners
+HANDOFF_SWAPPED = $(HANDOFF_FAULTS)/tss_func_SS.lib
+$(HANDOFF_SWAPPED): $(HANDOFF_DIR)/lib/tss_func_TT.lib
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_FAULTS)/func_SS.max: export HANDOFF_LIBS = $(call handoff_libs,SS)
+$(HANDOFF_FAULTS)/func_SS.max: export HANDOFF_LIBERTY = $(HANDOFF_SWAPPED)
+$(HANDOFF_FAULTS)/func_SS.max: export HANDOFF_WRAPPER = $(HANDOFF_WORK)/context.v
+$(HANDOFF_FAULTS)/func_SS.max: export HANDOFF_CONTEXT_SDC = $(HANDOFF_WORK)/context_sdc/tss_func.sdc
+$(HANDOFF_FAULTS)/func_SS.max: export HANDOFF_PORTS = $(HANDOFF_FAULTS)/func_SS
+$(HANDOFF_FAULTS)/func_SS.max: $(HANDOFF_SWAPPED) $(HANDOFF_WORK)/context.v $(HANDOFF_CONTEXT_SDC) scripts/handoff/model_context.tcl
+	$(call layout_stage,scripts/handoff/model_context.tcl,$(HANDOFF_FAULTS)/func_SS.context.log)
+
+handoff_fault_liberty: $(HANDOFF_FAULTS)/func_SS.max $(HANDOFF_WORK)/context/func_SS.arrivals
+	$(call handoff_fault,$(HANDOFF_CHECK) liberty $(HANDOFF_SWAPPED) $(HANDOFF_SIGNOFF)/timing/func/SS/sta.tsv $(HANDOFF_WORK)/context/func_SS.arrivals $(HANDOFF_FAULTS)/func_SS,$(HANDOFF_FAULTS)/liberty.log,^FAIL  clocked setup)

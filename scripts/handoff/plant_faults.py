@@ -1,0 +1,112 @@
+"""Copies of hand-off views with one known fault each, for the checks' failing runs.
+
+usage: plant_faults.py VIEW INPUT OUTPUT
+  gds      a shape on M1 one micron outside the die
+  lef      the first M4 pin one track (48 nm) up
+  netlist  the first logic instance taken out
+  spef     the first net's parasitics taken out
+  sdc      the functional clock period 1300 ps in place of 1250 (INPUT and OUTPUT are folders)
+  chains   the last flop of chain 5 moved to the end of chain 6, with the chains' headers to match
+"""
+import re
+import shutil
+import sys
+from pathlib import Path
+
+
+def fail(message):
+    sys.exit(f"plant_faults: {message}")
+
+
+def plant_gds(source, target):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.top_cells()[0]
+    box = top.bbox()
+    metal = layout.layer(19, 0)
+    step = int(1.0 / layout.dbu)
+    top.shapes(metal).insert(db.Box(box.right + step, box.bottom, box.right + 2 * step, box.bottom + step))
+    layout.write(target)
+
+
+def plant_lef(source, target):
+    text = Path(source).read_text()
+    pin = re.search(r"^  PIN (?!VDD\b|VSS\b)(\S+)\n(?:(?!  END).*\n)*?\s+LAYER M4 ;\n"
+                    r"(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text, re.M)
+    if not pin:
+        fail(f"no M4 pin in {source}")
+    x1, y1, x2, y2 = (float(value) for value in pin.group(3, 4, 5, 6))
+    moved = f"{pin.group(2)}RECT {x1:g} {y1 + 0.048:g} {x2:g} {y2 + 0.048:g} ;"
+    Path(target).write_text(text[:pin.start(2)] + moved + text[pin.end():])
+    print(f"moved pin {pin.group(1)}")
+
+
+def plant_netlist(source, target):
+    text = Path(source).read_text()
+    cell = re.search(r"^ (\w+) (\\\S+ |\w+) \(\.\w+\(.*?\);\n", text, re.M | re.S)
+    if not cell:
+        fail(f"no instance in {source}")
+    Path(target).write_text(text[:cell.start()] + text[cell.end():])
+    print(f"removed instance {cell.group(2).strip()}")
+
+
+def plant_spef(source, target):
+    text = Path(source).read_text()
+    start = text.find("\n*D_NET ")
+    end = text.find("\n*END", start)
+    if start < 0 or end < 0:
+        fail(f"no net in {source}")
+    print(f"removed the first net of the file, {text[start:end].split()[1]} in its name map")
+    Path(target).write_text(text[:start] + text[end + len("\n*END"):])
+
+
+def plant_sdc(source, target):
+    shutil.rmtree(target, ignore_errors=True)
+    shutil.copytree(source, target)
+    mode = Path(target) / "tss_func.sdc"
+    text = mode.read_text()
+    if "set clk_period 1250" not in text:
+        fail(f"no clk_period of 1250 in {mode}")
+    mode.write_text(text.replace("set clk_period 1250", "set clk_period 1300"))
+
+
+def plant_chains(source, target):
+    lines = Path(source).read_text().splitlines()
+    chains = {}
+    for index, line in enumerate(lines):
+        if line.startswith("chain "):
+            current = int(line.split()[1])
+            chains[current] = [index, None]
+        elif line == "end":
+            chains[current][1] = index
+    if 5 not in chains or 6 not in chains:
+        fail(f"no chains 5 and 6 in {source}")
+    last = max(index for index in range(*chains[5]) if lines[index].startswith("  flop "))
+    moved = lines[last]
+    fields = moved.split()
+    count = sum(1 for index in range(*chains[6]) if lines[index].startswith("  flop "))
+    fields[1] = str(count)
+    lines.insert(chains[6][1], "  " + " ".join(fields))
+    del lines[last]
+
+    # The headers follow, so the file agrees with itself and only the scan
+    # shift run can tell.
+    for chain, change in ((5, -1), (6, 1)):
+        header = next(index for index, line in enumerate(lines) if line.startswith(f"chain {chain} "))
+        words = lines[header].split()
+        words[5] = str(int(words[5]) + change)
+        words[7] = str(1 - int(words[7]))
+        lines[header] = " ".join(words)
+    Path(target).write_text("\n".join(lines) + "\n")
+    print(f"moved {fields[2]} from chain 5 to chain 6")
+
+
+PLANTERS = {"gds": plant_gds, "lef": plant_lef, "netlist": plant_netlist, "spef": plant_spef,
+            "sdc": plant_sdc, "chains": plant_chains}
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4 or sys.argv[1] not in PLANTERS:
+        sys.exit(__doc__)
+    PLANTERS[sys.argv[1]](sys.argv[2], sys.argv[3])
