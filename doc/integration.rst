@@ -1,0 +1,513 @@
+============================
+Asabra-TSS integration notes
+============================
+
+Asabra-TSS is hardened as one flat block, ``tss``, and placed once beside
+each of the GPU's eight shader cores. The core abuts the block's west edge,
+where the 256-bit tile-buffer port faces the core's tile buffer. The AXI4
+master leaves from the east edge towards the GPU fabric. The command
+stream, the clocks and resets, ``test_mode``, the scan pins and the TAP come
+in along the south edge, and the north edge has no signal pins. The SoC's
+process monitor sits in a keep-out at the block's north-east corner. These
+notes give what the SoC needs to place, wire, supply and time the block.
+The ports themselves are specified in the Asabra-TSS interface, and the
+test access in Asabra-TSS scan chains and memory BIST.
+
+The block was built and signed off in orientation N. Any other orientation
+moves the keep-out and the supply landings, and the drop figures below then
+no longer hold.
+
+Layout figures are read from run5, the routed layout recorded in First
+routed layout and whole sign-off, on its 164.16 x 205.20 um outline. Tables
+that hold them name run5, and the final run on the frozen outline
+will replace them. Coordinates are in um from the block's south-west
+corner.
+
+
+Outline and keep-out
+====================
+
+The outline is a rectangle 1.25 times as tall as it is wide, sized for 53%
+utilization of the routed cells and macros. The core sits 2.16 um inside
+the die on all sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Frozen outline
+     - run5
+   * - die
+     - 162.00 x 202.50 um
+     - 164.16 x 205.20 um
+   * - core
+     - 157.68 x 198.18 um
+     - 159.84 x 200.88 um
+   * - keep-out
+     - x 138.00 to 162.00, y 178.50 to 202.50
+     - x 140.16 to 164.16, y 181.20 to 205.20
+   * - utilization
+     - 52.9% expected
+     - 51.4%
+
+The keep-out is 24 x 24 um at the north-east corner of the die. The block
+has a placement blockage and routing blockages on M1 to M7 there, and
+none of its cells or M1 to M7 shapes (checked by
+``make check_layout_final``). Only the block's M8 and M9 power straps cross
+it. The process monitor can therefore be placed in it and wired on M1 to
+M7 from the north and east, where the block has no pins along those parts
+of its edges. No other SoC signal may cross the block, whose signals use
+M1 to M7 everywhere else and whose M8 and M9 carry power only.
+
+
+Pins
+====
+
+Pins sit on the west, east and south edges only. The signal pins are on M4
+and M6 on the west and east edges and on M5 and M7 on the south edge, and
+the LEF abstract of the hand-off gives their exact shapes.
+
+.. list-table:: Pins by edge (run5)
+   :header-rows: 1
+   :widths: 12 22 32 10 24
+
+   * - Edge
+     - Layers
+     - Ports
+     - Pins
+     - Span
+   * - west
+     - M4 (325), M6 (234)
+     - ``tb_*``
+     - 559
+     - y 0.78 to 197.68
+   * - east
+     - M4 (413), M6 (283)
+     - ``m_axi_*``
+     - 696
+     - y 0.78 to 179.15, below the keep-out
+   * - south
+     - M5 (73), M7 (85)
+     - ``cmd_*``, ``test_mode``, ``scan_*``, ``clk``, ``rst_n``, the TAP
+     - 158
+     - x 23.72 to 151.89
+   * - north
+     -
+     - none
+     - 0
+     -
+
+.. list-table:: Pin groups (run5)
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Edge
+     - Ports
+     - Place
+   * - west
+     - ``tb_req``, ``tb_credit``, ``tb_evict`` and the ``tb_fill``
+       controls
+     - y 38.2 to 48.7
+   * - west
+     - ``tb_fill_data``
+     - y 88.6 to 110.6
+   * - west
+     - ``tb_spill_valid``, ``tb_spill_ready``
+     - y 137.2 to 138.4
+   * - west
+     - ``tb_spill_data``
+     - y 145.7 to 197.7
+   * - east
+     - B channel (``m_axi_bvalid``, ``m_axi_bresp``)
+     - y 2.2 to 2.3
+   * - east
+     - AW and AR channels, ``m_axi_wstrb``
+     - y 23.6 to 48.5
+   * - east
+     - ``m_axi_bready``, ``m_axi_rready``
+     - y 74.1 and 63.5
+   * - east
+     - ``m_axi_rdata``, ``m_axi_rvalid``, ``m_axi_rresp``
+     - y 95.0 to 140.7
+   * - east
+     - ``m_axi_wdata``, ``m_axi_wlast``, ``m_axi_wready``
+     - y 138.3 to 161.6 (``m_axi_wvalid`` at 98.6)
+   * - south
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - x 23.7 to 24.0
+   * - south
+     - ``cmd_*``
+     - x 30.1 to 75.4
+   * - south
+     - ``clk``, ``rst_n``
+     - x 82.09, 83.10
+   * - south
+     - ``test_mode``, ``scan_en``
+     - x 119.53, 138.35
+   * - south
+     - ``scan_in``, ``scan_out``
+     - x 32.0 to 151.9, each pair 1 um apart
+
+The inputs that the block does not read (``tb_spill_last``,
+``m_axi_rlast``, ``m_axi_bid``, ``m_axi_rid`` and ``cmd_data[55:54]``) still
+have pins, placed wherever the pin placer found room, for example
+``tb_spill_last`` at y 0.78 and ``m_axi_rlast`` at y 179.15.
+
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 10 34 16 40
+
+   * - Clock
+     - Period
+     - Driver assumed
+     - Insertion delay, pin to registers (run5)
+   * - ``clk``
+     - 1.25 ns in ``func``, ``capture`` and ``bist``, 10 ns in ``shift``
+     - ``BUFx8_ASAP7_75t_R``
+     - 338 ps at SS, 244 ps at TT, 190 ps at FF
+   * - ``tck``
+     - 20 ns
+     - ``BUFx8_ASAP7_75t_R``
+     - 125 ps at SS, 89 ps at TT, 69 ps at FF
+
+``clk`` is the core clock and the scan clock. In scan the SoC's clock
+controller gives 100 MHz for shift and two pulses 1.25 ns apart for capture,
+both on this pin. ``tck`` is asynchronous to ``clk``, and the block has no
+other clock, no generated clock and no clock output. Both clocks carry 40 ps
+of setup and 8 ps of hold uncertainty in the constraints.
+
+The insertion delay is the mean arrival at the block's registers, which is
+also the reference of the port budgets below. The SoC's tree should
+therefore reach the ``clk`` pin this much ahead of the neighbours'
+registers. In run5 the ``clk`` tree reaches 9,702 clock pins with 26 ps of
+skew at SS, and all port registers lie within 14 ps of the mean arrival,
+against a limit of 62.5 ps. The SRAM clocks are never gated.
+
+
+Resets
+======
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 10 28 24 38
+
+   * - Reset
+     - Assertion
+     - Minimum length
+     - Release
+   * - ``rst_n``
+     - Asynchronous. All valid and ready outputs fall at once.
+     - 4 rising edges of ``clk``, with ``clk`` running
+     - Through a two-flop synchronizer. The block leaves reset at the second
+       ``clk`` edge after the release and clears its spill bitmap, with
+       ``cmd_ready`` low, for the next 256 cycles.
+   * - ``trst_n``
+     - Asynchronous, with ``tck`` stopped or running. The TAP enters
+       Test-Logic-Reset at once.
+     - 20 ns, one ``tck`` period
+     - While ``tms`` is high.
+
+``rst_n`` is shared with the tile buffer, the AXI fabric port and the
+command source, which must reset with the block as AXI's ARESETn requires,
+so that no burst or record is left half sent. The tile buffer must hold
+``tb_credit`` low at the first two ``clk`` edges after the release, since a
+grant there can be lost. The Asabra-TSS specification, section Resets,
+derives the minimum of 4 edges.
+
+``trst_n`` resets the TAP controller and all ``tck`` registers. The block
+has no power-on reset, so the SoC must assert ``trst_n`` at power-up, as
+IEEE 1149.1 requires of the test logic, and hold it low during scan. It may
+also stay low whenever the TAP is unused. The 20 ns minimum covers the 10 ns
+bound that the constraints put on the ``trst_n`` tree.
+
+Either reset may be released first. A reset of one domain alone leaves the
+other running, as the Asabra-TSS interface, section Clocks and resets,
+describes. A BIST run needs ``rst_n`` released and the bitmap clear
+finished, which takes about 260 ``clk`` edges from the release.
+
+
+Port budgets
+============
+
+A budget is the part of the period left to the outside of the block, counted
+from the mean clock arrival at the block's registers. An input may arrive at
+its pin up to the budget after a clock edge there, and the block makes an
+output valid at its pin the budget before the next edge. Each port is
+registered next to its pin, so no budget passes a macro. The budgets hold in
+all four modes, since the neighbours' delays do not change in test.
+
+.. list-table:: Budgets in ps (all modes unless named)
+   :header-rows: 1
+   :widths: 22 10 25 25 18
+
+   * - Ports
+     - Edge
+     - Input delay, max and min
+     - Output delay, max and min
+     - Load
+   * - ``tb_*``
+     - west
+     - 500 and 0
+     - 500 and 0
+     - 5 fF
+   * - ``m_axi_*``
+     - east
+     - 625 and 0
+     - 625 and 0
+     - 10 fF
+   * - ``cmd_*``
+     - south
+     - 560 and 0
+     - 560 and 0
+     - 10 fF
+   * - ``test_mode``
+     - south
+     - 560 and 0
+     -
+     -
+   * - ``scan_en``, ``scan_in``
+     - south
+     - 4,000 and 0 in ``shift``, 500 and 0 otherwise
+     -
+     -
+   * - ``scan_out``
+     - south
+     -
+     - 4,000 and 0 in ``shift``, 500 and 0 otherwise
+     - 10 fF
+   * - ``tms``, ``tdi``
+     - south
+     - 8,000 and 0 (``tck``)
+     -
+     -
+   * - ``tdo``
+     - south
+     -
+     - 8,000 and 0 (``tck``)
+     - 10 fF
+
+Inputs are taken as driven by ``BUFx4_ASAP7_75t_R`` and each clock by
+``BUFx8_ASAP7_75t_R``. A longer wire from the SoC's driver must be buffered
+so that the pin sees no worse a transition. The west outputs drive 5 fF
+because the core abuts, and the others 10 fF. Each port that switches has
+a buffer at its pin, so each pin meets a single buffer inside the block.
+
+.. list-table:: Pins held constant by mode
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mode
+     - Held
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - ``test_mode`` 1, ``trst_n`` 0
+   * - ``capture``
+     - ``test_mode`` 1, ``scan_en`` 0
+   * - ``bist``
+     - ``test_mode`` 0, ``scan_en`` 0
+
+Three paths need care in the SoC's timing, since they do not start or end
+at a clocked register of the block.
+
+* ``rst_n`` reaches all valid and ready outputs without a clock edge,
+  through the synchronizer's asynchronous clear in ``func`` and ``bist`` and
+  straight through the bypass in ``shift`` and ``capture``. The constraints
+  bound it to 1,250 ps from the pin, with no hold check.
+* ``trst_n`` is bound to 10,000 ps, half a ``tck`` period, with no hold
+  check.
+* ``scan_en`` reaches each ``scan_out`` through an AND2 and the port
+  buffer. It is timed in ``shift``, where run5 had 1.75 ns of slack at SS.
+
+The crossings between ``clk`` and ``tck`` lie inside the block and are
+bounded by one core period there.
+
+
+Supply
+======
+
+The SoC's bumps sit on a 40 um grid over the block, with VDD and VSS
+alternating as a checkerboard, so each rail has a bump every 57 um on the
+diagonals. The grid must start 20 um in from the block's south-west corner
+with a VDD bump, as below. The frozen outline and run5's both hold the same
+4 x 5 bumps.
+
+::
+
+     y (um)
+     180   VDD   VSS   VDD   VSS   (landing on the keep-out)
+     140   VSS   VDD   VSS   VDD
+     100   VDD   VSS   VDD   VSS
+      60   VSS   VDD   VSS   VDD
+      20   VDD   VSS   VDD   VSS
+            20    60   100   140   x (um)
+
+M1 and M2 carry the cell rails. Straps on M5 to M7 tie them up to a mesh on
+M8 and M9, which carry power only and are the block's supply pins.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 12 14 14 16 44
+
+   * - Layer
+     - Direction
+     - Width, um
+     - Pitch, um
+     - Note
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.27, one per row
+     - Cell rails.
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - VDD and VSS pair, vias down to the SRAMs' M4 supply bars.
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - VDD and VSS pair.
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - Ties the lower grid to the mesh.
+   * - M8
+     - horizontal
+     - 2.0
+     - 10 per rail
+     - VSS centres at 2.5 um past each 10 um line from the die's south
+       edge, VDD at 7.5 um, out to the die edges.
+   * - M9
+     - vertical
+     - 2.0
+     - 10 per rail
+     - The same offsets from the die's west edge, out to the die edges.
+
+The M1 to M7 grid stops at the keep-out, and the bump over it feeds M8 and
+M9 only. The straps run to the die edges so that the SoC's mesh can meet
+them on the same 10 um pitch.
+
+We take each bump as a 16 um square landing, under which two straps of its
+rail pass on each of M8 and M9. The drop analysis feeds each rail at each
+crossing of its M8 and M9 straps under a landing, four points per bump
+and 40 per rail. ``scripts/power_sources.py`` writes these points from the
+routed DEF into ``signoff/power_sources.toml``. A smaller landing or a
+shifted grid gives fewer feed points and a larger drop.
+
+
+IR drop and power
+=================
+
+The requirement is a static drop of at most 3% per rail at 1.25 times the
+peak load. Drop is linear in load current, so that is 2.4% at peak load,
+which sign-off holds the block to. Peak load is the testbench's workload
+run, spill and fill together at full rate with every macro active, with the
+stated macro powers (2 mW for each 64 x 256 macro, 1.5 mW for each
+256 x 64 and 0.8 mW for each 256 x 32).
+
+.. list-table:: Power and drop at peak load, SS (run5)
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Figure
+     - Value
+   * - power
+     - 26.5 mW
+   * - of which macros
+     - 17.1 mW, with the stated 15.6 mW and 1.3 mW of leakage
+   * - of which registers, clock network, other logic
+     - 5.3 mW, 2.1 mW, 2.0 mW
+   * - leakage, included above
+     - 1.4 mW
+   * - current per rail at 0.63 V
+     - 42 mA
+   * - static drop, VDD
+     - 0.85% (5.33 mV)
+   * - static drop, VSS
+     - 0.81% (5.11 mV)
+   * - worst place, both rails
+     - between the bitmap macros, at ``macro_clock_buffer_5``
+       (120.8, 44.0)
+   * - limit
+     - 2.4%
+
+The block's drop is measured from its feed points down to the cells. At
+1.25 times peak load it is 1.06% on VDD, so the block takes about a third
+of the rail's 3%, and 1.94% (12.2 mV at 0.63 V) is left for the bumps, the
+package and the rest of the supply above the landings. The specification's
+planning estimate of about 58 mW is superseded by the figure above.
+Sign-off reports power at SS only.
+
+Figures that are estimates
+--------------------------
+
+The ASAP7 SRAM macros have a typical view only, and the kit has no layout
+for them. These figures rest on that and are estimates:
+
+* timing of paths into or out of the SRAMs, which is signed off with a
+  10% derate on the macro, including the SRAMs' input hold at FF,
+* the macro power (the stated figures plus the typical view's leakage), and
+  with it the total power, the rail current and the IR drop,
+* DRC and LVS, which treat the SRAMs as black boxes with their LEF pins.
+
+The activity for power comes from a simulation without cell delays, so
+glitch power is left out. The port budgets and the Liberty views of the
+block do not rest on the SRAM views, since all ports are registered.
+
+
+Test access
+===========
+
+The 16 scan chains, each of 597 flops, go to the SoC's test controller on
+``scan_in`` and ``scan_out``, with ``scan_en`` and ``test_mode``. The TAP
+joins the SoC's JTAG network as a device with a 4-bit instruction register
+and no boundary-scan register. ``tdo`` is driven 0 outside Shift-IR and
+Shift-DR and is never released to high impedance, so it can feed a daisy
+chain or a multiplexer but cannot share a wire with other TDO outputs. The
+IDCODE reads 32'h0A5B_0001, whose manufacturer field is 0 in the hardened
+netlist, so a value for the chip needs a new netlist. The settings for each
+test mode, the chains and the BIST sequence are in Asabra-TSS scan chains
+and memory BIST.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds the views below into ``build/handoff/`` from the
+final routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Contents
+   * - GDS
+     - The routed and filled layout with the standard cells merged. The ten
+       SRAMs are references without layout, to be merged from the memory
+       views at the SoC.
+   * - LEF abstract
+     - Outline, signal pins with their layers, the VDD and VSS straps on M8
+       and M9 as supply pins, and blockages on the routing layers, with the
+       keep-out corner left free below M8.
+   * - Liberty
+     - Timing models of the block at SS, TT and FF, written from the routed
+       layout and its parasitics under a mode's constraints.
+   * - Netlist
+     - The routed gate-level netlist, with the scan chains stitched.
+   * - SPEF
+     - Parasitics extracted from the routed layout.
+   * - SDC
+     - One constraints file per mode: ``func``, ``shift``, ``capture`` and
+       ``bist``.
+   * - Chain file
+     - The 16 chains, each cell in shift order from ``scan_in`` to
+       ``scan_out``, lockup latches included.
