@@ -346,6 +346,10 @@ credits, does not hold up the commands behind it.
      - The OPEN completed, but at least one record came with
        ``tb_fill_error`` set.
 
+``cmd_rsp_opcode``, ``cmd_rsp_tile`` and ``cmd_rsp_status`` change only
+in a cycle in which ``cmd_rsp_valid`` is high. Between answers they hold
+the last answer, and from ``rst_n`` until the first answer they read 0.
+
 Error status
 ------------
 

@@ -22,6 +22,8 @@ as its last line, or with ``BENCH FAIL`` after the errors found.
        and TAP drivers.
    * - ``tb/tss_tb_runs.svh``
      - The runs, included into ``tss_tb``.
+   * - ``tb/tss_tb_checks.svh``
+     - Port rules checked at every edge, included into ``tss_tb``.
    * - ``tb/tss_ref_model.sv``
      - Package ``tss_ref_model_pkg``: address map, beat order, the data
        pattern and the reference model class.
@@ -117,6 +119,10 @@ edge and just after ``rst_n`` falls that no valid or ready output of the
 block is high while ``rst_n`` is low. The error outputs, ``cmd_err_lost``
 and ``cmd_pf_dropped`` are compared with the model at quiet points, since
 their timing is not fixed.
+
+Between answers the monitor checks that ``cmd_rsp_opcode``,
+``cmd_rsp_tile`` and ``cmd_rsp_status`` still hold the last answer, or 0
+when no answer has come since ``rst_n``, as the interface requires.
 
 Where the interface description leaves an outcome free, the model accepts
 either outcome. An OPEN taken within a few cycles of the pick of its own
@@ -497,33 +503,135 @@ Mutants
 
 The sign-off mutants check, run in CI on the twelve runs, caught 29 of 30
 mutants drawn over all modules and 16 of 20 in control logic, with this
-bench and the RTL whose reset synchronizer selects through kit cells. These
-survived, and no test catches them yet:
+bench and the RTL whose reset synchronizer selects through kit cells. Five
+survived. One of them changes a port, and the answer payload check now
+catches it, so the same draw gives 29 of 30 and 17 of 20 (every drawn
+mutant run on the sign-off's mutated netlist with this bench). The other
+four change no port that a bench can see at zero delay, so we answer them
+with proofs.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 40 38
 
-   * - mutant
-     - why no run shows it
-   * - A packer's buffer clock gate with its clock inverted
-     - At zero delay the buffer captures half a cycle early, but it is never
-       read in the cycle it is loaded and the macro data is stable all
-       cycle. This is reasoning, not a proof.
-   * - The same-cycle write bypass of the hazard compare stuck at no match
-     - An OPEN right behind a CLOSE and an OPEN at 14 points around the last
-       fill beat of its own prefetch both pass with the mutant in. A write
-       that keeps its tile comes either from the front end, which starts no
-       lookup while it decides, or from a fill's settle, whose bitmap update
-       keeps a lookup out of that cycle. So only a write that frees an entry
-       can meet a compare, and there the mutant changes nothing. This is
-       reasoning, not a proof.
+   * - Mutant
+     - Test that covers it
+     - Runs
+   * - Bit 2 of the response opcode stuck at 0 while it holds
+     - The answer payload check above. After a CONFIG answer (opcode 4)
+       the held opcode drops to 0 while ``cmd_rsp_valid`` is low.
+     - Every run but bist fails with the mutant, for example config with
+       ``answer payload changed without cmd_rsp_valid: opcode 0 tile 0
+       status 1, last answer opcode 4``. The same change in a copy of the
+       decoder fails config in the simulator too. All twelve runs pass on
+       the RTL.
+   * - A spill packer's buffer clock gate with its clock inverted
+     - Proof ``clock_gates``. Each of the 14 gated clocks is high only
+       while ``clk`` is high, changes only when ``clk`` does, and pulses
+       at a rising edge exactly when its enable was set before it.
+     - The proof fails at its first step, on that gate's check only, with
+       buffer 1's gate clock inverted in a copy of the spill packer. It
+       passes on the RTL.
    * - The reset value of the BIST engine's settle counter
-     - With the start bit held at 1, the mutant makes a start pulse just
-       after ``rst_n`` rises. It falls in the bitmap clear and is refused,
-       which shows as aborted, as the reset already does.
-   * - Bit 2 of the held response opcode
-     - The opcode changes only while ``cmd_rsp_valid`` is low, where the
-       interface gives it no meaning.
+     - Proof ``bist_settle``. A copy of ``tss_mbist`` with the mutant,
+       fed with the engine's own inputs inside the block, has the same
+       outputs at every edge.
+     - The proof passes. It fails at step 5 when the bitmap clear is cut
+       out, so that ``core_idle`` may rise right after ``rst_n``.
+   * - The same-cycle write bypass of the hazard compare stuck at no match
+     - Proofs ``hazard_bypass_table`` and ``hazard_bypass_scheduler``
+       (below).
+     - Both pass. The table proof fails at step 3 when the compare
+       results are also compared after a write that keeps its tile. The
+       scheduler proof fails at step 4 when the copy gets free results in
+       decision cycles too, and at step 18 on a scheduler that starts a
+       lookup while a fill's settle is queued.
    * - The reset of the scheduler's fill address register
-     - The address is loaded with its valid bit, and the AXI address
-       register behind it is reset.
+     - Proofs ``fill_address_scheduler`` and ``fill_address_axi``
+       (below).
+     - Both pass. The scheduler proof fails at step 7 when the address is
+       compared while ``fill_job_valid`` is low, and the AXI proof at step
+       3 when the copy's address is free while ``ar_valid`` is high.
+
+``make formal`` runs the proofs in SymbiYosys (``formal/formal.mk``), and
+fails on any proof that fails, times out or ends undecided. Most proofs put
+a module beside a copy with the mutant in it and assert at every edge that
+their outputs agree. Two give an unchanged copy a free input where the
+mutant could change that input, and ``clock_gates`` checks the gated clocks
+themselves. Every register starts at 0, as in the sign-off's own proof, and
+every input is free in every cycle, resets included. Modules left out of a
+proof are black boxes whose outputs are free, and so is the SRAM macros'
+read data, which only widens what the proof covers. A proof that takes a
+clock gate runs with ``multiclock on`` and the kit's gating cell as a latch
+that is open while ``clk`` is low. The engine is ABC's PDR after signal
+correspondence, and a counterexample is replayed in Z3.
+
+.. list-table:: Proofs on the frozen RTL, three at a time (2 min 35 s in all)
+   :header-rows: 1
+   :widths: 30 40 14 16
+
+   * - Proof
+     - Design
+     - Result
+     - Time
+   * - ``clock_gates``
+     - block without the TAP, BIST, decoder, scheduler, bitmap, prefetch
+       queue and address generator
+     - PASS
+     - 11 s
+   * - ``bist_settle``
+     - block with only the reset synchronizer, scheduler, bitmap and BIST
+     - PASS
+     - 14 s
+   * - ``hazard_bypass_table``
+     - ``tss_hazard_table`` and its mutant
+     - PASS
+     - 137 s
+   * - ``hazard_bypass_scheduler``
+     - ``tss_scheduler`` twice
+     - PASS
+     - 23 s
+   * - ``fill_address_scheduler``
+     - ``tss_scheduler`` and its mutant
+     - PASS
+     - 22 s
+   * - ``fill_address_axi``
+     - ``tss_axi_master`` twice
+     - PASS
+     - 3 s
+
+The clock gate mutant changes no port at zero delay. The buffer then
+captures at the falling edge the macro data that it would capture at the
+next rising edge, and it is read only after that edge. In silicon it would
+turn the path from the staging macro into a half-cycle path, which only
+timing of such a netlist would show. The clock check reads every gate of
+the block, and its script counts 14 latches, so a new gate must be added to
+``formal/clock_gates.svh``.
+
+The mutated settle counter lets a start bit still at 1 be seen as a rising
+edge two cycles after ``rst_n``. The engine then refuses the start, which
+sets aborted as the reset already has, because the bitmap clear keeps
+``core_idle`` low. The proof holds only because that clear is kept in it.
+
+The hazard bypass needs two proofs, since the mutant changes the table's
+registered compare results and the scheduler decides on them. The table
+proof shows that the results differ only in the cycle after a write that
+keeps its tile and names the compared tile, and that the table ignores
+``wr_entry`` while ``wr_valid`` is low. The scheduler proof gives a copy of
+the scheduler the real results only in decision cycles, which come two
+cycles after a lookup, and free results in every other cycle. The outputs
+agree, with ``wr_entry`` compared only with ``wr_valid``. The same proof
+shows that no write that keeps its tile lands in a compare cycle, so the
+results that a decision reads never differ. Together these cover the
+mutant, by induction over the cycles.
+
+The fill address mutant leaves the old address in the register after a
+reset until the next fill job loads it. The scheduler proof shows that the
+address differs only while ``fill_job_valid`` is low. The fill packer passes
+it to the AXI master as ``ar_addr``, with ``ar_valid`` as ``fill_job_valid``
+gated by a free slot, and this wiring is not proved. The AXI proof shows
+that the master's outputs do not depend on ``ar_addr`` while ``ar_valid`` is
+low.
+
+The sign-off mutants check counts only bench runs, so it will still list
+these four as survivors.

@@ -1,0 +1,90 @@
+# Proofs for the mutants that no bench run can show, in SymbiYosys.
+# A proof that fails, times out or ends undecided fails the target.
+
+FORMAL_DIR    = build/formal
+FORMAL_GEN    = $(FORMAL_DIR)/gen
+FORMAL_PROOFS = clock_gates bist_settle hazard_bypass_scheduler hazard_bypass_table \
+                fill_address_scheduler fill_address_axi
+FORMAL_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FORMAL_CUT    = $(addprefix --blackboxed-module ,tss_tap tss_cmd_decoder tss_hazard_table tss_prefetch_queue \
+                  tss_addr_gen tss_spill_packer tss_fill_packer tss_axi_master)
+
+.PHONY: formal
+formal: $(foreach proof,$(FORMAL_PROOFS),$(FORMAL_DIR)/$(proof).pass)
+	@cat $^
+
+$(FORMAL_DIR)/%.pass: formal/%.sby $(FORMAL_GEN)/%_proof.sv $(wildcard formal/*.v formal/*.sv formal/*.svh)
+	@rm -f $@
+	@echo "proof $*, log in $(FORMAL_DIR)/$*.log"
+	@sby -f -d $(FORMAL_DIR)/$* formal/$*.sby > $(FORMAL_DIR)/$*.log 2>&1 \
+	  || { grep -E "failed assertion|DONE" $(FORMAL_DIR)/$*.log; exit 1; }
+	@grep -q "^PASS" $(FORMAL_DIR)/$*/status
+	@printf '%-24s %s in %s s\n' $* "$$(cut -d' ' -f1 $(FORMAL_DIR)/$*/status)" \
+	  "$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))/\1/p' $(FORMAL_DIR)/$*.log)" > $@
+
+# mutants, each a copy of one RTL file with one change
+$(FORMAL_GEN)/tss_mbist_m90.sv: rtl/tss_mbist.sv formal/mutate.py
+	@mkdir -p $(FORMAL_GEN)
+	python3 formal/mutate.py $< $@ --module tss_mbist=tss_mbist_m90 \
+	  --replace "settled_q <= 2'b00;" "settled_q <= 2'b01;"
+
+$(FORMAL_GEN)/tss_hazard_table_m91.sv: rtl/tss_hazard_table.sv formal/mutate.py
+	@mkdir -p $(FORMAL_GEN)
+	python3 formal/mutate.py $< $@ --module tss_hazard_table=tss_hazard_table_m91 \
+	  --replace "wr_sel[k] ? wr_match : stored_match[k]" "wr_sel[k] ? 1'b0 : stored_match[k]"
+
+# The reset condition stuck at 0 for the address alone, so the load still acts in reset.
+$(FORMAL_GEN)/tss_scheduler_m104.sv: rtl/tss_scheduler.sv formal/mutate.py
+	@mkdir -p $(FORMAL_GEN)
+	python3 formal/mutate.py $< $@ --module tss_scheduler=tss_scheduler_m104 \
+	  --replace "fill_job_addr    <= '0;" "if (fill_send) fill_job_addr <= fill_calc_addr;"
+
+# port lists
+$(FORMAL_GEN)/top.json: $(FORMAL_RTL) formal/cells.sv formal/macros.sv $(FORMAL_GEN)/tss_mbist_m90.sv
+	yosys -q -p "read_verilog -sv -lib formal/macros.sv; \
+	  read_slang $(FORMAL_CUT) --top tss --top tss_mbist_m90 formal/cells.sv $(FORMAL_RTL) $(FORMAL_GEN)/tss_mbist_m90.sv; \
+	  write_json $@"
+
+$(FORMAL_GEN)/scheduler.json: rtl/tss_pkg.sv rtl/tss_scheduler.sv $(FORMAL_GEN)/tss_scheduler_m104.sv
+	yosys -q -p "read_slang --top tss_scheduler --top tss_scheduler_m104 $^; write_json $@"
+
+$(FORMAL_GEN)/table.json: rtl/tss_pkg.sv formal/cells.sv rtl/tss_clock_gate.sv rtl/tss_hazard_table.sv \
+                          $(FORMAL_GEN)/tss_hazard_table_m91.sv
+	yosys -q -p "read_slang --top tss_hazard_table --top tss_hazard_table_m91 $^; write_json $@"
+
+$(FORMAL_GEN)/axi.json: rtl/tss_pkg.sv formal/cells.sv rtl/tss_clock_gate.sv rtl/tss_axi_master.sv
+	yosys -q -p "read_slang --top tss_axi_master $^; write_json $@"
+
+# proof tops
+FORMAL_HARNESS = python3 formal/harness.py
+
+$(FORMAL_GEN)/clock_gates_proof.sv: $(FORMAL_GEN)/top.json formal/harness.py formal/clock_gates.svh
+	$(FORMAL_HARNESS) --json $< --name clock_gates_proof --module tss --include clock_gates.svh -o $@
+
+$(FORMAL_GEN)/bist_settle_proof.sv: $(FORMAL_GEN)/top.json formal/harness.py
+	$(FORMAL_HARNESS) --json $< --name bist_settle_proof --module tss \
+	  --shadow u_design.u_mbist=tss_mbist_m90 -o $@
+
+# The copy sees the real compare results only in decision cycles, and any others elsewhere.
+$(FORMAL_GEN)/hazard_bypass_scheduler_proof.sv: $(FORMAL_GEN)/scheduler.json formal/harness.py \
+                                                formal/hazard_bypass_scheduler.svh
+	$(FORMAL_HARNESS) --json $< --name hazard_bypass_scheduler_proof --module tss_scheduler \
+	  --copy tss_scheduler --free any_res_hit=res_hit --free any_res_entry=res_entry --free any_res_state=res_state \
+	  --drive "res_hit=decide_q ? res_hit : any_res_hit" \
+	  --drive "res_entry=decide_q ? res_entry : any_res_entry" \
+	  --drive "res_state=decide_q ? res_state : any_res_state" \
+	  --when wr_entry=design_wr_valid --include hazard_bypass_scheduler.svh -o $@
+
+$(FORMAL_GEN)/hazard_bypass_table_proof.sv: $(FORMAL_GEN)/table.json formal/harness.py formal/hazard_bypass_table.svh
+	$(FORMAL_HARNESS) --json $< --name hazard_bypass_table_proof --module tss_hazard_table \
+	  --copy tss_hazard_table_m91 --free any_wr_entry=wr_entry --drive "wr_entry=wr_valid ? wr_entry : any_wr_entry" \
+	  --when res_hit=!kept_write_q --when res_entry=!kept_write_q --when res_state=!kept_write_q \
+	  --include hazard_bypass_table.svh -o $@
+
+$(FORMAL_GEN)/fill_address_scheduler_proof.sv: $(FORMAL_GEN)/scheduler.json formal/harness.py
+	$(FORMAL_HARNESS) --json $< --name fill_address_scheduler_proof --module tss_scheduler \
+	  --copy tss_scheduler_m104 --when fill_job_addr=design_fill_job_valid -o $@
+
+$(FORMAL_GEN)/fill_address_axi_proof.sv: $(FORMAL_GEN)/axi.json formal/harness.py
+	$(FORMAL_HARNESS) --json $< --name fill_address_axi_proof --module tss_axi_master \
+	  --copy tss_axi_master --free any_ar_addr=ar_addr --drive "ar_addr=ar_valid ? ar_addr : any_ar_addr" -o $@
