@@ -74,7 +74,11 @@ Results
      - +9.2
      -
 
-The flow now extracts with one layer of context (``flow/final.tcl``). Its
+The flow now extracts with one layer of context (``flow/final.tcl``). On
+the next layout, run6 (the RTL with DR-28 to DR-32 on the frozen outline,
+``--only slack,electrical``), the flow's last stage read setup +137.3 ps and
+hold +8.1 ps, and sign-off +140.1 ps and +9.9 ps: 2.8 and 1.8 ps apart,
+both on the safe side. Its
 worst setup slack comes within 5 ps of sign-off's and stays below it, and its
 worst hold within 0.2 ps. With no context the flow would read setup 7 ps
 better than sign-off, which is the unsafe side. The spread of about 7 ps
