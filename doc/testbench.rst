@@ -669,9 +669,12 @@ with proofs.
    * - The reset value of the BIST engine's settle counter
      - Proof ``bist_settle``. A copy of ``tss_mbist`` with the mutant,
        fed with the engine's own inputs inside the block, has the same
-       outputs at every edge.
+       outputs at every edge, and the same ``bist_claim`` while the bitmap
+       clear is not running.
      - The proof passes. It fails at step 5 when the bitmap clear is cut
-       out, so that ``core_idle`` may rise right after ``rst_n``.
+       out, so that ``core_idle`` may rise right after ``rst_n``, at step 4
+       when the copy's claim starts a cycle late, and at step 6 when the
+       claim is compared in every cycle.
    * - The same-cycle write bypass of the hazard compare stuck at no match
      - Proofs ``hazard_bypass_table`` and ``hazard_bypass_scheduler``
        (below).
@@ -716,7 +719,7 @@ correspondence, and a counterexample is replayed in Z3.
    * - ``bist_settle``
      - block with only the reset synchronizer, scheduler, bitmap and BIST
      - PASS
-     - 14 s
+     - 12 s
    * - ``hazard_bypass_table``
      - ``tss_hazard_table`` and its mutant
      - PASS
@@ -746,6 +749,18 @@ The mutated settle counter lets a start bit still at 1 be seen as a rising
 edge two cycles after ``rst_n``. The engine then refuses the start, which
 sets aborted as the reset already has, because the bitmap clear keeps
 ``core_idle`` low. The proof holds only because that clear is kept in it.
+
+Since the DR-30 change the engine also raises ``bist_claim`` from a start
+edge until the start is decided, so the mutant now raises it for four
+cycles after ``rst_n``. The proof that compared every output passed on the
+RTL before the DR-30 and DR-31 changes and fails on the current RTL at step
+6, on the claim alone. The claim has one load, the decoder's
+``clear_busy`` input, where it is ORed with the bitmap clear. That clear
+holds ``cmd_ready`` low for the 256 cycles after ``rst_n``, so the mutant
+still changes no port, and no bench case can catch it. With the mutant in
+place the extra claim comes 47 times in the bist run and 8 times in each
+resets run, and all twelve runs still pass. The proof therefore compares
+the claim only while the clear is not running.
 
 The hazard bypass needs two proofs, since the mutant changes the table's
 registered compare results and the scheduler decides on them. The table

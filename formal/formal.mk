@@ -61,9 +61,11 @@ FORMAL_HARNESS = python3 formal/harness.py
 $(FORMAL_GEN)/clock_gates_proof.sv: $(FORMAL_GEN)/top.json formal/harness.py formal/clock_gates.svh
 	$(FORMAL_HARNESS) --json $< --name clock_gates_proof --module tss --include clock_gates.svh -o $@
 
-$(FORMAL_GEN)/bist_settle_proof.sv: $(FORMAL_GEN)/top.json formal/harness.py
+# The claim is compared only outside the bitmap clear. It reaches no other
+# load than the decoder's clear_busy input, where it is ORed with the clear.
+$(FORMAL_GEN)/bist_settle_proof.sv: $(FORMAL_GEN)/top.json formal/harness.py formal/formal.mk
 	$(FORMAL_HARNESS) --json $< --name bist_settle_proof --module tss \
-	  --shadow u_design.u_mbist=tss_mbist_m90 -o $@
+	  --shadow u_design.u_mbist=tss_mbist_m90 --when "bist_claim=!u_design.clear_busy" -o $@
 
 # The copy sees the real compare results only in decision cycles, and any others elsewhere.
 $(FORMAL_GEN)/hazard_bypass_scheduler_proof.sv: $(FORMAL_GEN)/scheduler.json formal/harness.py \
