@@ -26,6 +26,25 @@ proc driver_of {net} {
   return ""
 }
 
+# Takes out the clock buffers that are left without a load, from a net up.
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
 proc arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -43,8 +62,9 @@ proc arrival {pin scene} {
 # hold buffers. It goes no further, since the registers that take the macro's
 # read data lose that lead from their own hold margin. The buffer stands at the
 # tapped net's driver and drives the long wire to the macro, so the tree's
-# branches keep their load and their balance. The lead is the mean clock
-# arrival of the input registers less the macro's own.
+# branches keep their load and their balance. The leaf buffer that drove the
+# macro alone is taken out. The lead is the mean clock arrival of the input
+# registers less the macro's own.
 proc hold_slack {pins scene {side -to}} {
   with_output_to_variable text {report_checks -path_delay min -scenes $scene $side $pins -format end -group_path_count 1 -digits 3}
   set worst 1e9
@@ -54,9 +74,19 @@ proc hold_slack {pins scene {side -to}} {
   return $worst
 }
 
+proc macro_lead {macro registers} {
+  set register_mean 0.0
+  foreach register $registers {
+    set register_mean [expr {$register_mean + [tcl::mathop::+ {*}[arrival [get_pins [$register getName]/CLK] func_fast]] / 2.0}]
+  }
+  set register_mean [expr {$register_mean / [llength $registers]}]
+  set macro_mean [expr {[tcl::mathop::+ {*}[arrival [get_pins [$macro getName]/clk] func_fast]] / 2.0}]
+  return [expr {$register_mean - $macro_mean}]
+}
+
 set block [ord::get_db_block]
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach macro $macros {
   set drivers {}
   foreach iterm [$macro getITerms] {
     if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
@@ -107,19 +137,191 @@ foreach macro [$block getInsts] {
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     set slack [hold_slack $input_pins func_fast]
-    set register_mean 0.0
-    foreach register $drivers {
-      set register_mean [expr {$register_mean + [tcl::mathop::+ {*}[arrival [get_pins [$register getName]/CLK] func_fast]] / 2.0}]
-    }
-    set register_mean [expr {$register_mean / [llength $drivers]}]
-    set macro_mean [expr {[tcl::mathop::+ {*}[arrival [get_pins [$macro getName]/clk] func_fast]] / 2.0}]
-    set lead [expr {$register_mean - $macro_mean}]
+    set lead [macro_lead $macro $drivers]
     if {$slack >= $::env(HOLD_MARGIN) && $lead >= $::env(MACRO_CLOCK_LEAD)} break
   }
-  set_dont_touch [get_cells macro_clock_buffer_$index]
-  puts [format "macro clock: %s on %s, %.1f ps ahead of its %d input registers, hold slack %.1f ps at its inputs and %.1f ps behind its outputs at the fast corner" \
-    [$macro getName] [$net getName] $lead [llength $drivers] $slack [hold_slack [get_pins -filter "direction == output" [$macro getName]/*] func_fast -through]]
+
+  # delay stages in front of the buffer
+  # A step up the tree can add 60 to 90 ps of lead at the fast corner and
+  # twice that at the slow one, where the macro's clock-to-output (a typical
+  # view, the same at both corners) no longer covers it and the registers that
+  # take the read data miss hold. While the read side has less hold slack at
+  # the slow corner than the input side at the fast one, a buffer goes in
+  # ahead of the macro's own. A stage that lowers the smaller of the two, or
+  # takes the lead under MACRO_CLOCK_LEAD, is taken out again. The stages are
+  # the tree's smallest buffer.
+  set output_pins [get_pins -filter "direction == output" [$macro getName]/*]
+  set read_slack [hold_slack $output_pins func_slow -through]
+  set stages {}
+  set head $buffer
+  while {$read_slack < $slack && [llength $stages] < 4} {
+    set name macro_clock_delay_${index}_[llength $stages]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]] $name]
+    set stage_net [odb::dbNet_create $block ${name}_out]
+    $stage_net setSigType CLOCK
+    [$stage findITerm Y] connect $stage_net
+    [$stage findITerm A] connect $net
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $stage_net
+    $stage setLocation {*}[$buffer getLocation]
+    $stage setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set stage_slack [hold_slack $input_pins func_fast]
+    set stage_lead [macro_lead $macro $drivers]
+    set stage_read_slack [hold_slack $output_pins func_slow -through]
+    if {min($stage_slack, $stage_read_slack) <= min($slack, $read_slack) || $stage_lead < $::env(MACRO_CLOCK_LEAD)} {
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $net
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $stage_net
+      estimate_parasitics -placement
+      break
+    }
+    lappend stages $name
+    set head $stage
+    set slack $stage_slack
+    set lead $stage_lead
+    set read_slack $stage_read_slack
+  }
+  remove_unloaded [lindex $candidates 0]
+  set_dont_touch [get_cells [concat macro_clock_buffer_$index $stages]]
+  puts [format "macro clock: %s on %s through %d delay stages, %.1f ps ahead of its %d input registers, hold slack %.1f ps at its inputs at the fast corner and %.1f ps behind its outputs at the slow corner" \
+    [$macro getName] [$net getName] [llength $stages] $lead [llength $drivers] $slack $read_slack]
 }
+
+# scan chains by clock leaf
+# The chains are stitched by placement before the tree exists, so neighbours
+# often sit on different leaves, and a QN to SI link of a few microns then
+# misses hold by the skew and derated latency between them. Each chain keeps
+# its flops, its lockup latches and its last flop, and every stretch between
+# two latches is ordered again by leaf: the leaves from north to south by
+# their flops' mean height, and the flops of a leaf likewise. A latch then
+# takes its clock from the leaf of the flop that now drives it, and a leaf
+# that the tree built for latches alone is taken out.
+proc scan_sink {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set further {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {($pin eq "SI" && [string match SDFH* $master])
+            || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])
+            || [string match scan_out_gate_* [$inst getName]]} {
+          return $iterm
+        }
+        if {[string match BUF* $master]} {
+          lappend further [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $further
+  }
+  error "scan chain broken at net [$net getName]"
+}
+
+proc leaf_order {flops last} {
+  set leaves {}
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set ranked {}
+  dict for {leaf members} $leaves {
+    set height 0
+    foreach flop $members {
+      incr height [lindex [$flop getLocation] 1]
+    }
+    set height [expr {$height / [llength $members]}]
+    set members [lmap entry [lsort -integer -decreasing -index 0 \
+      [lmap flop $members {list [lindex [$flop getLocation] 1] $flop}]] {lindex $entry 1}]
+    if {$last in $members} {
+      set height -1
+      set members [concat [lsearch -all -inline -not -exact $members $last] $last]
+    }
+    lappend ranked [list $height $members]
+  }
+  set order {}
+  foreach entry [lsort -integer -decreasing -index 0 $ranked] {
+    lappend order {*}[lindex $entry 1]
+  }
+  return $order
+}
+
+proc leaf_changes {flops} {
+  set changes 0
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    if {[[[lindex $flops $i-1] findITerm CLK] getNet] ne [[[lindex $flops $i] findITerm CLK] getNet]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+set links 0
+set changes_before 0
+set changes_after 0
+set lockups 0
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  # stretches between lockup latches, each with the net that feeds its head
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set stretches {}
+  set flops {}
+  set feed ""
+  while {1} {
+    set sink [scan_sink $net]
+    set inst [$sink getInst]
+    if {$feed eq ""} {
+      set feed [$sink getNet]
+    }
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+      continue
+    }
+    if {[string match scan_lockup_* [$inst getName]]} {
+      lappend stretches [list $feed $flops $inst]
+      set flops {}
+      set feed ""
+      set net [[$inst findITerm Q] getNet]
+      incr lockups
+      continue
+    }
+    lappend stretches [list $feed $flops ""]
+    break
+  }
+
+  set length 0
+  foreach stretch $stretches {
+    lassign $stretch feed flops latch
+    incr length [llength $flops]
+    incr links [expr {[llength $flops] - 1}]
+    incr changes_before [leaf_changes $flops]
+    set order [leaf_order $flops [expr {$latch eq "" ? [lindex $flops end] : ""}]]
+    incr changes_after [leaf_changes $order]
+    set data $feed
+    foreach flop $order {
+      [$flop findITerm SI] disconnect
+      [$flop findITerm SI] connect $data
+      set data [[$flop findITerm QN] getNet]
+    }
+    if {$latch ne ""} {
+      set tail [lindex $order end]
+      [$latch findITerm D] disconnect
+      [$latch findITerm D] connect $data
+      set latch_clock [[$latch findITerm CLK] getNet]
+      [$latch findITerm CLK] disconnect
+      [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
+      remove_unloaded $latch_clock
+      $latch setLocation {*}[$tail getLocation]
+    }
+  }
+  lappend lengths $length
+}
+puts "scan order: $links links in 16 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $changes_before across clock leaves before and $changes_after after, $lockups lockup latches"
 
 # constraints behind the tree
 # Port delays now count from the registers' mean clock arrival, which the

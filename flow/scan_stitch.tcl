@@ -13,7 +13,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # grouped by clock branch (the net on CLK, so each clock gate is a branch), the
 # branches taken from north to south and the flops of a branch likewise, so a
 # chain runs down its strip and ends near the south edge where its scan_out pin
-# lies.
+# lies. The clock tree stage orders each branch's flops again by clock leaf.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
