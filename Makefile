@@ -27,7 +27,7 @@ ci: macro_libs
 	$(MAKE) -k -j2 signoff_quick ci_layout
 
 ci_layout: macro_libs
-	$(MAKE) -k $(CI_LAYOUT)
+	$(MAKE) -k -j1 $(CI_LAYOUT)
 
 # every bench run in the simulator, from the runs listed in design.json
 SIM_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
