@@ -111,15 +111,16 @@ power_sources: $(FLOW_DIR)/9_final.odb
 	git diff --exit-code signoff/power_sources.toml
 
 # the whole sign-off on the final layout, then the project's own checks on it,
-# which run even when the sign-off fails
+# every one of them even when the sign-off or another check fails
 OWN_CHECKS = check_layout_final check_layout_final_faults check_sram_lead check_sram_lead_fault \
              check_sram_lead_cannot_run scan_shift scan_shift_fault reset_x reset_x_fault
 # SIGNOFF_FLAGS passes --record or --release to the sign-off run.
 SIGNOFF_FLAGS ?=
 signoff: final macro_libs power_sources
 	signoff run signoff/tss.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss; status=$$?; \
-	$(MAKE) $(OWN_CHECKS) && $(MAKE) reset_x RESET_NETLIST=$(FLOW_DIR)/9_final.v \
-	  SIM_CHECKS_DIR=build/sim_checks/final && exit $$status
+	$(MAKE) -k $(OWN_CHECKS); own=$$?; $(MAKE) reset_x RESET_NETLIST=$(FLOW_DIR)/9_final.v \
+	  SIM_CHECKS_DIR=build/sim_checks/final || own=1; \
+	[ $$status -eq 0 ] && [ $$own -eq 0 ]
 
 # equivalence of the placed and stitched netlist with the RTL, in functional mode
 equiv: $(EQUIV_DIR)/passed
