@@ -74,6 +74,26 @@ stage reached.
      - 0
      - 0, 0
      - 16,267
+   * - run7
+     - 348de0b
+     - 48
+     - GDS, whole sign-off (record only failed)
+     - +140.1
+     - 0
+     - +9.9
+     - 0
+     - 0, 0
+     - 16,273
+   * - run8
+     - acb9146
+     - 48
+     - GDS, SIGNOFF PASS with ``--record``
+     - +97.2
+     - 0
+     - +13.0
+     - 0
+     - 0, 0
+     - 16,265
 
 Cell counts
 -----------
@@ -120,8 +140,17 @@ b71c4b0. ci-cc46560 is the CI flow on a clean checkout of cc46560, after
 the ordering fixes; it lost 13 ps of margin on ``u_addr_gen.pitch_triple_q``
 (the registered ``3 * PITCH``), which those fixes did not touch.
 
+run7 and run8 are on the frozen 162.00 x 202.50 um outline, with the RTL
+changes of DR-28 to DR-32. run8 is a clean checkout of acb9146 with the
+chain order by clock leaf and the SRAM clock padding; its global route left
+3 gcell edges over the adjustment, all with free tracks. ``runs/signoff.csv``
+now holds run8's figures, and ``routed_run8.png`` is its picture. run9 is the
+release run on run8's layout.
+
 The records of the runs that decided something:
 
 * Trial placement (trial-32 and trial-48).
 * First routed layout and whole sign-off (run1, run2, run4 and run5), in ``first_routed.rst``.
 * RTL freeze, with the routed areas for the outline, in ``rtl_freeze.rst``.
+* Closure on the frozen outline and the release runs (run6 to run9), in ``closure.rst``.
+* Flow timing against sign-off timing, in ``correlation.rst``.

@@ -78,7 +78,17 @@ The flow now extracts with one layer of context (``flow/final.tcl``). On
 the next layout, run6 (the RTL with DR-28 to DR-32 on the frozen outline,
 ``--only slack,electrical``), the flow's last stage read setup +137.3 ps and
 hold +8.1 ps, and sign-off +140.1 ps and +9.9 ps: 2.8 and 1.8 ps apart,
-both on the safe side. Its
+both on the safe side.
+
+run8's layout (the chains ordered by clock leaf) did not hold to that. The
+flow's last stage read setup +71.8 ps and hold +11.8 ps, and sign-off
++97.2 ps and +13.0 ps. At the flow's worst endpoint
+(``u_hazard_table.younger_q[115]`` to ``group_best_q[92]``, ``capture`` at
+SS) sign-off reads +103.0 ps. Both see the same clock arrivals within 6 ps,
+but the flow's data path is 30 ps (2.9%) longer over 24 cells. The flow
+stays on the safe side, by 25 ps on the worst setup path, and its hold is
+within 1.2 ps, but the 5 ps aim is not met on this layout. The cause of
+the larger gap on this path was not found. Its
 worst setup slack comes within 5 ps of sign-off's and stays below it, and its
 worst hold within 0.2 ps. With no context the flow would read setup 7 ps
 better than sign-off, which is the unsafe side. The spread of about 7 ps
