@@ -551,7 +551,8 @@ Coverage
 ========
 
 The sign-off coverage check builds the RTL with line coverage and runs all
-twelve runs. Together they reach these figures, against a bar of 90% each:
+twelve runs. Together they reach these figures in run8, against a bar of
+90% each:
 
 .. list-table::
    :header-rows: 1
@@ -561,11 +562,11 @@ twelve runs. Together they reach these figures, against a bar of 90% each:
      - Covered
      - Share
    * - Lines
-     - 1,683 of 1,685
+     - 1,697 of 1,699
      - 99.9%
    * - Branches
-     - 744 of 745
-     - 99.9%
+     - 748 of 750
+     - 99.7%
 
 Two pieces of the scheduler's front end can't be reached by any input. The
 first is the else arm of the RELEASE decision, taken when the bitmap update
@@ -575,9 +576,14 @@ gains at most one update per cycle. The earlier RELEASE ends only when the
 tile buffer has taken its DROP, which comes after the pending flag has
 cleared. This arm is excluded in the sign-off coverage settings. The second
 is the default arm of the front end's state case, since the state has seven
-codes in three bits. It stays counted and is the one line and branch left,
-because its text matches two default arms that are reached, and an
-exclusion by text would take them out as well.
+codes in three bits. It stays counted and is one of the lines and branches
+left, because its text matches two default arms that are reached, and an
+exclusion by text would take them out as well. run8 left lines 626 and 627
+of ``tss_scheduler.sv`` uncovered, and the branches at lines 591 (else) and
+626 (case). The else at line 591, a prefetch in the issue state with records
+to fetch and no grant, was reached before the DR-28 to DR-32 changes and
+not in run8. Whether a run can still reach it has not been analyzed, and no
+case was added for it.
 
 Gate-level simulation
 =====================
