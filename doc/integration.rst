@@ -17,11 +17,10 @@ The block was built and signed off in orientation N. Any other orientation
 moves the keep-out and the supply landings, and the drop figures below then
 no longer hold.
 
-Layout figures are read from run5, the routed layout recorded in First
-routed layout and whole sign-off, on its 164.16 x 205.20 um outline. Tables
-that hold them name run5, and the final run on the frozen outline
-will replace them. Coordinates are in um from the block's south-west
-corner.
+Layout figures are read from run8, the release layout on the frozen
+outline, recorded in Closure on the frozen outline, with the review fixes.
+Tables that hold them name run8. Coordinates are in um from the block's
+south-west corner.
 
 
 Outline and keep-out
@@ -33,23 +32,18 @@ the die on all sides.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 30 70
 
    * - Figure
-     - Frozen outline
-     - run5
+     - Frozen outline, run8
    * - die
      - 162.00 x 202.50 um
-     - 164.16 x 205.20 um
    * - core
      - 157.68 x 198.18 um
-     - 159.84 x 200.88 um
    * - keep-out
      - x 138.00 to 162.00, y 178.50 to 202.50
-     - x 140.16 to 164.16, y 181.20 to 205.20
    * - utilization
-     - 52.9% expected
-     - 51.4%
+     - 52.9% of the core less the keep-out
 
 The keep-out is 24 x 24 um at the north-east corner of the die. The block
 has a placement blockage and routing blockages on M1 to M7 there, and
@@ -68,7 +62,7 @@ Pins sit on the west, east and south edges only. The signal pins are on M4
 and M6 on the west and east edges and on M5 and M7 on the south edge, and
 the LEF abstract of the hand-off gives their exact shapes.
 
-.. list-table:: Pins by edge (run5)
+.. list-table:: Pins by edge (run8)
    :header-rows: 1
    :widths: 12 22 32 10 24
 
@@ -81,24 +75,24 @@ the LEF abstract of the hand-off gives their exact shapes.
      - M4 (325), M6 (234)
      - ``tb_*``
      - 559
-     - y 0.78 to 197.68
+     - y 0.78 to 197.01
    * - east
-     - M4 (413), M6 (283)
+     - M4 (412), M6 (284)
      - ``m_axi_*``
      - 696
-     - y 0.78 to 179.15, below the keep-out
+     - y 0.78 to 176.40, below the keep-out
    * - south
-     - M5 (73), M7 (85)
+     - M5 (79), M7 (79)
      - ``cmd_*``, ``test_mode``, ``scan_*``, ``clk``, ``rst_n``, the TAP
      - 158
-     - x 23.72 to 151.89
+     - x 23.72 to 159.18
    * - north
      -
      - none
      - 0
      -
 
-.. list-table:: Pin groups (run5)
+.. list-table:: Pin groups (run8)
    :header-rows: 1
    :widths: 14 50 36
 
@@ -106,53 +100,52 @@ the LEF abstract of the hand-off gives their exact shapes.
      - Ports
      - Place
    * - west
-     - ``tb_req``, ``tb_credit``, ``tb_evict`` and the ``tb_fill``
-       controls
-     - y 38.2 to 48.7
+     - ``tb_req``, ``tb_credit``, ``tb_evict``
+     - y 20.7 to 40.8
    * - west
-     - ``tb_fill_data``
-     - y 88.6 to 110.6
+     - ``tb_fill_data``, the ``tb_fill`` controls and ``tb_spill_ready``
+     - y 86.9 to 109.5
    * - west
-     - ``tb_spill_valid``, ``tb_spill_ready``
-     - y 137.2 to 138.4
+     - ``tb_spill_valid``
+     - y 138.3
    * - west
      - ``tb_spill_data``
-     - y 145.7 to 197.7
+     - y 145.6 to 197.0
    * - east
      - B channel (``m_axi_bvalid``, ``m_axi_bresp``)
      - y 2.2 to 2.3
    * - east
      - AW and AR channels, ``m_axi_wstrb``
-     - y 23.6 to 48.5
+     - y 2.4 to 89.4
    * - east
      - ``m_axi_bready``, ``m_axi_rready``
-     - y 74.1 and 63.5
+     - y 59.9 and 86.4
    * - east
      - ``m_axi_rdata``, ``m_axi_rvalid``, ``m_axi_rresp``
-     - y 95.0 to 140.7
+     - y 93.7 to 140.6
    * - east
      - ``m_axi_wdata``, ``m_axi_wlast``, ``m_axi_wready``
-     - y 138.3 to 161.6 (``m_axi_wvalid`` at 98.6)
+     - y 138.3 to 161.6 (``m_axi_wvalid`` at 85.8)
    * - south
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - x 23.7 to 24.0
    * - south
      - ``cmd_*``
-     - x 30.1 to 75.4
+     - x 30.1 to 72.4
    * - south
      - ``clk``, ``rst_n``
-     - x 82.09, 83.10
+     - x 80.99, 82.00
    * - south
      - ``test_mode``, ``scan_en``
-     - x 119.53, 138.35
+     - x 84.01, 59.92
    * - south
      - ``scan_in``, ``scan_out``
-     - x 32.0 to 151.9, each pair 1 um apart
+     - x 32.0 to 159.2, each pair 1 um apart
 
 The inputs that the block does not read (``tb_spill_last``,
 ``m_axi_rlast``, ``m_axi_bid``, ``m_axi_rid`` and ``cmd_data[55:54]``) still
 have pins, placed wherever the pin placer found room, for example
-``tb_spill_last`` at y 0.78 and ``m_axi_rlast`` at y 179.15.
+``tb_spill_last`` at y 0.78 and ``m_axi_rlast`` at y 176.40.
 
 
 Clocks
@@ -165,15 +158,15 @@ Clocks
    * - Clock
      - Period
      - Driver assumed
-     - Insertion delay, pin to registers (run5)
+     - Insertion delay, pin to registers (run8)
    * - ``clk``
      - 1.25 ns in ``func``, ``capture`` and ``bist``, 10 ns in ``shift``
      - ``BUFx8_ASAP7_75t_R``
-     - 338 ps at SS, 244 ps at TT, 190 ps at FF
+     - 343 ps at SS, 247 ps at TT, 192 ps at FF
    * - ``tck``
      - 20 ns
      - ``BUFx8_ASAP7_75t_R``
-     - 125 ps at SS, 89 ps at TT, 69 ps at FF
+     - 135 ps at SS, 96 ps at TT, 75 ps at FF
 
 ``clk`` is the core clock and the scan clock. In scan the SoC's clock
 controller gives 100 MHz for shift and two pulses 1.25 ns apart for capture,
@@ -184,8 +177,8 @@ of setup and 8 ps of hold uncertainty in the constraints.
 The insertion delay is the mean arrival at the block's registers, which is
 also the reference of the port budgets below. The SoC's tree should
 therefore reach the ``clk`` pin this much ahead of the neighbours'
-registers. In run5 the ``clk`` tree reaches 9,702 clock pins with 26 ps of
-skew at SS, and all port registers lie within 14 ps of the mean arrival,
+registers. In run8 the ``clk`` tree reaches 9,706 clock pins with 31 ps of
+skew, and at SS all port registers lie within 12 ps of the mean arrival,
 against a limit of 62.5 ps. The SRAM clocks are never gated.
 
 
@@ -219,11 +212,12 @@ so that no burst or record is left half sent. The tile buffer must hold
 grant there can be lost. The Asabra-TSS specification, section Resets,
 derives the minimum of 4 edges.
 
-``trst_n`` resets the TAP controller and all ``tck`` registers. The block
-has no power-on reset, so the SoC must assert ``trst_n`` at power-up, as
-IEEE 1149.1 requires of the test logic, and hold it low during scan. It may
-also stay low whenever the TAP is unused. The 20 ns minimum covers the 10 ns
-bound that the constraints put on the ``trst_n`` tree.
+``trst_n`` resets the TAP controller and every rising-edge ``tck`` register,
+but not the ``tdo`` flop (see Test access). The block has no power-on reset,
+so the SoC must assert ``trst_n`` at power-up, as IEEE 1149.1 requires of
+the test logic, and hold it low during scan. It may also stay low whenever
+the TAP is unused. The 20 ns minimum covers the 10 ns bound that the
+constraints put on the ``trst_n`` tree.
 
 Either reset may be released first. A reset of one domain alone leaves the
 other running, as the Asabra-TSS interface, section Clocks and resets,
@@ -322,7 +316,7 @@ at a clocked register of the block.
 * ``trst_n`` is bound to 10,000 ps, half a ``tck`` period, with no hold
   check.
 * ``scan_en`` reaches each ``scan_out`` through an AND2 and the port
-  buffer. It is timed in ``shift``, where run5 had 1.75 ns of slack at SS.
+  buffer. It is timed in ``shift``, where run8 had 1.70 ns of slack at SS.
 
 The crossings between ``clk`` and ``tck`` lie inside the block and are
 bounded by one core period there.
@@ -334,8 +328,7 @@ Supply
 The SoC's bumps sit on a 40 um grid over the block, with VDD and VSS
 alternating as a checkerboard, so each rail has a bump every 57 um on the
 diagonals. The grid must start 20 um in from the block's south-west corner
-with a VDD bump, as below. The frozen outline and run5's both hold the same
-4 x 5 bumps.
+with a VDD bump, as below. The frozen outline holds 4 x 5 bumps.
 
 ::
 
@@ -413,7 +406,7 @@ run, spill and fill together at full rate with every macro active, with the
 stated macro powers (2 mW for each 64 x 256 macro, 1.5 mW for each
 256 x 64 and 0.8 mW for each 256 x 32).
 
-.. list-table:: Power and drop at peak load, SS (run5)
+.. list-table:: Power and drop at peak load, SS (run8)
    :header-rows: 1
    :widths: 56 44
 
@@ -424,27 +417,28 @@ stated macro powers (2 mW for each 64 x 256 macro, 1.5 mW for each
    * - of which macros
      - 17.1 mW, with the stated 15.6 mW and 1.3 mW of leakage
    * - of which registers, clock network, other logic
-     - 5.3 mW, 2.1 mW, 2.0 mW
+     - 5.3 mW, 2.3 mW, 1.9 mW
    * - leakage, included above
      - 1.4 mW
    * - current per rail at 0.63 V
      - 42 mA
    * - static drop, VDD
-     - 0.85% (5.33 mV)
+     - 1.02% (6.42 mV)
    * - static drop, VSS
-     - 0.81% (5.11 mV)
+     - 1.05% (6.59 mV)
    * - worst place, both rails
-     - between the bitmap macros, at ``macro_clock_buffer_5``
-       (120.8, 44.0)
+     - in the staging channel, at the fill macros' clock buffers,
+       ``macro_clock_buffer_0`` (73.4, 107.7) on VDD and
+       ``macro_clock_buffer_1`` (73.4, 106.4) on VSS
    * - limit
      - 2.4%
 
-The block's drop is measured from its feed points down to the cells. At
-1.25 times peak load it is 1.06% on VDD, so the block takes about a third
-of the rail's 3%, and 1.94% (12.2 mV at 0.63 V) is left for the bumps, the
-package and the rest of the supply above the landings. The specification's
-planning estimate of about 58 mW is superseded by the figure above.
-Sign-off reports power at SS only.
+The block's drop is measured from its feed points down to the cells. At 1.25
+times peak load it is 1.31% on VSS, the worse rail, so the block takes a
+little under half of the rail's 3%, and 1.69% (10.7 mV at 0.63 V) is left
+for the bumps, the package and the rest of the supply above the landings.
+The specification's planning estimate of about 58 mW is superseded by the
+figure above. Sign-off reports power at SS only.
 
 Figures that are estimates
 --------------------------
@@ -466,16 +460,19 @@ block do not rest on the SRAM views, since all ports are registered.
 Test access
 ===========
 
-The 16 scan chains, each of 597 flops, go to the SoC's test controller on
-``scan_in`` and ``scan_out``, with ``scan_en`` and ``test_mode``. The TAP
-joins the SoC's JTAG network as a device with a 4-bit instruction register
-and no boundary-scan register. ``tdo`` is driven 0 outside Shift-IR and
-Shift-DR and is never released to high impedance, so it can feed a daisy
-chain or a multiplexer but cannot share a wire with other TDO outputs. The
-IDCODE reads 32'h0A5B_0001, whose manufacturer field is 0 in the hardened
-netlist, so a value for the chip needs a new netlist. The settings for each
-test mode, the chains and the BIST sequence are in Asabra-TSS scan chains
-and memory BIST.
+The 16 scan chains, 13 of 597 flops and three of 598, go to the SoC's test
+controller on ``scan_in`` and ``scan_out``, with ``scan_en`` and
+``test_mode``. The TAP joins the SoC's JTAG network as a device with a 4-bit
+instruction register and no boundary-scan register. ``tdo`` is driven 0
+outside Shift-IR and Shift-DR and is never released to high impedance, so it
+can feed a daisy chain or a multiplexer but cannot share a wire with other
+TDO outputs. Its flop, on the falling edge of ``tck``, has no reset, so
+``tdo`` is undefined from the assertion of ``trst_n`` until the first
+falling edge of ``tck``, and nothing downstream may take it as valid before
+that edge. The IDCODE reads 32'h0A5B_0001, whose manufacturer field is 0 in
+the hardened netlist, so a value for the chip needs a new netlist. The
+settings for each test mode, the chains and the BIST sequence are in
+Asabra-TSS scan chains and memory BIST.
 
 
 Hand-off views
@@ -506,8 +503,13 @@ final routed layout.
    * - SPEF
      - Parasitics extracted from the routed layout.
    * - SDC
-     - One constraints file per mode: ``func``, ``shift``, ``capture`` and
-       ``bist``.
+     - One constraints file per mode (``func``, ``shift``, ``capture`` and
+       ``bist``) with ``tss_common.tcl``, which counts each port budget from
+       the mean clock arrival at the port registers through a procedure
+       of the sign-off tools. A resolved copy of each mode
+       (``tss_MODE_resolved.sdc``) needs no such procedure. It holds the
+       constraints as sign-off resolved them at SS, in ns, with each budget
+       counted from one reference register (``-reference_pin``).
    * - Chain file
-     - The 16 chains, each cell in shift order from ``scan_in`` to
+     - The 16 chains, each flop in shift order from ``scan_in`` to
        ``scan_out``, lockup latches included.

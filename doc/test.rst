@@ -12,11 +12,10 @@ Asabra-TSS interface, section Test ports, and the design behind them in the
 Asabra-TSS specification, section Test.
 
 Figures that depend on the layout (chain contents, cell, pin and macro
-positions) are read from run5, the routed layout recorded in First routed
-layout and whole sign-off, on its 164.16 x 205.20 um outline. Tables that
-hold such figures name run5, and the final run on the frozen
-162.00 x 202.50 um outline will replace them. Coordinates are in um from the
-block's south-west corner and give a cell's origin.
+positions) are read from run8, the release layout on the frozen
+162.00 x 202.50 um outline, recorded in Closure on the frozen outline, with
+the review fixes. Tables that hold such figures name run8. Coordinates are
+in um from the block's south-west corner and give a cell's origin.
 
 
 Test modes
@@ -69,13 +68,13 @@ pattern can therefore use ``rst_n`` like any other input. Change
 ``test_mode`` only while ``rst_n`` is low, because the reset select that it
 drives can glitch while it switches.
 
-``trst_n`` is an asynchronous reset of the TAP controller and of all ``tck``
-registers. It acts at once, with ``tck`` stopped or running, so the TAP sits
-in Test-Logic-Reset for as long as ``trst_n`` is low and needs no ``tck``
-pulses. Release it while ``tms`` is high, so that the first ``tck`` edges
-keep the TAP in Test-Logic-Reset. Holding the TAP in reset through ``shift``
-and ``capture`` keeps the BIST start level at 0, so no BIST run can begin
-during scan.
+``trst_n`` is an asynchronous reset of the TAP controller and of every
+rising-edge ``tck`` register. It acts at once, with ``tck`` stopped or
+running, so the TAP sits in Test-Logic-Reset for as long as ``trst_n`` is
+low and needs no ``tck`` pulses. Release it while ``tms`` is high, so that
+the first ``tck`` edges keep the TAP in Test-Logic-Reset. Holding the TAP in
+reset through ``shift`` and ``capture`` keeps the BIST start level at 0, so
+no BIST run can begin during scan.
 
 ``rst_n`` is released through the synchronizer in ``bist``. The spill bitmap
 is then cleared, which keeps the block busy until ``cmd_ready`` rises about
@@ -87,12 +86,16 @@ Scan chains
 ===========
 
 The chains were stitched by placement after global placement. The scan
-flops are cut by x into 16 strips of 597 flops each, one strip to a chain,
+flops are cut by x into 16 strips of 597 or 598 flops, one strip to a chain,
 so the chains lie side by side from west to east. Inside a strip the flops
-are grouped by clock branch. Each chain starts in the north of its strip and
-runs south to end on or near the strip's southmost flop, within 50 um of the
-south edge for all chains but chain 10, whose strip lies over the prefetch
-macros. Each chain has 597 flops, 9,552 in all.
+are grouped by clock branch. After the clock tree the flops between two
+lockup latches are ordered again by clock leaf, so that neighbours in a
+chain mostly share a leaf. Each chain starts in the north of its strip and
+runs south. It ends on the flop that placement put last in its strip, which
+is not always near its ``scan_out`` pin. In run8, 14 chains end within 34 um
+of the south edge, and chains 9 and 10, whose strips lie over the prefetch
+macros, end at y 92.3 just north of them. Chains 5, 10 and 15 have 598 flops
+and the others 597, 9,555 in all.
 
 A clock branch is the ungated ``clk`` tree or the output of one of the 14
 clock gates. Wherever a chain passes from one branch to the next, a lockup
@@ -104,7 +107,7 @@ at ``scan_in``. In shift all clock gates are open, because their test enable
 is ``scan_en``. In capture the gates follow their functional enables, which
 include the reset, so ``rst_n`` low opens them too.
 
-.. list-table:: Clock branches (run5)
+.. list-table:: Clock branches (run8)
    :header-rows: 1
    :widths: 8 40 24 10 18
 
@@ -116,18 +119,18 @@ include the reset, so ``rst_n`` low opens them too.
    * - R
      - none, the ``clk`` tree
      - all others
-     - 4,736
+     - 4,739
      - 0 to 15
    * - H
      - ``u_hazard_table.u_entry_gate.u_icg``
      - hazard table entries
      - 1,488
-     - 0 to 7
+     - 0 to 6
    * - SB
      - ``u_spill_packer.u_beat_gate.u_icg``
      - spill beat register
      - 256
-     - 1 to 3
+     - 1 to 4
    * - S0, S1, S2
      - ``u_spill_packer.g_buffer[i].u_buffer_gate.u_icg``
      - spill packer read buffers
@@ -142,7 +145,7 @@ include the reset, so ``rst_n`` low opens them too.
      - ``u_fill_packer.u_skid_gate.u_icg``
      - ``tb_fill`` skid buffer
      - 256
-     - 0, 1
+     - 0 to 2
    * - F0, F1, F2
      - ``u_fill_packer.g_buffer[i].u_buffer_gate.u_icg``
      - fill packer read buffers
@@ -171,9 +174,9 @@ include the reset, so ``rst_n`` low opens them too.
 
 The table below gives each chain's pins and the branches it passes, in
 shift order from ``scan_in``. A chain has one lockup latch fewer than it has
-branches, 75 in all. The pins are on M7 at the south edge.
+branches, 76 in all. The pins are on M7 at the south edge.
 
-.. list-table:: Chains (run5)
+.. list-table:: Chains (run8)
    :header-rows: 1
    :widths: 8 12 12 12 9 35 12
 
@@ -187,123 +190,125 @@ branches, 75 in all. The pins are on M7 at the south edge.
    * - 0
      - 32.98
      - 32.02
-     - 2 to 10
+     - 2 to 9
      - 597
-     - FP, FS, R, H
+     - FS, FP, H, R
      - 3
    * - 1
      - 37.01
      - 35.98
-     - 10 to 18
+     - 9 to 15
      - 597
-     - SB, FP, FS, F2, F1, F0, H, R
+     - SB, F1, F2, F0, FS, FP, R, H
      - 7
    * - 2
      - 40.98
      - 40.02
-     - 18 to 24
+     - 15 to 21
      - 597
-     - SB, F2, F0, F1, H, R
-     - 5
+     - SB, F2, F0, F1, R, FS, H
+     - 6
    * - 3
-     - 44.56
-     - 43.60
-     - 24 to 32
+     - 45.01
+     - 43.98
+     - 21 to 28
      - 597
-     - SB, F2, F0, F1, H, R
+     - SB, F1, F2, F0, R, H
      - 5
    * - 4
-     - 48.14
-     - 47.12
-     - 32 to 40
+     - 48.46
+     - 47.50
+     - 28 to 37
      - 597
-     - F1, F0, F2, H, R
-     - 4
+     - SB, F0, F2, F1, H, R
+     - 5
    * - 5
+     - 52.82
      - 51.79
-     - 50.83
-     - 40 to 48
-     - 597
-     - F0, F1, F2, H, R
+     - 37 to 47
+     - 598
+     - F0, F2, F1, H, R
      - 4
    * - 6
-     - 79.63
-     - 78.67
-     - 48 to 56
-     - 597
-     - F2, F1, F0, H, R
-     - 4
-   * - 7
-     - 87.50
-     - 86.48
-     - 56 to 67
+     - 75.66
+     - 74.64
+     - 47 to 57
      - 597
      - F0, F1, F2, H, R
      - 4
-   * - 8
-     - 90.45
-     - 89.42
-     - 67 to 75
+   * - 7
+     - 79.82
+     - 78.86
+     - 57 to 66
      - 597
-     - F1, F0, F2, R
+     - F0, F1, F2, R
+     - 3
+   * - 8
+     - 87.25
+     - 86.22
+     - 66 to 73
+     - 597
+     - F1, F2, F0, R
      - 3
    * - 9
-     - 93.71
-     - 92.75
-     - 75 to 79
+     - 90.51
+     - 89.49
+     - 73 to 79
      - 597
-     - S1, S2, S0, F1, F0, F2, R
+     - S1, S2, S0, R, F0, F1, F2
      - 6
    * - 10
-     - 96.72
-     - 95.70
-     - 79 to 86
-     - 597
-     - R, S2, S1, S0, F2, F0, F1
+     - 95.31
+     - 94.29
+     - 79 to 85
+     - 598
+     - S2, S0, S1, R, F1, F2, F0
      - 6
    * - 11
-     - 100.24
-     - 99.28
-     - 86 to 91
+     - 99.86
+     - 98.90
+     - 85 to 89
      - 597
-     - S0, S1, S2, F1, F0, F2, R
+     - S2, S1, S0, F2, F1, F0, R
      - 6
    * - 12
-     - 117.78
-     - 116.75
-     - 91 to 120
+     - 116.50
+     - 115.54
+     - 89 to 117
      - 597
-     - F2, F0, F1, R
+     - F2, F1, F0, R
      - 3
    * - 13
-     - 122.77
-     - 121.74
-     - 120 to 137
+     - 120.59
+     - 119.63
+     - 117 to 136
      - 597
-     - S1, S2, S0, RO, RS, R
+     - S2, S0, S1, RO, RS, R
      - 5
    * - 14
-     - 143.12
-     - 142.16
-     - 137 to 149
+     - 141.52
+     - 140.50
+     - 136 to 149
      - 597
      - WO, WS, S2, S1, S0, RO, RS, R
      - 7
    * - 15
-     - 151.89
-     - 150.86
-     - 149 to 160
-     - 597
+     - 159.18
+     - 158.16
+     - 149 to 158
+     - 598
      - WO, WS, RS, R
      - 3
 
 The first flop of a chain takes ``scan_in`` through the pin's buffer and a
-few repair buffers. The 53 delay cells added for shift hold after the clock
-tree sit at the head of six chains and between flops in ten. The last flop
-drives ``scan_out`` through the gate described below. The names are those
-of the routed netlist, where synthesis has added a suffix to each register.
+few repair buffers. Hold repair after the clock tree left 66 cells on the
+chains for shift hold, 22 delay cells (``HB2xp67``) and 44 buffers
+(``BUFx2``). Thirteen of them sit at the head of 12 chains and 53 between
+flops in 14. The last flop drives ``scan_out`` through the gate described
+below. The names are those of the routed netlist, where synthesis has added
+a suffix to each register.
 
-.. list-table:: First and last flops (run5)
+.. list-table:: First and last flops (run8)
    :header-rows: 1
    :widths: 8 36 10 36 10
 
@@ -313,91 +318,93 @@ of the routed netlist, where synthesis has added a suffix to each register.
      - Last flop, before ``scan_out``
      - At x, y
    * - 0
-     - ``u_fill_packer.port_data_q[45]$_DFF_P_``
-     - 2.3, 122.3
-     - ``u_hazard_table.tile_q[354]$_SDFFE_PP0P_``
-     - 9.8, 48.6
+     - ``u_fill_packer.skid_data_q[195]$_DFF_P_``
+     - 6.6, 124.2
+     - ``u_hazard_table.group_best_q[230]$_SDFF_PP0_``
+     - 8.4, 33.2
    * - 1
-     - ``u_spill_packer.beat_data_q[218]$_DFF_P_``
-     - 15.2, 195.2
-     - ``u_spill_packer.tb_req_tile[8]$_SDFFE_PP0P_``
-     - 17.4, 37.8
+     - ``u_spill_packer.beat_data_q[126]$_DFF_P_``
+     - 13.5, 196.0
+     - ``u_hazard_table.distance_q[372]$_SDFFE_PP0P_``
+     - 11.9, 24.8
    * - 2
-     - ``u_spill_packer.beat_data_q[151]$_DFF_P_``
-     - 20.1, 196.6
-     - ``u_fill_packer.buffer_side_q[2][7]$_DFFE_PP_``
-     - 19.9, 34.0
+     - ``u_spill_packer.beat_data_q[220]$_DFF_P_``
+     - 19.4, 195.5
+     - ``u_hazard_table.younger_q[255]$_SDFFE_PP0P_``
+     - 19.8, 24.8
    * - 3
-     - ``u_spill_packer.beat_data_q[195]$_DFF_P_``
-     - 27.3, 196.6
-     - ``u_scheduler.tile_error_q[45]$_SDFFE_PP0P_``
-     - 31.6, 23.8
+     - ``u_spill_packer.beat_data_q[191]$_DFF_P_``
+     - 23.7, 196.3
+     - ``u_hazard_table.younger_q[241]$_SDFFE_PP0P_``
+     - 22.0, 24.3
    * - 4
-     - ``u_fill_packer.g_buffer[1].data_q[221]$_DFF_P_``
-     - 32.2, 121.0
-     - ``u_fill_packer.slot_tile_q[6][10]$_DFFE_PP_``
-     - 39.1, 2.4
+     - ``u_spill_packer.beat_data_q[216]$_DFF_P_``
+     - 28.3, 195.8
+     - ``u_spill_packer.tb_req_tile[1]$_SDFFE_PP0P_``
+     - 35.5, 22.4
    * - 5
-     - ``u_fill_packer.g_buffer[0].data_q[19]$_DFF_P_``
-     - 44.1, 93.7
-     - ``u_fill_packer.slot_tile_q[5][12]$_DFFE_PP_``
-     - 44.8, 2.2
+     - ``u_fill_packer.g_buffer[0].data_q[52]$_DFF_P_``
+     - 40.8, 93.7
+     - ``u_scheduler.spill_tile_q[7]$_SDFF_PP0_``
+     - 45.8, 19.4
    * - 6
-     - ``u_fill_packer.g_buffer[2].data_q[243]$_DFF_P_``
-     - 53.7, 93.4
-     - ``u_fill_packer.slot_record_q[6][1]$_DFFE_PP_``
-     - 50.7, 3.5
+     - ``u_fill_packer.g_buffer[0].data_q[53]$_DFF_P_``
+     - 47.0, 93.7
+     - ``u_scheduler.spill_job_size[1]$_SDFFE_PP0P_``
+     - 56.6, 2.4
    * - 7
-     - ``u_fill_packer.g_buffer[0].data_q[107]$_DFF_P_``
-     - 57.3, 93.4
-     - ``u_scheduler.fill_job_addr[11]$_SDFFE_PP0P_``
-     - 66.7, 2.2
+     - ``u_fill_packer.g_buffer[0].data_q[106]$_DFF_P_``
+     - 59.9, 93.4
+     - ``u_cmd_decoder.main_q[16]$_SDFFE_PP0P_``
+     - 65.7, 2.2
    * - 8
-     - ``u_fill_packer.g_buffer[1].data_q[99]$_DFF_P_``
-     - 66.9, 93.2
-     - ``u_cmd_decoder.skid_q[35]$_SDFFE_PP0P_``
-     - 74.0, 2.2
+     - ``u_fill_packer.g_buffer[1].data_q[108]$_DFF_P_``
+     - 67.0, 92.9
+     - ``u_addr_gen.pair_sum_q[13]$_SDFF_PP0_``
+     - 72.3, 2.2
    * - 9
-     - ``u_spill_packer.g_buffer[1].data_q[242]$_DFF_P_``
-     - 79.1, 163.6
-     - ``u_cmd_decoder.main_q[38]$_SDFFE_PP0P_``
-     - 74.7, 4.6
+     - ``u_spill_packer.g_buffer[1].data_q[194]$_DFF_P_``
+     - 78.7, 165.0
+     - ``u_fill_packer.g_buffer[2].data_q[95]$_DFF_P_``
+     - 77.5, 92.3
    * - 10
-     - ``u_spill_packer.u_stage1.wdata_q[111]$_DFF_P_``
-     - 82.5, 191.2
-     - ``u_fill_packer.g_buffer[1].data_q[140]$_DFF_P_``
-     - 84.0, 92.3
+     - ``u_spill_packer.g_buffer[2].data_q[236]$_DFF_P_``
+     - 84.5, 173.9
+     - ``u_fill_packer.g_buffer[0].data_q[164]$_DFF_P_``
+     - 80.2, 92.3
    * - 11
-     - ``u_spill_packer.g_buffer[0].data_q[233]$_DFF_P_``
-     - 86.0, 172.5
-     - ``u_axi_master.b_resp[1]$_SDFF_PP0_``
-     - 89.5, 2.2
+     - ``u_spill_packer.g_buffer[2].data_q[232]$_DFF_P_``
+     - 85.8, 174.2
+     - ``u_cmd_decoder.pix_base[30]$_SDFFE_PP0P_``
+     - 88.6, 2.7
    * - 12
-     - ``u_fill_packer.g_buffer[2].data_q[98]$_DFF_P_``
-     - 98.8, 93.4
-     - ``u_residency.u_bitmap1.expect_read_q$_DFF_P_``
-     - 116.9, 2.2
+     - ``u_fill_packer.g_buffer[2].data_q[167]$_DFF_P_``
+     - 89.0, 93.4
+     - ``u_addr_gen.spill_operands_q[47]$_SDFF_PP0_``
+     - 115.5, 2.4
    * - 13
-     - ``u_spill_packer.g_buffer[1].data_q[252]$_DFF_P_``
-     - 132.2, 159.8
-     - ``u_residency.u_bitmap1.wdata_q[0]$_DFF_P_``
-     - 119.8, 20.5
+     - ``u_spill_packer.g_buffer[2].data_q[184]$_DFF_P_``
+     - 126.4, 163.9
+     - ``u_addr_gen.fill_operands_q[62]$_SDFF_PP0_``
+     - 117.6, 2.7
    * - 14
-     - ``u_axi_master.w_out_data_q[153]$_DFF_P_``
-     - 148.9, 160.4
-     - ``u_addr_gen.fill_operands_q[45]$_SDFF_PP0_``
-     - 142.5, 2.2
+     - ``u_axi_master.w_out_data_q[236]$_DFF_P_``
+     - 144.1, 160.4
+     - ``u_scheduler.spill_job_addr[11]$_SDFFE_PP0P_``
+     - 140.5, 2.2
    * - 15
-     - ``u_axi_master.w_out_data_q[253]$_DFF_P_``
-     - 157.4, 161.5
-     - ``u_axi_master.ar_out_addr_q[14]$_SDFFE_PP0P_``
-     - 150.9, 36.2
+     - ``u_axi_master.w_out_data_q[201]$_DFF_P_``
+     - 154.7, 160.7
+     - ``u_axi_master.aw_out_addr_q[14]$_SDFFE_PP0P_``
+     - 158.1, 2.4
 
-All chains invert. The scan flops (``SDFHx1`` and ``SDFHx2``) have only an
-inverted output, and 597 of them in a row leave the chain inverting, so the
-bit taken at ``scan_in`` leaves ``scan_out`` inverted 597 shift cycles
-later. The chain file of the hand-off lists the cells of each chain in
-shift order, lockup latches and delay cells included.
+The scan flops (``SDFHx1`` and ``SDFHx2``) have only an inverted output, so
+a chain of an odd number of flops inverts. The chains of 597 flops invert,
+and the bit taken at ``scan_in`` leaves ``scan_out`` inverted 597 shift
+cycles later. Chains 5, 10 and 15, of 598 flops, do not invert, and their
+bit leaves ``scan_out`` unchanged 598 shift cycles later. The chain file of
+the hand-off lists the flops of each chain in shift order, lockup latches
+included.
 
 Each chain's last flop drives an AND2 (``AND2x2``, ``scan_out_gate_C`` for
 chain C) whose other input is the buffered ``scan_en``, and a port buffer
@@ -407,13 +414,14 @@ not depend on the chain. It also means that ``scan_out`` follows ``scan_en``
 without a clock edge. The path from ``scan_en`` to ``scan_out`` is timed in
 ``shift``.
 
-A chain load takes 597 shift cycles, 5.97 us at 100 MHz, and the unload of
+A chain load takes 598 shift cycles, 5.98 us at 100 MHz, and the unload of
 one pattern overlaps the load of the next. The project's scan shift
 simulation (``make scan_shift``) traces the chains from the routed netlist
 and shifts a flush, a marker, random bits and a 0011 pattern through all 16
-at 100 MHz, with ``rst_n`` held high and then low. On run5 all 16 chains
-measured 597 flops and inverting, with no wrong bit in 3,017 checked cycles
-per chain, and ``scan_out`` read 0 with ``scan_en`` low.
+at 100 MHz, with ``rst_n`` held high and then low. On run8 every chain
+measured the length and inversion that the trace gave, with no wrong bit in
+3,023 checked cycles per chain of 597 flops and 3,022 per chain of 598, and
+``scan_out`` read 0 with ``scan_en`` low.
 
 
 Shift and capture
@@ -471,7 +479,7 @@ covered by BIST.
 Outside the chains
 ==================
 
-.. list-table:: Logic outside the chains (run5)
+.. list-table:: Logic outside the chains (run8)
    :header-rows: 1
    :widths: 22 18 32 28
 
@@ -480,8 +488,8 @@ Outside the chains
      - Why
      - Tested by
    * - TAP, ``u_tap``
-     - 63 flops, 62 on the rising edge of ``tck`` and ``tdo``'s on the
-       falling edge
+     - 63 flops, 62 ``DFFASRHQNx1`` on the rising edge of ``tck`` and
+       ``tdo``'s ``DFFLQNx1`` on the falling edge
      - Its clock is asynchronous to ``clk``, and its registers take
        ``trst_n`` as an asynchronous reset, which the kit's scan flops do
        not have.
@@ -504,9 +512,9 @@ Outside the chains
 Keeping the ``tck`` domain out spares a second scan clock and the lockup
 latches between two asynchronous clocks. During scan the TAP is held in
 reset, so the start level that it sends into ``clk`` is a constant 0 and the
-``tck`` registers, the status synchronizers included, hold their reset
-values. The ``clk`` ends of both crossings, the start synchronizer and the
-BIST status registers, are ordinary scan flops.
+rising-edge ``tck`` registers, the status synchronizers included, hold their
+reset values. The ``clk`` ends of both crossings, the start synchronizer and
+the BIST status registers, are ordinary scan flops.
 
 
 TAP
@@ -525,12 +533,16 @@ registers shift least significant bit first.
 
 ``tms`` and ``tdi`` are sampled at the rising edge of ``tck``. ``tdo``
 changes at the falling edge, and it is driven 0, not released, outside
-Shift-IR and Shift-DR. The TAP pins have 8 ns (40% of the ``tck`` period)
-outside the block in each direction. In run5 at SS, ``tdo`` settles 0.3 ns
-after the falling edge and ``tms`` may arrive up to 19.6 ns after the rising
-edge, so a tester that changes ``tms`` and ``tdi`` at the falling edge and
-samples ``tdo`` at the rising edge, as the testbench does, has nearly half a
-period of margin.
+Shift-IR and Shift-DR. Its flop has no reset, because the kit has no
+falling-edge flop with an asynchronous reset. From the assertion of
+``trst_n`` until the first falling edge of ``tck``, ``tdo`` is therefore
+undefined (it keeps its last value, unknown after power-up). A tester
+compares it only in Shift-IR and Shift-DR. The TAP pins have 8 ns (40% of
+the ``tck`` period) outside the block in each direction. In run8 at SS,
+``tdo`` settles 0.3 ns after the falling edge and ``tms`` may arrive up to
+19.7 ns after the rising edge, so a tester that changes ``tms`` and ``tdi``
+at the falling edge and samples ``tdo`` at the rising edge, as the testbench
+does, has nearly half a period of margin.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -760,7 +772,7 @@ With a slower ``clk`` the wait grows in proportion.
 The testbench's bist run measures the run as the ``clk`` cycles from the
 start write to the Capture-DR of the first status read that shows done,
 with reads back to back. This is an upper bound, because
-the reads are 18 ``tck`` cycles apart. In the sign-off run of run5 it
+the reads are 18 ``tck`` cycles apart. In the sign-off run of run8 it
 printed::
 
     FIGURE bist_cycles 2806
@@ -772,7 +784,7 @@ with ``cmd_ready`` low for 256 more cycles, so it is back in service about
 Result
 ------
 
-.. list-table:: Pass bits (run5 placement)
+.. list-table:: Pass bits (run8 placement)
    :header-rows: 1
    :widths: 10 34 18 24 14
 
@@ -784,52 +796,52 @@ Result
    * - pass[0]
      - ``u_spill_packer.u_stage0.u_macro``
      - ``fakeram7_64x256``
-     - 38.83 to 72.08, 146.98 to 193.78
+     - 37.75 to 71.00, 146.98 to 193.78
      - FN
    * - pass[1]
      - ``u_spill_packer.u_stage1.u_macro``
      - ``fakeram7_64x256``
-     - 92.08 to 125.33, 146.98 to 193.78
+     - 91.00 to 124.25, 146.98 to 193.78
      - N
    * - pass[2]
      - ``u_fill_packer.u_stage0.u_macro``
      - ``fakeram7_64x256``
-     - 38.83 to 72.08, 96.19 to 142.99
+     - 37.75 to 71.00, 96.19 to 142.99
      - FN
    * - pass[3]
      - ``u_fill_packer.u_stage1.u_macro``
      - ``fakeram7_64x256``
-     - 92.08 to 125.33, 96.19 to 142.99
+     - 91.00 to 124.25, 96.19 to 142.99
      - N
    * - pass[4]
      - ``u_residency.u_bitmap0.u_macro``
      - ``fakeram_256x64``
-     - 94.56 to 111.28, 2.16 to 44.16
+     - 92.40 to 109.12, 2.16 to 44.16
      - FN
    * - pass[5]
      - ``u_residency.u_bitmap1.u_macro``
      - ``fakeram_256x64``
-     - 123.28 to 140.00, 2.16 to 44.16
+     - 121.12 to 137.84, 2.16 to 44.16
      - N
    * - pass[6]
      - ``u_residency.u_bitmap2.u_macro``
      - ``fakeram_256x64``
-     - 94.56 to 111.28, 48.19 to 90.19
+     - 92.40 to 109.12, 48.19 to 90.19
      - FN
    * - pass[7]
      - ``u_residency.u_bitmap3.u_macro``
      - ``fakeram_256x64``
-     - 123.28 to 140.00, 48.19 to 90.19
+     - 121.12 to 137.84, 48.19 to 90.19
      - N
    * - pass[8]
      - ``u_prefetch_queue.u_queue0.u_macro``
      - ``fakeram7_256x32``
-     - 78.20 to 86.56, 2.16 to 44.16
+     - 76.04 to 84.40, 2.16 to 44.16
      - N
    * - pass[9]
      - ``u_prefetch_queue.u_queue1.u_macro``
      - ``fakeram7_256x32``
-     - 78.20 to 86.56, 48.19 to 90.19
+     - 76.04 to 84.40, 48.19 to 90.19
      - N
 
 The staging macros form a 2 x 2 array in the upper middle, spill pair above
@@ -871,7 +883,7 @@ pass[1] is cleared. The status read after the run shifts out, bit 0 first::
 that is running 0, done 1, aborted 0, pass[0] 1, pass[1] 0 and the other
 pass bits 1, or 13'h1FEA. The bench checks the other cases the same way.
 
-.. list-table:: Stuck bits of the bist run (passed in run5)
+.. list-table:: Stuck bits of the bist run (passed in run8)
    :header-rows: 1
    :widths: 34 10 10 12 14 20
 
