@@ -496,10 +496,14 @@ final routed layout.
        and M9 as supply pins, and blockages on the routing layers, with the
        keep-out corner left free below M8.
    * - Liberty
-     - Timing models of the block at SS, TT and FF, written from the routed
-       layout and its parasitics under a mode's constraints.
+     - Timing models of the block in ``func`` and ``shift`` at SS, TT and
+       FF, written from the routed layout and its parasitics. The ``func``
+       model also stands for ``bist`` and, except at ``rst_n``, for
+       ``capture``.
    * - Netlist
-     - The routed gate-level netlist, with the scan chains stitched.
+     - The routed gate-level netlist with the scan chains stitched, with
+       the taps, fill and decap (``tss.v``) and without them
+       (``tss_logic.v``).
    * - SPEF
      - Parasitics extracted from the routed layout.
    * - SDC

@@ -670,8 +670,11 @@ The engine accepts the start only while the block is idle:
 * no command is held in the command decoder or its input buffer,
 * no answer on ``cmd_rsp`` is pending.
 
-A start that finds the block busy is refused. It sets aborted and leaves the
-functional state untouched. During a run ``cmd_ready``, the ``tb_`` readies
+The decision is taken three ``clk`` cycles after the synchronized edge. In
+those cycles the block holds ``cmd_ready`` low, so no command enters while
+the idle levels settle, and a refused start holds it low for four cycles in
+all. A start that finds the block busy is refused. It sets aborted and
+leaves the functional state untouched. During a run ``cmd_ready``, the ``tb_`` readies
 and the valids that the block drives are held low, so no transfer
 completes on any port.
 
