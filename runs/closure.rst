@@ -192,7 +192,7 @@ its own names. Its fix is for the stage
 to aim the earliest register's lead above 45 ps with room for routing, which
 needs a new layout and sign-off run and was not done. In run8's
 ``make signoff`` this failure also stopped the own checks after it. They
-were run by hand on the same layout and passed (the lead check's faults and
+were run on their own on the same layout and passed (the lead check's faults and
 inputs it cannot run on, the scan shift through every chain and its fault,
 the four-state reset on the RTL and the routed netlist), and
 ``make signoff`` now runs every own check whatever fails.
