@@ -258,7 +258,12 @@ complete and every tile released.
        its first W beat, and an OPEN at the open limit at 40 offsets from
        the first fill beat. A record commits about every 32 cycles, so one
        offset of each puts the front end's decision on a job's commit, and
-       every error must still be held. Then, with random stalls: PROTOCOL
+       every error must still be held. A PREFETCH of a spilled tile at 40
+       offsets from the first fill beat of another tile, so that one offset
+       puts the prefetch's issue step on a commit (see Coverage). An OPEN of
+       the prefetched tile follows the prefetch's first read and must be
+       answered with no read of its own, after exactly eight reads of the
+       tile. Then, with random stalls: PROTOCOL
        errors from a CLOSE of an unopened tile and two unknown opcodes.
        SLVERR and DECERR on a B and on an R beat, each followed by the fill
        and the answer. A READ error behind an uncleared WRITE error. Eight
@@ -551,8 +556,8 @@ Coverage
 ========
 
 The sign-off coverage check builds the RTL with line coverage and runs all
-twelve runs. Together they reach these figures in run8, against a bar of
-90% each:
+twelve runs. The coverage check on the bench of this change reaches these
+figures, against a bar of 90% each:
 
 .. list-table::
    :header-rows: 1
@@ -565,8 +570,11 @@ twelve runs. Together they reach these figures in run8, against a bar of
      - 1,697 of 1,699
      - 99.9%
    * - Branches
-     - 748 of 750
-     - 99.7%
+     - 749 of 750
+     - 99.9%
+
+Run8, before the prefetch sweep of the errors run, had the same lines and
+748 of 750 branches.
 
 Two pieces of the scheduler's front end can't be reached by any input. The
 first is the else arm of the RELEASE decision, taken when the bitmap update
@@ -576,14 +584,31 @@ gains at most one update per cycle. The earlier RELEASE ends only when the
 tile buffer has taken its DROP, which comes after the pending flag has
 cleared. This arm is excluded in the sign-off coverage settings. The second
 is the default arm of the front end's state case, since the state has seven
-codes in three bits. It stays counted and is one of the lines and branches
-left, because its text matches two default arms that are reached, and an
-exclusion by text would take them out as well. run8 left lines 626 and 627
-of ``tss_scheduler.sv`` uncovered, and the branches at lines 591 (else) and
-626 (case). The else at line 591, a prefetch in the issue state with records
-to fetch and no grant, was reached before the DR-28 to DR-32 changes and
-not in run8. Whether a run can still reach it has not been analyzed, and no
-case was added for it.
+codes in three bits. It stays counted and is what is left (lines 626 and
+627 of ``tss_scheduler.sv`` and the branch at line 626), because its text
+matches two default arms that are reached, and an exclusion by text would
+take them out as well.
+
+The else at line 591 is reachable, and the errors run now reaches it. It is
+taken by a prefetch in the issue state with records to fetch while a
+completion or the spill issuer's finish holds the commit slot. The prefetch
+then stays in the issue state and is decided again in the next cycle. The
+decision before it needs the slot only in its own cycle, and nothing holds
+completions off in the two cycles that follow, because B responses and fill
+records finish at the pace of the fabric and the tile buffer. The arm is
+therefore taken whenever a prefetch's lookup starts exactly four cycles
+before a commit. A lookup waits only for an empty bitmap update queue, so
+this depends on timing alone. Run8 did not reach it, since no case placed a
+prefetch against a commit. In the sweep, 1 KB records commit every 32
+cycles without stalls, and the prefetch offered 21 cycles after the first
+fill beat of the other tile meets the commit of that tile's first record.
+
+The case fails on two faults planted in a copy of the scheduler. One that
+skips the prefetch in that cycle fails at offset 21 with ``prefetched tile
+4032 not read within 2000 cycles``. One that starts the prefetch in that
+cycle, whose table write then loses the commit slot, fails there with
+``tile 4032 record 0 read twice``, since the OPEN behind it finds the tile
+untracked and reads it again.
 
 Gate-level simulation
 =====================
