@@ -78,7 +78,7 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.t
 clock_tree: $(FLOW_DIR)/6_clock_tree.odb
 $(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/clock_tree.tcl $(LOAD)
 	$(call layout_stage,flow/clock_tree.tcl,$(FLOW_DIR)/6_clock_tree.log)
-	grep -E "^macro clock|^worst slack|^tns" $(FLOW_DIR)/6_clock_tree.log
+	grep -E "^macro clock|^macro lead|^worst slack|^tns" $(FLOW_DIR)/6_clock_tree.log
 
 global_route: $(FLOW_DIR)/7_global_route.odb
 $(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_clock_tree.odb flow/global_route.tcl $(LOAD)
@@ -91,7 +91,7 @@ $(FLOW_DIR)/8_detail_route.odb: $(FLOW_DIR)/7_global_route.odb flow/detail_route
 	grep -E "^open wiring|violations" $(FLOW_DIR)/8_detail_route.log | tail -3
 
 final: $(FLOW_DIR)/9_final.gds
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_detail_route.odb flow/final.tcl $(LOAD)
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_detail_route.odb flow/final.tcl tools/timing_report.tcl $(LOAD)
 	$(call layout_stage,flow/final.tcl,$(FLOW_DIR)/9_final.log)
 	grep -E "^open wiring|^worst slack|^tns" $(FLOW_DIR)/9_final.log
 

@@ -63,8 +63,9 @@ proc arrival {pin scene} {
 # read data lose that lead from their own hold margin. The buffer stands at the
 # tapped net's driver and drives the long wire to the macro, so the tree's
 # branches keep their load and their balance. The leaf buffer that drove the
-# macro alone is taken out. The lead is the mean clock arrival of the input
-# registers less the macro's own.
+# macro alone is taken out. The lead is taken from the earliest input register,
+# as the routed check takes it, and the stage aims MACRO_CLOCK_LEAD_MARGIN above
+# the floor, since repair and routing took up to 11 ps off a lead.
 proc hold_slack {pins scene {side -to}} {
   with_output_to_variable text {report_checks -path_delay min -scenes $scene $side $pins -format end -group_path_count 1 -digits 3}
   set worst 1e9
@@ -75,14 +76,17 @@ proc hold_slack {pins scene {side -to}} {
 }
 
 proc macro_lead {macro registers} {
-  set register_mean 0.0
+  set earliest 1e9
   foreach register $registers {
-    set register_mean [expr {$register_mean + [tcl::mathop::+ {*}[arrival [get_pins [$register getName]/CLK] func_fast]] / 2.0}]
+    set earliest [expr {min($earliest, [tcl::mathop::+ {*}[arrival [get_pins [$register getName]/CLK] func_fast]] / 2.0)}]
   }
-  set register_mean [expr {$register_mean / [llength $registers]}]
   set macro_mean [expr {[tcl::mathop::+ {*}[arrival [get_pins [$macro getName]/clk] func_fast]] / 2.0}]
-  return [expr {$register_mean - $macro_mean}]
+  return [expr {$earliest - $macro_mean}]
 }
+
+set lead_target [expr {$::env(MACRO_CLOCK_LEAD) + $::env(MACRO_CLOCK_LEAD_MARGIN)}]
+set macro_registers {}
+set macro_stages {}
 
 set block [ord::get_db_block]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
@@ -138,7 +142,7 @@ foreach macro $macros {
     estimate_parasitics -placement
     set slack [hold_slack $input_pins func_fast]
     set lead [macro_lead $macro $drivers]
-    if {$slack >= $::env(HOLD_MARGIN) && $lead >= $::env(MACRO_CLOCK_LEAD)} break
+    if {$slack >= $::env(HOLD_MARGIN) && $lead >= $lead_target} break
   }
 
   # delay stages in front of the buffer
@@ -148,7 +152,7 @@ foreach macro $macros {
   # take the read data miss hold. While the read side has less hold slack at
   # the slow corner than the input side at the fast one, a buffer goes in
   # ahead of the macro's own. A stage that lowers the smaller of the two, or
-  # takes the lead under MACRO_CLOCK_LEAD, is taken out again. The stages are
+  # takes the lead under the target, is taken out again. The stages are
   # the tree's smallest buffer.
   set output_pins [get_pins -filter "direction == output" [$macro getName]/*]
   set read_slack [hold_slack $output_pins func_slow -through]
@@ -169,7 +173,7 @@ foreach macro $macros {
     set stage_slack [hold_slack $input_pins func_fast]
     set stage_lead [macro_lead $macro $drivers]
     set stage_read_slack [hold_slack $output_pins func_slow -through]
-    if {min($stage_slack, $stage_read_slack) <= min($slack, $read_slack) || $stage_lead < $::env(MACRO_CLOCK_LEAD)} {
+    if {min($stage_slack, $stage_read_slack) <= min($slack, $read_slack) || $stage_lead < $lead_target} {
       [$head findITerm A] disconnect
       [$head findITerm A] connect $net
       odb::dbInst_destroy $stage
@@ -185,7 +189,9 @@ foreach macro $macros {
   }
   remove_unloaded [lindex $candidates 0]
   set_dont_touch [get_cells [concat macro_clock_buffer_$index $stages]]
-  puts [format "macro clock: %s on %s through %d delay stages, %.1f ps ahead of its %d input registers, hold slack %.1f ps at its inputs at the fast corner and %.1f ps behind its outputs at the slow corner" \
+  dict set macro_registers [$macro getName] $drivers
+  dict set macro_stages [$macro getName] [list $buffer $stages $net]
+  puts [format "macro clock: %s on %s through %d delay stages, %.1f ps ahead of the earliest of its %d input registers, hold slack %.1f ps at its inputs at the fast corner and %.1f ps behind its outputs at the slow corner" \
     [$macro getName] [$net getName] [llength $stages] $lead [llength $drivers] $slack $read_slack]
 }
 
@@ -323,6 +329,31 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 puts "scan order: $links links in 16 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $changes_before across clock leaves before and $changes_after after, $lockups lockup latches"
 
+# macro leads settled
+# Each later macro's tap loads the tree above the earlier ones, and the chain
+# order moves the leaves' loads, which took one lead 14 ps under its aim. A
+# macro that now leads by less than the target loses its delay stages, the
+# one next to its buffer first, until it leads enough or has none left.
+estimate_parasitics -placement
+dict for {name tap} $macro_stages {
+  lassign $tap buffer stages net
+  set drivers [dict get $macro_registers $name]
+  set lead [macro_lead [$block findInst $name] $drivers]
+  while {$lead < $lead_target && [llength $stages] > 0} {
+    set stage [$block findInst [lindex $stages end]]
+    set stages [lrange $stages 0 end-1]
+    set feed [expr {[llength $stages] ? [[[$block findInst [lindex $stages end]] findITerm Y] getNet] : $net}]
+    set stage_net [[$stage findITerm Y] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $stage_net
+    estimate_parasitics -placement
+    set lead [macro_lead [$block findInst $name] $drivers]
+    puts [format "macro clock: %s down to %d delay stages, %.1f ps ahead" $name [llength $stages] $lead]
+  }
+}
+
 # constraints behind the tree
 # Port delays now count from the registers' mean clock arrival, which the
 # constraints read once the tree is built.
@@ -353,6 +384,12 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# macro leads after repair
+dict for {name drivers} $macro_registers {
+  puts [format "macro lead: %s %.1f ps ahead of its earliest input register after repair" \
+    $name [macro_lead [$block findInst $name] $drivers]]
+}
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 

@@ -56,8 +56,10 @@ export PLACE_DENSITY      = 0.62
 
 # clock tree
 # Macro clock pins hang on the register tree this far ahead of their wrapper
-# registers at the fast corner, so the macros' input hold is met by skew.
+# registers at the fast corner, so the macros' input hold is met by skew. The
+# tree aims a margin above that floor for the moves of repair and routing.
 export MACRO_CLOCK_LEAD   = 45
+export MACRO_CLOCK_LEAD_MARGIN = 15
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 export CLOCK_MIN_LAYER    = M5
 export CTS_MAX_SKEW       = 25

@@ -30,6 +30,7 @@ save_stage 9_final
 write_verilog $::env(RESULTS_DIR)/9_final.v
 
 # extracted timing, every mode and corner
+source tools/timing_report.tcl
 extract_parasitics -for_timing {*}$extraction
 report_design_area
 foreach scene {func_slow func_fast shift_slow shift_fast capture_slow capture_fast} {
