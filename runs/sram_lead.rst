@@ -1,0 +1,105 @@
+========================================
+SRAM clock lead at the earliest register
+========================================
+
+run8 passed sign-off, but the project's lead check failed at one SRAM::
+
+    FAIL  u_spill_packer.u_stage0.u_macro leads u_spill_packer.u_stage0.wdata_q[134]$_DFF_P_
+          by 45.0 ps, 45 at least (clk at 141.5 and 186.5 ps, 264 input registers)
+
+Cause
+-----
+
+The clock-tree stage chose each SRAM's tap by the mean lead over its input
+registers, on the placement estimate, while the check takes the earliest
+register on the routed layout with sign-off's FF parasitics. For this macro
+the stage saw 46.2 ps, just over the floor. Reading run8's databases again
+with the earliest register showed two more effects:
+
+* Repair and routing moved a lead by up to 11 ps, and mostly down on the
+  macros behind delay stages (the bitmaps lost 8 to 9 ps from the estimate
+  after repair to the routed figure).
+* Each tap loads the tree above the macros placed before it. In the first
+  trial below, ``u_fill_packer.u_stage1`` was tapped at 59.4 ps, read 47.8 ps
+  once all ten macros hung on the tree, and 42.8 ps routed.
+
+Fix
+---
+
+``flow/clock_tree.tcl`` now measures each lead at the earliest input
+register, as the check does, and aims ``MACRO_CLOCK_LEAD`` plus
+``MACRO_CLOCK_LEAD_MARGIN`` (45 + 15 ps). Once every macro is on the tree and
+the chains are ordered, it measures each lead again and takes delay stages
+out, the one nearest the macro's buffer first, where a lead fell under the
+aim. The log prints every lead after repair.
+
+Trials
+------
+
+Each trial rebuilt the layout from the same synthesis netlist and judged it
+with ``signoff run signoff/tss.toml --only slack,electrical``, then with
+``make check_sram_lead`` on that run's FF parasitics. Both checks passed in
+every trial except the lead check in lead-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - lead aim
+     - hold margin (ps)
+     - shortest lead (ps)
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - hold cells
+   * - run8
+     - mean, 45
+     - 5
+     - 45.0 (fail)
+     - +97.2
+     - +13.0
+     - 1,334
+   * - lead-1
+     - earliest, 55
+     - 5
+     - 42.8 (fail)
+     - +125.3
+     - +8.1
+     - 1,205
+   * - lead-2
+     - earliest, 60, settled
+     - 12
+     - 58.8
+     - +105.2
+     - +17.1
+     - 2,122
+   * - lead-3
+     - earliest, 60, settled
+     - 8
+     - 58.7
+     - +139.9
+     - +15.1
+     - 2,012
+   * - lead-4
+     - earliest, 60, settled
+     - 5
+     - 59.3
+     - +138.1
+     - +13.5
+     - 1,840
+
+lead-1 measured the earliest register but aimed only 10 ps above the floor and
+had no second pass. Its hold of +8.1 ps sits on ``m_axi_rdata[86]`` into
+``u_axi_master.r_skid_data_q[86]``, a register behind the skid buffer's clock
+gate whose clock arrives 28 ps after the port registers' mean. With the aim
+at 60 ps and the second pass, lead-2 to lead-4 differ only in the hold margin
+of the flow's repair. A higher margin bought 2 to 4 ps of hold for 170 to 280
+more cells, so the margin stays at 5 ps (lead-4), which keeps hold above the
++10 ps aim.
+
+Seven of the ten SRAMs now hang on the clock port's net with two or three
+delay stages, against three in run8, and the hold cells rose from 1,334 to
+1,840. Counted by the first cell behind each hold cell that is not a buffer,
+those behind input ports fell from 1,016 to 916, while those behind logic
+gates rose from 265 to 588 and those behind registers from 53 to 336. The
+increase was not traced path by path. The design area moved from 16,265 to
+16,264 um2.
