@@ -3,16 +3,16 @@ tss,bench_bist_cycles,2806
 tss,bench_fill_beats_per_cycle,1
 tss,bench_first_read_latency_cycles,7
 tss,bench_spill_beats_per_cycle,1
-tss,cell_area_um2,6362.07
+tss,cell_area_um2,6376.29
 tss,core_area_um2,31249
 tss,die_area_um2,32805
 tss,excepted_endpoints,17580
 tss,exceptions,16
-tss,hold_slack_ns,0.013011
+tss,hold_slack_ns,0.01347
 tss,max_delays_ns,11.25
 tss,period_ns,1.25
-tss,power_mw,26.5433
-tss,setup_slack_ns,0.097232
+tss,power_mw,26.6055
+tss,setup_slack_ns,0.138101
 tss,synth_cells,35071
 tss,timed_endpoints,95293
-tss,wire_length_um,355304
+tss,wire_length_um,348972
