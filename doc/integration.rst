@@ -17,9 +17,10 @@ The block was built and signed off in orientation N. Any other orientation
 moves the keep-out and the supply landings, and the drop figures below then
 no longer hold.
 
-Layout figures are read from run8, the release layout on the frozen
-outline, recorded in Closure on the frozen outline, with the review fixes.
-Tables that hold them name run8. Coordinates are in um from the block's
+Layout figures are read from run10, the layout of the SRAM clock lead fix
+on the frozen outline, recorded in the run records SRAM clock lead at the
+earliest register and Closure on the frozen outline, with the review fixes.
+Tables that hold them name run10. Coordinates are in um from the block's
 south-west corner.
 
 
@@ -35,7 +36,7 @@ the die on all sides.
    :widths: 30 70
 
    * - Figure
-     - Frozen outline, run8
+     - Frozen outline, run10
    * - die
      - 162.00 x 202.50 um
    * - core
@@ -62,7 +63,7 @@ Pins sit on the west, east and south edges only. The signal pins are on M4
 and M6 on the west and east edges and on M5 and M7 on the south edge, and
 the LEF abstract of the hand-off gives their exact shapes.
 
-.. list-table:: Pins by edge (run8)
+.. list-table:: Pins by edge (run10)
    :header-rows: 1
    :widths: 12 22 32 10 24
 
@@ -92,7 +93,7 @@ the LEF abstract of the hand-off gives their exact shapes.
      - 0
      -
 
-.. list-table:: Pin groups (run8)
+.. list-table:: Pin groups (run10)
    :header-rows: 1
    :widths: 14 50 36
 
@@ -158,11 +159,11 @@ Clocks
    * - Clock
      - Period
      - Driver assumed
-     - Insertion delay, pin to registers (run8)
+     - Insertion delay, pin to registers (run10)
    * - ``clk``
      - 1.25 ns in ``func``, ``capture`` and ``bist``, 10 ns in ``shift``
      - ``BUFx8_ASAP7_75t_R``
-     - 343 ps at SS, 247 ps at TT, 192 ps at FF
+     - 363 ps at SS, 262 ps at TT, 204 ps at FF
    * - ``tck``
      - 20 ns
      - ``BUFx8_ASAP7_75t_R``
@@ -177,8 +178,8 @@ of setup and 8 ps of hold uncertainty in the constraints.
 The insertion delay is the mean arrival at the block's registers, which is
 also the reference of the port budgets below. The SoC's tree should
 therefore reach the ``clk`` pin this much ahead of the neighbours'
-registers. In run8 the ``clk`` tree reaches 9,706 clock pins with 31 ps of
-skew, and at SS all port registers lie within 12 ps of the mean arrival,
+registers. In run10 the ``clk`` tree reaches 9,706 clock pins with 32 ps of
+skew, and at SS all port registers lie within 11 ps of the mean arrival,
 against a limit of 62.5 ps. The SRAM clocks are never gated.
 
 
@@ -316,7 +317,7 @@ at a clocked register of the block.
 * ``trst_n`` is bound to 10,000 ps, half a ``tck`` period, with no hold
   check.
 * ``scan_en`` reaches each ``scan_out`` through an AND2 and the port
-  buffer. It is timed in ``shift``, where run8 had 1.70 ns of slack at SS.
+  buffer. It is timed in ``shift``, where run10 had 1.74 ns of slack at SS.
 
 The crossings between ``clk`` and ``tck`` lie inside the block and are
 bounded by one core period there.
@@ -406,14 +407,14 @@ run, spill and fill together at full rate with every macro active, with the
 stated macro powers (2 mW for each 64 x 256 macro, 1.5 mW for each
 256 x 64 and 0.8 mW for each 256 x 32).
 
-.. list-table:: Power and drop at peak load, SS (run8)
+.. list-table:: Power and drop at peak load, SS (run10)
    :header-rows: 1
    :widths: 56 44
 
    * - Figure
      - Value
    * - power
-     - 26.5 mW
+     - 26.6 mW
    * - of which macros
      - 17.1 mW, with the stated 15.6 mW and 1.3 mW of leakage
    * - of which registers, clock network, other logic
@@ -423,22 +424,22 @@ stated macro powers (2 mW for each 64 x 256 macro, 1.5 mW for each
    * - current per rail at 0.63 V
      - 42 mA
    * - static drop, VDD
-     - 1.02% (6.42 mV)
+     - 0.80% (5.06 mV)
    * - static drop, VSS
-     - 1.05% (6.59 mV)
+     - 0.78% (4.94 mV)
    * - worst place, both rails
-     - in the staging channel, at the fill macros' clock buffers,
-       ``macro_clock_buffer_0`` (73.4, 107.7) on VDD and
-       ``macro_clock_buffer_1`` (73.4, 106.4) on VSS
+     - in the bitmap channel, at the clock buffer of
+       ``u_residency.u_bitmap0``, ``macro_clock_buffer_4`` (111.6, 44.0) on
+       VDD and (111.6, 43.7) on VSS
    * - limit
      - 2.4%
 
 The block's drop is measured from its feed points down to the cells. At 1.25
-times peak load it is 1.31% on VSS, the worse rail, so the block takes a
-little under half of the rail's 3%, and 1.69% (10.7 mV at 0.63 V) is left
-for the bumps, the package and the rest of the supply above the landings.
-The specification's planning estimate of about 58 mW is superseded by the
-figure above. Sign-off reports power at SS only.
+times peak load it is 1.00% on VDD, the worse rail, so the block takes a
+third of the rail's 3%, and 2.00% (12.6 mV at 0.63 V) is left for the bumps,
+the package and the rest of the supply above the landings. The
+specification's planning estimate of about 58 mW is superseded by the figure
+above. Sign-off reports power at SS only.
 
 Figures that are estimates
 --------------------------

@@ -12,9 +12,10 @@ Asabra-TSS interface, section Test ports, and the design behind them in the
 Asabra-TSS specification, section Test.
 
 Figures that depend on the layout (chain contents, cell, pin and macro
-positions) are read from run8, the release layout on the frozen
-162.00 x 202.50 um outline, recorded in Closure on the frozen outline, with
-the review fixes. Tables that hold such figures name run8. Coordinates are
+positions) are read from run10, the layout of the SRAM clock lead fix on
+the frozen 162.00 x 202.50 um outline, recorded in the run records SRAM
+clock lead at the earliest register and Closure on the frozen outline, with
+the review fixes. Tables that hold such figures name run10. Coordinates are
 in um from the block's south-west corner and give a cell's origin.
 
 
@@ -92,7 +93,7 @@ are grouped by clock branch. After the clock tree the flops between two
 lockup latches are ordered again by clock leaf, so that neighbours in a
 chain mostly share a leaf. Each chain starts in the north of its strip and
 runs south. It ends on the flop that placement put last in its strip, which
-is not always near its ``scan_out`` pin. In run8, 14 chains end within 34 um
+is not always near its ``scan_out`` pin. In run10, 14 chains end within 34 um
 of the south edge, and chains 9 and 10, whose strips lie over the prefetch
 macros, end at y 92.3 just north of them. Chains 5, 10 and 15 have 598 flops
 and the others 597, 9,555 in all.
@@ -107,7 +108,7 @@ at ``scan_in``. In shift all clock gates are open, because their test enable
 is ``scan_en``. In capture the gates follow their functional enables, which
 include the reset, so ``rst_n`` low opens them too.
 
-.. list-table:: Clock branches (run8)
+.. list-table:: Clock branches (run10)
    :header-rows: 1
    :widths: 8 40 24 10 18
 
@@ -176,7 +177,7 @@ The table below gives each chain's pins and the branches it passes, in
 shift order from ``scan_in``. A chain has one lockup latch fewer than it has
 branches, 76 in all. The pins are on M7 at the south edge.
 
-.. list-table:: Chains (run8)
+.. list-table:: Chains (run10)
    :header-rows: 1
    :widths: 8 12 12 12 9 35 12
 
@@ -300,15 +301,17 @@ branches, 76 in all. The pins are on M7 at the south edge.
      - WO, WS, RS, R
      - 3
 
-The first flop of a chain takes ``scan_in`` through the pin's buffer and a
-few repair buffers. Hold repair after the clock tree left 66 cells on the
-chains for shift hold, 22 delay cells (``HB2xp67``) and 44 buffers
-(``BUFx2``). Thirteen of them sit at the head of 12 chains and 53 between
-flops in 14. The last flop drives ``scan_out`` through the gate described
+The first flop of a chain takes ``scan_in`` through the pin's buffer (a
+delay cell on chain 6) and a few repair buffers. Chains 3, 5, 6, 7, 12, 13
+and 15 each also pass through one pair of inverters, which leaves their
+inversion as the table gives it. Hold repair after the clock tree left 67 cells on the
+chains for shift hold, 24 delay cells (``HB2xp67``) and 43 buffers
+(``BUFx2``). Nine of them sit at the head of 8 chains and 58 between flops
+in 14. The last flop drives ``scan_out`` through the gate described
 below. The names are those of the routed netlist, where synthesis has added
 a suffix to each register.
 
-.. list-table:: First and last flops (run8)
+.. list-table:: First and last flops (run10)
    :header-rows: 1
    :widths: 8 36 10 36 10
 
@@ -356,7 +359,7 @@ a suffix to each register.
      - ``u_fill_packer.g_buffer[0].data_q[106]$_DFF_P_``
      - 59.9, 93.4
      - ``u_cmd_decoder.main_q[16]$_SDFFE_PP0P_``
-     - 65.7, 2.2
+     - 65.6, 2.2
    * - 8
      - ``u_fill_packer.g_buffer[1].data_q[108]$_DFF_P_``
      - 67.0, 92.9
@@ -376,7 +379,7 @@ a suffix to each register.
      - ``u_spill_packer.g_buffer[2].data_q[232]$_DFF_P_``
      - 85.8, 174.2
      - ``u_cmd_decoder.pix_base[30]$_SDFFE_PP0P_``
-     - 88.6, 2.7
+     - 88.1, 2.7
    * - 12
      - ``u_fill_packer.g_buffer[2].data_q[167]$_DFF_P_``
      - 89.0, 93.4
@@ -418,7 +421,7 @@ A chain load takes 598 shift cycles, 5.98 us at 100 MHz, and the unload of
 one pattern overlaps the load of the next. The project's scan shift
 simulation (``make scan_shift``) traces the chains from the routed netlist
 and shifts a flush, a marker, random bits and a 0011 pattern through all 16
-at 100 MHz, with ``rst_n`` held high and then low. On run8 every chain
+at 100 MHz, with ``rst_n`` held high and then low. On run10 every chain
 measured the length and inversion that the trace gave, with no wrong bit in
 3,023 checked cycles per chain of 597 flops and 3,022 per chain of 598, and
 ``scan_out`` read 0 with ``scan_en`` low.
@@ -479,7 +482,7 @@ covered by BIST.
 Outside the chains
 ==================
 
-.. list-table:: Logic outside the chains (run8)
+.. list-table:: Logic outside the chains (run10)
    :header-rows: 1
    :widths: 22 18 32 28
 
@@ -538,9 +541,9 @@ falling-edge flop with an asynchronous reset. From the assertion of
 ``trst_n`` until the first falling edge of ``tck``, ``tdo`` is therefore
 undefined (it keeps its last value, unknown after power-up). A tester
 compares it only in Shift-IR and Shift-DR. The TAP pins have 8 ns (40% of
-the ``tck`` period) outside the block in each direction. In run8 at SS,
+the ``tck`` period) outside the block in each direction. In run10 at SS,
 ``tdo`` settles 0.3 ns after the falling edge and ``tms`` may arrive up to
-19.7 ns after the rising edge, so a tester that changes ``tms`` and ``tdi``
+19.6 ns after the rising edge, so a tester that changes ``tms`` and ``tdi``
 at the falling edge and samples ``tdo`` at the rising edge, as the testbench
 does, has nearly half a period of margin.
 
@@ -775,7 +778,7 @@ With a slower ``clk`` the wait grows in proportion.
 The testbench's bist run measures the run as the ``clk`` cycles from the
 start write to the Capture-DR of the first status read that shows done,
 with reads back to back. This is an upper bound, because
-the reads are 18 ``tck`` cycles apart. In the sign-off run of run8 it
+the reads are 18 ``tck`` cycles apart. In the sign-off run of run10 it
 printed::
 
     FIGURE bist_cycles 2806
@@ -787,7 +790,7 @@ with ``cmd_ready`` low for 256 more cycles, so it is back in service about
 Result
 ------
 
-.. list-table:: Pass bits (run8 placement)
+.. list-table:: Pass bits (run10 placement)
    :header-rows: 1
    :widths: 10 34 18 24 14
 
@@ -886,7 +889,7 @@ pass[1] is cleared. The status read after the run shifts out, bit 0 first::
 that is running 0, done 1, aborted 0, pass[0] 1, pass[1] 0 and the other
 pass bits 1, or 13'h1FEA. The bench checks the other cases the same way.
 
-.. list-table:: Stuck bits of the bist run (passed in run8)
+.. list-table:: Stuck bits of the bist run (passed in run10)
    :header-rows: 1
    :widths: 34 10 10 12 14 20
 
