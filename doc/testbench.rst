@@ -556,8 +556,8 @@ Coverage
 ========
 
 The sign-off coverage check builds the RTL with line coverage and runs all
-twelve runs. The coverage check on the bench of this change reaches these
-figures, against a bar of 90% each:
+twelve runs. Together they reach these figures in run10, against a bar of
+90% each:
 
 .. list-table::
    :header-rows: 1

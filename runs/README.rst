@@ -94,6 +94,16 @@ stage reached.
      - 0
      - 0, 0
      - 16,265
+   * - run10
+     - db236c5
+     - 48
+     - GDS, SIGNOFF PASS with ``--record``
+     - +138.1
+     - 0
+     - +13.5
+     - 0
+     - 0, 0
+     - 16,264
 
 Cell counts
 -----------
@@ -147,6 +157,13 @@ chain order by clock leaf and the SRAM clock padding; its global route left
 now holds run8's figures, and ``routed_run8.png`` is its picture. run9 is the
 release run on run8's layout.
 
+run10 is a clean checkout of db236c5, the SRAM clock lead fix, with the same
+netlist and placement as run8 up to the clock tree. Its global route left 2
+gcell edges over the adjustment. ``runs/signoff.csv`` now holds run10's
+figures, and ``routed_run10.png`` is its picture. run11 is the release run on
+run10's layout. The trial layouts of the fix (lead-1 to lead-4) were judged
+with ``--only slack,electrical`` and are recorded in ``sram_lead.rst``.
+
 The records of the runs that decided something:
 
 * Trial placement (trial-32 and trial-48).
@@ -154,3 +171,4 @@ The records of the runs that decided something:
 * RTL freeze, with the routed areas for the outline, in ``rtl_freeze.rst``.
 * Closure on the frozen outline and the release runs (run6 to run9), in ``closure.rst``.
 * Flow timing against sign-off timing, in ``correlation.rst``.
+* SRAM clock lead at the earliest register, the trials and the release runs (run10 and run11), in ``sram_lead.rst``.

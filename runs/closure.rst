@@ -186,11 +186,12 @@ The other nine lead by 48.7 to 104.4 ps. The clock-tree stage had chosen this
 macro's tap by the mean lead over its 264 input registers, 46.2 ps by its
 estimate, while the check takes the earliest register on the routed layout.
 Sign-off's hold at the macro's inputs passes, within the design's worst of
-+13.0 ps. The miss stands in ``signoff/pending`` under the key
++13.0 ps. The miss stood in ``signoff/pending`` under the key
 ``own:sram_lead``, since sign-off takes a row of its own checks only under
 its own names. Its fix is for the stage
-to aim the earliest register's lead above 45 ps with room for routing, which
-needs a new layout and sign-off run and was not done. In run8's
+to aim the earliest register's lead above 45 ps with room for routing. That
+fix, its trial layouts and the release runs on the new layout (run10 and
+run11) are recorded in ``sram_lead.rst``. In run8's
 ``make signoff`` this failure also stopped the own checks after it. They
 were run on their own on the same layout and passed (the lead check's faults and
 inputs it cannot run on, the scan shift through every chain and its fault,
