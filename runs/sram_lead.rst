@@ -103,3 +103,63 @@ those behind input ports fell from 1,016 to 916, while those behind logic
 gates rose from 265 to 588 and those behind registers from 53 to 336. The
 increase was not traced path by path. The design area moved from 16,265 to
 16,264 um2.
+
+Release runs
+------------
+
+run10 rebuilt commit db236c5 from a clean checkout with
+``make signoff SIGNOFF_FLAGS=--record``. Its layout is lead-4's, byte for
+byte (the DEF and netlist of every stage from the clock tree on). Sign-off
+passed every check, and so did every project check that ``make signoff``
+runs after it::
+
+    PASS  slack        84 of 84 items passed, 1324 s
+    PASS  mutants      2 of 2 items passed, 2810 s
+    SIGNOFF PASS tss: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  u_spill_packer.u_stage1.u_macro leads u_spill_packer.u_stage1.wdata_q[224]$_DFF_P_ by 59.3 ps, 45 at least
+    SRAM clock lead: all passed
+
+run11 judged the same checkout and layout with
+``signoff run signoff/tss.toml --release -j 14``, once run10's figures were
+in ``runs/signoff.csv`` and ``signoff/pending`` was removed. It took 34
+minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tss: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: run8 against run10
+   :header-rows: 1
+
+   * - figure
+     - run8
+     - run10
+   * - setup at SS, ``func``, ``capture``, ``bist``
+     - +97.2 ps
+     - +138.1 ps
+   * - setup at SS, ``shift``
+     - +197.3 ps
+     - +249.3 ps
+   * - hold at FF, every mode
+     - +13.0 ps
+     - +13.5 ps
+   * - shortest SRAM clock lead at FF
+     - 45.0 ps (fail)
+     - 59.3 ps
+   * - clock skew, insertion delay at SS
+     - 31 ps, 343 ps
+     - 32 ps, 363 ps
+   * - placed cells, hold cells
+     - 40,263, 1,334
+     - 40,649, 1,840
+   * - static IR drop, power
+     - 1.05%, 26.5 mW
+     - 0.80%, 26.6 mW
+   * - branch coverage
+     - 748 of 750
+     - 749 of 750
+
+The insertion delay rose by 20 ps because seven macro clock buffers now load
+the clock port's net, against three in run8. Setup gained 41 ps although the
+RTL and placement are run8's. The worst run8 path, from the hazard table's
+gated entry branch to the ungated tree, no longer limits, and the paths that
+do were not compared with run8's.
