@@ -4,42 +4,44 @@ Asabra-TSS is the tile-memory spill and prefetch scheduler of a mobile GPU's sha
 
 <img src="runs/routed_small.png" alt="routed layout of tss" width="240">
 
-The picture is the routed and filled layout of run8 (`runs/routed_run8.png`, full size). That layout passed the whole sign-off run in every mode at SS, TT and FF (**SIGNOFF PASS**, run8), and it is release 1.0. **The block is not signed off**, because one of the project's own checks misses. On run8's layout the clock of the SRAM `u_spill_packer.u_stage0.u_macro` leads its earliest input register by 45.0 ps at FF, under the 45 ps that the specification asks for by less than 0.05 ps. The item stands in `signoff/pending` with its cause. Sign-off's hold check at that macro's inputs passes.
+The picture is the routed and filled layout of run10 (`runs/routed_run10.png`, full size). That layout passed the whole sign-off run in every mode at SS, TT and FF (**SIGNOFF PASS**, run10, with `--record`) and the release run (**SIGNOFF PASS**, run11, with `--release`), and the project's own checks passed on it. It is release 1.1, and `signoff/pending` has no row.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit d902d82. Its layout was rebuilt from a clean checkout with `make signoff`, at commit acb9146, whose design, flow and bench files are those of d902d82. That gave run8, a whole sign-off run in every mode at SS, TT and FF with `--record`: **SIGNOFF PASS**, 28 checks. run9 then judged the same layout with `signoff run signoff/tss.toml --release`: **SIGNOFF PASS**, 29 checks with the record compared, in 34 minutes. run9 started before the project's SRAM clock lead check had reported, and ran without the `signoff/pending` row that now lists its miss. The project's own checks passed on the same layout except the SRAM clock lead (above and below), and `make handoff` built and checked every hand-off view from it. The records are `runs/closure.rst` and `runs/README.rst`, and `runs/signoff.csv` holds run8's figures. Commits after d902d82 change documents, records, `signoff/pending` and how `make signoff` runs the own checks, not the design, its bench or its flow.
+Release 1.1 is commit 52a0767. Its layout was rebuilt from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`, at commit db236c5, whose design, flow and bench files are those of 52a0767. That gave run10: **SIGNOFF PASS**, 28 checks, and every own check passed, the SRAM clock lead among them. run11 then judged the same layout with `signoff run signoff/tss.toml --release`: **SIGNOFF PASS**, 29 checks with the record compared, in 34 minutes. `make handoff` built every hand-off view from that layout, `make handoff_checks` passed on them (101 checks), and `make handoff_faults` caught each planted fault. The records are `runs/sram_lead.rst`, `runs/closure.rst` and `runs/README.rst`, and `runs/signoff.csv` holds run10's figures. Commits after db236c5 change documents, records and `signoff/pending`, not the design, its bench or its flow.
+
+Release 1.0 (commit d902d82, layout run8) missed the project's SRAM clock lead check by less than 0.05 ps at one macro. The clock-tree stage had chosen each SRAM's clock tap by the mean lead over its input registers, while the check takes the earliest register on the routed layout. The stage now aims 60 ps at the earliest register and measures every lead again once all macros hang on the tree (`runs/sram_lead.rst`). On run10 every SRAM leads by 59.3 to 85.3 ps.
 
 The RTL was frozen at commit 46e4815 (`runs/rtl_freeze.rst`). It changed after that for four findings of the review of the later changes, DR-29 to DR-32 in the design review table (`doc/design_review.rst`), each first shown by a failing bench or reset case. DR-28 changed the interface and the bench's tile buffer only.
 
 ## Targets and measured results
 
-Figures are run8's unless another source is named. Timing is sign-off's, on extracted parasitics, at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10% on the SRAMs, 40 ps setup and 8 ps hold uncertainty. Paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.
+Figures are run10's (a clean checkout of commit db236c5) unless another source is named. Timing is sign-off's, on extracted parasitics, at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10% on the SRAMs, 40 ps setup and 8 ps hold uncertainty. Paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock in `func`, `capture`, `bist` | 800 MHz at SS, with 5% of the period (62 ps) to spare | setup slack +97.2 ps, worst of the three modes | run8 |
-| scan shift, TAP clock | 100 MHz, 50 MHz | setup slack +197.3 ps in `shift`; `tck` met | run8 |
-| hold at SS and FF | met in every mode, at least +10 ps at FF | +13.0 ps, worst mode at FF | run8 |
-| port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 15 ps at SS | run8 |
-| SRAM clocks ahead of their input registers | at least 45 ps at FF | **missed**: 45.0 ps at `u_spill_packer.u_stage0`, under 45 by less than 0.05 ps; 48.7 to 104.4 ps at the other nine, at FF with sign-off's parasitics | `make check_sram_lead` on run8 |
-| spill throughput | at least 1.0 beat per cycle | 1.000 | run8, bench run workload |
-| fill throughput | at least 1.0 beat per cycle | 1.000 | run8, bench run workload |
-| command to first AXI read | at most 8 cycles | 7 | run8, bench run latency |
-| BIST run | under 20,000 core cycles | 2,806 (upper bound, counted at the TAP) | run8, bench run bist |
-| outline | 162.00 x 202.50 um, frozen; die area at most 32,805 um2 | 162.00 x 202.50 um, 32,805 um2 | run8 |
-| utilization | within one point of 53% on the routed layout | 52.9% | `make check_layout_final` on run8 |
-| keep-out, north-east 24 x 24 um | no cells, no M1 to M7 shapes | none found | `make check_layout_final` on run8 |
-| layers | signals on M1 to M7, M8 and M9 power | M2 to M7 used, none above | run8 |
-| scan chains | 16, lengths within 2% | 16 chains of 597 to 598 flops, every bit of every chain shifted through the routed netlist | `make scan_shift` on run8 |
-| no control output unknown after reset | four-state simulation | none, on the RTL and the routed netlist | `make reset_x` on run8 |
-| SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `make check_layout_final` on run8 |
-| static IR drop at peak load | 2.4% per rail | 1.05% (6.6 mV) | run8 |
-| DRC, LVS | clean | 0 violations on 72 of 357 windows, 0 router violations; LVS passes (traced metal, SRAMs as black boxes) | run8 |
-| coverage | 90% of lines and branches | 99.88% and 99.73% | run8 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the survivors are covered by a bench check and proofs (`make formal`) | run8 |
-| gate-level simulation | every run on both netlists | 12 runs pass on the synthesized and routed netlists, from three random starts and all ones | run8 |
-| size | the full-function design at 48 entries, at most 81,000 placed cells | 40,263 placed cells, 35,071 synthesized, 9,620 registers, 48 entries | run8 |
+| core clock in `func`, `capture`, `bist` | 800 MHz at SS, with 5% of the period (62 ps) to spare | setup slack +138.1 ps, worst of the three modes | run10 |
+| scan shift, TAP clock | 100 MHz, 50 MHz | setup slack +249.3 ps in `shift`; `tck` met | run10 |
+| hold at SS and FF | met in every mode, at least +10 ps at FF | +13.5 ps in every mode at FF | run10 |
+| port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 16 ps | run10 |
+| SRAM clocks ahead of their input registers | at least 45 ps at FF | 59.3 to 85.3 ps, at FF with sign-off's parasitics | `make check_sram_lead` on run10 |
+| spill throughput | at least 1.0 beat per cycle | 1.000 | run10, bench run workload |
+| fill throughput | at least 1.0 beat per cycle | 1.000 | run10, bench run workload |
+| command to first AXI read | at most 8 cycles | 7 | run10, bench run latency |
+| BIST run | under 20,000 core cycles | 2,806 (upper bound, counted at the TAP) | run10, bench run bist |
+| outline | 162.00 x 202.50 um, frozen; die area at most 32,805 um2 | 162.00 x 202.50 um, 32,805 um2 | run10 |
+| utilization | within one point of 53% on the routed layout | 52.9% | `make check_layout_final` on run10 |
+| keep-out, north-east 24 x 24 um | no cells, no M1 to M7 shapes | none found | `make check_layout_final` on run10 |
+| layers | signals on M1 to M7, M8 and M9 power | M2 to M7 used, none above | run10 |
+| scan chains | 16, lengths within 2% | 16 chains of 597 to 598 flops, every bit of every chain shifted through the routed netlist | `make scan_shift` on run10 |
+| no control output unknown after reset | four-state simulation | none, on the RTL and the routed netlist | `make reset_x` on run10 |
+| SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `make check_layout_final` on run10 |
+| static IR drop at peak load | 2.4% per rail | 0.80% (5.1 mV) | run10 |
+| DRC, LVS | clean | 0 violations on 72 of 357 windows, 0 router violations; LVS passes (traced metal, SRAMs as black boxes) | run10 |
+| coverage | 90% of lines and branches | 99.88% and 99.87% | run10 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the survivors are covered by a bench check and proofs (`make formal`) | run10 |
+| gate-level simulation | every run on both netlists | 12 runs pass on the synthesized and routed netlists, from three random starts and all ones | run10 |
+| size | the full-function design at 48 entries, at most 81,000 placed cells | 40,649 placed cells, 35,071 synthesized, 9,620 registers, 48 entries | run10 |
 
 The planned size was first estimated at 50,000 placed cells. The design at the top of the accepted entry range places about 40,500, which the specification now states as the planned size (Cells, outline and utilization), with a ceiling of twice that.
 
@@ -49,15 +51,13 @@ Closed: the specification, interface and review table with DR-01 to DR-32; the o
 
 Open, or weak:
 
-* The SRAM clock lead check fails on run8 by less than 0.05 ps at one macro (above). The clock-tree stage chooses each SRAM's clock tap by the mean lead over the macro's input registers (46.2 ps estimated for this one), while the check on the routed layout takes the earliest register. The fix is for the stage to aim the earliest register's lead above 45 ps with a margin for routing, and it needs a new layout and sign-off run.
-* The flow's own routed timing is meant to come within about 5 ps of sign-off's. It did on run5's and run6's layouts, but on run8's it read setup 25 ps under sign-off's (+71.8 against +97.2 ps), on the safe side; the cause on that path is not found (`runs/correlation.rst`).
+* The flow's routed timing is meant to come within about 5 ps of sign-off's. Most of run8's 25 ps gap came from gates whose inputs share a net, which the router's timer takes as switching together and sign-off's does not. The final reports now time them one by one, and on run10 the flow read setup +135.8 ps and hold +13.9 ps against sign-off's +138.1 and +13.5 ps. Hold is 0.4 ps on the optimistic side, and about 4.5 ps of extraction difference remains on average (`runs/correlation.rst`).
+* run10 has 1,840 hold cells, against 1,334 in run8. Seven SRAMs now hang on the clock port's net with delay stages, and the rise was not traced path by path (`runs/sram_lead.rst`). About half of the hold cells sit behind input ports, as the constraints' zero minimum input delay at the mean port-register arrival implies.
 * Sign-off's mutant check still lists four survivors (14, 90, 91 and 104), since it counts bench runs only. The proofs of `make formal` show that they change no output.
-* About half of run8's 1,334 hold cells sit on input ports, as the constraints' zero minimum input delay at the mean port-register arrival implies.
-* Coverage lost one scheduler branch with the review changes: a prefetch in the issue state with records to fetch and no grant (`rtl/tss_scheduler.sv`, line 591) was reached in run5 and not in run8. No case was added for it yet (`doc/testbench.rst`, Coverage).
+* The reference model does not check that a PREFETCH of a spilled tile is carried out. Only the prefetch sweep of the errors run checks it for its own tiles.
 * `tdo` is undefined from `trst_n` until the first falling `tck` edge, because the kit has no falling-edge flop with an asynchronous reset.
-* CI took 18 minutes on a clean checkout while other runs shared the machine; the mutant check, whose time grows with the bench, is most of it.
 
-`signoff/pending` lists the SRAM clock lead miss. Nothing that sign-off itself judges fails.
+`signoff/pending` has no row. Nothing that sign-off judges fails, and every project check passes on run10.
 
 ## Hand-off views and documents
 
@@ -67,7 +67,7 @@ The SoC test team's description of the chains, the TAP and the BIST sequence is 
 
 ## Running the checks
 
-`make ci` runs what continuous integration runs (`.ci/run` calls it). The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest: synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, and the mutant proofs (`make formal`).
+`make ci` runs what continuous integration runs (`.ci/run` calls it). On a clean checkout of 4e6cef6 it took 16.7 minutes, most of it the mutant check (996 s), while the hand-off views were built beside it for its first three minutes. The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest: synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, and the mutant proofs (`make formal`).
 
 `make signoff` rebuilds everything to GDS (`make final`), runs the whole sign-off (`SIGNOFF_FLAGS` passes `--record` or `--release`), and then the project's own checks on the final layout: utilization, keep-out, pin sides, layers, SLVT share and chains (`check_layout_final`, with its faults), the SRAM clock lead (`check_sram_lead`, with its faults and inputs it cannot run on), the scan shift simulation of the routed netlist (`scan_shift`) and the four-state reset simulation of the RTL and the routed netlist (`reset_x`). The stages can also be run one at a time (`make synth`, `floorplan`, `power_grid`, `scan_swap`, `place`, `scan_stitch`, `clock_tree`, `global_route`, `detail_route`, `final`). Each saves its database and DEF in `build/flow/` and starts from the one before. `make sim` runs every bench run in the simulator.
 
