@@ -98,11 +98,37 @@ more cells, so the margin stays at 5 ps (lead-4), which keeps hold above the
 
 Seven of the ten SRAMs now hang on the clock port's net with two or three
 delay stages, against three in run8, and the hold cells rose from 1,334 to
-1,840. Counted by the first cell behind each hold cell that is not a buffer,
-those behind input ports fell from 1,016 to 916, while those behind logic
-gates rose from 265 to 588 and those behind registers from 53 to 336. The
-increase was not traced path by path. The design area moved from 16,265 to
-16,264 um2.
+1,840. A count over the routed netlists, by the first cell ahead of each
+chain of hold cells that is not a buffer or inverter, gives where the new
+chains start:
+
+.. list-table:: chains of hold cells by where they start
+   :header-rows: 1
+
+   * - start
+     - run8
+     - run10
+   * - an input port, or a net whose driver the count did not resolve
+     - 654
+     - 614
+   * - a register
+     - 52
+     - 331
+   * - a gate with an SRAM output within four gates of its inputs
+     - 0
+     - 119
+   * - another gate
+     - 253
+     - 338
+   * - all chains
+     - 959
+     - 1,402
+
+The chains from registers that end on a scan input stayed at about 50. The
+other new ones from registers sit between a register and the logic it
+drives. The counts come from a scratch script over the two netlists, and the
+paths were not timed one by one, so the cause of the rise is not settled.
+The design area moved from 16,265 to 16,264 um2.
 
 Release runs
 ------------
