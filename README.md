@@ -52,7 +52,7 @@ Closed: the specification, interface and review table with DR-01 to DR-32; the o
 Open, or weak:
 
 * The flow's routed timing is meant to come within about 5 ps of sign-off's. Most of run8's 25 ps gap came from gates whose inputs share a net, which the router's timer takes as switching together and sign-off's does not. The final reports now time them one by one, and on run10 the flow read setup +135.8 ps and hold +13.9 ps against sign-off's +138.1 and +13.5 ps. Hold is 0.4 ps on the optimistic side, and about 4.5 ps of extraction difference remains on average (`runs/correlation.rst`).
-* run10 has 1,840 hold cells, against 1,334 in run8. Seven SRAMs now hang on the clock port's net with delay stages. A count over the netlists puts the new chains of hold cells after registers (52 to 331) and after gates near SRAM outputs (0 to 119), but the paths were not timed one by one and the cause is not settled (`runs/sram_lead.rst`). About a third of the hold cells sit behind input ports, as the constraints' zero minimum input delay at the mean port-register arrival implies.
+* run10 has 1,840 hold cells, against 1,334 in run8. Seven SRAMs now hang on the clock port's net with delay stages. A count over the netlists puts the new chains of hold cells after registers (52 to 331) and after gates near SRAM outputs (0 to 119), but the paths were not timed one by one and the cause is not settled (`runs/sram_lead.rst`). About half of the hold cells sit behind input ports, as the constraints' zero minimum input delay at the mean port-register arrival implies.
 * Sign-off's mutant check still lists four survivors (14, 90, 91 and 104), since it counts bench runs only. The proofs of `make formal` show that they change no output.
 * The reference model does not check that a PREFETCH of a spilled tile is carried out. Only the prefetch sweep of the errors run checks it for its own tiles.
 * `tdo` is undefined from `trst_n` until the first falling `tck` edge, because the kit has no falling-edge flop with an asynchronous reset.
