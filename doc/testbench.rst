@@ -138,6 +138,53 @@ leaves in DRAM is free, and the model then expects exactly those records to
 be read back. Whether a PREFETCH or an OPEN claims a tile first is free, and
 an OPEN that joined a prefetch is answered OK.
 
+Prefetch queue
+~~~~~~~~~~~~~~
+
+The model keeps the prefetch queue in packet order, with the edge at which
+each packet was taken. A packet is known to be queued when the entries that
+may still be in the queue leave room for it. An entry has left the queue
+once it or an entry behind it has been read. Any other packet stays
+undecided until the next quiet point. There the rise of ``cmd_pf_dropped``
+since the last quiet point must not exceed the number of undecided packets.
+They are then taken as queued when the counter has not moved, as dropped
+when it rose by exactly their number, and as unknown otherwise. Once the
+counter has stopped at 255, every later packet is unknown.
+
+A quiet point is an edge at which every answer has been given, nothing is
+in flight on any port and no port has moved for 24 cycles. The bench goes
+on waiting there while the model holds a queued PREFETCH that the block
+owes. A PREFETCH is owed when its tile is untracked with records spilled
+and has been so since 24 cycles before the packet was taken, because the
+block then had no reason to skip it at the head. An entry whose tile was
+tracked or had no spilled record at some edge in that time may have been
+skipped and is never owed, which covers an OPEN or RELEASE of a queued tile
+and a tile that is read in by an earlier entry. The owed entry is excused
+while a tile ahead of it, still untracked and spilled, may hold the head.
+That is the case when no table entry is free, when the credits granted and
+not used fall short of its spilled records, when an OPEN is parked for
+credits, or when four prefetched tiles are filling. If the block has not
+read the tile in when the wait reaches its limit, the run fails with a line
+such as::
+
+   DR-05 prefetches: PREFETCH of tile 2304 taken at edge 9869 never read in,
+   with the tile free and records 11111111 spilled since edge 8302 and room granted
+
+The 24 cycles cover the gap between the last B of a spill, where the model
+frees the tile, and the settle of the entry in the block. A PREFETCH taken
+in that gap can meet the tile still spilling and be skipped. The check runs
+at the end of every run as well, after the last quiet point. A reset or the
+end of a BIST run empties the model's queue, as it empties the block's.
+
+The check fails on faults planted in a copy of the scheduler. One that pops
+the queue head instead of reading it fails the hazards run at the quiet
+point after DR-05 with the line above. One that does so only for tiles with
+an odd index fails the limits run where the queue drains, with ``PREFETCH of
+tile 4673 taken at edge 27184 never read in``. A copy of the queue that
+counts every packet on ``cmd_pf_dropped`` fails the hazards run with
+``cmd_pf_dropped rose from 0 to 1, with 0 PREFETCH packets that might not
+have fitted in the queue``.
+
 Tile buffer
 -----------
 
@@ -657,6 +704,17 @@ is then free and the model does not decide it. The random traffic of the
 resets run keeps away from these cases too. The scan ports are held at 0,
 ``test_mode`` is raised only around one reset, and a register behind a
 closed clock gate is seen only through the port behaviour after ``rst_n``.
+
+A skipped prefetch is caught at a quiet point only if its tile is still
+untracked and spilled there. In many cases a run opens the tile before the
+next quiet point, and the OPEN then reads the records itself and hides the
+skip. These cases rely on the run's own checks, such as the prefetch sweep
+of the errors run, DR-05 and the full queue of the limits run. No run
+prefetches a tile that is only partly spilled and then leaves it alone, so
+a block that skipped only such tiles would pass every run. The count on
+``cmd_pf_dropped`` is checked only against packets that fitted for certain,
+and the queue model counts skipped entries as still queued, so after a long
+run of skipped hints most packets near a full queue stay undecided.
 
 ``trst_n`` is always released with TMS high, as the interface requires, so
 a release with TMS low is not driven. ``tdo`` is not checked between
