@@ -67,7 +67,7 @@ The SoC test team's description of the chains, the TAP and the BIST sequence is 
 
 ## Running the checks
 
-`make ci` runs what continuous integration runs (`.ci/run` calls it). On a clean checkout of 4e6cef6 it took 16.7 minutes, most of it the mutant check (996 s), while the hand-off views were built beside it for its first three minutes. The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest: synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, and the mutant proofs (`make formal`).
+`make ci` runs what continuous integration runs (`.ci/run` calls it). On a clean checkout of e71068f, with nothing else running, it took 17.8 minutes, most of it the mutant check (1,063 s). The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest: synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, and the mutant proofs (`make formal`).
 
 `make signoff` rebuilds everything to GDS (`make final`), runs the whole sign-off (`SIGNOFF_FLAGS` passes `--record` or `--release`), and then the project's own checks on the final layout: utilization, keep-out, pin sides, layers, SLVT share and chains (`check_layout_final`, with its faults), the SRAM clock lead (`check_sram_lead`, with its faults and inputs it cannot run on), the scan shift simulation of the routed netlist (`scan_shift`) and the four-state reset simulation of the RTL and the routed netlist (`reset_x`). The stages can also be run one at a time (`make synth`, `floorplan`, `power_grid`, `scan_swap`, `place`, `scan_stitch`, `clock_tree`, `global_route`, `detail_route`, `final`). Each saves its database and DEF in `build/flow/` and starts from the one before. `make sim` runs every bench run in the simulator.
 
