@@ -3,14 +3,15 @@
 
 THREADS ?= 8
 
-# synthesis: $(call synthesize,OUT_DIR)
+# synthesis: $(call synthesize,OUT_DIR[,RTL_FILES]), of the design's RTL unless
+# other files are given
 define synthesize
 	@mkdir -p $(1) && rm -f $(1)/run.json
 	@echo "synthesis of $(DESIGN_NAME) into $(1)"
 	@SYNTH_OUT=$(1) SYNTH_TOP=$(DESIGN_NAME) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIB_FILES)" \
 	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_LEFS="$(SC_LEFS) $(MACRO_LEFS)" \
-	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_FILES="$(if $(2),$(2),$(RTL_FILES))" SYNTH_SDC=$(FLOW_SDC) \
 	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -30 $(1)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-6]|^cells|^area|^worst slack" $(1)/synth.log
