@@ -302,7 +302,64 @@ architecture is reviewed the same way.
        Exit1-DR, Pause-DR and Exit2-DR, then TMS high. Four-state reset
        simulation: ``trst_n`` pulsed with ``tck`` stopped, then a scan with
        TMS low from the first edge
+   * - DR-33
+     - The ECO's sign-off configuration keeps the release's design
+       description, which lists the unpatched TAP. The RTL comparison finds
+       ``tdo_q`` cleared by ``trst_n`` in the netlist but not in the RTL and
+       fails, and the bench, coverage and mutants run the unpatched RTL and
+       bench, so a bench change kept as a patch never runs.
+     - high
+     - The ECO configuration names its own design description
+       (``eco/eco1/design.json``), which lists the patched copies of the RTL
+       and bench that ``make`` writes. The release's configuration keeps
+       its own.
+     - run12, with the RTL comparison and equivalence passing
+   * - DR-34
+     - The reset simulation counts only unknown outputs. The kit's flop has
+       only QN and its clear drives QN to 1, so an ECO that takes ``tdo``
+       from QN without an inverter gives a known 1 after ``trst_n`` and
+       passes. Release 1.1 gives a known 1 as well. The DR-32 case shifts a
+       1 out, stops ``tck`` low and pulses ``trst_n``, and ``tdo`` stays 1
+       for about 110 ns. The gate-level bench samples ``tdo`` only after a
+       falling edge, so it passes on both.
+     - medium
+     - The reset simulation requires ``tdo`` to be 0 from the assertion of
+       ``trst_n``. The DR-32 case samples ``tdo`` after ``trst_n`` and
+       before ``tck`` restarts, and expects 0.
+     - reset simulation and bist run, each failing on release 1.1's routed
+       netlist and passing on the ECO's
+   * - DR-35
+     - The router does not reroute only the nets whose pins changed. It
+       also moves neighbouring nets and the clock trunks, and fixed wires
+       stall it. The frozen check counts every net whose shape changed, so a
+       goal of six rerouted nets fails, and a moved ``clk`` trunk can take
+       the 3.5 ps of hold slack above the +10 ps aim.
+     - medium
+     - The changed nets are routed in a scratch session read from the DEF,
+       with every other net's wiring held as special wiring, and the new
+       wiring is spliced into the layout. Setup and hold are timed at SS and
+       FF before fill, and the ECO's goals are set from a trial.
+     - the frozen figures and the timing at SS and FF in run12 and run13
+   * - DR-36
+     - The bench already has twelve runs, the most that sign-off accepts, so
+       a thirteenth run for the PREFETCH of a partly spilled tile fails the
+       design check. Added to the bench itself, the case also runs in
+       release 1.1's sign-off, whose bench and gate-level checks fail if it
+       finds a fault there.
+     - medium
+     - The case goes into an existing run, within the bench's 40-second
+       total. A case that fails on the frozen RTL goes into the ECO's bench
+       patch, with its fix.
+     - CI design check, and the bench in run12
+   * - DR-37
+     - The open tools that sign-off runs cannot read the layout tool's
+       database, so a frozen start given as ``9_final.odb`` cannot be
+       checked, and an ECO step in those tools cannot start from it.
+     - low
+     - The frozen start and the ECO's input are release 1.1's final DEF.
+     - run12 and run13, whose frozen check reads it
 
 DR-28 to DR-32 come from a review of the changes made after the plan's
 review: the room credits, parked OPENs, RELEASE, the refusal rules, the BIST
-status and the TAP reset.
+status and the TAP reset. DR-33 to DR-37 come from a review of the ECO 1
+plan.
