@@ -74,11 +74,13 @@ set_output_delay {*}$tap -min 0 [get_ports tdo]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_n]
 # Its hold check would compare an unclocked pin with the core clock and means nothing.
 set_false_path -hold -from [get_ports rst_n]
-# trst_n resets the TAP's rising-edge registers asynchronously. The tester changes
-# it on a falling edge of tck, so its tree must reach them within half a period.
+# trst_n resets the TAP's rising-edge registers asynchronously, and since ECO 1 the
+# falling-edge tdo register too. The tester changes it on a falling edge of tck, so
+# its tree must reach the rising-edge registers within half a period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports trst_n]
 # Its removal is not timed against tck, because TMS is high at the release and the
-# TAP stays in Test-Logic-Reset whichever edge sees the release first.
+# TAP stays in Test-Logic-Reset whichever edge sees the release first. The tdo
+# register's next state is then 0, its reset value.
 set_false_path -hold -from [get_ports trst_n]
 
 # tck and clk crossings

@@ -202,7 +202,7 @@ Resets
        ``cmd_ready`` low, for the next 256 cycles.
    * - ``trst_n``
      - Asynchronous, with ``tck`` stopped or running. The TAP enters
-       Test-Logic-Reset at once.
+       Test-Logic-Reset and ``tdo`` falls to 0 at once.
      - 20 ns, one ``tck`` period
      - While ``tms`` is high.
 
@@ -213,8 +213,8 @@ so that no burst or record is left half sent. The tile buffer must hold
 grant there can be lost. The Asabra-TSS specification, section Resets,
 derives the minimum of 4 edges.
 
-``trst_n`` resets the TAP controller and every rising-edge ``tck`` register,
-but not the ``tdo`` flop (see Test access). The block has no power-on reset,
+``trst_n`` resets the TAP controller and every ``tck`` register, the ``tdo``
+flop included (see Test access). The block has no power-on reset,
 so the SoC must assert ``trst_n`` at power-up, as IEEE 1149.1 requires of
 the test logic, and hold it low during scan. It may also stay low whenever
 the TAP is unused. The 20 ns minimum covers the 10 ns bound that the
@@ -307,7 +307,7 @@ a buffer at its pin, so each pin meets a single buffer inside the block.
    * - ``bist``
      - ``test_mode`` 0, ``scan_en`` 0
 
-Three paths need care in the SoC's timing, since they do not start or end
+Four paths need care in the SoC's timing, since they do not start or end
 at a clocked register of the block.
 
 * ``rst_n`` reaches all valid and ready outputs without a clock edge,
@@ -316,6 +316,10 @@ at a clocked register of the block.
   bound it to 1,250 ps from the pin, with no hold check.
 * ``trst_n`` is bound to 10,000 ps, half a ``tck`` period, with no hold
   check.
+* ``trst_n`` also reaches ``tdo`` without a ``tck`` edge, through the
+  asynchronous clear of the ``tdo`` flop, its inverter and the port buffer.
+  The SoC needs no timing on it, since a tester compares ``tdo`` only in
+  Shift-IR and Shift-DR.
 * ``scan_en`` reaches each ``scan_out`` through an AND2 and the port
   buffer. It is timed in ``shift``, where run10 had 1.74 ns of slack at SS.
 
@@ -467,11 +471,13 @@ controller on ``scan_in`` and ``scan_out``, with ``scan_en`` and
 instruction register and no boundary-scan register. ``tdo`` is driven 0
 outside Shift-IR and Shift-DR and is never released to high impedance, so it
 can feed a daisy chain or a multiplexer but cannot share a wire with other
-TDO outputs. Its flop, on the falling edge of ``tck``, has no reset, so
-``tdo`` is undefined from the assertion of ``trst_n`` until the first
-falling edge of ``tck``, and nothing downstream may take it as valid before
-that edge. The IDCODE reads 32'h0A5B_0001, whose manufacturer field is 0 in
-the hardened netlist, so a value for the chip needs a new netlist. The
+TDO outputs. Its flop launches on the falling edge of ``tck`` and is
+cleared by ``trst_n``, so ``tdo`` is 0 from the assertion of ``trst_n``,
+with ``tck`` running or stopped. In release 1.1 the flop had no reset, and
+``tdo`` kept its last value from the assertion of ``trst_n`` until the first
+falling edge of ``tck``, which ECO 1 (release 1.2) corrected. The IDCODE
+reads 32'h0A5B_0001, whose manufacturer field is 0 in the hardened netlist,
+so a value for the chip needs a new netlist. The
 settings for each test mode, the chains and the BIST sequence are in
 Asabra-TSS scan chains and memory BIST.
 

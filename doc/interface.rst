@@ -100,12 +100,11 @@ After reset the block clears its spill bitmap, which takes 256 cycles, and
 
 ``trst_n`` resets every ``tck`` register asynchronously, as TRST* does in
 IEEE 1149.1. From the moment it falls the TAP is in Test-Logic-Reset, with
-IDCODE selected, the start bit 0 and the result register cleared, whether
-``tck`` runs or not. It must be low at power-up and held low for at least
-20 ns, and TMS must be high when it rises, so that the TAP stays in
-Test-Logic-Reset whichever ``tck`` edge first sees the release. It is also
-held low in scan shift and capture. ``tdo`` reads 0 from the first falling
-edge of ``tck`` after the reset.
+IDCODE selected, the start bit 0, the result register cleared and ``tdo``
+at 0, whether ``tck`` runs or not. It must be low at power-up and held low
+for at least 20 ns, and TMS must be high when it rises, so that the TAP
+stays in Test-Logic-Reset whichever ``tck`` edge first sees the release. It
+is also held low in scan shift and capture.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -930,7 +929,8 @@ Test ports
      - out
      - 1
      - TAP data out. Changes on the falling edge of ``tck``, and is 0
-       outside Shift-IR and Shift-DR.
+       outside Shift-IR and Shift-DR. Falls to 0 without a ``tck`` edge
+       when ``trst_n`` is asserted.
      - south-west
 
 The TAP follows IEEE 1149.1 in its state machine and instruction register.
@@ -1159,7 +1159,8 @@ or one resource. Where the order is free, either outcome passes.
      - Every handshake stops at once. The partners reset with the block, and
        nothing of the transfer survives. Every spilled record is forgotten.
    * - ``trst_n`` during a TAP scan
-     - The scan is lost. Functional traffic and a BIST run go on.
+     - The scan is lost, and ``tdo`` falls to 0 at once. Functional traffic
+       and a BIST run go on.
 
 
 Measured figures

@@ -70,10 +70,11 @@ pattern can therefore use ``rst_n`` like any other input. Change
 drives can glitch while it switches.
 
 ``trst_n`` is an asynchronous reset of the TAP controller and of every
-rising-edge ``tck`` register. It acts at once, with ``tck`` stopped or
-running, so the TAP sits in Test-Logic-Reset for as long as ``trst_n`` is
-low and needs no ``tck`` pulses. Release it while ``tms`` is high, so that
-the first ``tck`` edges keep the TAP in Test-Logic-Reset. Holding the TAP in
+``tck`` register, ``tdo``'s included. It acts at once, with ``tck`` stopped
+or running, so the TAP sits in Test-Logic-Reset with ``tdo`` at 0 for as
+long as ``trst_n`` is low and needs no ``tck`` pulses. Release it while
+``tms`` is high, so that the first ``tck`` edges keep the TAP in
+Test-Logic-Reset. Holding the TAP in
 reset through ``shift`` and ``capture`` keeps the BIST start level at 0, so
 no BIST run can begin during scan.
 
@@ -491,8 +492,9 @@ Outside the chains
      - Why
      - Tested by
    * - TAP, ``u_tap``
-     - 63 flops, 62 ``DFFASRHQNx1`` on the rising edge of ``tck`` and
-       ``tdo``'s ``DFFLQNx1`` on the falling edge
+     - 63 flops, all ``DFFASRHQNx1``. 62 take the rising edge of ``tck``,
+       and ``tdo``'s takes the falling edge through an ``INVx1`` (in run10
+       a ``DFFLQNx1`` without reset).
      - Its clock is asynchronous to ``clk``, and its registers take
        ``trst_n`` as an asynchronous reset, which the kit's scan flops do
        not have.
@@ -514,10 +516,10 @@ Outside the chains
 
 Keeping the ``tck`` domain out spares a second scan clock and the lockup
 latches between two asynchronous clocks. During scan the TAP is held in
-reset, so the start level that it sends into ``clk`` is a constant 0 and the
-rising-edge ``tck`` registers, the status synchronizers included, hold their
-reset values. The ``clk`` ends of both crossings, the start synchronizer and
-the BIST status registers, are ordinary scan flops.
+reset, so the start level that it sends into ``clk`` is a constant 0, the
+``tck`` registers, the status synchronizers included, hold their reset
+values, and ``tdo`` is 0. The ``clk`` ends of both crossings, the start
+synchronizer and the BIST status registers, are ordinary scan flops.
 
 
 TAP
@@ -536,16 +538,23 @@ registers shift least significant bit first.
 
 ``tms`` and ``tdi`` are sampled at the rising edge of ``tck``. ``tdo``
 changes at the falling edge, and it is driven 0, not released, outside
-Shift-IR and Shift-DR. Its flop has no reset, because the kit has no
-falling-edge flop with an asynchronous reset. From the assertion of
-``trst_n`` until the first falling edge of ``tck``, ``tdo`` is therefore
-undefined (it keeps its last value, unknown after power-up). A tester
-compares it only in Shift-IR and Shift-DR. The TAP pins have 8 ns (40% of
-the ``tck`` period) outside the block in each direction. In run10 at SS,
-``tdo`` settles 0.3 ns after the falling edge and ``tms`` may arrive up to
-19.6 ns after the rising edge, so a tester that changes ``tms`` and ``tdi``
-at the falling edge and samples ``tdo`` at the rising edge, as the testbench
-does, has nearly half a period of margin.
+Shift-IR and Shift-DR. Its flop is cleared by ``trst_n``, so ``tdo`` is 0
+from the assertion of ``trst_n``, with ``tck`` stopped or running. The kit
+has no falling-edge flop with an asynchronous reset, so the flop is a
+``DFFASRHQNx1`` like the other ``tck`` registers, clocked through an
+inverter on ``tck``. Its clear drives the inverted output to 1, and the
+inverter that follows gives ``tdo`` 0. In release 1.1 the flop had no reset,
+and ``tdo`` kept its last value, unknown after power-up, from the assertion
+of ``trst_n`` until the first falling edge of ``tck``. ECO 1 (release 1.2)
+added the clear. A tester compares ``tdo`` only in Shift-IR and Shift-DR.
+
+The TAP pins have 8 ns (40% of the ``tck`` period) outside the block in
+each direction. In run10 at SS, ``tdo`` settles 0.3 ns after the falling
+edge and ``tms`` may arrive up to 19.6 ns after the rising edge, so a tester
+that changes ``tms`` and ``tdi`` at the falling edge and samples ``tdo`` at
+the rising edge, as the testbench does, has nearly half a period of margin.
+The clock inverter of ECO 1 adds a few tens of picoseconds to ``tdo``'s
+delay, which is small against that margin.
 
 .. list-table:: Instructions
    :header-rows: 1
