@@ -67,7 +67,10 @@ stream order at their handshake, which is the order in which the block
 carries them out. An OPEN parked for credits has already taken its entry,
 so the commands that pass it find its tile filling. The model takes an OPEN
 whose tile is filling for a demand OPEN with no read issued yet to be
-parked, and lets a CONFIG pass it.
+parked, and lets a CONFIG pass it. An OPEN at the open limit that hits a
+spilling tile waits and stops the spill like any other OPEN, and is refused
+only when it replays. The model raises its OPEN_LIMIT error with that answer
+and leaves the tile free with the records that reached DRAM.
 
 .. list-table:: Checks at each transfer
    :header-rows: 1
@@ -184,6 +187,19 @@ tile 4673 taken at edge 27184 never read in``. A copy of the queue that
 counts every packet on ``cmd_pf_dropped`` fails the hazards run with
 ``cmd_pf_dropped rose from 0 to 1, with 0 PREFETCH packets that might not
 have fitted in the queue``.
+
+The limits run prefetches one tile that is only partly spilled. With
+``MAX_OPEN`` tiles open, the one closed tile is evicted, and its OPEN is
+sent once the first record has left the tile buffer. The OPEN stops the
+spill and is refused at its replay, so the tile is left free with records 0
+to 4 in DRAM and records 5 to 7 in the tile buffer. A PREFETCH of it
+follows, and nothing else touches the tile until the next quiet point, where
+it must be closed with one read for each spilled record. A copy of the
+scheduler that skips every head whose spill bits are not all set passes
+every other run and fails the limits run there with::
+
+   partly spilled prefetch: PREFETCH of tile 576 taken at edge 22632 never read in,
+   with the tile free and records 00011111 spilled since edge 22548 and room granted
 
 Tile buffer
 -----------
@@ -329,8 +345,9 @@ complete and every tile released.
        tile, both refused. A full table with no closed entry (open tiles,
        spills whose B is held, a prefetch whose R is held): an OPEN waits,
        the command behind it is not taken, and when the prefetch finishes
-       the waiting OPEN evicts that tile. An OPEN that overflows into a
-       closed victim. A full prefetch queue behind a head that waits for an
+       the waiting OPEN evicts that tile. A partly spilled tile (see
+       Prefetch queue), prefetched and left alone. An OPEN that overflows
+       into a closed victim. A full prefetch queue behind a head that waits for an
        entry: two packets dropped, then the count stops at 255, then the
        head fills once an entry is freed. Grants up to 300 KB unused, of
        which the block keeps 255 KB: after 252 KB of fills the next OPEN
@@ -709,10 +726,11 @@ A skipped prefetch is caught at a quiet point only if its tile is still
 untracked and spilled there. In many cases a run opens the tile before the
 next quiet point, and the OPEN then reads the records itself and hides the
 skip. These cases rely on the run's own checks, such as the prefetch sweep
-of the errors run, DR-05 and the full queue of the limits run. No run
-prefetches a tile that is only partly spilled and then leaves it alone, so
-a block that skipped only such tiles would pass every run. The count on
-``cmd_pf_dropped`` is checked only against packets that fitted for certain,
+of the errors run, DR-05 and the full queue and the partly spilled tile of
+the limits run. A partly spilled tile is prefetched only once, with records
+0 to 4 spilled and room granted freely, so a block that asked room for the
+whole tile, or that skipped only other patterns of spilled records, would
+still pass. The count on ``cmd_pf_dropped`` is checked only against packets that fitted for certain,
 and the queue model counts skipped entries as still queued, so after a long
 run of skipped hints most packets near a full queue stay undecided.
 
