@@ -4,6 +4,7 @@ SIM_CHECKS_DIR   ?= build/sim_checks
 SCAN_NETLIST     ?= build/flow/9_final.v
 SCAN_FAULT_CHAIN ?= 5
 RESET_NETLIST    ?=
+RESET_TB         ?= tb/scan/tss_reset_tb.sv
 RESET_FAULT      ?= tests/cases/reset_x_awvalid.patch
 RESET_FAULT_PORT ?= m_axi_awvalid
 
@@ -71,7 +72,7 @@ reset_x: $(if $(RESET_NETLIST),$(VT_CELL_MODELS))
 	@test -z "$(RESET_NETLIST)" || test -f $(RESET_NETLIST) || { echo "reset x: no netlist $(RESET_NETLIST)"; exit 1; }
 	@mkdir -p $(RESET_DIR)
 	@echo "reset x: $(if $(RESET_NETLIST),netlist $(RESET_NETLIST),RTL)"
-	@$(call simulate_bench,tss_reset_tb,$(RESET_SOURCES) $(MACRO_MODELS) tb/scan/tss_reset_tb.sv,$(RESET_LIBRARIES),,$(RESET_DIR)/reset.log); \
+	@$(call simulate_bench,tss_reset_tb,$(RESET_SOURCES) $(MACRO_MODELS) $(RESET_TB),$(RESET_LIBRARIES),,$(RESET_DIR)/reset.log); \
 	  status=$$?; verdict=$$(tail -1 $(RESET_DIR)/reset.log); \
 	  grep -E "released|^unknown after|^cmd_ready|unknown samples|^TAP scan|^not checked" $(RESET_DIR)/reset.log; \
 	  if [ $$status -ne 0 ] || [ "$$verdict" != "RESET PASS" ]; then \
@@ -84,7 +85,7 @@ reset_x_fault:
 	@rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)
 	@cp -r rtl $(RESET_FAULT_DIR)/rtl
 	patch -p1 -d $(RESET_FAULT_DIR) < $(RESET_FAULT)
-	@$(call simulate_bench,tss_reset_tb,$(addprefix $(RESET_FAULT_DIR)/,$(RTL_FILES)) $(MACRO_MODELS) tb/scan/tss_reset_tb.sv,$(ICG_MODEL),,$(RESET_FAULT_DIR)/reset.log); \
+	@$(call simulate_bench,tss_reset_tb,$(addprefix $(RESET_FAULT_DIR)/,$(RTL_FILES)) $(MACRO_MODELS) $(RESET_TB),$(ICG_MODEL),,$(RESET_FAULT_DIR)/reset.log); \
 	  status=$$?; verdict=$$(tail -1 $(RESET_FAULT_DIR)/reset.log); \
 	  grep -E "^unknown after|unknown samples" $(RESET_FAULT_DIR)/reset.log; \
 	  if [ $$status -ne 0 ] && [ "$$verdict" = "RESET FAIL" ] && grep -q "^unknown after reset: $(RESET_FAULT_PORT)," $(RESET_FAULT_DIR)/reset.log; then \
