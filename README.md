@@ -8,7 +8,7 @@ The picture is the routed and filled layout of run10 (`runs/routed_run10.png`, f
 
 ## Release 1.1
 
-Release 1.1 is commit 52a0767. Its layout was rebuilt from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`, at commit db236c5, whose design, flow and bench files are those of 52a0767. That gave run10: **SIGNOFF PASS**, 28 checks, and every own check passed, the SRAM clock lead among them. run11 then judged the same layout with `signoff run signoff/tss.toml --release`: **SIGNOFF PASS**, 29 checks with the record compared, in 34 minutes. `make handoff` built every hand-off view from that layout, `make handoff_checks` passed on them (101 checks), and `make handoff_faults` caught each planted fault. The records are `runs/sram_lead.rst`, `runs/closure.rst` and `runs/README.rst`, and `runs/signoff.csv` holds run10's figures. Commits after db236c5 change documents, records and `signoff/pending`, not the design or its flow. The one bench change after it is the reference model's prefetch check (0f10600), made after release 1.1.
+Release 1.1 is commit 52a0767. Its layout was rebuilt from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`, at commit db236c5, whose design, flow and bench files are those of 52a0767. That gave run10: **SIGNOFF PASS**, 28 checks, and every own check passed, the SRAM clock lead among them. run11 then judged the same layout with `signoff run signoff/tss.toml --release`: **SIGNOFF PASS**, 29 checks with the record compared, in 34 minutes. `make handoff` built every hand-off view from that layout, `make handoff_checks` passed on them (101 checks), and `make handoff_faults` caught each planted fault. The records are `runs/sram_lead.rst`, `runs/closure.rst` and `runs/README.rst`, and `runs/signoff.csv` holds run10's figures. Commits after db236c5 change documents, records and `signoff/pending`, not the design or its flow. The bench changes after it are the reference model's prefetch check (0f10600) and the limits run's prefetch of a partly spilled tile, both made after release 1.1.
 
 Release 1.0 (commit d902d82, layout run8) missed the project's SRAM clock lead check by less than 0.05 ps at one macro. The clock-tree stage had chosen each SRAM's clock tap by the mean lead over its input registers, while the check takes the earliest register on the routed layout. The stage now aims 60 ps at the earliest register and measures every lead again once all macros hang on the tree (`runs/sram_lead.rst`). On run10 every SRAM leads by 59.3 to 85.3 ps.
 
@@ -54,7 +54,7 @@ Open, or weak:
 * The flow's routed timing is meant to come within about 5 ps of sign-off's. Most of run8's 25 ps gap came from gates whose inputs share a net, which the router's timer takes as switching together and sign-off's does not. The final reports now time them one by one, and on run10 the flow read setup +135.8 ps and hold +13.9 ps against sign-off's +138.1 and +13.5 ps. Hold is 0.4 ps on the optimistic side, and about 4.5 ps of extraction difference remains on average (`runs/correlation.rst`).
 * run10 has 1,840 hold cells, against 1,334 in run8. Seven SRAMs now hang on the clock port's net with delay stages. A count over the netlists puts the new chains of hold cells after registers (52 to 331) and after gates near SRAM outputs (0 to 119), but the paths were not timed one by one and the cause is not settled (`runs/sram_lead.rst`). About half of the hold cells sit behind input ports, as the constraints' zero minimum input delay at the mean port-register arrival implies.
 * Sign-off's mutant check still lists four survivors (14, 90, 91 and 104), since it counts bench runs only. The proofs of `make formal` show that they change no output.
-* The reference model checks at every quiet point that a queued PREFETCH of a spilled, untracked tile was read in. The check came after release 1.1, whose runs used the bench without it. A skipped prefetch is seen only if its tile is still spilled and untracked at the next quiet point, and no run prefetches a partly spilled tile and then leaves it alone, so a fault that skips only those tiles passes the bench (`doc/testbench.rst`).
+* The reference model checks at every quiet point that a queued PREFETCH of a spilled, untracked tile was read in. The check came after release 1.1, whose runs used the bench without it. A skipped prefetch is seen only if its tile is still spilled and untracked at the next quiet point. The limits run now prefetches a partly spilled tile (records 0 to 4) and leaves it alone, so a scheduler that skips every head whose spill bits are not all set fails there. A fault that skips only other patterns of spilled records, or that asks room for the whole tile, still passes, since room is granted freely in that case (`doc/testbench.rst`).
 * `tdo` is undefined from `trst_n` until the first falling `tck` edge, because the kit has no falling-edge flop with an asynchronous reset.
 
 `signoff/pending` has no row. Nothing that sign-off judges fails, and every project check passes on run10.
