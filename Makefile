@@ -15,7 +15,7 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/tss.v
 LOAD         = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 
 .PHONY: sim ci ci_layout synth floorplan power_grid scan_swap place scan_stitch clock_tree global_route \
-        detail_route final macro_libs power_sources signoff equiv early signoff_quick \
+        detail_route final macro_libs power_sources signoff signoff_base equiv early signoff_quick \
         scan_checks_placed clean
 .DELETE_ON_ERROR:
 
@@ -116,11 +116,16 @@ OWN_CHECKS = check_layout_final check_layout_final_faults check_sram_lead check_
              check_sram_lead_cannot_run scan_shift scan_shift_fault reset_x reset_x_fault
 # SIGNOFF_FLAGS passes --record or --release to the sign-off run.
 SIGNOFF_FLAGS ?=
-signoff: final macro_libs power_sources
+signoff_base: final macro_libs power_sources
 	signoff run signoff/tss.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss; status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS); own=$$?; $(MAKE) reset_x RESET_NETLIST=$(FLOW_DIR)/9_final.v \
 	  SIM_CHECKS_DIR=build/sim_checks/final || own=1; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+
+# release 1.1, then the ECO on it, each signed off with its own checks
+signoff:
+	$(MAKE) signoff_base; base=$$?; $(MAKE) signoff_eco; eco=$$?; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
 # equivalence of the placed and stitched netlist with the RTL, in functional mode
 equiv: $(EQUIV_DIR)/passed
@@ -140,6 +145,9 @@ include scripts/layout_checks.mk
 
 # hand-off views from the final layout and its sign-off run, each with a check
 include scripts/handoff.mk
+
+# the functional ECO on the final layout, and its sign-off
+include eco/eco.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIGNOFF_DIR)/quick $(SIGNOFF_DIR)/early

@@ -100,8 +100,15 @@ print(f"nets whose wiring differs from the placed DEF: {len(changed)} of {len(na
 if set(changed) != set(names):
     fail(f"other nets changed or routed nets kept their wiring: {' '.join(sorted(set(changed) ^ set(names))[:20])}")
 if arguments.start:
+    # nets that the ECO added or removed count as changed
     start = open(arguments.start).readlines()
-    changed = differing(spliced, spliced_nets, start, statements(start, "NETS"))
+    start_nets = statements(start, "NETS")
+    common = spliced_nets.keys() & start_nets.keys()
+    changed = sorted(set(differing(spliced, {net: spliced_nets[net] for net in common},
+                                   start, {net: start_nets[net] for net in common}))
+                     | (spliced_nets.keys() ^ start_nets.keys()))
+    print(f"nets added: {len(spliced_nets.keys() - start_nets.keys())}, "
+          f"removed: {len(start_nets.keys() - spliced_nets.keys())}")
     print(f"nets whose wiring differs from {arguments.start}: {len(changed)}")
     for net in changed[:20]:
         print(f"  {net}")

@@ -3,6 +3,7 @@
 HANDOFF_FROM    ?= build/flow
 HANDOFF_SIGNOFF ?= build/signoff/tss
 HANDOFF_DIR     ?= build/handoff
+HANDOFF_CONFIG  ?= signoff/tss.toml
 
 # The final layout is named by its absolute path, so that no rule of the flow
 # rebuilds it here. The views must come from the layout that sign-off judged.
@@ -152,7 +153,7 @@ handoff_check_spef: $(HANDOFF_LOGIC) $(HANDOFF_SPEF)
 
 # SDC: the files that sign-off judged
 handoff_check_sdc: $(HANDOFF_SDC)
-	$(HANDOFF_CHECK) sdc $(HANDOFF_DIR)/sdc signoff/tss.toml $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF)/timing
+	$(HANDOFF_CHECK) sdc $(HANDOFF_DIR)/sdc $(HANDOFF_CONFIG) $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF)/timing
 
 # chains: what the scan shift simulation of the same netlist traced and shifted
 HANDOFF_SCAN_DIR = $(HANDOFF_WORK)/sim_checks/scan_shift
@@ -236,7 +237,7 @@ handoff_fault_spef: $(HANDOFF_LOGIC) $(HANDOFF_DIR)/spef/tss_SS.spef
 handoff_fault_sdc: $(HANDOFF_SDC)
 	@mkdir -p $(HANDOFF_FAULTS)
 	python3 scripts/handoff/plant_faults.py sdc $(HANDOFF_DIR)/sdc $(HANDOFF_FAULTS)/sdc
-	$(call handoff_fault,$(HANDOFF_CHECK) sdc $(HANDOFF_FAULTS)/sdc signoff/tss.toml $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF)/timing,$(HANDOFF_FAULTS)/sdc.log,^FAIL  func: tss_func.sdc)
+	$(call handoff_fault,$(HANDOFF_CHECK) sdc $(HANDOFF_FAULTS)/sdc $(HANDOFF_CONFIG) $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF)/timing,$(HANDOFF_FAULTS)/sdc.log,^FAIL  func: tss_func.sdc)
 
 handoff_fault_chains: handoff_check_chains
 	@mkdir -p $(HANDOFF_FAULTS)

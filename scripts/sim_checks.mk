@@ -6,6 +6,7 @@ SCAN_FAULT_CHAIN ?= 5
 RESET_NETLIST    ?=
 RESET_TB         ?= tb/scan/tss_reset_tb.sv
 RESET_FAULT      ?= tests/cases/reset_x_awvalid.patch
+RESET_FAULT_RTL  ?= rtl
 RESET_FAULT_PORT ?= m_axi_awvalid
 
 # cell and macro models
@@ -83,9 +84,9 @@ reset_x: $(if $(RESET_NETLIST),$(VT_CELL_MODELS))
 RESET_FAULT_DIR = $(SIM_CHECKS_DIR)/reset_x_fault
 reset_x_fault:
 	@rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)
-	@cp -r rtl $(RESET_FAULT_DIR)/rtl
+	@cp -r $(RESET_FAULT_RTL) $(RESET_FAULT_DIR)/rtl
 	patch -p1 -d $(RESET_FAULT_DIR) < $(RESET_FAULT)
-	@$(call simulate_bench,tss_reset_tb,$(addprefix $(RESET_FAULT_DIR)/,$(RTL_FILES)) $(MACRO_MODELS) $(RESET_TB),$(ICG_MODEL),,$(RESET_FAULT_DIR)/reset.log); \
+	@$(call simulate_bench,tss_reset_tb,$(addprefix $(RESET_FAULT_DIR)/rtl/,$(notdir $(RTL_FILES))) $(MACRO_MODELS) $(RESET_TB),$(ICG_MODEL),,$(RESET_FAULT_DIR)/reset.log); \
 	  status=$$?; verdict=$$(tail -1 $(RESET_FAULT_DIR)/reset.log); \
 	  grep -E "^unknown after|unknown samples" $(RESET_FAULT_DIR)/reset.log; \
 	  if [ $$status -ne 0 ] && [ "$$verdict" = "RESET FAIL" ] && grep -q "^unknown after reset: $(RESET_FAULT_PORT)," $(RESET_FAULT_DIR)/reset.log; then \
