@@ -22,7 +22,7 @@ LOAD         = flow/load.tcl flow/config.mk $(CONSTRAINTS)
 # The quick sign-off groups, mutants most of all, run beside the layout checks,
 # which run one after another in their own make.
 CI_LAYOUT = scan_stitch equiv early check_floorplan check_floorplan_faults check_layout_faults \
-            check_layout_cannot_run scan_checks_placed reset_x reset_x_fault formal
+            check_layout_cannot_run scan_checks_placed reset_x reset_x_fault formal signoff_eco_quick
 ci: macro_libs
 	$(MAKE) -k -j2 signoff_quick ci_layout
 

@@ -10,7 +10,7 @@ ECO_FLOW      = $(ECO_DIR)/flow
 ECO_START     = $(FLOW_DIR)/9_final.def
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-.PHONY: eco eco_src eco_synth signoff_eco eco_checks
+.PHONY: eco eco_src eco_synth signoff_eco signoff_eco_quick eco_checks
 
 eco: $(ECO_FLOW)/9_final.gds
 
@@ -99,6 +99,10 @@ signoff_eco: eco eco_src macro_libs
 	$(MAKE) -k eco_checks; own=$$?; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ]
 
+# in CI: the ECO configuration's lock and design checks, and the patched bench
+signoff_eco_quick: eco_src macro_libs
+	signoff run signoff/tss_$(ECO).toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/$(ECO)_quick
+
 ECO_LAYOUT_ARGS = FINAL_DEF=$(ECO_FLOW)/9_final.def LAYOUT_CHECK_DIR=$(ECO_CHECKS)
 ECO_LEAD_ARGS   = SRAM_LEAD_LAYOUT=$(ECO_FLOW)/9_final.odb SRAM_LEAD_SPEF=$(ECO_SIGNOFF)/parasitics/FF.spef \
                   SRAM_LEAD_DIR=$(ECO_CHECKS)/sram_lead
@@ -125,13 +129,14 @@ eco_chains: $(VT_CELL_MODELS)
 	  python3 scripts/trace_chains.py $$netlist $(CELL_MODELS) $(MACRO_MODELS) -o $$dir/$$name.txt \
 	    --chain-file $$dir/$${name}_traced.txt > $$dir/$$name.log 2>&1 || { cat $$dir/$$name.log; exit 1; }; \
 	  grep -v "^#" $$dir/$${name}_traced.txt > $$dir/$${name}_order.txt; \
-	  grep -q "^flop" $$dir/$${name}_order.txt || { echo "eco chains: no chains traced in $$netlist"; exit 1; }; \
+	  grep -q "^ *flop " $$dir/$${name}_order.txt || { echo "eco chains: no chains traced in $$netlist"; exit 1; }; \
 	done
 	@dir=$(ECO_CHECKS)/chains; \
 	awk 'NR == 2 { second = $$0; next } NR == 3 { print; print second; next } { print }' $$dir/eco_order.txt \
 	  > $$dir/swapped_order.txt; \
 	if cmp -s $$dir/base_order.txt $$dir/swapped_order.txt; then \
 	  echo "eco chains: FAIL, a copy with two flops swapped compares equal"; exit 1; fi; \
+	echo "eco chains: a copy with two flops swapped differs, as it must"; \
 	if cmp -s $$dir/base_order.txt $$dir/eco_order.txt; then \
 	  echo "eco chains: all $$(wc -l < $$dir/eco_order.txt) lines of the chain order equal release 1.1's"; \
 	else diff $$dir/base_order.txt $$dir/eco_order.txt | head; echo "eco chains: FAIL"; exit 1; fi

@@ -75,7 +75,7 @@ reset_x: $(if $(RESET_NETLIST),$(VT_CELL_MODELS))
 	@echo "reset x: $(if $(RESET_NETLIST),netlist $(RESET_NETLIST),RTL)"
 	@$(call simulate_bench,tss_reset_tb,$(RESET_SOURCES) $(MACRO_MODELS) $(RESET_TB),$(RESET_LIBRARIES),,$(RESET_DIR)/reset.log); \
 	  status=$$?; verdict=$$(tail -1 $(RESET_DIR)/reset.log); \
-	  grep -E "released|^unknown after|^cmd_ready|unknown samples|^TAP scan|^not checked" $(RESET_DIR)/reset.log; \
+	  grep -E "released|^unknown after|^cmd_ready|unknown samples|^TAP scan|^tdo|^not checked" $(RESET_DIR)/reset.log; \
 	  if [ $$status -ne 0 ] || [ "$$verdict" != "RESET PASS" ]; then \
 	    tail -20 $(RESET_DIR)/reset.log; echo "reset x: FAIL, log in $(RESET_DIR)/reset.log"; exit 1; fi; \
 	  echo "reset x: PASS"
