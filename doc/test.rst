@@ -553,8 +553,9 @@ each direction. In run10 at SS, ``tdo`` settles 0.3 ns after the falling
 edge and ``tms`` may arrive up to 19.6 ns after the rising edge, so a tester
 that changes ``tms`` and ``tdi`` at the falling edge and samples ``tdo`` at
 the rising edge, as the testbench does, has nearly half a period of margin.
-The clock inverter of ECO 1 adds a few tens of picoseconds to ``tdo``'s
-delay, which is small against that margin.
+The clock inverter of ECO 1 adds 13 ps to ``tdo``'s delay at SS (323 ps
+after the falling edge against 310 ps, in the ECO's timing before fill),
+which is small against that margin.
 
 .. list-table:: Instructions
    :header-rows: 1
