@@ -16,3 +16,20 @@ tss,setup_slack_ns,0.138101
 tss,synth_cells,35071
 tss,timed_endpoints,95293
 tss,wire_length_um,348972
+tss_eco1,bench_bist_cycles,2806
+tss_eco1,bench_fill_beats_per_cycle,1
+tss_eco1,bench_first_read_latency_cycles,7
+tss_eco1,bench_spill_beats_per_cycle,1
+tss_eco1,cell_area_um2,6376.46
+tss_eco1,core_area_um2,31249
+tss_eco1,die_area_um2,32805
+tss_eco1,excepted_endpoints,17586
+tss_eco1,exceptions,16
+tss_eco1,hold_slack_ns,0.01347
+tss_eco1,max_delays_ns,11.25
+tss_eco1,period_ns,1.25
+tss_eco1,power_mw,26.6056
+tss_eco1,setup_slack_ns,0.1381
+tss_eco1,synth_cells,35059
+tss_eco1,timed_endpoints,95296
+tss_eco1,wire_length_um,349047
