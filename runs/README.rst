@@ -104,6 +104,36 @@ stage reached.
      - 0
      - 0, 0
      - 16,264
+   * - eco1-trial
+     - 57a09d0 (see note)
+     - 48
+     - ECO 1 on run10, ``--only lock,design,logic,timing,layout``
+     - +138.1
+     - 0
+     - +13.5
+     - 
+     - 0
+     - 16,279
+   * - run12
+     - 95ae187
+     - 48
+     - ECO 1 on run10, SIGNOFF PASS with ``--record``
+     - +138.1
+     - 0
+     - +13.5
+     - 
+     - 0, 0
+     - 16,279
+   * - run13
+     - ad876e3
+     - 48
+     - ECO 1, release run
+     - RUN13
+     - RUN13
+     - RUN13
+     - 
+     - RUN13
+     - 16,279
 
 Cell counts
 -----------
@@ -164,6 +194,17 @@ figures, and ``routed_run10.png`` is its picture. run11 is the release run on
 run10's layout. The trial layouts of the fix (lead-1 to lead-4) were judged
 with ``--only slack,electrical`` and are recorded in ``sram_lead.rst``.
 
+eco1-trial, run12 and run13 judge ECO 1 (release 1.2), made by ``make eco``
+on run10's final DEF, which ``make final`` rebuilt unchanged. The ECO has no
+global route of its own, since only its six changed nets were routed. The
+ECO rows' area is the design area of the final DEF, and run10's final DEF
+reads the same 16,279 um2 by the same report. eco1-trial ran on the working
+tree of 57a09d0 with the ECO's sign-off configuration before its frozen
+exceptions and goals were written, and failed only the frozen check, which
+named the cells that are now excepted. run12 is ``make signoff_eco`` with
+``--record`` on a clean checkout of 95ae187, and run13 the release run on
+that layout, with run12's record committed. ``eco1.rst`` is their record.
+
 The records of the runs that decided something:
 
 * Trial placement (trial-32 and trial-48).
@@ -172,3 +213,4 @@ The records of the runs that decided something:
 * Closure on the frozen outline and the release runs (run6 to run9), in ``closure.rst``.
 * Flow timing against sign-off timing, in ``correlation.rst``.
 * SRAM clock lead at the earliest register, the trials and the release runs (run10 and run11), in ``sram_lead.rst``.
+* ECO 1, its trial, sign-off and release runs (eco1-trial, run12 and run13), in ``eco1.rst``.
