@@ -112,7 +112,7 @@ stage reached.
      - 0
      - +13.5
      - 
-     - 0
+     - 0, not run
      - 16,279
    * - run12
      - 95ae187
@@ -128,11 +128,11 @@ stage reached.
      - ad876e3
      - 48
      - ECO 1, release run
-     - RUN13
-     - RUN13
-     - RUN13
+     - +138.1
+     - 0
+     - +13.5
      - 
-     - RUN13
+     - 0, 0
      - 16,279
 
 Cell counts

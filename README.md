@@ -4,50 +4,62 @@ Asabra-TSS is the tile-memory spill and prefetch scheduler of a mobile GPU's sha
 
 <img src="runs/routed_small.png" alt="routed layout of tss" width="240">
 
-The picture is the routed and filled layout of run10 (`runs/routed_run10.png`, full size). That layout passed the whole sign-off run in every mode at SS, TT and FF (**SIGNOFF PASS**, run10, with `--record`) and the release run (**SIGNOFF PASS**, run11, with `--release`), and the project's own checks passed on it. It is release 1.1, and `signoff/pending` has no row.
+The picture is the routed and filled layout of release 1.2 (`runs/routed_run12.png`, full size), which is ECO 1 on release 1.1's layout. It passed the whole sign-off run in every mode at SS, TT and FF (**SIGNOFF PASS**, run12, with `--record`) and the release run (**SIGNOFF PASS**, run13, with `--release`), and the project's own checks passed on it. This layout is the hand-off, and `signoff/pending` has no row.
+
+## Release 1.2: ECO 1 on release 1.1
+
+Release 1.2 is commit ad876e3. It changes one register of release 1.1 as a functional ECO on its routed layout: the TAP's falling-edge `tdo` register is now cleared by `trst_n`, so `tdo` is 0 from the assertion of `trst_n`, as the interface requires, where release 1.1 held its last value until the next falling edge of `tck`. The record is `runs/eco1.rst`, and the specification's section ECOs explains how an ECO is made and judged here.
+
+* The RTL and bench changes are patches in `eco/eco1/`, applied by `make` to a copy, so `rtl/` and `tb/` are release 1.1's and `make final` still rebuilds its layout with its figures.
+* `make eco` resynthesizes the patched RTL, matches the changed register's fan-in cone against release 1.1's final DEF, and adds three cells (the `DFFASRHQNx1` flop, its clock inverter and a tie cell), removes one (the old `DFFLQNx1`), and routes only the six changed nets, with every other net held. Setup and hold at SS and FF are timed before fill.
+* `signoff/tss_eco1.toml` has the same locked limits, its own design description of the patched copies (`eco/eco1/design.json`), a frozen table from release 1.1's final DEF (ports, pins, pin order, outline, placement, clock tree and the layers V7 to M9) with the three changed cells excepted, and the ECO's goals: 3 cells added, 1 removed, none resized or moved, 6 nets rerouted.
+* run12 (`make signoff_eco SIGNOFF_FLAGS=--record` on a clean checkout of 95ae187, after `make final` rebuilt run10's final DEF byte for byte) gave **SIGNOFF PASS**, 29 checks, among them equivalence with the resynthesized RTL, the comparison with the patched RTL and the frozen check. run13 judged the same layout at ad876e3 with `signoff run signoff/tss_eco1.toml --release`: **SIGNOFF PASS**, 30 checks with the record compared (19 of 19 figures), in 32 minutes.
+* The reset simulation now requires `tdo` to be 0 from the assertion of `trst_n`, and the DR-32 case of the bist run samples `tdo` after `trst_n` with `tck` stopped. Both fail on release 1.1's routed netlist and pass on the ECO's. The traced order of every scan chain in the ECO's routed netlist equals release 1.1's.
+* `make eco_handoff` built the hand-off views from the ECO's layout and run12 at ad876e3. Their 101 checks passed, and each of the seven planted faults was caught. The widest input-hold gap of the Liberty models is 13.7 ps (`cmd_valid` at SS), against the 25 ps allowed.
 
 ## Release 1.1
 
-Release 1.1 is commit 52a0767. Its layout was rebuilt from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`, at commit db236c5, whose design, flow and bench files are those of 52a0767. That gave run10: **SIGNOFF PASS**, 28 checks, and every own check passed, the SRAM clock lead among them. run11 then judged the same layout with `signoff run signoff/tss.toml --release`: **SIGNOFF PASS**, 29 checks with the record compared, in 34 minutes. `make handoff` built every hand-off view from that layout, `make handoff_checks` passed on them (101 checks), and `make handoff_faults` caught each planted fault. The records are `runs/sram_lead.rst`, `runs/closure.rst` and `runs/README.rst`, and `runs/signoff.csv` holds run10's figures. Commits after db236c5 change documents, records and `signoff/pending`, not the design or its flow. The bench changes after it are the reference model's prefetch check (0f10600) and the limits run's prefetch of a partly spilled tile, both made after release 1.1.
+Release 1.1 is commit 52a0767, layout run10 (a clean checkout of db236c5 with `make signoff SIGNOFF_FLAGS=--record`: **SIGNOFF PASS**, 28 checks) and release run run11 (**SIGNOFF PASS**, 29 checks). Its records are `runs/sram_lead.rst`, `runs/closure.rst` and `runs/README.rst`. `runs/signoff.csv` holds run10's figures under `tss` and run12's under `tss_eco1`. After release 1.1 the main bench gained the reference model's prefetch check (0f10600) and, in the limits run, a prefetch of a partly spilled tile. Both pass on release 1.1's RTL, and release 1.1's configuration runs them too.
 
-Release 1.0 (commit d902d82, layout run8) missed the project's SRAM clock lead check by less than 0.05 ps at one macro. The clock-tree stage had chosen each SRAM's clock tap by the mean lead over its input registers, while the check takes the earliest register on the routed layout. The stage now aims 60 ps at the earliest register and measures every lead again once all macros hang on the tree (`runs/sram_lead.rst`). On run10 every SRAM leads by 59.3 to 85.3 ps.
+Release 1.0 (commit d902d82, layout run8) missed the project's SRAM clock lead check by less than 0.05 ps at one macro, which the clock-tree stage of release 1.1 mended (`runs/sram_lead.rst`).
 
-The RTL was frozen at commit 46e4815 (`runs/rtl_freeze.rst`). It changed after that for four findings of the review of the later changes, DR-29 to DR-32 in the design review table (`doc/design_review.rst`), each first shown by a failing bench or reset case. DR-28 changed the interface and the bench's tile buffer only.
+The RTL was frozen at commit 46e4815 (`runs/rtl_freeze.rst`). It changed after that for four findings of the review of the later changes, DR-29 to DR-32 in the design review table (`doc/design_review.rst`), each first shown by a failing bench or reset case. DR-28 changed the interface and the bench's tile buffer only. DR-33 to DR-37 come from the review of the ECO 1 plan.
 
 ## Targets and measured results
 
-Figures are run10's (a clean checkout of commit db236c5) unless another source is named. Timing is sign-off's, on extracted parasitics, at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10% on the SRAMs, 40 ps setup and 8 ps hold uncertainty. Paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.
+Figures are run12's, release 1.2 (ECO 1 on a clean rebuild of run10's layout, checkout of 95ae187), unless another source is named. The project's own checks ran on that layout with `make eco_checks`, and run10's figures for release 1.1 are in `runs/eco1.rst` beside them. Timing is sign-off's, on extracted parasitics, at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10% on the SRAMs, 40 ps setup and 8 ps hold uncertainty. Paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock in `func`, `capture`, `bist` | 800 MHz at SS, with 5% of the period (62 ps) to spare | setup slack +138.1 ps, worst of the three modes | run10 |
-| scan shift, TAP clock | 100 MHz, 50 MHz | setup slack +249.3 ps in `shift`; `tck` met | run10 |
-| hold at SS and FF | met in every mode, at least +10 ps at FF | +13.5 ps in every mode at FF | run10 |
-| port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 16 ps | run10 |
-| SRAM clocks ahead of their input registers | at least 45 ps at FF | 59.3 to 85.3 ps, at FF with sign-off's parasitics | `make check_sram_lead` on run10 |
-| spill throughput | at least 1.0 beat per cycle | 1.000 | run10, bench run workload |
-| fill throughput | at least 1.0 beat per cycle | 1.000 | run10, bench run workload |
-| command to first AXI read | at most 8 cycles | 7 | run10, bench run latency |
-| BIST run | under 20,000 core cycles | 2,806 (upper bound, counted at the TAP) | run10, bench run bist |
-| outline | 162.00 x 202.50 um, frozen; die area at most 32,805 um2 | 162.00 x 202.50 um, 32,805 um2 | run10 |
-| utilization | within one point of 53% on the routed layout | 52.9% | `make check_layout_final` on run10 |
-| keep-out, north-east 24 x 24 um | no cells, no M1 to M7 shapes | none found | `make check_layout_final` on run10 |
-| layers | signals on M1 to M7, M8 and M9 power | M2 to M7 used, none above | run10 |
-| scan chains | 16, lengths within 2% | 16 chains of 597 to 598 flops, every bit of every chain shifted through the routed netlist | `make scan_shift` on run10 |
-| no control output unknown after reset | four-state simulation | none, on the RTL and the routed netlist | `make reset_x` on run10 |
-| SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `make check_layout_final` on run10 |
-| static IR drop at peak load | 2.4% per rail | 0.80% (5.1 mV) | run10 |
-| DRC, LVS | clean | 0 violations on 72 of 357 windows, 0 router violations; LVS passes (traced metal, SRAMs as black boxes) | run10 |
-| coverage | 90% of lines and branches | 99.88% and 99.87% | run10 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the survivors are covered by a bench check and proofs (`make formal`) | run10 |
-| gate-level simulation | every run on both netlists | 12 runs pass on the synthesized and routed netlists, from three random starts and all ones | run10 |
-| size | the full-function design at 48 entries, at most 81,000 placed cells | 40,649 placed cells, 35,071 synthesized, 9,620 registers, 48 entries | run10 |
+| core clock in `func`, `capture`, `bist` | 800 MHz at SS, with 5% of the period (62 ps) to spare | setup slack +138.1 ps, worst of the three modes | run12 |
+| scan shift, TAP clock | 100 MHz, 50 MHz | setup slack +249.4 ps in `shift`; `tck` met | run12 |
+| hold at SS and FF | met in every mode, at least +10 ps at FF | +13.5 ps in every mode at FF | run12 |
+| port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 16 ps | run12 |
+| SRAM clocks ahead of their input registers | at least 45 ps at FF | 59.3 to 85.3 ps, at FF with sign-off's parasitics | `make eco_checks` on run12 |
+| spill throughput | at least 1.0 beat per cycle | 1.000 | run12, bench run workload |
+| fill throughput | at least 1.0 beat per cycle | 1.000 | run12, bench run workload |
+| command to first AXI read | at most 8 cycles | 7 | run12, bench run latency |
+| BIST run | under 20,000 core cycles | 2,806 (upper bound, counted at the TAP) | run12, bench run bist |
+| outline | 162.00 x 202.50 um, frozen; die area at most 32,805 um2 | 162.00 x 202.50 um, 32,805 um2 | run12 |
+| utilization | within one point of 53% on the routed layout | 52.9% | `make eco_checks` on run12 |
+| keep-out, north-east 24 x 24 um | no cells, no M1 to M7 shapes | none found | `make eco_checks` on run12 |
+| layers | signals on M1 to M7, M8 and M9 power | M2 to M7 used, none above | run12 |
+| scan chains | 16, lengths within 2% | 16 chains of 597 to 598 flops, every bit of every chain shifted through the routed netlist, in release 1.1's order | `make eco_checks` on run12 |
+| no control output unknown after reset | four-state simulation | none, on the patched RTL and the routed netlist, and `tdo` 0 from the assertion of `trst_n` | `make eco_checks` on run12 |
+| SLVT share | at most 25% of cells | 0% (RVT and LVT only) | `make eco_checks` on run12 |
+| static IR drop at peak load | 2.4% per rail | 0.80% (5.1 mV) | run12 |
+| DRC, LVS | clean | 0 violations on 72 of 357 windows, 0 router violations; LVS passes (traced metal, SRAMs as black boxes) | run12 |
+| coverage | 90% of lines and branches | 99.88% and 99.87% | run12 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the survivors are covered by a bench check and proofs (`make formal`) | run12 |
+| gate-level simulation | every run on both netlists | 12 runs of the patched bench pass on the resynthesized and routed netlists, from three random starts and all ones | run12 |
+| size | the full-function design at 48 entries, at most 81,000 placed cells | 40,651 placed cells, 35,059 in the resynthesized netlist, 9,620 registers, 48 entries | run12 |
+| ECO 1 edits | goals of its configuration: at most 3 cells added, 1 removed, 0 resized or moved, 6 nets rerouted | 3, 1, 0, 0 and 6 | run12 |
 
 The planned size was first estimated at 50,000 placed cells. The design at the top of the accepted entry range places about 40,500, which the specification now states as the planned size (Cells, outline and utilization), with a ceiling of twice that.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table with DR-01 to DR-32; the ordering models (`make model`, outside CI); the RTL with 48 hazard entries; a self-checking testbench of twelve runs, which also passes gate-level simulation of the synthesized and routed netlists; proofs that the mutants no bench run catches change no output; constraints for the four modes; the flow from synthesis to a GDS on the frozen outline; the project's own checks; the hand-off views with their checks; the scan and BIST description and the integration notes.
+Closed: the specification, interface and review table with DR-01 to DR-37; the ordering models (`make model`, outside CI); the RTL with 48 hazard entries; a self-checking testbench of twelve runs, which also passes gate-level simulation of the synthesized and routed netlists; proofs that the mutants no bench run catches change no output; constraints for the four modes; the flow from synthesis to a GDS on the frozen outline; ECO 1 as a scripted stage on release 1.1's routed layout, with its own sign-off configuration; the project's own checks; the hand-off views with their checks; the scan and BIST description and the integration notes.
 
 Open, or weak:
 
@@ -55,13 +67,15 @@ Open, or weak:
 * run10 has 1,840 hold cells, against 1,334 in run8. Seven SRAMs now hang on the clock port's net with delay stages. A count over the netlists puts the new chains of hold cells after registers (52 to 331) and after gates near SRAM outputs (0 to 119), but the paths were not timed one by one and the cause is not settled (`runs/sram_lead.rst`). About half of the hold cells sit behind input ports, as the constraints' zero minimum input delay at the mean port-register arrival implies.
 * Sign-off's mutant check still lists four survivors (14, 90, 91 and 104), since it counts bench runs only. The proofs of `make formal` show that they change no output.
 * The reference model checks at every quiet point that a queued PREFETCH of a spilled, untracked tile was read in. The check came after release 1.1, whose runs used the bench without it. A skipped prefetch is seen only if its tile is still spilled and untracked at the next quiet point. The limits run now prefetches a partly spilled tile (records 0 to 4) and leaves it alone, so a scheduler that skips every head whose spill bits are not all set fails there. A fault that skips only other patterns of spilled records, or that asks room for the whole tile, still passes, since room is granted freely in that case (`doc/testbench.rst`).
-* `tdo` is undefined from `trst_n` until the first falling `tck` edge, because the kit has no falling-edge flop with an asynchronous reset.
+* `make signoff` now signs off release 1.1 and then the ECO. It was not run end to end for release 1.2: its first half is run10 and run11, whose final DEF `make final` rebuilt byte for byte, and its second half is run12. run12's own checks first stopped on a fault of the chain comparison's recipe, which was mended, and `make eco_checks` then passed on the same layout at ad876e3 (`runs/eco1.rst`).
+* The ECO's net list is written without DEF escapes, so a later ECO whose changed nets have brackets in their names stops at the routing step with a missing net until the names are escaped. The routing step's wiring check passes nets that are held as special wiring, so held nets without wiring are covered only by the step's own count of shapes and by a fresh session's check of the spliced DEF.
+* The unpatched reset simulation starts `tck` low, which the simulator takes as a falling edge at time 0, so its check of `tdo` after the first falling edge cannot see a `tdo` register without reset in the RTL. ECO 1's reset bench holds `tck` high from power-up for that reason.
 
-`signoff/pending` has no row. Nothing that sign-off judges fails, and every project check passes on run10.
+`signoff/pending` has no row. Nothing that sign-off judges fails, and every project check passes on run12, as it did on run10 for release 1.1.
 
 ## Hand-off views and documents
 
-`make handoff` builds the views that chip integration and the test team take, from the final layout in `build/flow/` and its sign-off run in `build/signoff/tss/`, into `build/handoff/`: the merged GDS, a LEF abstract, Liberty timing models of `func` and `shift` at SS, TT and FF, the netlist with and without physical-only cells, sign-off's SPEF of each corner, the constraints of the four modes as written and as sign-off resolved them, and the scan chain file. `make handoff_checks` checks each view against the layout or sign-off, and `make handoff_faults` shows each check failing on a planted fault. `scripts/handoff/README.rst` describes the views and their conditions of use.
+`make handoff` builds the views that chip integration and the test team take, from the final layout in `build/flow/` and its sign-off run in `build/signoff/tss/`, into `build/handoff/`: the merged GDS, a LEF abstract, Liberty timing models of `func` and `shift` at SS, TT and FF, the netlist with and without physical-only cells, sign-off's SPEF of each corner, the constraints of the four modes as written and as sign-off resolved them, and the scan chain file. `make handoff_checks` checks each view against the layout or sign-off, and `make handoff_faults` shows each check failing on a planted fault. `scripts/handoff/README.rst` describes the views and their conditions of use. For release 1.2, `make eco_handoff` does all three on the ECO's layout in `build/eco1/flow/` and its sign-off run in `build/signoff/tss_eco1/`, into `build/eco1/handoff/`. Those views are the hand-off.
 
 The SoC test team's description of the chains, the TAP and the BIST sequence is `doc/test.rst`. The integration notes (placement, pins, clocks, resets, port budgets, supply and IR drop) are `doc/integration.rst`.
 
@@ -69,8 +83,8 @@ The SoC test team's description of the chains, the TAP and the BIST sequence is 
 
 `make ci` runs what continuous integration runs (`.ci/run` calls it). On a clean checkout of e71068f, with nothing else running, it took 17.8 minutes, most of it the mutant check (1,063 s). The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest: synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, and the mutant proofs (`make formal`).
 
-`make signoff` rebuilds everything to GDS (`make final`), runs the whole sign-off (`SIGNOFF_FLAGS` passes `--record` or `--release`), and then the project's own checks on the final layout: utilization, keep-out, pin sides, layers, SLVT share and chains (`check_layout_final`, with its faults), the SRAM clock lead (`check_sram_lead`, with its faults and inputs it cannot run on), the scan shift simulation of the routed netlist (`scan_shift`) and the four-state reset simulation of the RTL and the routed netlist (`reset_x`). The stages can also be run one at a time (`make synth`, `floorplan`, `power_grid`, `scan_swap`, `place`, `scan_stitch`, `clock_tree`, `global_route`, `detail_route`, `final`). Each saves its database and DEF in `build/flow/` and starts from the one before. `make sim` runs every bench run in the simulator.
+`make signoff` rebuilds everything to GDS (`make final`), runs the whole sign-off of release 1.1 (`signoff_base`), and then makes and signs off ECO 1 (`signoff_eco`). `SIGNOFF_FLAGS` passes `--record` or `--release` to the sign-off runs. After each sign-off run come the project's own checks on that layout: utilization, keep-out, pin sides, layers, SLVT share and chains (`check_layout_final`, with its faults), the SRAM clock lead (`check_sram_lead`, with its faults and inputs it cannot run on), the scan shift simulation of the routed netlist (`scan_shift`) and the four-state reset simulation of the RTL and the routed netlist (`reset_x`). For the ECO, `make eco_checks` runs them on its layout with the patched reset bench and RTL, and compares the order of every scan chain with release 1.1's (`eco_chains`). The stages can also be run one at a time (`make synth`, `floorplan`, `power_grid`, `scan_swap`, `place`, `scan_stitch`, `clock_tree`, `global_route`, `detail_route`, `final`). Each saves its database and DEF in `build/flow/` and starts from the one before. `make eco` runs the ECO alone on an existing build, saving each step in `build/eco1/flow/`. `make sim` runs every bench run in the simulator.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off; it is configured in `signoff/tss.toml` with the locked limits in `signoff/tss.limits.toml`. Only its SIGNOFF PASS is a sign-off. Synthesis, layout, simulation and equivalence run on the tools described, with their versions, in the notes under `tools/`. OpenROAD, KLayout, Verilator, SymbiYosys, Rumur and the ASAP7 platform of the installed flow do the rest.
+The project needs the installed `signoff` command, which is its sign-off; it is configured in `signoff/tss.toml` for release 1.1 and `signoff/tss_eco1.toml` for ECO 1, both with the locked limits in `signoff/tss.limits.toml`. Only its SIGNOFF PASS is a sign-off. Synthesis, layout, simulation and equivalence run on the tools described, with their versions, in the notes under `tools/`. OpenROAD, KLayout, Verilator, SymbiYosys, Rumur and the ASAP7 platform of the installed flow do the rest.
