@@ -735,9 +735,14 @@ and the queue model counts skipped entries as still queued, so after a long
 run of skipped hints most packets near a full queue stay undecided.
 
 ``trst_n`` is always released with TMS high, as the interface requires, so
-a release with TMS low is not driven. ``tdo`` is not checked between
-``trst_n`` and the first falling edge of ``tck``, where it has no defined
-value.
+a release with TMS low is not driven. This bench, which release 1.1 was
+signed off with, does not check ``tdo`` between ``trst_n`` and the first
+falling edge of ``tck``. ECO 1's bench patch (``eco/eco1/bench.patch``) adds
+that check to the DR-32 case of the bist run: ``tdo`` must read 0 while
+``trst_n`` is low and after its release with ``tck`` still stopped. On
+release 1.1 it fails with ``trst_n with tck stopped in Shift-DR: tdo 1
+while trst_n is low, expected 0``, and it passes on the ECO's RTL and on
+its synthesized and routed netlists (run12).
 
 Mutants
 -------
