@@ -81,7 +81,7 @@ The SoC test team's description of the chains, the TAP and the BIST sequence is 
 
 ## Running the checks
 
-`make ci` runs what continuous integration runs (`.ci/run` calls it). On a clean checkout of e71068f, with nothing else running, it took 17.8 minutes, most of it the mutant check (1,063 s). The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest: synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, and the mutant proofs (`make formal`).
+`make ci` runs what continuous integration runs (`.ci/run` calls it). On a clean checkout of 022cddc, with an empty HOME and nothing else running, it took 15.6 minutes (937 s), most of it the mutant check (933 s). The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest: synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, the mutant proofs (`make formal`), and the lock, design and bench groups of ECO 1's configuration on the patched copies (`signoff_eco_quick`).
 
 `make signoff` rebuilds everything to GDS (`make final`), runs the whole sign-off of release 1.1 (`signoff_base`), and then makes and signs off ECO 1 (`signoff_eco`). `SIGNOFF_FLAGS` passes `--record` or `--release` to the sign-off runs. After each sign-off run come the project's own checks on that layout: utilization, keep-out, pin sides, layers, SLVT share and chains (`check_layout_final`, with its faults), the SRAM clock lead (`check_sram_lead`, with its faults and inputs it cannot run on), the scan shift simulation of the routed netlist (`scan_shift`) and the four-state reset simulation of the RTL and the routed netlist (`reset_x`). For the ECO, `make eco_checks` runs them on its layout with the patched reset bench and RTL, and compares the order of every scan chain with release 1.1's (`eco_chains`). The stages can also be run one at a time (`make synth`, `floorplan`, `power_grid`, `scan_swap`, `place`, `scan_stitch`, `clock_tree`, `global_route`, `detail_route`, `final`). Each saves its database and DEF in `build/flow/` and starts from the one before. `make eco` runs the ECO alone on an existing build, saving each step in `build/eco1/flow/`. `make sim` runs every bench run in the simulator.
 
