@@ -1,18 +1,26 @@
 # Asabra-TSS build: synthesis, layout through global placement, and checks
 
 include flow/config.mk
+
+# A speed grade's own settings, with GRADE=NAME: grade/NAME.mk
+GRADE ?=
+ifneq ($(GRADE),)
+include grade/$(GRADE).mk
+endif
 include tools/tools.mk
 
 export FLOW_HOME
-RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CONSTRAINTS  = $(wildcard constraints/*)
-SYNTH_DIR    = build/synth
-FLOW_DIR     = build/flow
+SYNTH_DIR   ?= build/synth
+FLOW_DIR    ?= build/flow
 SIGNOFF_DIR  = build/signoff
-EQUIV_DIR    = build/equiv
+EQUIV_DIR   ?= build/equiv
 export RESULTS_DIR   = $(FLOW_DIR)
 export SYNTH_NETLIST = $(SYNTH_DIR)/tss.v
-LOAD         = flow/load.tcl flow/config.mk $(CONSTRAINTS)
+GRADE_SETTINGS = $(if $(GRADE),grade/$(GRADE).mk)
+LOAD         = flow/load.tcl flow/config.mk $(GRADE_SETTINGS) $(CONSTRAINTS)
 
 .PHONY: sim ci ci_layout synth floorplan power_grid scan_swap place scan_stitch clock_tree global_route \
         detail_route final macro_libs power_sources signoff signoff_base equiv early signoff_quick \
@@ -30,10 +38,12 @@ ci_layout: macro_libs
 	$(MAKE) -k -j1 $(CI_LAYOUT)
 
 # every bench run in the simulator, from the runs listed in design.json
-SIM_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-SIM_RUNS  = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_FILES    = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+SIM_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["inc"]))')
+SIM_RUNS     = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+SIM_DIR ?= build/sim
 sim:
-	$(call simulate,build/sim)
+	$(call simulate,$(SIM_DIR))
 
 # ordering models, outside CI
 include model/model.mk
@@ -48,7 +58,7 @@ scan_checks_placed: $(FLOW_DIR)/5_scan_stitch.odb
 
 # synthesis
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/config.mk
+$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/config.mk $(GRADE_SETTINGS)
 	$(call synthesize,$(SYNTH_DIR))
 
 # layout stages, each restarting from the database of the one before
@@ -122,10 +132,35 @@ signoff_base: final macro_libs power_sources
 	  SIM_CHECKS_DIR=build/sim_checks/final || own=1; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ]
 
-# release 1.1, then the ECO on it, each signed off with its own checks
+# Release 1.1, then the ECO on it (release 1.2), then the 900 MHz grade, each
+# signed off with its own checks. An open item exits 0, so each configuration
+# must also report PASS.
 signoff:
-	$(MAKE) signoff_base; base=$$?; $(MAKE) signoff_eco; eco=$$?; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
+	$(MAKE) signoff_base; base=$$?; $(MAKE) signoff_eco; eco=$$?; $(MAKE) signoff_grade; grade=$$?; \
+	$(call signoff_passed,$(SIGNOFF_DIR)/tss) || base=1; \
+	$(call signoff_passed,$(SIGNOFF_DIR)/tss_$(ECO)) || eco=1; \
+	$(call signoff_passed,$(SIGNOFF_DIR)/tss_900) || grade=1; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$grade -eq 0 ]
+
+# the verdict of a sign-off run from its report: $(call signoff_passed,OUT_DIR)
+signoff_passed = scripts/signoff_passed.sh $(1)
+
+# The verdict check must refuse a report whose verdict is OPEN.
+.PHONY: signoff_passed_fault
+signoff_passed_fault:
+	@mkdir -p build/signoff_passed_fault
+	@printf '{"verdict": "OPEN"}\n' > build/signoff_passed_fault/report.json
+	@if $(call signoff_passed,build/signoff_passed_fault); then \
+	  echo "signoff passed fault: FAIL, an OPEN verdict was taken as a pass"; exit 1; fi
+	@echo "signoff passed fault: an OPEN verdict fails, as it must"
+
+# equivalence of the synthesized netlist with the RTL
+PROVE_NETLIST ?= $(SYNTH_NETLIST)
+PROVE_STAGES  ?= $(SYNTH_DIR)/stages
+PROVE_DIR     ?= $(SYNTH_DIR)/equiv
+.PHONY: prove_synth
+prove_synth:
+	$(call prove,$(PROVE_NETLIST),$(PROVE_STAGES),$(PROVE_DIR))
 
 # equivalence of the placed and stitched netlist with the RTL, in functional mode
 equiv: $(EQUIV_DIR)/passed
@@ -148,6 +183,53 @@ include scripts/handoff.mk
 
 # the functional ECO on the final layout, and its sign-off
 include eco/eco.mk
+
+# The 900 MHz grade, laid out anew in its own build folder with its own
+# settings (grade/tss_900.mk), by the same stage scripts, from the patched
+# copies of release 1.2's RTL with the grade's define
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=tss_900
+GRADE_OUT  = $(SIGNOFF_DIR)/tss_900
+.PHONY: grade grade_synth grade_sim grade_equiv grade_equiv_fault grade_checks signoff_grade signoff_grade_quick
+
+grade: eco_src macro_libs
+	$(GRADE_MAKE) final
+
+grade_synth: eco_src
+	$(GRADE_MAKE) synth
+
+grade_sim: eco_src
+	$(GRADE_MAKE) sim
+
+# The grade's netlist is proved against the RTL with the define, and release
+# 1.2's netlist, synthesized without it, must fail the same proof.
+grade_equiv: grade_synth
+	$(GRADE_MAKE) prove_synth
+
+grade_equiv_fault: grade_synth eco_synth
+	@if $(GRADE_MAKE) prove_synth PROVE_NETLIST=$(ECO_SYNTH) PROVE_STAGES=$(ECO_DIR)/synth/stages \
+	    PROVE_DIR=build/tss_900/equiv_fault > build/tss_900/equiv_fault.log 2>&1; then \
+	  echo "grade equivalence fault: FAIL, release 1.2's netlist passed the grade's proof"; exit 1; fi
+	@tail -3 build/tss_900/equiv_fault.log
+	@echo "grade equivalence fault: release 1.2's netlist fails the grade's proof, as it must"
+
+# the grade's whole sign-off, then the project's own checks on its layout
+signoff_grade: eco grade
+	$(GRADE_MAKE) power_sources
+	signoff run signoff/tss_900.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_OUT); status=$$?; \
+	$(call signoff_passed,$(GRADE_OUT)) || status=1; \
+	$(MAKE) -k grade_checks; own=$$?; \
+	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+
+grade_checks: eco_src macro_libs
+	@failed=0; \
+	$(GRADE_MAKE) -k $(OWN_CHECKS) || failed=1; \
+	$(GRADE_MAKE) reset_x RESET_NETLIST=build/tss_900/flow/9_final.v \
+	  SIM_CHECKS_DIR=build/tss_900/sim_checks/final || failed=1; \
+	exit $$failed
+
+# in CI: the grade configuration's lock and design checks, and its bench
+signoff_grade_quick: eco_src macro_libs
+	signoff run signoff/tss_900.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_900_quick
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIGNOFF_DIR)/quick $(SIGNOFF_DIR)/early

@@ -1,5 +1,6 @@
-# BIST mode: March C- on the ten macros at 800 MHz, started from the TAP
-set clk_period 1250
+# BIST mode: March C- on the ten macros at the core period, started from the TAP
+source [file join [file dirname [info script]] tss_period.tcl]
+set clk_period $core_period
 source [file join [file dirname [info script]] tss_common.tcl]
 
 # mode pins

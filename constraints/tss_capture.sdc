@@ -1,5 +1,6 @@
-# Scan capture: launch-on-capture at 800 MHz
-set clk_period 1250
+# Scan capture: launch-on-capture at the core period
+source [file join [file dirname [info script]] tss_period.tcl]
+set clk_period $core_period
 source [file join [file dirname [info script]] tss_common.tcl]
 
 # mode pins

@@ -1,5 +1,6 @@
-# Clocks, ports and crossings shared by the four modes of tss. A mode file sets
-# clk_period (ps) and then sources this file. Times in ps, loads in fF.
+# Clocks, ports and crossings shared by the four modes of tss. A mode file sources
+# tss_period.tcl, which sets core_period, sets clk_period (ps), the core period or
+# the shift period, and then sources this file. Times in ps, loads in fF.
 
 source /opt/signoff/sdc.tcl
 
@@ -71,7 +72,7 @@ set_output_delay {*}$tap -min 0 [get_ports tdo]
 # rst_n asserts asynchronously and is released through the reset synchronizer, so
 # it has no clocked budget. The bound keeps its tree within one core period, which
 # test modes need because there the pin drives the register resets directly.
-set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 # Its hold check would compare an unclocked pin with the core clock and means nothing.
 set_false_path -hold -from [get_ports rst_n]
 # trst_n resets the TAP's rising-edge registers asynchronously, and since ECO 1 the
@@ -88,11 +89,11 @@ set_false_path -hold -from [get_ports trst_n]
 # running and aborted levels enter tck the same way. The ten pass bits are held
 # while the synchronized done rises, so they form a qualified bus. One core period
 # bounds the spread of the bits, well inside the two tck cycles of the synchronizer.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks tck]
 # The clocks are asynchronous, so the hold check across this crossing has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # The start level is synchronized into clk. The bound is one core period for the
 # same reason as above.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks clk]
 # Asynchronous clocks again, so no hold check across the crossing.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

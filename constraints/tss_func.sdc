@@ -1,5 +1,6 @@
-# Functional mode: the scheduler at 800 MHz, the TAP at 50 MHz
-set clk_period 1250
+# Functional mode: the scheduler at the core period (800 MHz by default), the TAP at 50 MHz
+source [file join [file dirname [info script]] tss_period.tcl]
+set clk_period $core_period
 source [file join [file dirname [info script]] tss_common.tcl]
 
 # mode pins

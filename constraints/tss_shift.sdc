@@ -1,4 +1,5 @@
 # Scan shift at 100 MHz on the core clock pin
+source [file join [file dirname [info script]] tss_period.tcl]
 set clk_period 10000
 source [file join [file dirname [info script]] tss_common.tcl]
 

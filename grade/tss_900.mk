@@ -1,0 +1,26 @@
+# The 900 MHz grade (tss_900): what differs from the 800 MHz part's settings.
+# The Makefile reads this file after flow/config.mk when GRADE=tss_900.
+
+GRADE_DIR   = build/tss_900
+
+# RTL and bench: release 1.2's, the copies that make eco_src writes, with the
+# grade's define
+DESIGN_JSON = grade/tss_900.json
+RTL_DEFINES = TSS_900
+
+# core clock, read by every mode's constraints at every stage, and the bench's
+export CORE_PERIOD_PS = 1111
+SIM_PERIOD_NS = 1.111
+
+# build folders
+SYNTH_DIR   = $(GRADE_DIR)/synth
+FLOW_DIR    = $(GRADE_DIR)/flow
+EQUIV_DIR   = $(GRADE_DIR)/equiv
+SIM_DIR     = $(GRADE_DIR)/sim
+
+# the project's own checks on the grade's layout
+SRAM_LEAD_SPEF  = build/signoff/tss_900/parasitics/FF.spef
+SCAN_NETLIST    = $(FLOW_DIR)/9_final.v
+SIM_CHECKS_DIR  = $(GRADE_DIR)/sim_checks
+RESET_TB        = build/eco1/src/tb/scan/tss_reset_tb.sv
+RESET_FAULT_RTL = build/eco1/src/rtl
