@@ -23,7 +23,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
+# a speed grade's define, where one is given
+set defines {}
+foreach name $::env(SYNTH_DEFINES) {
+  lappend defines -define $name
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$defines {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # rst_n budget

@@ -3,6 +3,11 @@
 
 THREADS ?= 8
 
+# A speed grade's settings may add RTL defines and change the core period that
+# the bench runs at.
+RTL_DEFINES   ?=
+SIM_PERIOD_NS ?= 1.25
+
 # synthesis: $(call synthesize,OUT_DIR[,RTL_FILES]), of the design's RTL unless
 # other files are given
 define synthesize
@@ -11,7 +16,7 @@ define synthesize
 	@SYNTH_OUT=$(1) SYNTH_TOP=$(DESIGN_NAME) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIB_FILES)" \
 	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_LEFS="$(SC_LEFS) $(MACRO_LEFS)" \
-	SYNTH_FILES="$(if $(2),$(2),$(RTL_FILES))" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_FILES="$(if $(2),$(2),$(RTL_FILES))" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(FLOW_SDC) \
 	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -30 $(1)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-6]|^cells|^area|^worst slack" $(1)/synth.log
@@ -34,7 +39,8 @@ define prove
 	@cp $(1) $(3)/in/net.v
 	@cp -r $(2) $(3)/in/stages
 	@gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES) $(MACRO_LIB_FILES)) \
-	  --remove-port scan_out --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(RTL_FILES) > $(3)/ref.log 2>&1 \
+	  $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out --findings $(3)/in/findings.txt \
+	  -o $(3)/in/ref.v $(RTL_FILES) > $(3)/ref.log 2>&1 \
 	  || { tail -20 $(3)/ref.log; exit 1; }
 	@tools/equiv_job.sh "$(LIB_FILES) $(MACRO_LIB_FILES)" > $(3)/job.yaml
 	@cd $$(realpath $(3)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
@@ -52,9 +58,9 @@ define simulate
 	@mkdir -p $(1)
 	@failed=0; for run in $(SIM_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); log=$(1)/$$(echo $$run | tr -d '+' | tr '=,' '__').log; \
-	  poppy sim --timescale 1ns/1ps -I tb $(SIM_FILES) \
+	  poppy sim --timescale 1ns/1ps $(addprefix -D ,$(RTL_DEFINES)) $(addprefix -I ,$(SIM_INCLUDES)) $(SIM_FILES) \
 	    $(addprefix -v $(PLATFORM_DIR)/verilog/stdcell/,$(RTL_CELL_MODELS)) \
-	    --top tss_tb $$args +period_ns=1.25 > $$log 2>&1; \
+	    --top tss_tb $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  printf '%-26s %s\n' "$$args" "$$(tail -1 $$log)"; \
 	  tail -1 $$log | grep -qx "BENCH PASS" || failed=1; \
 	done; exit $$failed
@@ -66,5 +72,5 @@ endef
 # netlist runs from X without its specify blocks. The exit status is the
 # simulator's, and a recipe reads the verdict from the log's last line.
 SIM_THREADS ?= 4
-simulate_bench = poppy sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) -I tb/scan \
+simulate_bench = poppy sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) $(addprefix -D ,$(RTL_DEFINES)) -I tb/scan \
   $(2) $(addprefix -v ,$(3)) --top $(1) $(4) > $(5) 2>&1
