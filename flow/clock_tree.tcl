@@ -333,7 +333,7 @@ puts "scan order: $links links in 16 chains of [tcl::mathfunc::min {*}$lengths] 
 # Each later macro's tap loads the tree above the earlier ones, and the chain
 # order moves the leaves' loads, which took one lead 14 ps under its aim. A
 # macro that now leads by less than the target loses its delay stages, the
-# one next to its buffer first, until it leads enough or has none left.
+# one next to the tree first, until it leads enough or has none left.
 estimate_parasitics -placement
 dict for {name tap} $macro_stages {
   lassign $tap buffer stages net
@@ -342,10 +342,13 @@ dict for {name tap} $macro_stages {
   while {$lead < $lead_target && [llength $stages] > 0} {
     set stage [$block findInst [lindex $stages end]]
     set stages [lrange $stages 0 end-1]
-    set feed [expr {[llength $stages] ? [[[$block findInst [lindex $stages end]] findITerm Y] getNet] : $net}]
+    set load [expr {[llength $stages] ? [$block findInst [lindex $stages end]] : $buffer}]
     set stage_net [[$stage findITerm Y] getNet]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
+    $stage setDoNotTouch 0
+    $load setDoNotTouch 0
+    [$load findITerm A] disconnect
+    [$load findITerm A] connect $net
+    $load setDoNotTouch 1
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $stage_net
     estimate_parasitics -placement
