@@ -154,6 +154,24 @@ signoff_passed_fault:
 	  echo "signoff passed fault: FAIL, an OPEN verdict was taken as a pass"; exit 1; fi
 	@echo "signoff passed fault: an OPEN verdict fails, as it must"
 
+# Setup endpoints of the functional mode at SS under a slack cut (ps), grouped
+# by the registers or ports at their ends, on a routed layout and its SPEF
+PATHS_LAYOUT ?= $(FLOW_DIR)/9_final.odb
+PATHS_SPEF   ?= $(SIGNOFF_DIR)/tss/parasitics/SS.spef
+PATHS_CUT    ?= 56
+PATHS_DIR    ?= $(FLOW_DIR)/paths
+.PHONY: path_families
+path_families: export PATHS_ODB = $(PATHS_LAYOUT)
+path_families: export PATHS_SPEF := $(PATHS_SPEF)
+path_families: export PATHS_CUT := $(PATHS_CUT)
+path_families: export PATHS_OUT = $(PATHS_DIR)/endpoints.txt
+path_families:
+	@mkdir -p $(PATHS_DIR)
+	$(call layout_stage,flow/path_families.tcl,$(PATHS_DIR)/path_families.log)
+	@grep "^path families" $(PATHS_DIR)/path_families.log
+	python3 scripts/path_families.py $(PATHS_DIR)/endpoints.txt > $(PATHS_DIR)/families.txt
+	@cat $(PATHS_DIR)/families.txt
+
 # equivalence of the synthesized netlist with the RTL
 PROVE_NETLIST ?= $(SYNTH_NETLIST)
 PROVE_STAGES  ?= $(SYNTH_DIR)/stages
@@ -189,7 +207,7 @@ include eco/eco.mk
 # copies of release 1.2's RTL with the grade's define
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=tss_900
 GRADE_OUT  = $(SIGNOFF_DIR)/tss_900
-.PHONY: grade grade_synth grade_sim grade_equiv grade_equiv_fault grade_checks signoff_grade signoff_grade_quick
+.PHONY: grade grade_synth grade_sim grade_formal grade_equiv grade_equiv_fault grade_checks signoff_grade signoff_grade_quick
 
 grade: eco_src macro_libs
 	$(GRADE_MAKE) final
@@ -199,6 +217,9 @@ grade_synth: eco_src
 
 grade_sim: eco_src
 	$(GRADE_MAKE) sim
+
+grade_formal: eco_src
+	$(GRADE_MAKE) formal
 
 # The grade's netlist is proved against the RTL with the define, and release
 # 1.2's netlist, synthesized without it, must fail the same proof.
@@ -222,7 +243,7 @@ signoff_grade: eco grade
 
 grade_checks: eco_src macro_libs
 	@failed=0; \
-	$(GRADE_MAKE) -k $(OWN_CHECKS) || failed=1; \
+	$(GRADE_MAKE) -k $(OWN_CHECKS) formal || failed=1; \
 	$(GRADE_MAKE) reset_x RESET_NETLIST=build/tss_900/flow/9_final.v \
 	  SIM_CHECKS_DIR=build/tss_900/sim_checks/final || failed=1; \
 	exit $$failed

@@ -1,11 +1,14 @@
 # Proofs for the mutants that no bench run can show, in SymbiYosys.
 # A proof that fails, times out or ends undecided fails the target.
 
-FORMAL_DIR    = build/formal
+# A speed grade proves its own RTL copies, with its defines, in its own folder.
+FORMAL_DIR    ?= build/formal
+FORMAL_SRC    ?= rtl
 FORMAL_GEN    = $(FORMAL_DIR)/gen
 FORMAL_PROOFS = clock_gates bist_settle hazard_bypass_scheduler hazard_bypass_table \
                 fill_address_scheduler fill_address_axi
-FORMAL_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FORMAL_RTL    = $(RTL_FILES)
+FORMAL_SLANG  = read_slang $(addprefix -D ,$(RTL_DEFINES))
 FORMAL_CUT    = $(addprefix --blackboxed-module ,tss_tap tss_cmd_decoder tss_hazard_table tss_prefetch_queue \
                   tss_addr_gen tss_spill_packer tss_fill_packer tss_axi_master)
 
@@ -13,28 +16,34 @@ FORMAL_CUT    = $(addprefix --blackboxed-module ,tss_tap tss_cmd_decoder tss_haz
 formal: $(foreach proof,$(FORMAL_PROOFS),$(FORMAL_DIR)/$(proof).pass)
 	@cat $^
 
-$(FORMAL_DIR)/%.pass: formal/%.sby $(FORMAL_GEN)/%_proof.sv $(wildcard formal/*.v formal/*.sv formal/*.svh)
+# Each proof's script, with the RTL copies, folder and defines of this build
+.PRECIOUS: $(FORMAL_DIR)/sby/%.sby
+$(FORMAL_DIR)/sby/%.sby: formal/%.sby formal/formal.mk
+	@mkdir -p $(dir $@)
+	sed -e 's|^rtl/|$(FORMAL_SRC)/|' -e 's|^build/formal/|$(FORMAL_DIR)/|' -e 's|^read_slang |$(FORMAL_SLANG) |' $< > $@
+
+$(FORMAL_DIR)/%.pass: $(FORMAL_DIR)/sby/%.sby $(FORMAL_GEN)/%_proof.sv $(wildcard formal/*.v formal/*.sv formal/*.svh)
 	@rm -f $@
 	@echo "proof $*, log in $(FORMAL_DIR)/$*.log"
-	@sby -f -d $(FORMAL_DIR)/$* formal/$*.sby > $(FORMAL_DIR)/$*.log 2>&1 \
+	@sby -f -d $(FORMAL_DIR)/$* $< > $(FORMAL_DIR)/$*.log 2>&1 \
 	  || { grep -E "failed assertion|DONE" $(FORMAL_DIR)/$*.log; exit 1; }
 	@grep -q "^PASS" $(FORMAL_DIR)/$*/status
 	@printf '%-24s %s in %s s\n' $* "$$(cut -d' ' -f1 $(FORMAL_DIR)/$*/status)" \
 	  "$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\))/\1/p' $(FORMAL_DIR)/$*.log)" > $@
 
 # mutants, each a copy of one RTL file with one change
-$(FORMAL_GEN)/tss_mbist_m90.sv: rtl/tss_mbist.sv formal/mutate.py
+$(FORMAL_GEN)/tss_mbist_m90.sv: $(FORMAL_SRC)/tss_mbist.sv formal/mutate.py
 	@mkdir -p $(FORMAL_GEN)
 	python3 formal/mutate.py $< $@ --module tss_mbist=tss_mbist_m90 \
 	  --replace "settled_q <= 2'b00;" "settled_q <= 2'b01;"
 
-$(FORMAL_GEN)/tss_hazard_table_m91.sv: rtl/tss_hazard_table.sv formal/mutate.py
+$(FORMAL_GEN)/tss_hazard_table_m91.sv: $(FORMAL_SRC)/tss_hazard_table.sv formal/mutate.py
 	@mkdir -p $(FORMAL_GEN)
 	python3 formal/mutate.py $< $@ --module tss_hazard_table=tss_hazard_table_m91 \
 	  --replace "wr_sel[k] ? wr_match : stored_match[k]" "wr_sel[k] ? 1'b0 : stored_match[k]"
 
 # The reset condition stuck at 0 for the address alone, so the load still acts in reset.
-$(FORMAL_GEN)/tss_scheduler_m104.sv: rtl/tss_scheduler.sv formal/mutate.py
+$(FORMAL_GEN)/tss_scheduler_m104.sv: $(FORMAL_SRC)/tss_scheduler.sv formal/mutate.py
 	@mkdir -p $(FORMAL_GEN)
 	python3 formal/mutate.py $< $@ --module tss_scheduler=tss_scheduler_m104 \
 	  --replace "fill_job_addr    <= '0;" "if (fill_send) fill_job_addr <= fill_calc_addr;"
@@ -42,18 +51,21 @@ $(FORMAL_GEN)/tss_scheduler_m104.sv: rtl/tss_scheduler.sv formal/mutate.py
 # port lists
 $(FORMAL_GEN)/top.json: $(FORMAL_RTL) formal/cells.sv formal/macros.sv $(FORMAL_GEN)/tss_mbist_m90.sv
 	yosys -q -p "read_verilog -sv -lib formal/macros.sv; \
-	  read_slang $(FORMAL_CUT) --top tss --top tss_mbist_m90 formal/cells.sv $(FORMAL_RTL) $(FORMAL_GEN)/tss_mbist_m90.sv; \
+	  $(FORMAL_SLANG) $(FORMAL_CUT) --top tss --top tss_mbist_m90 formal/cells.sv $(FORMAL_RTL) $(FORMAL_GEN)/tss_mbist_m90.sv; \
 	  write_json $@"
 
-$(FORMAL_GEN)/scheduler.json: rtl/tss_pkg.sv rtl/tss_scheduler.sv $(FORMAL_GEN)/tss_scheduler_m104.sv
-	yosys -q -p "read_slang --top tss_scheduler --top tss_scheduler_m104 $^; write_json $@"
+$(FORMAL_GEN)/scheduler.json: $(FORMAL_SRC)/tss_pkg.sv $(FORMAL_SRC)/tss_scheduler.sv $(FORMAL_GEN)/tss_scheduler_m104.sv
+	@mkdir -p $(FORMAL_GEN)
+	yosys -q -p "$(FORMAL_SLANG) --top tss_scheduler --top tss_scheduler_m104 $^; write_json $@"
 
-$(FORMAL_GEN)/table.json: rtl/tss_pkg.sv formal/cells.sv rtl/tss_clock_gate.sv rtl/tss_hazard_table.sv \
+$(FORMAL_GEN)/table.json: $(FORMAL_SRC)/tss_pkg.sv formal/cells.sv $(FORMAL_SRC)/tss_clock_gate.sv $(FORMAL_SRC)/tss_hazard_table.sv \
                           $(FORMAL_GEN)/tss_hazard_table_m91.sv
-	yosys -q -p "read_slang --top tss_hazard_table --top tss_hazard_table_m91 $^; write_json $@"
+	@mkdir -p $(FORMAL_GEN)
+	yosys -q -p "$(FORMAL_SLANG) --top tss_hazard_table --top tss_hazard_table_m91 $^; write_json $@"
 
-$(FORMAL_GEN)/axi.json: rtl/tss_pkg.sv formal/cells.sv rtl/tss_clock_gate.sv rtl/tss_axi_master.sv
-	yosys -q -p "read_slang --top tss_axi_master $^; write_json $@"
+$(FORMAL_GEN)/axi.json: $(FORMAL_SRC)/tss_pkg.sv formal/cells.sv $(FORMAL_SRC)/tss_clock_gate.sv $(FORMAL_SRC)/tss_axi_master.sv
+	@mkdir -p $(FORMAL_GEN)
+	yosys -q -p "$(FORMAL_SLANG) --top tss_axi_master $^; write_json $@"
 
 # proof tops
 FORMAL_HARNESS = python3 formal/harness.py

@@ -24,3 +24,11 @@ SCAN_NETLIST    = $(FLOW_DIR)/9_final.v
 SIM_CHECKS_DIR  = $(GRADE_DIR)/sim_checks
 RESET_TB        = build/eco1/src/tb/scan/tss_reset_tb.sv
 RESET_FAULT_RTL = build/eco1/src/rtl
+
+# proofs of the grade's RTL copies
+FORMAL_DIR      = $(GRADE_DIR)/formal
+FORMAL_SRC      = build/eco1/src/rtl
+
+# repair aims above the grade's margin of 55.6 ps at SS, since routing and
+# extraction took up to 25 ps of slack in the 800 MHz part's runs
+export SETUP_MARGIN = 80
