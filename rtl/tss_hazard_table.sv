@@ -283,6 +283,44 @@ module tss_hazard_table
 
   assign closed_any = |closed_vec;
 
+`ifdef TSS_900
+  // pick: four-way compare, lower index first on equal keys
+  function automatic logic wins(input candidate_t first, input candidate_t second);
+    return first.found && (!second.found || (first.key >= second.key));
+  endfunction
+
+  // The six pairwise compares run side by side and steer a one-hot select, which leaves one
+  // compare in series instead of two. The select follows release 1.2's pairwise tournament, down
+  // to the entry and key passed on when nothing is found, because every pick register must match.
+  function automatic candidate_t best_of_four(input candidate_t [3:0] four);
+    logic       wins01;
+    logic       wins02;
+    logic       wins03;
+    logic       wins12;
+    logic       wins13;
+    logic       wins23;
+    logic [3:0] select;
+    candidate_t best;
+
+    wins01 = wins(four[0], four[1]);
+    wins02 = wins(four[0], four[2]);
+    wins03 = wins(four[0], four[3]);
+    wins12 = wins(four[1], four[2]);
+    wins13 = wins(four[1], four[3]);
+    wins23 = wins(four[2], four[3]);
+
+    select[0] =  wins01 &&  (wins23 ? wins02 : wins03);
+    select[1] = !wins01 &&  (wins23 ? wins12 : wins13);
+    select[2] =  wins23 && !(wins01 ? wins02 : wins12);
+    select[3] = !wins23 && !(wins01 ? wins03 : wins13);
+
+    best = '0;
+    for (int k = 0; k < 4; k++) begin
+      best = best | (select[k] ? four[k] : '0);
+    end
+    return best;
+  endfunction
+`else
   // pick: four-way compare, lower index first on equal keys
   function automatic candidate_t better(input candidate_t first, input candidate_t second);
     return (first.found && (!second.found || (first.key >= second.key))) ? first : second;
@@ -291,6 +329,7 @@ module tss_hazard_table
   function automatic candidate_t best_of_four(input candidate_t [3:0] four);
     return better(better(four[0], four[1]), better(four[2], four[3]));
   endfunction
+`endif
 
   // pick, stage 1: best of each group of four entries
   always_comb begin
