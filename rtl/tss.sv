@@ -127,6 +127,9 @@ module tss
   logic [1:0] queue_bist_fail;
   logic [3:0] residency_bist_fail;
   logic rst_n_sync;
+`ifdef TSS_900
+  logic rst_n_port;
+`endif
   logic [1:0] spill_bist_fail;
 
   // command front end
@@ -280,6 +283,9 @@ module tss
     .clk                 (clk),
     .rst_n               (rst_n),
     .test_mode           (test_mode),
+`ifdef TSS_900
+    .rst_n_port          (rst_n_port),
+`endif
     .rst_n_sync          (rst_n_sync)
   );
 
@@ -624,6 +630,9 @@ module tss
   tss_axi_master u_axi_master (
     .clk                 (clk),
     .rst_n               (rst_n_sync),
+`ifdef TSS_900
+    .rst_n_port          (rst_n_port),
+`endif
     .scan_en             (scan_en),
     .bist_active         (bist_active),
     .aw_valid            (aw_valid),

@@ -3,6 +3,9 @@ module tss_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+`ifdef TSS_900
+  output logic rst_n_port,
+`endif
   output logic rst_n_sync
 );
 
@@ -38,5 +41,18 @@ module tss_reset_sync (
     .B2 (stage2_q),
     .Y  (rst_n_sync)
   );
+`ifdef TSS_900
+
+  // A second select drives only the valid and ready gating at the ports, so
+  // those outputs do not wait on the buffer tree of the register resets. It
+  // must stay a separate cell, with the same inputs as u_select.
+  AO22x1_ASAP7_75t_R u_port_select (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (stage2_q),
+    .Y  (rst_n_port)
+  );
+`endif
 
 endmodule
