@@ -150,6 +150,20 @@ module tss_fill_packer
   assign job_accept     = fill_job_valid & fill_job_ready;
   assign ar_addr        = fill_job_addr;
   assign ar_len         = {1'b0, fill_job_size[1], |fill_job_size, 5'b11111};
+`ifdef TSS_900
+
+  // tb_fill_ready comes late from the tile buffer, so the slot count is worked
+  // out for both of its values and tb_fill_ready picks one at the last gate.
+  // Both values are kept apart, so synthesis does not fold the choice back in.
+  logic              done_offer;
+  (* keep *) logic [SLOT_W:0] slot_count_held;
+  (* keep *) logic [SLOT_W:0] slot_count_ready;
+
+  assign done_offer       = tb_fill_valid & tb_fill_last;
+  assign done_fire        = done_offer & tb_fill_ready;
+  assign slot_count_held  = job_accept ? slot_count_q + 1'b1 : slot_count_q;
+  assign slot_count_ready = !done_offer ? slot_count_held : job_accept ? slot_count_q : slot_count_q - 1'b1;
+`endif
 
   always_ff @(posedge clk) begin
     if (job_accept) begin
@@ -175,18 +189,24 @@ module tss_fill_packer
       if (done_fire) begin
         slot_head_q <= slot_head_q + 1'b1;
       end
+`ifdef TSS_900
+      slot_count_q <= tb_fill_ready ? slot_count_ready : slot_count_held;
+`else
       if (job_accept && !done_fire) begin
         slot_count_q <= slot_count_q + 1'b1;
       end else if (!job_accept && done_fire) begin
         slot_count_q <= slot_count_q - 1'b1;
       end
+`endif
     end
   end
 
   assign fill_idle = slot_count_q == '0;
 
   // completions, once the tile buffer has the last beat
+`ifndef TSS_900
   assign done_fire = port_fire & tb_fill_last;
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -421,9 +441,22 @@ module tss_fill_packer
     .gated_clk   (port_clk)
   );
 
+`ifdef TSS_900
+  // tb_fill_ready joins the skid enable at its last gate.
+  (* keep *) logic skid_enable_early;
+  (* keep *) logic skid_load_held;
+
+  assign skid_enable_early = ~rst_n | (buffer_pop & port_valid_q & ~tb_fill_valid);
+  assign skid_load_held    = buffer_pop & port_valid_q;
+
+`endif
   tss_clock_gate u_skid_gate (
     .clk         (clk),
+`ifdef TSS_900
+    .enable      (skid_enable_early | (skid_load_held & ~tb_fill_ready)),
+`else
     .enable      ((buffer_pop & ~port_free) | ~rst_n),
+`endif
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
