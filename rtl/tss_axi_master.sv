@@ -147,8 +147,8 @@ module tss_axi_master
   // awready comes late from the fabric. Each load is split into terms that
   // settle early and a last gate that awready joins. The early terms are kept
   // because synthesis otherwise folds awready back in ahead of the buffer
-  // tree. The reset goes in through the load of the wide registers, so that
-  // their enable is the only late pin.
+  // tree of the load. The wide registers take their reset through the load,
+  // so that the load is their only late pin.
   logic aw_offer;
   logic aw_fill;
   (* keep *) logic aw_out_load_early;
@@ -167,18 +167,32 @@ module tss_axi_master
   assign aw_skid_load_early = aw_push & aw_out_valid_q & ~aw_offer;
   assign aw_skid_load_held  = aw_push & aw_out_valid_q;
   assign aw_skid_load       = aw_skid_load_early | (aw_skid_load_held & ~m_axi_awready);
+`else
+  assign aw_free  = ~aw_out_valid_q | (m_axi_awvalid & m_axi_awready);
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_out_valid_q  <= 1'b0;
       aw_skid_valid_q <= 1'b0;
+`ifndef TSS_900
+      aw_out_addr_q   <= '0;
+      aw_out_len_q    <= '0;
+`endif
     end else begin
       if (aw_free) begin
-        aw_out_valid_q <= aw_fill;
+        aw_out_valid_q <= aw_skid_valid_q | aw_push;
       end
-      aw_skid_valid_q <= aw_fill & ~aw_free;
+      aw_skid_valid_q <= (aw_skid_valid_q | aw_push) & ~aw_free;
+`ifndef TSS_900
+      if (aw_free && (aw_skid_valid_q || aw_push)) begin
+        aw_out_addr_q <= aw_skid_valid_q ? aw_skid_addr_q : aw_addr;
+        aw_out_len_q  <= aw_skid_valid_q ? aw_skid_len_q : aw_len;
+      end
+`endif
     end
   end
+`ifdef TSS_900
 
   always_ff @(posedge clk) begin
     if (aw_out_load) begin
@@ -186,41 +200,18 @@ module tss_axi_master
       aw_out_len_q  <= !rst_n ? '0 : aw_skid_valid_q ? aw_skid_len_q : aw_len;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (aw_skid_load) begin
-      aw_skid_addr_q <= aw_addr;
-      aw_skid_len_q  <= aw_len;
-    end
-  end
-`else
-  assign aw_free  = ~aw_out_valid_q | (m_axi_awvalid & m_axi_awready);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_out_valid_q  <= 1'b0;
-      aw_skid_valid_q <= 1'b0;
-      aw_out_addr_q   <= '0;
-      aw_out_len_q    <= '0;
-    end else begin
-      if (aw_free) begin
-        aw_out_valid_q <= aw_skid_valid_q | aw_push;
-      end
-      aw_skid_valid_q <= (aw_skid_valid_q | aw_push) & ~aw_free;
-      if (aw_free && (aw_skid_valid_q || aw_push)) begin
-        aw_out_addr_q <= aw_skid_valid_q ? aw_skid_addr_q : aw_addr;
-        aw_out_len_q  <= aw_skid_valid_q ? aw_skid_len_q : aw_len;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (aw_push && !aw_free) begin
-      aw_skid_addr_q <= aw_addr;
-      aw_skid_len_q  <= aw_len;
-    end
-  end
 `endif
+
+  always_ff @(posedge clk) begin
+`ifdef TSS_900
+    if (aw_skid_load) begin
+`else
+    if (aw_push && !aw_free) begin
+`endif
+      aw_skid_addr_q <= aw_addr;
+      aw_skid_len_q  <= aw_len;
+    end
+  end
 
   // W
 `ifdef TSS_900
@@ -378,18 +369,32 @@ module tss_axi_master
   assign ar_skid_load_early = ar_push & ar_out_valid_q & ~ar_offer;
   assign ar_skid_load_held  = ar_push & ar_out_valid_q;
   assign ar_skid_load       = ar_skid_load_early | (ar_skid_load_held & ~m_axi_arready);
+`else
+  assign ar_free  = ~ar_out_valid_q | (m_axi_arvalid & m_axi_arready);
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_out_valid_q  <= 1'b0;
       ar_skid_valid_q <= 1'b0;
+`ifndef TSS_900
+      ar_out_addr_q   <= '0;
+      ar_out_len_q    <= '0;
+`endif
     end else begin
       if (ar_free) begin
-        ar_out_valid_q <= ar_fill;
+        ar_out_valid_q <= ar_skid_valid_q | ar_push;
       end
-      ar_skid_valid_q <= ar_fill & ~ar_free;
+      ar_skid_valid_q <= (ar_skid_valid_q | ar_push) & ~ar_free;
+`ifndef TSS_900
+      if (ar_free && (ar_skid_valid_q || ar_push)) begin
+        ar_out_addr_q <= ar_skid_valid_q ? ar_skid_addr_q : ar_addr;
+        ar_out_len_q  <= ar_skid_valid_q ? ar_skid_len_q : ar_len;
+      end
+`endif
     end
   end
+`ifdef TSS_900
 
   always_ff @(posedge clk) begin
     if (ar_out_load) begin
@@ -397,41 +402,18 @@ module tss_axi_master
       ar_out_len_q  <= !rst_n ? '0 : ar_skid_valid_q ? ar_skid_len_q : ar_len;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (ar_skid_load) begin
-      ar_skid_addr_q <= ar_addr;
-      ar_skid_len_q  <= ar_len;
-    end
-  end
-`else
-  assign ar_free  = ~ar_out_valid_q | (m_axi_arvalid & m_axi_arready);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ar_out_valid_q  <= 1'b0;
-      ar_skid_valid_q <= 1'b0;
-      ar_out_addr_q   <= '0;
-      ar_out_len_q    <= '0;
-    end else begin
-      if (ar_free) begin
-        ar_out_valid_q <= ar_skid_valid_q | ar_push;
-      end
-      ar_skid_valid_q <= (ar_skid_valid_q | ar_push) & ~ar_free;
-      if (ar_free && (ar_skid_valid_q || ar_push)) begin
-        ar_out_addr_q <= ar_skid_valid_q ? ar_skid_addr_q : ar_addr;
-        ar_out_len_q  <= ar_skid_valid_q ? ar_skid_len_q : ar_len;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ar_push && !ar_free) begin
-      ar_skid_addr_q <= ar_addr;
-      ar_skid_len_q  <= ar_len;
-    end
-  end
 `endif
+
+  always_ff @(posedge clk) begin
+`ifdef TSS_900
+    if (ar_skid_load) begin
+`else
+    if (ar_push && !ar_free) begin
+`endif
+      ar_skid_addr_q <= ar_addr;
+      ar_skid_len_q  <= ar_len;
+    end
+  end
 
   // R
   // rready falls only when the skid register is full, which needs the fill
