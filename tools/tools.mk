@@ -30,7 +30,9 @@ define layout_stage
 endef
 
 # equivalence of a netlist with the RTL: $(call prove,NETLIST,STAGES_DIR,WORK_DIR)
-# The netlist comes without its scan_out ports, and the reference drops them too.
+# A placed netlist comes without its scan_out ports, and the reference drops them
+# too; a synthesized one keeps them (PROVE_REMOVE_PORTS empty).
+PROVE_REMOVE_PORTS ?= scan_out
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down.
 define prove
@@ -39,7 +41,7 @@ define prove
 	@cp $(1) $(3)/in/net.v
 	@cp -r $(2) $(3)/in/stages
 	@gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES) $(MACRO_LIB_FILES)) \
-	  $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out --findings $(3)/in/findings.txt \
+	  $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --remove-port ,$(PROVE_REMOVE_PORTS)) --findings $(3)/in/findings.txt \
 	  -o $(3)/in/ref.v $(RTL_FILES) > $(3)/ref.log 2>&1 \
 	  || { tail -20 $(3)/ref.log; exit 1; }
 	@tools/equiv_job.sh "$(LIB_FILES) $(MACRO_LIB_FILES)" > $(3)/job.yaml
