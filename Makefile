@@ -177,6 +177,7 @@ PROVE_NETLIST ?= $(SYNTH_NETLIST)
 PROVE_STAGES  ?= $(SYNTH_DIR)/stages
 PROVE_DIR     ?= $(SYNTH_DIR)/equiv
 .PHONY: prove_synth
+prove_synth: PROVE_REMOVE_PORTS =
 prove_synth:
 	$(call prove,$(PROVE_NETLIST),$(PROVE_STAGES),$(PROVE_DIR))
 
