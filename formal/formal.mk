@@ -102,3 +102,29 @@ $(FORMAL_GEN)/fill_address_scheduler_proof.sv: $(FORMAL_GEN)/scheduler.json form
 $(FORMAL_GEN)/fill_address_axi_proof.sv: $(FORMAL_GEN)/axi.json formal/harness.py
 	$(FORMAL_HARNESS) --json $< --name fill_address_axi_proof --module tss_axi_master \
 	  --copy tss_axi_master --free any_ar_addr=ar_addr --drive "ar_addr=ar_valid ? ar_addr : any_ar_addr" -o $@
+
+# The 900 MHz grade's restructured modules, each proved equal, register for
+# register, to release 1.2's RTL without the define
+GRADE_PROOFS = grade_hazard_pick grade_tss_900
+.PHONY: grade_proofs
+grade_proofs:
+	@mkdir -p $(FORMAL_DIR)
+	@failed=0; for proof in $(GRADE_PROOFS); do \
+	  if yosys -q -s formal/$$proof.ys > $(FORMAL_DIR)/$$proof.log 2>&1; then \
+	    echo "$$proof: proved"; else echo "$$proof: FAIL, log in $(FORMAL_DIR)/$$proof.log"; failed=1; fi; \
+	done; exit $$failed
+
+# A copy with one select term of the grade's victim pick changed must fail.
+GRADE_PROOF_FAULT_DIR = $(FORMAL_DIR)/grade_proof_fault
+.PHONY: grade_proofs_fault
+grade_proofs_fault:
+	@rm -rf $(GRADE_PROOF_FAULT_DIR) && mkdir -p $(GRADE_PROOF_FAULT_DIR)
+	@cp -r rtl $(GRADE_PROOF_FAULT_DIR)/rtl
+	@sed -i 's/select\[0\] =  wins01 \&\&/select[0] =  wins02 \&\&/' $(GRADE_PROOF_FAULT_DIR)/rtl/tss_hazard_table.sv
+	@! cmp -s rtl/tss_hazard_table.sv $(GRADE_PROOF_FAULT_DIR)/rtl/tss_hazard_table.sv \
+	  || { echo "grade proof fault: the planted change did not apply"; exit 1; }
+	@sed 's| rtl/| $(GRADE_PROOF_FAULT_DIR)/rtl/|g' formal/grade_hazard_pick.ys > $(GRADE_PROOF_FAULT_DIR)/proof.ys
+	@if yosys -q -s $(GRADE_PROOF_FAULT_DIR)/proof.ys > $(GRADE_PROOF_FAULT_DIR)/proof.log 2>&1; then \
+	  echo "grade proof fault: FAIL, the changed pick was proved equal"; exit 1; fi
+	@grep -m1 -i "unproven\|error" $(GRADE_PROOF_FAULT_DIR)/proof.log
+	@echo "grade proof fault: the changed pick fails the proof, as it must"
