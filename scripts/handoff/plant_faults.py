@@ -5,7 +5,7 @@ usage: plant_faults.py VIEW INPUT OUTPUT
   lef      the first M4 pin one track (48 nm) up
   netlist  the first logic instance taken out
   spef     the first net's parasitics taken out
-  sdc      the functional clock period 1300 ps in place of 1250 (INPUT and OUTPUT are folders)
+  sdc      the functional clock period 50 ps longer than the core period (INPUT and OUTPUT are folders)
   chains   the last flop of chain 5 moved to the end of chain 6, with the chains' headers to match
 """
 import re
@@ -67,9 +67,11 @@ def plant_sdc(source, target):
     shutil.copytree(source, target)
     mode = Path(target) / "tss_func.sdc"
     text = mode.read_text()
-    if "set clk_period 1250" not in text:
-        fail(f"no clk_period of 1250 in {mode}")
-    mode.write_text(text.replace("set clk_period 1250", "set clk_period 1300"))
+    period = "set clk_period $core_period\n"
+    if text.count(period) != 1:
+        fail(f"no one clk_period of $core_period in {mode}")
+    mode.write_text(text.replace(period, "set clk_period [expr {$core_period + 50}]\n"))
+    print(f"functional clock period 50 ps longer than the core period in {mode.name}")
 
 
 def plant_chains(source, target):
