@@ -296,6 +296,33 @@ def check_sdc(arguments):
                        if number > len(lines) or not lines[number - 1].lstrip().startswith(command))
         check.result(not wrong, f"{name}: {len(calls)} commands where sign-off read them"
                      + (f", not {some(wrong)}" if wrong else ""))
+
+    # The core period is written into the hand-off, not read from sign-off's
+    # vars, so it must be the clk period that sign-off timed in every mode
+    # that runs clk at the core period.
+    period_file = handoff / "tss_period.tcl"
+    if not period_file.is_file():
+        check.result(False, f"{period_file.name}, which the modes read, is in the hand-off")
+        check.end()
+    written = re.findall(r"^set core_period (\d+)\s*$", period_file.read_text(), re.M)
+    if len(written) != 1:
+        check.cannot(f"{period_file} sets no one core period")
+    core_period = int(written[0])
+    core_modes = [mode for mode, files in modes.items()
+                  if any("set clk_period $core_period" in (handoff / Path(file).name).read_text()
+                         for file in files if (handoff / Path(file).name).is_file())]
+    timed = {}
+    for mode in core_modes:
+        for table in sorted(Path(arguments.timing).glob(f"{mode}/*/sta.tsv")):
+            for line in read_text(check, table).splitlines():
+                fields = line.split("\t")
+                if fields[:4] == ["sdc", "create_clock", "-name", "clk"] and fields[4:5] == ["-period"]:
+                    timed[f"{mode} {table.parent.name}"] = round(float(fields[5]) * 1000, 3)
+    if not core_modes or not timed:
+        check.cannot(f"no clk period at the core period under {arguments.timing}")
+    wrong = sorted(f"{period:g} ps in {run}" for run, period in timed.items() if period != core_period)
+    check.result(not wrong, f"{period_file.name}: core period {core_period} ps, the clk period that sign-off "
+                 f"timed in {', '.join(core_modes)} ({len(timed)} runs)" + (f", not {some(wrong)}" if wrong else ""))
     check.end()
 
 
