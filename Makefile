@@ -249,6 +249,11 @@ grade_checks: eco_src macro_libs
 	  SIM_CHECKS_DIR=build/tss_900/sim_checks/final || failed=1; \
 	exit $$failed
 
+# hand-off views of the grade's layout, from its sign-off run
+.PHONY: grade_handoff
+grade_handoff:
+	$(GRADE_MAKE) handoff handoff_checks handoff_faults $(HANDOFF_GRADE_ARGS)
+
 # in CI: the grade configuration's lock and design checks, and its bench
 signoff_grade_quick: eco_src macro_libs
 	signoff run signoff/tss_900.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_900_quick
