@@ -59,7 +59,17 @@ module tss_addr_gen
   logic [3:0][18:0]        multiple;
   logic                    pair_valid_q;
   logic                    pair_tag_q;
+`ifdef TSS_900
+  logic [ROW_W-1:0]        digit_sum_q;
+  logic [ROW_W-1:4]        digit_carry_q;
+  logic [3:0][ROW_W-1:0]   digit_term;
+  logic [ROW_W-1:0]        partial_sum;
+  logic [ROW_W-1:0]        partial_carry;
+  logic [ROW_W-1:0]        digit_sum;
+  logic [ROW_W-1:0]        digit_carry;
+`else
   logic [1:0][ROW_W-1:0]   pair_sum_q;
+`endif
   logic [10:0]             row_low;
   logic [9:0]              row_upper;
   operands_t               fill_operands_q;
@@ -121,6 +131,55 @@ module tss_addr_gen
     end
   end
 
+`ifdef TSS_900
+  // carry-save digit sum
+  // Two rows of full adders reduce the four shifted multiples to a sum word and a carry word, so
+  // this cycle holds the digit select and two adder delays rather than a 20-bit ripple. The carry
+  // word is zero below bit 4 and gets no register there.
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      digit_term[d] = ROW_W'(multiple[d]) << (2 * d);
+    end
+  end
+
+  assign partial_sum   = digit_term[0] ^ digit_term[1] ^ digit_term[2];
+  assign partial_carry = ((digit_term[0] & digit_term[1]) | (digit_term[0] & digit_term[2])
+                          | (digit_term[1] & digit_term[2])) << 1;
+  assign digit_sum     = partial_sum ^ partial_carry ^ digit_term[3];
+  assign digit_carry   = ((partial_sum & partial_carry) | (partial_sum & digit_term[3])
+                          | (partial_carry & digit_term[3])) << 1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid_q  <= 1'b0;
+      pair_tag_q    <= 1'b0;
+      digit_sum_q   <= '0;
+      digit_carry_q <= '0;
+    end else begin
+      pair_valid_q  <= request_valid_q;
+      pair_tag_q    <= request_tag_q;
+      digit_sum_q   <= digit_sum;
+      digit_carry_q <= digit_carry[ROW_W-1:4];
+    end
+  end
+
+  // row offset, split like the record address
+  assign row_low   = {1'b0, digit_sum_q[13:4]} + {1'b0, digit_carry_q[13:4]};
+  assign row_upper = digit_sum_q[23:14] + digit_carry_q[23:14];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_out_valid <= 1'b0;
+      row_out_tag   <= 1'b0;
+      row_out       <= '0;
+    end else begin
+      row_out_valid <= pair_valid_q;
+      row_out_tag   <= pair_tag_q;
+      row_out       <= {10'(add_carry(UPPER_W'(row_upper), {1'b0, row_low[10]})), row_low[9:0],
+                        digit_sum_q[3:0]};
+    end
+  end
+`else
   // digit pairs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,6 +210,7 @@ module tss_addr_gen
                         pair_sum_q[0][3:0]};
     end
   end
+`endif
 
   // Record address. Bases and pitch are 32 KB aligned (the decoder refuses anything else), so
   // bits [14:0] come from the column term alone and the add starts at bit 15. The surface, size
