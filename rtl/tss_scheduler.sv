@@ -189,7 +189,13 @@ module tss_scheduler
   logic                      victim_request_q;
   logic                      spill_evict_q;
   logic [CREDIT_W-1:0]       credits_q;
+`ifdef TSS_900
+  logic [CREDIT_W-1:0]       credits_kept;
+  (* keep *) logic [CREDIT_W-1:0] credits_claimed;
+  (* keep *) logic [CREDIT_W-1:0] credits_reserved;
+`else
   logic [5:0]                reserve;
+`endif
   logic                      credits_short;
 
   // front end
@@ -403,6 +409,25 @@ module tss_scheduler
   // that cycle, because a demand fill needs the issuer free and no prefetch enters while one is parked.
   assign demand_claim = demand_wait_q & (credits_q >= CREDIT_W'(demand_need_q));
 
+`ifdef TSS_900
+  // A grant that would take the count past 255 KB is lost. The three possible counts are formed
+  // from registers, and the front end's late load decision only picks one of them.
+  assign credits_kept     = credits_q + CREDIT_W'(credit_q && (credits_q != '1));
+  assign credits_claimed  = credits_kept - CREDIT_W'(demand_need_q);
+  assign credits_reserved = credits_kept - CREDIT_W'(front_need_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_q <= '0;
+    end else if (demand_claim) begin
+      credits_q <= credits_claimed;
+    end else if (demand_load || prefetch_load) begin
+      credits_q <= credits_reserved;
+    end else begin
+      credits_q <= credits_kept;
+    end
+  end
+`else
   always_comb begin
     if (demand_claim) begin
       reserve = demand_need_q;
@@ -421,6 +446,7 @@ module tss_scheduler
       credits_q <= credits_q + CREDIT_W'(credit_q && (credits_q != '1)) - CREDIT_W'(reserve);
     end
   end
+`endif
 
   // front end: issue
 
