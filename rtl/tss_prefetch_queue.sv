@@ -44,6 +44,12 @@ module tss_prefetch_queue
   logic                        push_fits;
   logic                        push_accept;
   logic                        push_drop;
+`ifdef TSS_900
+  logic [POINT_W-1:0]          occupancy_next;
+  (* keep *) logic [POINT_W-1:0] push_sum;
+  (* keep *) logic [POINT_W-1:0] push_sum_popped;
+  (* keep *) logic [POINT_W-1:0] occupancy_popped;
+`endif
 
   // staging
   logic [3:0][TILE_W-1:0]      stage_tile_q;
@@ -87,11 +93,39 @@ module tss_prefetch_queue
   assign push_tiles    = 3'(pf_push_count) + 3'd1;
   assign pf_push_ready = (stage_left_q == '0) & ~bist_active;
   assign push_take     = pf_push_valid & pf_push_ready;
+`ifdef TSS_900
+  assign push_sum      = occupancy_q + POINT_W'(push_tiles);
+  assign push_fits     = push_sum <= POINT_W'(PF_DEPTH);
+`else
   assign push_fits     = (occupancy_q + POINT_W'(push_tiles)) <= POINT_W'(PF_DEPTH);
+`endif
   assign push_accept   = push_take & push_fits;
   assign push_drop     = push_take & ~push_fits;
   assign buffer_pop    = pf_head_pop & pf_head_valid;
 
+`ifdef TSS_900
+  // The four possible counts are formed ahead of the packet's accept and the head's pop, which
+  // arrive late and only pick one of them.
+  assign push_sum_popped  = occupancy_q + POINT_W'(pf_push_count);
+  assign occupancy_popped = occupancy_q - 1'b1;
+
+  always_comb begin
+    case ({push_accept, buffer_pop})
+      2'b11:   occupancy_next = push_sum_popped;
+      2'b10:   occupancy_next = push_sum;
+      2'b01:   occupancy_next = occupancy_popped;
+      default: occupancy_next = occupancy_q;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_active) begin
+      occupancy_q <= '0;
+    end else begin
+      occupancy_q <= occupancy_next;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (!rst_n || bist_active) begin
       occupancy_q <= '0;
@@ -99,6 +133,7 @@ module tss_prefetch_queue
       occupancy_q <= occupancy_q + (push_accept ? POINT_W'(push_tiles) : '0) - POINT_W'(buffer_pop);
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,11 +156,24 @@ module tss_prefetch_queue
       stage_index_q <= '0;
       write_slot_q  <= '0;
     end else begin
+`ifdef TSS_900
+      // The tiles are taken with every packet offered to the empty stage, so the fit test only
+      // reaches the count registers. The tiles of a dropped packet are never written, because
+      // the stage stays empty.
+      if (push_take) begin
+        stage_tile_q <= pf_push_tiles;
+      end
+      if (push_accept) begin
+        stage_left_q  <= push_tiles;
+        stage_index_q <= '0;
+      end else if (stage_left_q != '0) begin
+`else
       if (push_accept) begin
         stage_tile_q  <= pf_push_tiles;
         stage_left_q  <= push_tiles;
         stage_index_q <= '0;
       end else if (stage_left_q != '0) begin
+`endif
         stage_left_q  <= stage_left_q - 3'(write_count);
         stage_index_q <= stage_index_q + write_count;
       end
