@@ -134,12 +134,26 @@ module tss_cmd_decoder
           end
         end
       end
+`ifdef TSS_900
+      // The skid register takes cmd_data in every cycle that it is empty behind a full main
+      // register, so cmd_valid, which arrives late from the port, only reaches the valid bits.
+      // A word taken without a handshake is never marked valid.
+      if (accept && !main_free) begin
+        skid_valid_q <= 1'b1;
+      end else if (main_free) begin
+        skid_valid_q <= 1'b0;
+      end
+      if (main_valid_q && !skid_valid_q) begin
+        skid_q <= cmd_data;
+      end
+`else
       if (accept && !main_free) begin
         skid_valid_q <= 1'b1;
         skid_q       <= cmd_data;
       end else if (main_free) begin
         skid_valid_q <= 1'b0;
       end
+`endif
       ready_q <= (held_next < 2'd2) & ~clear_busy & ~bist_active;
     end
   end
