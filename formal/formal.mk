@@ -105,13 +105,19 @@ $(FORMAL_GEN)/fill_address_axi_proof.sv: $(FORMAL_GEN)/axi.json formal/harness.p
 
 # The 900 MHz grade's restructured modules, each proved equal, register for
 # register, to release 1.2's RTL without the define
-GRADE_PROOFS = grade_hazard_pick grade_tss_900
+GRADE_PROOFS = grade_hazard_pick.ys grade_tss_900.ys grade_scheduler.ys grade_cmd_decoder.sby \
+               grade_prefetch_queue.sby
 .PHONY: grade_proofs
 grade_proofs:
 	@mkdir -p $(FORMAL_DIR)
 	@failed=0; for proof in $(GRADE_PROOFS); do \
-	  if yosys -q -s formal/$$proof.ys > $(FORMAL_DIR)/$$proof.log 2>&1; then \
-	    echo "$$proof: proved"; else echo "$$proof: FAIL, log in $(FORMAL_DIR)/$$proof.log"; failed=1; fi; \
+	  name=$${proof%.*}; log=$(FORMAL_DIR)/$$name.log; \
+	  case $$proof in \
+	    *.ys)  yosys -q -s formal/$$proof > $$log 2>&1 ;; \
+	    *.sby) sby -f -d $(FORMAL_DIR)/$$name formal/$$proof > $$log 2>&1 \
+	             && grep -q "^PASS" $(FORMAL_DIR)/$$name/status ;; \
+	  esac; \
+	  if [ $$? -eq 0 ]; then echo "$$name: proved"; else echo "$$name: FAIL, log in $$log"; failed=1; fi; \
 	done; exit $$failed
 
 # A copy with one select term of the grade's victim pick changed must fail.
