@@ -30,7 +30,8 @@ LOAD         = flow/load.tcl flow/config.mk $(GRADE_SETTINGS) $(CONSTRAINTS)
 # The quick sign-off groups, mutants most of all, run beside the layout checks,
 # which run one after another in their own make.
 CI_LAYOUT = scan_stitch equiv early check_floorplan check_floorplan_faults check_layout_faults \
-            check_layout_cannot_run scan_checks_placed reset_x reset_x_fault formal signoff_eco_quick
+            check_layout_cannot_run scan_checks_placed reset_x reset_x_fault formal signoff_eco_quick \
+            signoff_grade_quick grade_proofs grade_proofs_fault signoff_passed_fault
 ci: macro_libs
 	$(MAKE) -k -j2 signoff_quick ci_layout
 

@@ -120,17 +120,18 @@ grade_proofs:
 	  if [ $$? -eq 0 ]; then echo "$$name: proved"; else echo "$$name: FAIL, log in $$log"; failed=1; fi; \
 	done; exit $$failed
 
-# A copy with one select term of the grade's victim pick changed must fail.
+# A copy whose grade credit count subtracts the wrong need must fail its proof.
 GRADE_PROOF_FAULT_DIR = $(FORMAL_DIR)/grade_proof_fault
 .PHONY: grade_proofs_fault
 grade_proofs_fault:
 	@rm -rf $(GRADE_PROOF_FAULT_DIR) && mkdir -p $(GRADE_PROOF_FAULT_DIR)
 	@cp -r rtl $(GRADE_PROOF_FAULT_DIR)/rtl
-	@sed -i 's/select\[0\] =  wins01 \&\&/select[0] =  wins02 \&\&/' $(GRADE_PROOF_FAULT_DIR)/rtl/tss_hazard_table.sv
-	@! cmp -s rtl/tss_hazard_table.sv $(GRADE_PROOF_FAULT_DIR)/rtl/tss_hazard_table.sv \
+	@sed -i "s/credits_reserved = credits_kept - CREDIT_W'(front_need_q)/credits_reserved = credits_kept - CREDIT_W'(demand_need_q)/" \
+	  $(GRADE_PROOF_FAULT_DIR)/rtl/tss_scheduler.sv
+	@! cmp -s rtl/tss_scheduler.sv $(GRADE_PROOF_FAULT_DIR)/rtl/tss_scheduler.sv \
 	  || { echo "grade proof fault: the planted change did not apply"; exit 1; }
-	@sed 's| rtl/| $(GRADE_PROOF_FAULT_DIR)/rtl/|g' formal/grade_hazard_pick.ys > $(GRADE_PROOF_FAULT_DIR)/proof.ys
+	@sed 's| rtl/| $(GRADE_PROOF_FAULT_DIR)/rtl/|g' formal/grade_scheduler.ys > $(GRADE_PROOF_FAULT_DIR)/proof.ys
 	@if yosys -q -s $(GRADE_PROOF_FAULT_DIR)/proof.ys > $(GRADE_PROOF_FAULT_DIR)/proof.log 2>&1; then \
-	  echo "grade proof fault: FAIL, the changed pick was proved equal"; exit 1; fi
+	  echo "grade proof fault: FAIL, the changed credit count was proved equal"; exit 1; fi
 	@grep -m1 -i "unproven\|error" $(GRADE_PROOF_FAULT_DIR)/proof.log
-	@echo "grade proof fault: the changed pick fails the proof, as it must"
+	@echo "grade proof fault: the changed credit count fails the proof, as it must"
