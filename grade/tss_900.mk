@@ -32,3 +32,7 @@ FORMAL_SRC      = build/eco1/src/rtl
 # repair aims above the grade's margin of 55.6 ps at SS, since routing and
 # extraction took up to 25 ps of slack in the 800 MHz part's runs
 export SETUP_MARGIN = 80
+
+# Hold repair aims higher too: the first grade layout read 12.1 ps of hold in
+# the flow and 7.0 ps at sign-off.
+export HOLD_MARGIN = 15
