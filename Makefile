@@ -62,9 +62,16 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/config.mk $(GRADE_SETTINGS)
 	$(call synthesize,$(SYNTH_DIR))
 
+# A speed grade's pins, taken from the final DEF of the part that it replaces
+ifneq ($(REFERENCE_PINS),)
+$(REFERENCE_PINS): $(REFERENCE_PINS_DEF) scripts/pins_from_def.py
+	@mkdir -p $(dir $@)
+	python3 scripts/pins_from_def.py $(REFERENCE_PINS_DEF) -o $@
+endif
+
 # layout stages, each restarting from the database of the one before
 floorplan: $(FLOW_DIR)/1_floorplan.odb
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(LOAD)
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(LOAD) $(REFERENCE_PINS)
 	mkdir -p $(FLOW_DIR)
 	$(call layout_stage,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 
@@ -173,6 +180,17 @@ path_families:
 	python3 scripts/path_families.py $(PATHS_DIR)/endpoints.txt > $(PATHS_DIR)/families.txt
 	@cat $(PATHS_DIR)/families.txt
 
+# Hold cells of the final layout, grouped by the paths that they lengthen
+HOLD_CELLS_DIR ?= $(FLOW_DIR)/hold_cells
+.PHONY: hold_cells
+hold_cells: export HOLD_CELLS_ODB = $(FLOW_DIR)/9_final.odb
+hold_cells: export HOLD_CELLS_OUT = $(HOLD_CELLS_DIR)/cells.txt
+hold_cells:
+	@mkdir -p $(HOLD_CELLS_DIR)
+	$(call layout_stage,flow/hold_cells.tcl,$(HOLD_CELLS_DIR)/hold_cells.log)
+	python3 scripts/hold_cells.py $(HOLD_CELLS_DIR)/cells.txt > $(HOLD_CELLS_DIR)/groups.txt
+	@cat $(HOLD_CELLS_DIR)/groups.txt
+
 # equivalence of the synthesized netlist with the RTL
 PROVE_NETLIST ?= $(SYNTH_NETLIST)
 PROVE_STAGES  ?= $(SYNTH_DIR)/stages
@@ -211,7 +229,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=tss_900
 GRADE_OUT  = $(SIGNOFF_DIR)/tss_900
 .PHONY: grade grade_synth grade_sim grade_formal grade_equiv grade_equiv_fault grade_checks signoff_grade signoff_grade_quick
 
-grade: eco_src macro_libs
+grade: eco eco_src macro_libs
 	$(GRADE_MAKE) final
 
 grade_synth: eco_src

@@ -175,4 +175,37 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude bottom:[expr {$centre - 3}]-[expr {$centre + 3}]
 
+# A speed grade must fit the sockets of the part that it replaces, so it takes
+# every signal pin, box and layer, from that part's final DEF.
+if {[info exists ::env(REFERENCE_PINS)]} {
+  source $::env(REFERENCE_PINS)
+  set block [ord::get_db_block]
+  if {$reference_dbu != [$block getDefUnits]} {
+    error "reference pins in $reference_dbu units a micron, the block in [$block getDefUnits]"
+  }
+  foreach pin $reference_pins {
+    lassign $pin name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "reference pin $name is no port of [$block getName]"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+  }
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$signals != [llength $reference_pins]} {
+    error "the reference has [llength $reference_pins] signal pins, the block $signals ports"
+  }
+  puts "reference pins: all $signals signal pins placed as in the reference"
+}
+
 save_stage 1_floorplan

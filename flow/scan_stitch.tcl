@@ -78,25 +78,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set outs [lmap entry [lsort -integer -index 0 $outs] {lindex $entry 1}]
 
 # The south edge's other pins keep their places, and the scan pins step round them.
-set used_x {}
-foreach bterm [$block getBTerms] {
-  if {[string match scan_* [$bterm getName]]} continue
-  foreach bpin [$bterm getBPins] {
-    set box [$bpin getBBox]
-    if {[$box yMin] == 0} {
-      lappend used_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+# A speed grade keeps the scan pins of the part that it replaces.
+if {![info exists ::env(REFERENCE_PINS)]} {
+  set used_x {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box yMin] == 0} {
+        lappend used_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
     }
   }
-}
-for {set strip 0} {$strip < $chains} {incr strip} {
-  set chain [lindex $outs $strip]
-  set x [expr {max(30.0, [lindex [[lindex $chain_lists $strip end] getLocation] 0] / double($dbu))}]
-  while {[llength [lmap taken $used_x {expr {abs($taken - $x) < 1.9 ? 1 : [continue]}}]]} {
-    set x [expr {$x + 2.0}]
+  for {set strip 0} {$strip < $chains} {incr strip} {
+    set chain [lindex $outs $strip]
+    set x [expr {max(30.0, [lindex [[lindex $chain_lists $strip end] getLocation] 0] / double($dbu))}]
+    while {[llength [lmap taken $used_x {expr {abs($taken - $x) < 1.9 ? 1 : [continue]}}]]} {
+      set x [expr {$x + 2.0}]
+    }
+    lappend used_x $x [expr {$x + 1.0}]
+    place_pin -pin_name "scan_out\[$chain\]" -layer M7 -location [list $x 0] -force_to_die_boundary
+    place_pin -pin_name "scan_in\[$chain\]" -layer M7 -location [list [expr {$x + 1.0}] 0] -force_to_die_boundary
   }
-  lappend used_x $x [expr {$x + 1.0}]
-  place_pin -pin_name "scan_out\[$chain\]" -layer M7 -location [list $x 0] -force_to_die_boundary
-  place_pin -pin_name "scan_in\[$chain\]" -layer M7 -location [list [expr {$x + 1.0}] 0] -force_to_die_boundary
 }
 
 # Returns the port's net, making one for a port that nothing reads yet.

@@ -12,6 +12,10 @@ RTL_DEFINES = TSS_900
 export CORE_PERIOD_PS = 1111
 SIM_PERIOD_NS = 1.111
 
+# pins: release 1.2's, every one in place, from its final DEF
+REFERENCE_PINS_DEF = build/eco1/flow/9_final.def
+export REFERENCE_PINS = $(GRADE_DIR)/reference_pins.tcl
+
 # build folders
 SYNTH_DIR   = $(GRADE_DIR)/synth
 FLOW_DIR    = $(GRADE_DIR)/flow
