@@ -128,3 +128,37 @@ grade_proofs_fault:
 	  echo "grade proof fault: FAIL, the changed pick was proved equal"; exit 1; fi
 	@grep -m1 -i "unproven\|error" $(GRADE_PROOF_FAULT_DIR)/proof.log
 	@echo "grade proof fault: the changed pick fails the proof, as it must"
+
+# The grade's carry-save row product against release 1.2's two digit pairs.
+# Their registers differ, so the two address generators are compared at the
+# ports only, as one sequential miter from reset.
+GRADE_ROW_LOG = $(FORMAL_DIR)/grade_addr_gen.log
+.PHONY: grade_row_product
+grade_row_product:
+	@mkdir -p $(FORMAL_DIR)
+	@rm -f $(FORMAL_DIR)/grade_addr_gen.aig $(GRADE_ROW_LOG)
+	@sed -e 's| build/formal/grade_addr_gen.aig| $(FORMAL_DIR)/grade_addr_gen.aig|' -e 's| rtl/| $(FORMAL_SRC)/|g' formal/grade_addr_gen.ys > $(FORMAL_DIR)/grade_addr_gen.ys
+	@yosys -q -s $(FORMAL_DIR)/grade_addr_gen.ys > $(GRADE_ROW_LOG) 2>&1 \
+	  || { echo "grade_row_product: FAIL, no miter, log in $(GRADE_ROW_LOG)"; exit 1; }
+	@timeout 600 yosys-abc -c "read_aiger $(FORMAL_DIR)/grade_addr_gen.aig; print_stats; dprove" >> $(GRADE_ROW_LOG) 2>&1 \
+	  || { echo "grade_row_product: FAIL, the proof stopped, log in $(GRADE_ROW_LOG)"; exit 1; }
+	@grep -q "Networks are equivalent" $(GRADE_ROW_LOG) \
+	  || { grep -E "asserted|Networks are" $(GRADE_ROW_LOG); echo "grade_row_product: FAIL, log in $(GRADE_ROW_LOG)"; exit 1; }
+	@echo "grade_row_product: proved, $$(sed -n 's/.*Networks are equivalent. *Time = *\([0-9.]*\) sec.*/\1/p' $(GRADE_ROW_LOG)) s in the prover"
+
+# A copy with one carry term of the grade's first adder row changed must fail.
+GRADE_ROW_FAULT_DIR = $(FORMAL_DIR)/grade_row_product_fault
+.PHONY: grade_row_product_fault
+grade_row_product_fault:
+	@rm -rf $(GRADE_ROW_FAULT_DIR) && mkdir -p $(GRADE_ROW_FAULT_DIR)
+	@cp -r $(FORMAL_SRC) $(GRADE_ROW_FAULT_DIR)/rtl
+	@sed -i 's/| (digit_term\[1\] & digit_term\[2\])) << 1;/| (digit_term[1] \& digit_term[3])) << 1;/' \
+	  $(GRADE_ROW_FAULT_DIR)/rtl/tss_addr_gen.sv
+	@! cmp -s $(FORMAL_SRC)/tss_addr_gen.sv $(GRADE_ROW_FAULT_DIR)/rtl/tss_addr_gen.sv \
+	  || { echo "grade_row_product_fault: the planted change did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory grade_row_product FORMAL_SRC=$(GRADE_ROW_FAULT_DIR)/rtl \
+	    FORMAL_DIR=$(GRADE_ROW_FAULT_DIR); then \
+	  echo "grade_row_product_fault: FAIL, the changed adder row was proved equal"; exit 1; fi
+	@grep -q "Networks are not equivalent" $(GRADE_ROW_FAULT_DIR)/grade_addr_gen.log \
+	  || { echo "grade_row_product_fault: FAIL, the proof did not run to a verdict"; exit 1; }
+	@echo "grade_row_product_fault: the changed adder row fails the proof, as it must"
