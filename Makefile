@@ -31,7 +31,8 @@ LOAD         = flow/load.tcl flow/config.mk $(GRADE_SETTINGS) $(CONSTRAINTS)
 # which run one after another in their own make.
 CI_LAYOUT = scan_stitch equiv early check_floorplan check_floorplan_faults check_layout_faults \
             check_layout_cannot_run scan_checks_placed reset_x reset_x_fault formal signoff_eco_quick \
-            signoff_grade_quick grade_proofs grade_proofs_fault signoff_passed_fault
+            signoff_grade_quick grade_proofs grade_proofs_fault grade_row_product grade_row_product_fault \
+            signoff_passed_fault
 ci: macro_libs
 	$(MAKE) -k -j2 signoff_quick ci_layout
 
@@ -263,7 +264,7 @@ signoff_grade: eco grade
 
 grade_checks: eco_src macro_libs
 	@failed=0; \
-	$(GRADE_MAKE) -k $(OWN_CHECKS) formal || failed=1; \
+	$(GRADE_MAKE) -k $(OWN_CHECKS) formal grade_row_product || failed=1; \
 	$(GRADE_MAKE) reset_x RESET_NETLIST=build/tss_900/flow/9_final.v \
 	  SIM_CHECKS_DIR=build/tss_900/sim_checks/final || failed=1; \
 	exit $$failed
