@@ -27,16 +27,18 @@ for index, (cell, name, pins, _) in enumerate(statements):
 
 
 def next_flop(net, depth=0):
-    """The scan flop whose SI the net reaches through lockup latches and buffers."""
+    """The scan flop whose SI the net reaches through lockup latches, buffers and inverters."""
     for index, pin in readers.get(net, []):
         cell, name, pins, _ = statements[index]
         if pin == "SI" and cell.startswith("SDFH"):
             return index
     for index, pin in readers.get(net, []):
         cell, name, pins, _ = statements[index]
+        # Repair may put buffers or a pair of inverters on a QN net that also
+        # feeds the next SI, so both are followed.
         passes = (cell.startswith("DLL") and "scan_lockup" in name and pin == "D") or \
-                 (re.match(r"(BUFx|HB\d)", cell) and pin == "A")
-        if passes and depth < 4:
+                 (re.match(r"(BUFx|HB\d|INVx)", cell) and pin == "A")
+        if passes and depth < 6:
             found = next_flop(pins.get("Q", pins.get("Y")), depth + 1)
             if found is not None:
                 return found
