@@ -18,6 +18,7 @@ set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -co
 # routed again in place and undone if it loses.
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -extract_args $extraction
+buffer_bare_ports check
 
 # fill
 filler_placement $::env(FILL_CELLS)

@@ -19,6 +19,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -84,3 +84,24 @@ proc save_stage {name} {
   write_db $results/$name.odb
   write_def $results/$name.def
 }
+
+# Repair can move a gate onto a port's own net, past the port buffer, as it
+# did to tb_spill_valid in a run at 1,111 ps. Each such port gets a new buffer
+# of its own. Clock ports, the mode pins that every mode holds constant, and
+# constant outputs are left as they are.
+proc buffer_bare_ports {{mode add}} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk tck test_mode scan_en} || [$bterm getIoType] ni {INPUT OUTPUT}} continue
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    set others [lsearch -all -inline -not -regexp $masters {^(BUF|HB|TIE)}]
+    if {[llength $masters] <= 1 && [llength $others] == 0} continue
+    if {$mode eq "check"} {
+      error "port [$bterm getName] has [join $masters {, }] on its net"
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_port -net_name ${name}_port
+    puts "port buffer: [$bterm getName] had [join $masters {, }] on its net"
+  }
+}
