@@ -264,7 +264,7 @@ signoff_grade: eco grade
 
 grade_checks: eco_src macro_libs
 	@failed=0; \
-	$(GRADE_MAKE) -k $(OWN_CHECKS) formal grade_row_product || failed=1; \
+	$(GRADE_MAKE) -k $(OWN_CHECKS) formal grade_row_product grade_mutants || failed=1; \
 	$(GRADE_MAKE) reset_x RESET_NETLIST=build/tss_900/flow/9_final.v \
 	  SIM_CHECKS_DIR=build/tss_900/sim_checks/final || failed=1; \
 	exit $$failed

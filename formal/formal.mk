@@ -169,3 +169,27 @@ grade_row_product_fault:
 	@grep -q "Networks are not equivalent" $(GRADE_ROW_FAULT_DIR)/grade_addr_gen.log \
 	  || { echo "grade_row_product_fault: FAIL, the proof did not run to a verdict"; exit 1; }
 	@echo "grade_row_product_fault: the changed adder row fails the proof, as it must"
+
+# Sign-off's mutant check counts bench runs only. Its survivors 22 and 24 sit in
+# the grade's victim pick, and the grade's register-by-register proof must fail
+# on each. Each change is applied at every use of its line, the superset of the
+# single instance that sign-off mutated.
+GRADE_MUTANT_DIR = $(FORMAL_DIR)/grade_mutants
+.PHONY: grade_mutants
+grade_mutants:
+	@rm -rf $(GRADE_MUTANT_DIR) && mkdir -p $(GRADE_MUTANT_DIR)
+	@failed=0; for number in 22 24; do \
+	  dir=$(GRADE_MUTANT_DIR)/$$number; mkdir -p $$dir && cp -r rtl $$dir/rtl; \
+	  case $$number in \
+	    22) sed -i "s/best = best | (select\[k\]/best = (best | 21'h400) | (select[k]/" $$dir/rtl/tss_hazard_table.sv ;; \
+	    24) sed -i "s/(first.key >= second.key));/(first.key >= (second.key ^ 14'h2000)));/" $$dir/rtl/tss_hazard_table.sv ;; \
+	  esac; \
+	  if cmp -s rtl/tss_hazard_table.sv $$dir/rtl/tss_hazard_table.sv; then \
+	    echo "mutant $$number: FAIL, the change did not apply"; failed=1; continue; fi; \
+	  sed "s| rtl/| $$dir/rtl/|g" formal/grade_hazard_pick.ys > $$dir/proof.ys; \
+	  if yosys -q -s $$dir/proof.ys > $$dir/proof.log 2>&1; then \
+	    echo "mutant $$number: FAIL, proved equal to release 1.2"; failed=1; \
+	  elif grep -q "unproven" $$dir/proof.log; then \
+	    echo "mutant $$number: caught, $$(grep -o '[0-9]* unproven' $$dir/proof.log | head -1) points"; \
+	  else echo "mutant $$number: FAIL, the proof did not run, log in $$dir/proof.log"; failed=1; fi; \
+	done; exit $$failed
