@@ -251,8 +251,10 @@ grade_equiv_fault: grade_synth eco_synth
 	@if $(GRADE_MAKE) prove_synth PROVE_NETLIST=$(ECO_SYNTH) PROVE_STAGES=$(ECO_DIR)/synth/stages \
 	    PROVE_DIR=build/tss_900/equiv_fault > build/tss_900/equiv_fault.log 2>&1; then \
 	  echo "grade equivalence fault: FAIL, release 1.2's netlist passed the grade's proof"; exit 1; fi
-	@tail -3 build/tss_900/equiv_fault.log
-	@echo "grade equivalence fault: release 1.2's netlist fails the grade's proof, as it must"
+	@grep -q "Verdict:" build/tss_900/equiv_fault.log \
+	  || { tail -5 build/tss_900/equiv_fault.log; echo "grade equivalence fault: FAIL, the proof did not run"; exit 1; }
+	@grep -o "Verdict: [A-Z]*[^;]*" build/tss_900/equiv_fault.log | head -1
+	@echo "grade equivalence fault: release 1.2's netlist does not pass the grade's proof, as it must"
 
 # the grade's whole sign-off, then the project's own checks on its layout
 signoff_grade: eco grade

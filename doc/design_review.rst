@@ -359,7 +359,64 @@ architecture is reviewed the same way.
      - The frozen start and the ECO's input are release 1.1's final DEF.
      - run12 and run13, whose frozen check reads it
 
+   * - DR-38
+     - The bench that the grade runs cannot be locked where it lives. ECO
+       1's bench patches exist applied only in a copy under ``build/``.
+       Locked with the patches applied in ``tb/``, release 1.1's bench fails
+       on its unpatched TAP and ``make eco_src`` stops on patches already
+       applied. Locked under ``build/``, the lock fails on a clean checkout.
+     - high
+     - ``tb/`` is locked as it is, with ECO 1's two bench patches, and the
+       grade's design description names the copies that ``make eco_src``
+       writes.
+     - the lock group in CI on ``tss``, ``tss_eco1`` and ``tss_900``, and
+       the grade's bench in run16 and run17
+   * - DR-39
+     - A define set only in the grade's design description never reaches
+       the grade's netlist. Sign-off's bench, mutants and RTL comparison
+       read it, but synthesis, the equivalence reference, the simulator
+       runs, the reset simulation and the proofs would take release 1.2's
+       logic.
+     - high
+     - One define, ``TSS_900``, at the top level of the grade's design
+       description, and ``RTL_DEFINES`` in the grade's settings for every
+       script that reads the RTL.
+     - the grade's equivalence and RTL checks in run16; ``make
+       grade_equiv_fault``, in which release 1.2's netlist fails the
+       grade's proof
+   * - DR-40
+     - The core period was written in four places, so the shared stage
+       scripts would repair the grade against 1,250 ps, and the ``rst_n``
+       and crossing bounds, written as 1,250 ps, would no longer be one
+       core period.
+     - medium
+     - ``constraints/tss_period.tcl`` reads ``CORE_PERIOD_PS``, with 1,250
+       ps as the default. The three bounds are derived from it, and the
+       grade sets it through each mode's ``vars`` and its flow settings.
+     - release 1.1's and release 1.2's final DEFs rebuilt byte for byte
+       after the change, and the grade's sign-off at 1.111 ns (run16)
+   * - DR-41
+     - The preferred fixes do not fit the outline's utilization band. The
+       routed layout holds 52.9% with 54% as the band's top, about 340 um2,
+       and each 256-bit skid stage costs about 125 um2 before the hold
+       cells of a faster synthesis.
+     - medium
+     - An area budget of about 340 um2 for the grade, hold cells included,
+       each fix stating its area, and restructures and threshold swaps
+       ranked ahead of added stages. No stage was added.
+     - the utilization check on the grade's routed layout (run16)
+   * - DR-42
+     - A locked pending row ``*`` lets any configuration stand open while
+       CI and ``make signoff`` stay green, since an open run exits 0.
+     - medium
+     - The released configurations list no pending item, and ``make
+       signoff`` requires the verdict PASS in each configuration's report.
+     - ``make signoff_passed_fault`` in CI, where an OPEN report fails;
+       ``--release`` on the grade in run17, as on ``tss`` in run11 and on
+       ``tss_eco1`` in run13
+
 DR-28 to DR-32 come from a review of the changes made after the plan's
 review: the room credits, parked OPENs, RELEASE, the refusal rules, the BIST
 status and the TAP reset. DR-33 to DR-37 come from a review of the ECO 1
-plan.
+plan, and DR-38 to DR-42 from a review of the 900 MHz grade's plan against
+a sign-off timing of the released layout at 1.25 ns.

@@ -134,6 +134,66 @@ stage reached.
      - 
      - 0, 0
      - 16,279
+   * - g900-trial
+     - b682aad
+     - 48
+     - release 1.2 timed at 1.111 ns, ``--only timing``
+     - -0.9
+     - -0.9
+     - +13.5
+     -
+     - not run
+     - 16,279
+   * - grade-a
+     - fcaaf19
+     - 48
+     - 900 MHz grade, GDS, ``--only slack``
+     - +100.4
+     - 0
+     - +7.0
+     - 
+     - not run
+     - 16,399
+   * - grade-b
+     - f63ce01
+     - 48
+     - 900 MHz grade, GDS, ``--only slack``
+     - +82.5
+     - 0
+     - +15.5
+     - 
+     - not run
+     - 16,454
+   * - run14
+     - 482623d
+     - 48
+     - 900 MHz grade (grade-c), stopped: frozen pins
+     -
+     -
+     -
+     - 
+     - not run
+     - 16,471
+   * - run15
+     - 0c4d7a6
+     - 48
+     - 900 MHz grade (grade-d), SIGNOFF FAIL: one port without buffer
+     - +114.0
+     - 0
+     - +15.3
+     - 
+     - 0, 0
+     - 16,424
+   * - run16
+     - 9253f17
+     - 48
+     - 900 MHz grade (grade-e), SIGNOFF PASS with ``--record``
+     - +130.9
+     - 0
+     - +15.3
+     - 
+     - 0, 0
+     - 16,426
 
 Cell counts
 -----------
@@ -205,6 +265,13 @@ named the cells that are now excepted. run12 is ``make signoff_eco`` with
 ``--record`` on a clean checkout of 95ae187, and run13 the release run on
 that layout, with run12's record committed. ``eco1.rst`` is their record.
 
+The rows from g900-trial on belong to the 900 MHz grade, timed at 1.111 ns
+with the grade's constraints, so their slack is against the grade's period.
+g900-trial is release 1.2's layout itself. grade-a and grade-b were judged
+by sign-off's slack check alone, and their area is the flow's design area.
+Each grade layout was built with ``make GRADE=tss_900 final`` at eight
+threads, and run14 was stopped once its frozen check had failed.
+
 The records of the runs that decided something:
 
 * Trial placement (trial-32 and trial-48).
@@ -214,3 +281,5 @@ The records of the runs that decided something:
 * Flow timing against sign-off timing, in ``correlation.rst``.
 * SRAM clock lead at the earliest register, the trials and the release runs (run10 and run11), in ``sram_lead.rst``.
 * ECO 1, its trial, sign-off and release runs (eco1-trial, run12 and run13), in ``eco1.rst``.
+* The 900 MHz grade's trial on release 1.2's layout (g900-trial), in ``tss_900_trial.rst``.
+* The 900 MHz grade's layouts, sign-off and release runs (grade-a, grade-b, run14 to run17), in ``tss_900.rst``.

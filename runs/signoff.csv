@@ -16,6 +16,23 @@ tss,setup_slack_ns,0.138101
 tss,synth_cells,35071
 tss,timed_endpoints,95293
 tss,wire_length_um,348972
+tss_900,bench_bist_cycles,2830
+tss_900,bench_fill_beats_per_cycle,1
+tss_900,bench_first_read_latency_cycles,7
+tss_900,bench_spill_beats_per_cycle,1
+tss_900,cell_area_um2,6522.8
+tss_900,core_area_um2,31249
+tss_900,die_area_um2,32805
+tss_900,excepted_endpoints,17594
+tss_900,exceptions,16
+tss_900,hold_slack_ns,0.015286
+tss_900,max_delays_ns,11.111
+tss_900,period_ns,1.111
+tss_900,power_mw,29.55
+tss_900,setup_slack_ns,0.130903
+tss_900,synth_cells,35618
+tss_900,timed_endpoints,95290
+tss_900,wire_length_um,347766
 tss_eco1,bench_bist_cycles,2806
 tss_eco1,bench_fill_beats_per_cycle,1
 tss_eco1,bench_first_read_latency_cycles,7

@@ -1,10 +1,23 @@
 # Asabra-TSS
 
-Asabra-TSS is the tile-memory spill and prefetch scheduler of a mobile GPU's shader core. When a tile's records overflow the tile buffer, it evicts them to DRAM over a 256-bit AXI4 master in a swizzled layout, and it reads them back ahead of the tile's next pass. It is built in ASAP7 at 800 MHz as one flat block of about 40,000 placed cells with ten SRAM macros, sixteen scan chains, memory BIST and an IEEE 1149.1 TAP, on a 162.00 x 202.50 um outline. Its behaviour is set out in the Asabra-TSS specification and, port by port, in the interface document, both under `doc/`.
+Asabra-TSS is the tile-memory spill and prefetch scheduler of a mobile GPU's shader core. When a tile's records overflow the tile buffer, it evicts them to DRAM over a 256-bit AXI4 master in a swizzled layout, and it reads them back ahead of the tile's next pass. It is built in ASAP7 at 800 MHz, and as a 900 MHz grade for the GPU's higher bin, as one flat block of about 40,000 placed cells with ten SRAM macros, sixteen scan chains, memory BIST and an IEEE 1149.1 TAP, on a 162.00 x 202.50 um outline. Its behaviour is set out in the Asabra-TSS specification and, port by port, in the interface document, both under `doc/`.
 
 <img src="runs/routed_small.png" alt="routed layout of tss" width="240">
 
 The picture is the routed and filled layout of release 1.2 (`runs/routed_run12.png`, full size), which is ECO 1 on release 1.1's layout. It passed the whole sign-off run in every mode at SS, TT and FF (**SIGNOFF PASS**, run12, with `--record`) and the release run (**SIGNOFF PASS**, run13, with `--release`), and the project's own checks passed on it. This layout is the hand-off, and `signoff/pending` has no row.
+
+## Release 1.3: the 900 MHz grade
+
+Release 1.3 adds the 900 MHz grade (`tss_900`) beside the 800 MHz part, at commit {{COMMIT}}. The grade is release 1.2's block closed at a 1,111 ps core clock for the GPU's higher bin, and it drops into the 800 MHz part's socket: its ports, the box, layer and order of every pin, and its outline are release 1.2's, and the same bench and figures judge it. The 800 MHz part is unchanged, and `make final` and `make eco` still rebuild release 1.1's and release 1.2's final DEFs byte for byte (checked on clean clones at 482623d, 0c4d7a6 and 0b01f56). The specification's section 900 MHz grade gives its period budget and each path family's fix, and `runs/tss_900_trial.rst` and `runs/tss_900.rst` are its records.
+
+<img src="runs/routed_tss_900_small.png" alt="routed layout of the 900 MHz grade" width="240">
+
+* The grade's RTL is release 1.2's (the copies that `make eco_src` writes), with every change under the define `TSS_900`. Without the define, each RTL file preprocesses to release 1.2's text. The design description `grade/tss_900.json` sets the define for sign-off's bench, mutants and RTL comparison, and `grade/tss_900.mk` passes it to synthesis, the equivalence reference, the simulator, the reset simulation and the proofs.
+* The core period is one variable, `CORE_PERIOD_PS` (`constraints/tss_period.tcl`, 1,250 ps by default), from which the `rst_n` and crossing bounds follow. The grade sets 1,111 ps through each mode's `vars` in `signoff/tss_900.toml` and through its settings for every layout stage.
+* Release 1.2's layout timed at 1,111 ps missed by 0.9 ps, with 229 endpoints in twenty families under the grade's 55.6 ps margin. Each family was fixed at its cause by a restructure that keeps every cycle count: the victim pick's four-way compares run side by side, the row product is carry-save, the late AXI readies, `tb_fill_ready` and `cmd_valid` join at the last gate of their cones, the credit and occupancy counts are formed ahead and selected late, and the AXI valids take the reset from a select cell of their own. Each restructure is proved equal to release 1.2's module (`make grade_proofs`, `make grade_row_product`). No stage was added, and the restructures cost about 60 um2.
+* `make grade` builds the grade in `build/tss_900/` by the same stage scripts, with repair aimed at 80 ps of setup and 15 ps of hold slack, and with every pin taken from release 1.2's final DEF.
+* `signoff/tss_900.toml` includes the locked `signoff/tss_900.limits.toml`, names the grade's design description, and has a frozen table from release 1.2's final DEF that keeps the ports, pins, pin order and outline.
+* {{RUNS}}
 
 ## Release 1.2: ECO 1 on release 1.1
 
