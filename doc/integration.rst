@@ -17,6 +17,14 @@ The block was built and signed off in orientation N. Any other orientation
 moves the keep-out and the supply landings, and the drop figures below then
 no longer hold.
 
+The 900 MHz grade (``tss_900``) uses the same socket. Its outline,
+keep-out, ports and every pin's position, layer and order are release 1.2's,
+and its port budgets are the same absolute figures, so the notes below hold
+for it unchanged, with ``clk`` at 1.111 ns in place of 1.25 ns. Its own
+figures are given where they differ, from run16 (run record 900 MHz grade:
+closure and sign-off), and its hand-off views come from ``make
+grade_handoff``, with the core period written into the constraint set.
+
 Layout figures are read from run10, the layout of the SRAM clock lead fix
 on the frozen outline, recorded in the run records SRAM clock lead at the
 earliest register and Closure on the frozen outline, with the review fixes.
@@ -444,6 +452,12 @@ third of the rail's 3%, and 2.00% (12.6 mV at 0.63 V) is left for the bumps,
 the package and the rest of the supply above the landings. The
 specification's planning estimate of about 58 mW is superseded by the figure
 above. Sign-off reports power at SS only.
+
+The 900 MHz grade takes the macro powers scaled by 900/800 (2.25, 1.6875
+and 0.9 mW), since a macro's power follows its access rate. On its
+workload at 1.111 ns it draws 29.6 mW, 19.1 mW of it in the macros and 1.4
+mW of leakage, and its static drop at peak load is 0.97% (6.1 mV) on the
+worse rail (run16), against the same 2.4% limit.
 
 Figures that are estimates
 --------------------------

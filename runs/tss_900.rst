@@ -99,6 +99,117 @@ other 28 checks passed, among them frozen, equivalence, the RTL comparison,
 gate-level simulation, coverage, mutants, DRC, LVS and IR drop, with setup
 +114.0 ps, hold +15.3 ps and 29.5 mW.
 
+Sign-off of the grade
+---------------------
+
+run16 is ``signoff run signoff/tss_900.toml --record`` at 9253f17 on
+grade-e, and wrote the ``tss_900`` rows of ``runs/signoff.csv``::
+
+   PASS  frozen       4 of 4 items passed, 203 s
+   PASS  electrical   25 of 25 items passed, 867 s
+   PASS  slack        84 of 84 items passed, 874 s
+   PASS  mutants      2 of 2 items passed, 3140 s
+   SIGNOFF PASS tss_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: run16 against release 1.2 (run12)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2, 800 MHz
+     - grade, 900 MHz
+   * - worst setup slack at SS, every mode
+     - +138.1 ps
+     - +130.9 ps
+   * - worst hold slack at FF, every mode
+     - +13.5 ps
+     - +15.3 ps
+   * - clock latency at SS, skew
+     - 363 ps, 32 ps
+     - 334 ps, 34.5 ps
+   * - port registers from the mean arrival
+     - 16 ps
+     - 13.5 ps
+   * - power on the workload
+     - 26.6 mW
+     - 29.6 mW (SRAMs 19.1, clock 2.3, leakage 1.4)
+   * - static IR drop at peak load
+     - 0.80%
+     - 0.97% (6.1 mV)
+   * - placed cells, synthesized cells
+     - 40,651, 35,059
+     - 41,852, 35,618
+   * - LVT and SLVT cells
+     - 2,392 and 0
+     - 3,319 (7.9%) and 0; RVT 38,533 (92.1%)
+   * - coverage of lines and branches
+     - 99.88%, 99.87%
+     - 99.83%, 99.48%
+   * - mutants caught
+     - 29 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - DRC
+     - 0 on 72 of 357 windows
+     - 0 on 72 of 357 windows
+
+The frozen check compared the ports, pins, pin order and outline with
+release 1.2's final DEF and found none changed. The goal on
+``setup_slack_ns`` (at least 0.0556 ns) passed with 0.1309 ns. The power is
+the grade's at 900 MHz, on the workload run at 1.111 ns, with the SRAMs at
+the scaled figures of the grade's limits.
+
+Sign-off's mutant check, which counts bench runs, keeps release 1.2's
+survivors 14, 90, 91 and 104, which ``make formal`` proves change no output
+on the grade's RTL too, and adds 22 and 24, both in the grade's victim pick
+(a bit of the group stage's select forced to 1, and one distance bit
+inverted in one compare). The locked bench does not see either change of
+the victim order. ``make grade_mutants`` shows the grade's own proof
+against release 1.2's pick failing on each (16 and 266 unproven points).
+
+Own checks
+----------
+
+``make grade_checks`` ran the project's own checks on grade-e, with run16's
+FF parasitics for the SRAM clock lead. All passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - result
+   * - utilization
+     - 53.4% (52 to 54 allowed)
+   * - keep-out, pins, layers
+     - no cell, row, pin, wire, via or fill in the north-east keep-out;
+       every pin on its edge and layer; no signal above M7
+   * - SLVT share
+     - 0 of 41,852 cells
+   * - chains
+     - 16 chains of 597 to 598 flops, every scan flop on one, none ending
+       on a synchronizer's first stage
+   * - SRAM clock lead at FF
+     - 61.9 to 86.3 ps ahead of the earliest input register (45 ps at
+       least)
+   * - scan shift
+     - every bit of every chain through the routed netlist, with ``rst_n``
+       at 1 and at 0
+   * - four-state reset
+     - no control output unknown after reset, on the grade's RTL and its
+       routed netlist, and ``tdo`` 0 in all 405 samples after ``trst_n``
+       before ``tck`` ran
+   * - proofs
+     - the six mutant proofs of ``make formal`` on the grade's RTL, the row
+       product proof, and the two survivors caught by the pick's proof
+
+Each check also failed on its planted faults: thirteen layout faults, two
+SRAM lead faults and four inputs it cannot run on, a broken chain (chain 5
+alone fails) and a lost reset (``m_axi_awvalid`` unknown after reset).
+Before the scan shift fault could be planted in the grade's netlist, its
+chain walk had to follow an inverter pair that repair put on a QN net
+feeding the next SI; the walk stopped there at flop 54 of chain 5 on
+grade-d, and now follows inverters as well as buffers.
+
 Release 1.2 rebuilt
 -------------------
 

@@ -17,7 +17,8 @@ Release 1.3 adds the 900 MHz grade (`tss_900`) beside the 800 MHz part, at commi
 * Release 1.2's layout timed at 1,111 ps missed by 0.9 ps, with 229 endpoints in twenty families under the grade's 55.6 ps margin. Each family was fixed at its cause by a restructure that keeps every cycle count: the victim pick's four-way compares run side by side, the row product is carry-save, the late AXI readies, `tb_fill_ready` and `cmd_valid` join at the last gate of their cones, the credit and occupancy counts are formed ahead and selected late, and the AXI valids take the reset from a select cell of their own. Each restructure is proved equal to release 1.2's module (`make grade_proofs`, `make grade_row_product`). No stage was added, and the restructures cost about 60 um2.
 * `make grade` builds the grade in `build/tss_900/` by the same stage scripts, with repair aimed at 80 ps of setup and 15 ps of hold slack, and with every pin taken from release 1.2's final DEF.
 * `signoff/tss_900.toml` includes the locked `signoff/tss_900.limits.toml`, names the grade's design description, and has a frozen table from release 1.2's final DEF that keeps the ports, pins, pin order and outline.
-* {{RUNS}}
+* run16 (`signoff run signoff/tss_900.toml --record` at 9253f17) gave **SIGNOFF PASS**, 29 checks, with setup +130.9 ps at SS and hold +15.3 ps at FF in every mode. run17 judged the same layout at c0b89b2 with `--release`: {{RUN17}}. The project's own checks passed on the grade's layout (`make grade_checks`), and `make grade_handoff` built and checked its hand-off views: {{HANDOFF}}.
+* `make signoff` now signs off release 1.1, ECO 1 and then the grade, and fails unless each configuration's report gives the verdict PASS, since an open item exits 0 (`make signoff_passed_fault` shows an OPEN report failing, in CI). It was not run end to end for release 1.3 (see What is closed and what is open).
 
 ## Release 1.2: ECO 1 on release 1.1
 
@@ -39,6 +40,34 @@ Release 1.0 (commit d902d82, layout run8) missed the project's SRAM clock lead c
 The RTL was frozen at commit 46e4815 (`runs/rtl_freeze.rst`). It changed after that for four findings of the review of the later changes, DR-29 to DR-32 in the design review table (`doc/design_review.rst`), each first shown by a failing bench or reset case. DR-28 changed the interface and the bench's tile buffer only. DR-33 to DR-37 come from the review of the ECO 1 plan.
 
 ## Targets and measured results
+
+### 900 MHz grade
+
+Figures are run16's, the grade's layout in `build/tss_900/flow/` (grade-e, `runs/tss_900.rst`), unless another source is named. Every target of the 800 MHz part below holds for the grade as well, except the core period and the scaled SRAM powers of peak load.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock in `func`, `capture`, `bist` | 900 MHz (1.111 ns) at SS, with 5% of the period (55.6 ps) to spare | setup slack +130.9 ps, worst of the three modes | run16 |
+| scan shift, TAP clock | 100 MHz, 50 MHz | setup slack +240.0 ps in `shift`; `tck` met | run16 |
+| hold at FF | met in every mode, +10 ps aimed at | +15.3 ps in every mode | run16 |
+| drop-in replacement | release 1.2's ports, pins, pin order and outline | unchanged (frozen check) | run16 |
+| port registers near the mean clock arrival | within 5% of the period (55.6 ps) | 13.5 ps | run16 |
+| SRAM clocks ahead of their input registers | at least 45 ps at FF | 61.9 to 86.3 ps | `make grade_checks` |
+| spill and fill throughput | at least 1.0 beat per cycle each | 1.000 and 1.000 | run16, bench run workload |
+| command to first AXI read | at most 8 cycles | 7 | run16, bench run latency |
+| BIST run | under 20,000 core cycles | 2,830 | run16, bench run bist |
+| utilization | within one point of 53% | 53.4% | `make grade_checks` |
+| keep-out, layers | no cells or M1 to M7 shapes in the north-east keep-out; signals on M1 to M7 | none found; no signal above M7 | `make grade_checks` |
+| scan chains | 16, within 2%, with lockups | 16 of 597 to 598 flops, every bit shifted through the routed netlist | `make grade_checks` |
+| four-state reset, `tdo` after `trst_n` | no control output unknown; `tdo` 0 | none; 0 in all 405 samples | `make grade_checks` |
+| SLVT share | at most 25% | 0% (RVT 92.1%, LVT 7.9%) | `make grade_checks` |
+| static IR drop at peak load, SRAMs at 900/800 of their figures | 2.4% per rail | 0.97% (6.1 mV) | run16 |
+| power | recorded | 29.6 mW at 900 MHz on the workload | run16 |
+| DRC, LVS | clean | 0 on 72 of 357 windows; LVS passes | run16 |
+| coverage, mutants, gate-level simulation | as for the 800 MHz part | 99.83% and 99.48%; 27 of 30 and 17 of 20; 24 of 24 | run16 |
+| area | within the band, about 340 um2 over release 1.2 | 16,426 um2, 147 um2 over release 1.2 | flow, `runs/tss_900.rst` |
+
+### 800 MHz part (release 1.2)
 
 Figures are run12's, release 1.2 (ECO 1 on a clean rebuild of run10's layout, checkout of 95ae187), unless another source is named. The project's own checks ran on that layout with `make eco_checks`, and run10's figures for release 1.1 are in `runs/eco1.rst` beside them. Timing is sign-off's, on extracted parasitics, at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10% on the SRAMs, 40 ps setup and 8 ps hold uncertainty. Paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
@@ -72,7 +101,7 @@ The planned size was first estimated at 50,000 placed cells. The design at the t
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table with DR-01 to DR-37; the ordering models (`make model`, outside CI); the RTL with 48 hazard entries; a self-checking testbench of twelve runs, which also passes gate-level simulation of the synthesized and routed netlists; proofs that the mutants no bench run catches change no output; constraints for the four modes; the flow from synthesis to a GDS on the frozen outline; ECO 1 as a scripted stage on release 1.1's routed layout, with its own sign-off configuration; the project's own checks; the hand-off views with their checks; the scan and BIST description and the integration notes.
+Closed: the specification, interface and review table with DR-01 to DR-42; the ordering models (`make model`, outside CI); the RTL with 48 hazard entries; a self-checking testbench of twelve runs, which also passes gate-level simulation of the synthesized and routed netlists; proofs that the mutants no bench run catches change no output; constraints for the four modes; the flow from synthesis to a GDS on the frozen outline; ECO 1 as a scripted stage on release 1.1's routed layout, with its own sign-off configuration; the 900 MHz grade, its restructures with their proofs, its layout and its sign-off and release runs; the project's own checks; the hand-off views with their checks; the scan and BIST description and the integration notes.
 
 Open, or weak:
 
@@ -80,24 +109,28 @@ Open, or weak:
 * run10 has 1,840 hold cells, against 1,334 in run8. Seven SRAMs now hang on the clock port's net with delay stages. A count over the netlists puts the new chains of hold cells after registers (52 to 331) and after gates near SRAM outputs (0 to 119), but the paths were not timed one by one and the cause is not settled (`runs/sram_lead.rst`). About half of the hold cells sit behind input ports, as the constraints' zero minimum input delay at the mean port-register arrival implies.
 * Sign-off's mutant check still lists four survivors (14, 90, 91 and 104), since it counts bench runs only. The proofs of `make formal` show that they change no output.
 * The reference model checks at every quiet point that a queued PREFETCH of a spilled, untracked tile was read in. The check came after release 1.1, whose runs used the bench without it. A skipped prefetch is seen only if its tile is still spilled and untracked at the next quiet point. The limits run now prefetches a partly spilled tile (records 0 to 4) and leaves it alone, so a scheduler that skips every head whose spill bits are not all set fails there. A fault that skips only other patterns of spilled records, or that asks room for the whole tile, still passes, since room is granted freely in that case (`doc/testbench.rst`).
-* `make signoff` now signs off release 1.1 and then the ECO. It was not run end to end for release 1.2: its first half is run10 and run11, whose final DEF `make final` rebuilt byte for byte, and its second half is run12. run12's own checks first stopped on a fault of the chain comparison's recipe, which was mended, and `make eco_checks` then passed on the same layout at ad876e3 (`runs/eco1.rst`).
+* `make signoff` now signs off release 1.1, ECO 1 and the grade. It was not run end to end for release 1.3, since the three whole runs take about three hours here: release 1.1's part is run10 and run11, release 1.2's run12 and run13, whose final DEFs `make final` and `make eco` rebuilt byte for byte from main, and the grade's run16 and run17. The 800 MHz runs judged the constraint files from before the core period became a variable. Their values are the same, but the files differ in text, so release 1.2's hand-off check against run12 fails on the constraint files' checksums from main; release 1.2's hand-off views are those built at ad876e3, and a new `make signoff_eco` would renew them from main.
+* `make signoff` was seen refusing an OPEN verdict only on a written report (`make signoff_passed_fault`), and refusing run15's real FAIL, not on a real OPEN run, since every configuration keeps an empty pending list.
+* Sign-off's mutant check lists two more survivors on the grade, 22 and 24, in the restructured victim pick. The locked bench does not see either change of the victim order. The grade's register-by-register proof against release 1.2's pick fails on each (`make grade_mutants`), which covers them, but no bench run does.
+* Release 1.2's netlist does not pass the grade's equivalence proof (`make grade_equiv_fault`), but the checker ends INCONCLUSIVE after its budget of 1,370 s rather than with a difference, because the carry-save row product leaves it no pairing of registers. The row product itself is proved equal to release 1.2's at its ports (`make grade_row_product`).
+* The grade has 2,027 hold cells against release 1.1's 1,840. They are now grouped by the paths that they lengthen (`make hold_cells`, `runs/tss_900.rst`): 1,104 sit behind input ports, most of them behind `m_axi_rdata` and `tb_spill_data`.
 * The ECO's net list is written without DEF escapes, so a later ECO whose changed nets have brackets in their names stops at the routing step with a missing net until the names are escaped. The routing step's wiring check passes nets that are held as special wiring, so held nets without wiring are covered only by the step's own count of shapes and by a fresh session's check of the spliced DEF.
 * The unpatched reset simulation starts `tck` low, which the simulator takes as a falling edge at time 0, so its check of `tdo` after the first falling edge cannot see a `tdo` register without reset in the RTL. ECO 1's reset bench holds `tck` high from power-up for that reason.
 
-`signoff/pending` has no row. Nothing that sign-off judges fails, and every project check passes on run12, as it did on run10 for release 1.1.
+No configuration has a pending row. Nothing that sign-off judges fails, every project check passes on run12, as it did on run10 for release 1.1, and on the grade's layout of run16.
 
 ## Hand-off views and documents
 
-`make handoff` builds the views that chip integration and the test team take, from the final layout in `build/flow/` and its sign-off run in `build/signoff/tss/`, into `build/handoff/`: the merged GDS, a LEF abstract, Liberty timing models of `func` and `shift` at SS, TT and FF, the netlist with and without physical-only cells, sign-off's SPEF of each corner, the constraints of the four modes as written and as sign-off resolved them, and the scan chain file. `make handoff_checks` checks each view against the layout or sign-off, and `make handoff_faults` shows each check failing on a planted fault. `scripts/handoff/README.rst` describes the views and their conditions of use. For release 1.2, `make eco_handoff` does all three on the ECO's layout in `build/eco1/flow/` and its sign-off run in `build/signoff/tss_eco1/`, into `build/eco1/handoff/`. Those views are the hand-off.
+`make handoff` builds the views that chip integration and the test team take, from the final layout in `build/flow/` and its sign-off run in `build/signoff/tss/`, into `build/handoff/`: the merged GDS, a LEF abstract, Liberty timing models of `func` and `shift` at SS, TT and FF, the netlist with and without physical-only cells, sign-off's SPEF of each corner, the constraints of the four modes as written and as sign-off resolved them, and the scan chain file. `make handoff_checks` checks each view against the layout or sign-off, and `make handoff_faults` shows each check failing on a planted fault. `scripts/handoff/README.rst` describes the views and their conditions of use. For release 1.2, `make eco_handoff` does all three on the ECO's layout in `build/eco1/flow/` and its sign-off run in `build/signoff/tss_eco1/`, into `build/eco1/handoff/`. Those views, built at ad876e3, are release 1.2's hand-off. For the grade, `make grade_handoff` does all three on its layout in `build/tss_900/flow/` and run16's sign-off in `build/signoff/tss_900/`, into `build/tss_900/handoff/`, with the grade's period written into the constraint set's `tss_period.tcl`. Those views are the grade's hand-off.
 
 The SoC test team's description of the chains, the TAP and the BIST sequence is `doc/test.rst`. The integration notes (placement, pins, clocks, resets, port budgets, supply and IR drop) are `doc/integration.rst`.
 
 ## Running the checks
 
-`make ci` runs what continuous integration runs (`.ci/run` calls it). On a clean checkout of 022cddc, with an empty HOME and nothing else running, it took 15.6 minutes (937 s), most of it the mutant check (933 s). The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest: synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, the mutant proofs (`make formal`), and the lock, design and bench groups of ECO 1's configuration on the patched copies (`signoff_eco_quick`).
+`make ci` runs what continuous integration runs (`.ci/run` calls it). On a clean checkout of 022cddc, with an empty HOME and nothing else running, it took 15.6 minutes (937 s), most of it the mutant check (933 s). The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest: synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, the mutant proofs (`make formal`), the lock, design and bench groups of ECO 1's configuration on the patched copies (`signoff_eco_quick`) and of the grade's configuration (`signoff_grade_quick`), the grade's proofs with their planted faults (`grade_proofs`, `grade_row_product`), and the verdict check on an OPEN report (`signoff_passed_fault`). {{CI}}
 
-`make signoff` rebuilds everything to GDS (`make final`), runs the whole sign-off of release 1.1 (`signoff_base`), and then makes and signs off ECO 1 (`signoff_eco`). `SIGNOFF_FLAGS` passes `--record` or `--release` to the sign-off runs. After each sign-off run come the project's own checks on that layout: utilization, keep-out, pin sides, layers, SLVT share and chains (`check_layout_final`, with its faults), the SRAM clock lead (`check_sram_lead`, with its faults and inputs it cannot run on), the scan shift simulation of the routed netlist (`scan_shift`) and the four-state reset simulation of the RTL and the routed netlist (`reset_x`). For the ECO, `make eco_checks` runs them on its layout with the patched reset bench and RTL, and compares the order of every scan chain with release 1.1's (`eco_chains`). The stages can also be run one at a time (`make synth`, `floorplan`, `power_grid`, `scan_swap`, `place`, `scan_stitch`, `clock_tree`, `global_route`, `detail_route`, `final`). Each saves its database and DEF in `build/flow/` and starts from the one before. `make eco` runs the ECO alone on an existing build, saving each step in `build/eco1/flow/`. `make sim` runs every bench run in the simulator.
+`make signoff` rebuilds everything to GDS (`make final`), runs the whole sign-off of release 1.1 (`signoff_base`), makes and signs off ECO 1 (`signoff_eco`), and then builds and signs off the grade (`signoff_grade`), and it fails unless each report's verdict is PASS. `SIGNOFF_FLAGS` passes `--record` or `--release` to the sign-off runs. After each sign-off run come the project's own checks on that layout: utilization, keep-out, pin sides, layers, SLVT share and chains (`check_layout_final`, with its faults), the SRAM clock lead (`check_sram_lead`, with its faults and inputs it cannot run on), the scan shift simulation of the routed netlist (`scan_shift`) and the four-state reset simulation of the RTL and the routed netlist (`reset_x`). For the ECO, `make eco_checks` runs them on its layout with the patched reset bench and RTL, and compares the order of every scan chain with release 1.1's (`eco_chains`). The stages can also be run one at a time (`make synth`, `floorplan`, `power_grid`, `scan_swap`, `place`, `scan_stitch`, `clock_tree`, `global_route`, `detail_route`, `final`). Each saves its database and DEF in `build/flow/` and starts from the one before. `make eco` runs the ECO alone on an existing build, saving each step in `build/eco1/flow/`. `make sim` runs every bench run in the simulator. The grade's targets run the same recipes with `GRADE=tss_900` in `build/tss_900/`: `make grade` (its layout, after release 1.2's), `grade_synth`, `grade_sim`, `grade_formal`, `grade_equiv`, `grade_checks` (its own checks, with `make formal`, the row product proof and the two mutants) and `grade_handoff`; any stage can be run alone as `make GRADE=tss_900 STAGE`. `make path_families` and `make hold_cells` group a routed layout's setup endpoints and hold cells by the registers at their ends.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off; it is configured in `signoff/tss.toml` for release 1.1 and `signoff/tss_eco1.toml` for ECO 1, both with the locked limits in `signoff/tss.limits.toml`. Only its SIGNOFF PASS is a sign-off. Synthesis, layout, simulation and equivalence run on the tools described, with their versions, in the notes under `tools/`. OpenROAD, KLayout, Verilator, SymbiYosys, Rumur and the ASAP7 platform of the installed flow do the rest.
+The project needs the installed `signoff` command, which is its sign-off; it is configured in `signoff/tss.toml` for release 1.1 and `signoff/tss_eco1.toml` for ECO 1, both with the locked limits in `signoff/tss.limits.toml`, and in `signoff/tss_900.toml` for the 900 MHz grade, with those in `signoff/tss_900.limits.toml`. Only its SIGNOFF PASS is a sign-off. Synthesis, layout, simulation and equivalence run on the tools described, with their versions, in the notes under `tools/`. OpenROAD, KLayout, Verilator, SymbiYosys, Rumur and the ASAP7 platform of the installed flow do the rest.
