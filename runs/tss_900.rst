@@ -210,6 +210,49 @@ chain walk had to follow an inverter pair that repair put on a QN net
 feeding the next SI; the walk stopped there at flop 54 of chain 5 on
 grade-d, and now follows inverters as well as buffers.
 
+Hand-off views
+--------------
+
+``make -k grade_handoff`` built the grade's views from grade-e and run16
+into ``build/tss_900/handoff/``, with ``sdc/tss_period.tcl`` written as
+``set core_period 1111``. Every check passed but one item in each of the
+three ``func`` models, and each of the seven planted faults was caught::
+
+   PASS  tss_period.tcl: core period 1111 ps, the clk period that sign-off timed in func, capture, bist (9 runs)
+   FAIL  input setup: 605 paths, model minus sign-off -48.92 to +0.06 ps (at most 3 optimistic, 2% of the
+         period pessimistic), worst cmd_data[35] setup, 192.8 for 241.7; 12 outside: ...
+
+The ``func`` models are up to 48.9 ps (SS), 33.0 ps (TT) and 23.2 ps (FF)
+pessimistic at 12, 12 and 2 of the ``cmd_data`` inputs, against the
+check's allowance of 2% of the period (22.2 ps). The failing inputs reach
+``u_cmd_decoder.main_q`` through a hold cell, the input buffer and an
+AO332, whose conditional arcs the model takes at their slowest, where
+sign-off's timer takes another. The models are on the safe side, but the
+check fails and is left as it is. The widest input-hold gap is 17.3 ps
+(``cmd_data[34]`` at SS), against 25 ps allowed.
+
+Release run
+-----------
+
+{{RUN17}}
+
+What failed or was not checked
+------------------------------
+
+* run14 stopped on the frozen pins and run15 on one unbuffered port, both
+  described above; grade-a's hold of +7.0 ps was under the aim.
+* The ``func`` Liberty models fail the hand-off's input setup item by up to
+  48.9 ps on the safe side.
+* Sign-off's mutants 22 and 24 survive the locked bench; the grade's proof
+  against release 1.2's pick catches them.
+* ``make grade_equiv_fault``: release 1.2's netlist does not pass the
+  grade's proof, but the checker ends INCONCLUSIVE after 1,370 s instead of
+  finding the difference.
+* ``make signoff`` was not run end to end; the grade's part ran as run16 and
+  its own checks as ``make grade_checks``.
+* The restructures' areas are synthesis estimates against the same
+  synthesis without each fix, which moved by about 10 um2 from run to run.
+
 Release 1.2 rebuilt
 -------------------
 
