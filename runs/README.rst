@@ -194,6 +194,16 @@ stage reached.
      - 
      - 0, 0
      - 16,426
+   * - run17
+     - c0b89b2
+     - 48
+     - 900 MHz grade (grade-e), release run
+     - +130.9
+     - 0
+     - +15.3
+     - 
+     - 0, 0
+     - 16,426
 
 Cell counts
 -----------
@@ -270,7 +280,9 @@ with the grade's constraints, so their slack is against the grade's period.
 g900-trial is release 1.2's layout itself. grade-a and grade-b were judged
 by sign-off's slack check alone, and their area is the flow's design area.
 Each grade layout was built with ``make GRADE=tss_900 final`` at eight
-threads, and run14 was stopped once its frozen check had failed.
+threads, and run14 was stopped once its frozen check had failed. run16 is
+the grade's whole sign-off with ``--record``, and run17 the release run on
+the same layout at c0b89b2, with run16's record committed.
 
 The records of the runs that decided something:
 

@@ -234,7 +234,14 @@ check fails and is left as it is. The widest input-hold gap is 17.3 ps
 Release run
 -----------
 
-{{RUN17}}
+run17 judged grade-e at c0b89b2, the commit that holds run16's record, with
+``signoff run signoff/tss_900.toml --release``::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tss_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal run16's. It took 50 minutes, with a CI trial running
+beside it.
 
 What failed or was not checked
 ------------------------------

@@ -4,11 +4,11 @@ Asabra-TSS is the tile-memory spill and prefetch scheduler of a mobile GPU's sha
 
 <img src="runs/routed_small.png" alt="routed layout of tss" width="240">
 
-The picture is the routed and filled layout of release 1.2 (`runs/routed_run12.png`, full size), which is ECO 1 on release 1.1's layout. It passed the whole sign-off run in every mode at SS, TT and FF (**SIGNOFF PASS**, run12, with `--record`) and the release run (**SIGNOFF PASS**, run13, with `--release`), and the project's own checks passed on it. This layout is the hand-off, and `signoff/pending` has no row.
+The picture is the routed and filled layout of release 1.2 (`runs/routed_run12.png`, full size), which is ECO 1 on release 1.1's layout. It passed the whole sign-off run in every mode at SS, TT and FF (**SIGNOFF PASS**, run12, with `--record`) and the release run (**SIGNOFF PASS**, run13, with `--release`), and the project's own checks passed on it. This layout is the 800 MHz part's hand-off. The 900 MHz grade's layout (`runs/routed_tss_900.png`) is shown in its section below, and it passed its whole sign-off (run16) and release run (run17) too. No configuration has a pending row.
 
 ## Release 1.3: the 900 MHz grade
 
-Release 1.3 adds the 900 MHz grade (`tss_900`) beside the 800 MHz part, at commit {{COMMIT}}. The grade is release 1.2's block closed at a 1,111 ps core clock for the GPU's higher bin, and it drops into the 800 MHz part's socket: its ports, the box, layer and order of every pin, and its outline are release 1.2's, and the same bench and figures judge it. The 800 MHz part is unchanged, and `make final` and `make eco` still rebuild release 1.1's and release 1.2's final DEFs byte for byte (checked on clean clones at 482623d, 0c4d7a6 and 0b01f56). The specification's section 900 MHz grade gives its period budget and each path family's fix, and `runs/tss_900_trial.rst` and `runs/tss_900.rst` are its records.
+Release 1.3 adds the 900 MHz grade (`tss_900`) beside the 800 MHz part, at commit c0b89b2; the commits after it change only documents and records. The grade is release 1.2's block closed at a 1,111 ps core clock for the GPU's higher bin, and it drops into the 800 MHz part's socket: its ports, the box, layer and order of every pin, and its outline are release 1.2's, and the same bench and figures judge it. The 800 MHz part is unchanged, and `make final` and `make eco` still rebuild release 1.1's and release 1.2's final DEFs byte for byte (checked on clean clones at 482623d, 0c4d7a6 and 0b01f56). The specification's section 900 MHz grade gives its period budget and each path family's fix, and `runs/tss_900_trial.rst` and `runs/tss_900.rst` are its records.
 
 <img src="runs/routed_tss_900_small.png" alt="routed layout of the 900 MHz grade" width="240">
 
@@ -17,7 +17,7 @@ Release 1.3 adds the 900 MHz grade (`tss_900`) beside the 800 MHz part, at commi
 * Release 1.2's layout timed at 1,111 ps missed by 0.9 ps, with 229 endpoints in twenty families under the grade's 55.6 ps margin. Each family was fixed at its cause by a restructure that keeps every cycle count: the victim pick's four-way compares run side by side, the row product is carry-save, the late AXI readies, `tb_fill_ready` and `cmd_valid` join at the last gate of their cones, the credit and occupancy counts are formed ahead and selected late, and the AXI valids take the reset from a select cell of their own. Each restructure is proved equal to release 1.2's module (`make grade_proofs`, `make grade_row_product`). No stage was added, and the restructures cost about 60 um2.
 * `make grade` builds the grade in `build/tss_900/` by the same stage scripts, with repair aimed at 80 ps of setup and 15 ps of hold slack, and with every pin taken from release 1.2's final DEF.
 * `signoff/tss_900.toml` includes the locked `signoff/tss_900.limits.toml`, names the grade's design description, and has a frozen table from release 1.2's final DEF that keeps the ports, pins, pin order and outline.
-* run16 (`signoff run signoff/tss_900.toml --record` at 9253f17) gave **SIGNOFF PASS**, 29 checks, with setup +130.9 ps at SS and hold +15.3 ps at FF in every mode. run17 judged the same layout at c0b89b2 with `--release`: {{RUN17}}. The project's own checks passed on the grade's layout (`make grade_checks`), and `make grade_handoff` built and checked its hand-off views: every check passed but the input-setup item of the three `func` timing models, which are up to 48.9 ps pessimistic at 12 `cmd_data` inputs against the 22 ps that the check allows, and each of the seven planted faults was caught.
+* run16 (`signoff run signoff/tss_900.toml --record` at 9253f17) gave **SIGNOFF PASS**, 29 checks, with setup +130.9 ps at SS and hold +15.3 ps at FF in every mode. run17 judged the same layout at c0b89b2 with `--release`: **SIGNOFF PASS**, 30 checks, with the record compared (19 of 19 figures). The project's own checks passed on the grade's layout (`make grade_checks`), and `make grade_handoff` built and checked its hand-off views: every check passed but the input-setup item of the three `func` timing models, which are up to 48.9 ps pessimistic at 12 `cmd_data` inputs against the 22 ps that the check allows, and each of the seven planted faults was caught.
 * `make signoff` now signs off release 1.1, ECO 1 and then the grade, and fails unless each configuration's report gives the verdict PASS, since an open item exits 0 (`make signoff_passed_fault` shows an OPEN report failing, in CI). It was not run end to end for release 1.3 (see What is closed and what is open).
 
 ## Release 1.2: ECO 1 on release 1.1
