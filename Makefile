@@ -22,7 +22,7 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/tss.v
 GRADE_SETTINGS = $(if $(GRADE),grade/$(GRADE).mk)
 LOAD         = flow/load.tcl flow/config.mk $(GRADE_SETTINGS) $(CONSTRAINTS)
 
-.PHONY: sim ci ci_layout synth floorplan power_grid scan_swap place scan_stitch clock_tree global_route \
+.PHONY: sim ci ci_layout ci_configs synth floorplan power_grid scan_swap place scan_stitch clock_tree global_route \
         detail_route final macro_libs power_sources signoff signoff_base equiv early signoff_quick \
         scan_checks_placed clean
 .DELETE_ON_ERROR:
@@ -30,14 +30,19 @@ LOAD         = flow/load.tcl flow/config.mk $(GRADE_SETTINGS) $(CONSTRAINTS)
 # The quick sign-off groups, mutants most of all, run beside the layout checks,
 # which run one after another in their own make.
 CI_LAYOUT = scan_stitch equiv early check_floorplan check_floorplan_faults check_layout_faults \
-            check_layout_cannot_run scan_checks_placed reset_x reset_x_fault formal signoff_eco_quick \
-            signoff_grade_quick grade_proofs grade_proofs_fault grade_row_product grade_row_product_fault \
-            signoff_passed_fault
+            check_layout_cannot_run scan_checks_placed reset_x reset_x_fault formal \
+            grade_proofs grade_proofs_fault grade_row_product grade_row_product_fault signoff_passed_fault
+# ECO 1's and the grade's quick groups run in a third lane, since each builds
+# its bench anew, which took about seven minutes in the chain.
+CI_CONFIGS = signoff_eco_quick signoff_grade_quick
 ci: macro_libs
-	$(MAKE) -k -j2 signoff_quick ci_layout
+	$(MAKE) -k -j3 signoff_quick ci_layout ci_configs
 
 ci_layout: macro_libs
 	$(MAKE) -k -j1 $(CI_LAYOUT)
+
+ci_configs: macro_libs
+	$(MAKE) -k -j1 $(CI_CONFIGS)
 
 # every bench run in the simulator, from the runs listed in design.json
 SIM_FILES    = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
