@@ -32,8 +32,8 @@ LOAD         = flow/load.tcl flow/config.mk $(GRADE_SETTINGS) $(CONSTRAINTS)
 CI_LAYOUT = scan_stitch equiv early check_floorplan check_floorplan_faults check_layout_faults \
             check_layout_cannot_run scan_checks_placed reset_x reset_x_fault formal \
             grade_proofs grade_proofs_fault grade_row_product grade_row_product_fault signoff_passed_fault
-# ECO 1's and the grade's quick groups run in a third lane, since each builds
-# its bench anew, which took about seven minutes in the chain.
+# ECO 1's and the grade's quick groups run in a third lane, since their bench
+# groups took about seven minutes each in the chain.
 CI_CONFIGS = signoff_eco_quick signoff_grade_quick
 ci: macro_libs
 	$(MAKE) -k -j3 signoff_quick ci_layout ci_configs

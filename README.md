@@ -128,7 +128,7 @@ The SoC test team's description of the chains, the TAP and the BIST sequence is 
 
 ## Running the checks
 
-`make ci` runs what continuous integration runs (`.ci/run` calls it). On a clean checkout of 022cddc, with an empty HOME and nothing else running, it took 15.6 minutes (937 s), most of it the mutant check (933 s). The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest: synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, the mutant proofs (`make formal`), the lock, design and bench groups of ECO 1's configuration on the patched copies (`signoff_eco_quick`) and of the grade's configuration (`signoff_grade_quick`), the grade's proofs with their planted faults (`grade_proofs`, `grade_row_product`), and the verdict check on an OPEN report (`signoff_passed_fault`). {{CI}}
+`make ci` runs what continuous integration runs (`.ci/run` calls it). On a clean checkout of 33cf370, with an empty HOME and nothing else running, it took 15.4 minutes (921 s), most of it the mutant check (917 s). The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest and beside a third lane with the lock, design and bench groups of ECO 1's configuration on the patched copies (`signoff_eco_quick`) and of the grade's configuration (`signoff_grade_quick`), whose bench groups took about six minutes each. The chain holds synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, the mutant proofs (`make formal`), the grade's proofs with their planted faults (`grade_proofs`, `grade_row_product`), and the verdict check on an OPEN report (`signoff_passed_fault`). With the grade's groups in the chain, the same CI took 23.6 minutes on a clean checkout of 62e6fbb.
 
 `make signoff` rebuilds everything to GDS (`make final`), runs the whole sign-off of release 1.1 (`signoff_base`), makes and signs off ECO 1 (`signoff_eco`), and then builds and signs off the grade (`signoff_grade`), and it fails unless each report's verdict is PASS. `SIGNOFF_FLAGS` passes `--record` or `--release` to the sign-off runs. After each sign-off run come the project's own checks on that layout: utilization, keep-out, pin sides, layers, SLVT share and chains (`check_layout_final`, with its faults), the SRAM clock lead (`check_sram_lead`, with its faults and inputs it cannot run on), the scan shift simulation of the routed netlist (`scan_shift`) and the four-state reset simulation of the RTL and the routed netlist (`reset_x`). For the ECO, `make eco_checks` runs them on its layout with the patched reset bench and RTL, and compares the order of every scan chain with release 1.1's (`eco_chains`). The stages can also be run one at a time (`make synth`, `floorplan`, `power_grid`, `scan_swap`, `place`, `scan_stitch`, `clock_tree`, `global_route`, `detail_route`, `final`). Each saves its database and DEF in `build/flow/` and starts from the one before. `make eco` runs the ECO alone on an existing build, saving each step in `build/eco1/flow/`. `make sim` runs every bench run in the simulator. The grade's targets run the same recipes with `GRADE=tss_900` in `build/tss_900/`: `make grade` (its layout, after release 1.2's), `grade_synth`, `grade_sim`, `grade_formal`, `grade_equiv`, `grade_checks` (its own checks, with `make formal`, the row product proof and the two mutants) and `grade_handoff`; any stage can be run alone as `make GRADE=tss_900 STAGE`. `make path_families` and `make hold_cells` group a routed layout's setup endpoints and hold cells by the registers at their ends.
 
