@@ -8,7 +8,7 @@ The picture is the routed and filled layout of release 1.2 (`runs/routed_run12.p
 
 ## Release 1.3: the 900 MHz grade
 
-Release 1.3 adds the 900 MHz grade (`tss_900`) beside the 800 MHz part, at commit c0b89b2; the commits after it change only documents and records. The grade is release 1.2's block closed at a 1,111 ps core clock for the GPU's higher bin, and it drops into the 800 MHz part's socket: its ports, the box, layer and order of every pin, and its outline are release 1.2's, and the same bench and figures judge it. The 800 MHz part is unchanged, and `make final` and `make eco` still rebuild release 1.1's and release 1.2's final DEFs byte for byte (checked on clean clones at 482623d, 0c4d7a6 and 0b01f56). The specification's section 900 MHz grade gives its period budget and each path family's fix, and `runs/tss_900_trial.rst` and `runs/tss_900.rst` are its records.
+Release 1.3 adds the 900 MHz grade (`tss_900`) beside the 800 MHz part, at commit c0b89b2; the commits after it change only documents, records and the order of the CI targets. The grade is release 1.2's block closed at a 1,111 ps core clock for the GPU's higher bin, and it drops into the 800 MHz part's socket: its ports, the box, layer and order of every pin, and its outline are release 1.2's, and the same bench and figures judge it. The 800 MHz part is unchanged, and `make final` and `make eco` still rebuild release 1.1's and release 1.2's final DEFs byte for byte (checked on clean clones at 482623d, 0c4d7a6 and 0b01f56). The specification's section 900 MHz grade gives its period budget and each path family's fix, and `runs/tss_900_trial.rst` and `runs/tss_900.rst` are its records.
 
 <img src="runs/routed_tss_900_small.png" alt="routed layout of the 900 MHz grade" width="240">
 
