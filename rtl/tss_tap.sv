@@ -58,6 +58,20 @@ module tss_tap #(
   logic [2:0]  status_stage2_q;
 
   logic        select_idcode;
+`ifdef TSS_REVB
+  // Base layout B reads its version field from the revision cells beside the
+  // TAP, version TSS_REVB_VERSION (1 unless a metal revision sets it).
+`ifndef TSS_REVB_VERSION
+`define TSS_REVB_VERSION 1
+`endif
+  logic [3:0]  revision;
+
+  tss_revision #(
+    .VERSION (4'(`TSS_REVB_VERSION))
+  ) u_revision (
+    .version (revision)
+  );
+`endif
   logic        select_ctrl;
   logic        select_status;
   logic        running_sync;
@@ -161,7 +175,11 @@ module tss_tap #(
       dr_shift_q <= 32'd0;
     end else if (state_q == CAPTURE_DR) begin
       if (select_idcode) begin
+`ifdef TSS_REVB
+        dr_shift_q <= {revision, IDCODE[27:0]};
+`else
         dr_shift_q <= IDCODE;
+`endif
       end else if (select_status) begin
         dr_shift_q <= {19'd0, status_word};
       end else if (select_ctrl) begin
