@@ -50,8 +50,10 @@ define prove
 	@tail -1 $(3)/eqcheck.log
 endef
 
-# kit cells that the RTL instantiates: the clock gate, and the reset select
-RTL_CELL_MODELS = asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v
+# kit cells that the RTL instantiates: the clock gate, the reset select and
+# revision B's tie cells
+RTL_CELL_MODELS = asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                  asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # every bench run in the simulator, four-state: $(call simulate,OUT_DIR)
 # SIM_RUNS holds the runs' plusargs with commas for blanks. The clock gate is
@@ -60,7 +62,8 @@ define simulate
 	@mkdir -p $(1)
 	@failed=0; for run in $(SIM_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); log=$(1)/$$(echo $$run | tr -d '+' | tr '=,' '__').log; \
-	  poppy sim --timescale 1ns/1ps $(addprefix -D ,$(RTL_DEFINES)) $(addprefix -I ,$(SIM_INCLUDES)) $(SIM_FILES) \
+	  poppy sim --timescale 1ns/1ps $(addprefix -D ,$(RTL_DEFINES)) $(foreach define,$(SIM_DEFINES),-D "$(define)") \
+	    $(addprefix -I ,$(SIM_INCLUDES)) $(SIM_FILES) \
 	    $(addprefix -v $(PLATFORM_DIR)/verilog/stdcell/,$(RTL_CELL_MODELS)) \
 	    --top tss_tb $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  printf '%-26s %s\n' "$$args" "$$(tail -1 $$log)"; \
