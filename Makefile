@@ -22,8 +22,8 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/tss.v
 GRADE_SETTINGS = $(if $(GRADE),grade/$(GRADE).mk)
 LOAD         = flow/load.tcl flow/config.mk $(GRADE_SETTINGS) $(CONSTRAINTS)
 
-.PHONY: sim ci ci_layout ci_configs synth floorplan power_grid scan_swap place scan_stitch clock_tree global_route \
-        detail_route final macro_libs power_sources signoff signoff_base equiv early signoff_quick \
+.PHONY: sim ci ci_layout ci_configs ci_revb synth floorplan power_grid scan_swap place spares scan_stitch clock_tree global_route \
+        detail_route final macro_libs power_sources signoff signoff_1_3 signoff_base equiv early signoff_quick \
         scan_checks_placed clean
 .DELETE_ON_ERROR:
 
@@ -35,8 +35,11 @@ CI_LAYOUT = scan_stitch equiv early check_floorplan check_floorplan_faults check
 # ECO 1's and the grade's quick groups run in a third lane, since their bench
 # groups took about seven minutes each in the chain.
 CI_CONFIGS = signoff_eco_quick signoff_grade_quick
+# Revision B's two bins, its bench against the old IDCODE and its revision
+# field run in a fourth.
+CI_REVB = signoff_revb_quick revb_bench_fault check_revision check_revision_fault
 ci: macro_libs
-	$(MAKE) -k -j3 signoff_quick ci_layout ci_configs
+	$(MAKE) -k -j4 signoff_quick ci_layout ci_configs ci_revb
 
 ci_layout: macro_libs
 	$(MAKE) -k -j1 $(CI_LAYOUT)
@@ -44,9 +47,13 @@ ci_layout: macro_libs
 ci_configs: macro_libs
 	$(MAKE) -k -j1 $(CI_CONFIGS)
 
+ci_revb: macro_libs
+	$(MAKE) -k -j1 $(CI_REVB)
+
 # every bench run in the simulator, from the runs listed in design.json
 SIM_FILES    = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 SIM_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["inc"]))')
+SIM_DEFINES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", [])))')
 SIM_RUNS     = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 SIM_DIR ?= build/sim
 sim:
@@ -94,8 +101,16 @@ $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_scan_swap.odb flow/global_place.tc
 	$(call layout_stage,flow/global_place.tcl,$(FLOW_DIR)/4_global_place.log)
 	grep -E "^worst slack|^tns|^Design area" $(FLOW_DIR)/4_global_place.log
 
+# spare cells, in a build whose settings set SPARES
+spares: $(FLOW_DIR)/4_spares.odb
+$(FLOW_DIR)/4_spares.odb: $(FLOW_DIR)/4_global_place.odb flow/spares.tcl $(LOAD)
+	$(call layout_stage,flow/spares.tcl,$(FLOW_DIR)/4_spares.log)
+	grep -E "^spares|^revision|^worst slack" $(FLOW_DIR)/4_spares.log
+
+SPARES ?=
+STITCH_START = $(if $(SPARES),4_spares,4_global_place)
 scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
-$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl $(LOAD)
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/$(STITCH_START).odb flow/scan_stitch.tcl $(LOAD)
 	$(call layout_stage,flow/scan_stitch.tcl,$(FLOW_DIR)/5_scan_stitch.log)
 	grep -E "^scan stitch|^worst slack|^tns" $(FLOW_DIR)/5_scan_stitch.log
 
@@ -146,10 +161,16 @@ signoff_base: final macro_libs power_sources
 	  SIM_CHECKS_DIR=build/sim_checks/final || own=1; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ]
 
-# Release 1.1, then the ECO on it (release 1.2), then the 900 MHz grade, each
-# signed off with its own checks. An open item exits 0, so each configuration
-# must also report PASS.
+# Release 1.4: revision B's layout signed off in the 900 MHz bin and in the
+# 800 MHz bin, then the project's own checks on it. An open item exits 0, so
+# each configuration must also report PASS.
 signoff:
+	$(MAKE) signoff_900_b; fast=$$?; $(MAKE) signoff_b; slow=$$?; $(MAKE) -k revb_checks; own=$$?; \
+	[ $$fast -eq 0 ] && [ $$slow -eq 0 ] && [ $$own -eq 0 ]
+
+# Releases 1.1, 1.2 (the ECO on 1.1) and 1.3 (the 900 MHz grade), each signed
+# off with its own checks, as make signoff ran them up to release 1.3
+signoff_1_3:
 	$(MAKE) signoff_base; base=$$?; $(MAKE) signoff_eco; eco=$$?; $(MAKE) signoff_grade; grade=$$?; \
 	$(call signoff_passed,$(SIGNOFF_DIR)/tss) || base=1; \
 	$(call signoff_passed,$(SIGNOFF_DIR)/tss_$(ECO)) || eco=1; \
@@ -284,6 +305,88 @@ grade_handoff:
 # in CI: the grade configuration's lock and design checks, and its bench
 signoff_grade_quick: eco_src macro_libs
 	signoff run signoff/tss_900.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_900_quick
+
+# Revision B: one base layout for both bins, with spare cells and the revision
+# cells, laid out in its own build folder with its own settings (grade/revb.mk)
+# by the grade's stage scripts and the spare stage. tss_900_b and tss_b judge
+# the same layout at 1,111 ps and 1,250 ps.
+REVB_MAKE = $(MAKE) --no-print-directory GRADE=revb
+REVB_DIR  = build/revb
+.PHONY: revb revb_synth revb_sim revb_bench_fault revb_equiv check_revision check_revision_fault \
+        check_spares check_spares_fault revb_checks signoff_b signoff_900_b revb_handoff signoff_revb_quick
+
+revb: eco eco_src macro_libs
+	$(REVB_MAKE) final
+
+revb_synth: eco_src
+	$(REVB_MAKE) synth
+
+revb_sim: eco_src
+	$(REVB_MAKE) sim
+
+# Revision B's RTL must fail the bench that expects the first releases' IDCODE.
+revb_bench_fault: eco_src
+	@mkdir -p $(REVB_DIR)/bench_fault
+	@if $(REVB_MAKE) sim SIM_DEFINES= SIM_RUNS=+test=resets SIM_DIR=$(REVB_DIR)/bench_fault; then \
+	  echo "bench IDCODE fault: FAIL, the bench took 32'h1A5B_0001 for 32'h0A5B_0001"; exit 1; fi
+	@grep -q "IDCODE reads 1a5b0001" $(REVB_DIR)/bench_fault/test_resets.log \
+	  || { tail -5 $(REVB_DIR)/bench_fault/test_resets.log; echo "bench IDCODE fault: FAIL, the run failed elsewhere"; exit 1; }
+	@echo "bench IDCODE fault: the bench with the old IDCODE fails on revision B, as it must"
+
+revb_equiv: revb_synth
+	$(REVB_MAKE) prove_synth
+
+# The version field must stay logic fed by the revision cells: checked on a
+# netlist (synthesized by default, the routed one in revb_checks), and seen
+# failing on a copy with the field folded to constants.
+REVISION_NETLIST ?= $(REVB_DIR)/synth/tss.v
+REVISION_VERSION ?= 1
+REVISION_MODELS   = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+check_revision: $(if $(filter $(REVB_DIR)/synth/tss.v,$(REVISION_NETLIST)),revb_synth)
+	python3 scripts/check_revision.py $(REVISION_NETLIST) $(REVISION_MODELS) --version $(REVISION_VERSION)
+
+check_revision_fault: $(if $(filter $(REVB_DIR)/synth/tss.v,$(REVISION_NETLIST)),revb_synth)
+	@mkdir -p $(REVB_DIR)/revision_fault
+	python3 tests/cases/fold_revision.py $(REVISION_NETLIST) $(REVB_DIR)/revision_fault/folded.v
+	@if python3 scripts/check_revision.py $(REVB_DIR)/revision_fault/folded.v $(REVISION_MODELS) \
+	    --version $(REVISION_VERSION) > $(REVB_DIR)/revision_fault/check.log; then \
+	  cat $(REVB_DIR)/revision_fault/check.log; echo "revision fault: FAIL, a folded field passed"; exit 1; fi
+	@grep "^FAIL" $(REVB_DIR)/revision_fault/check.log | head -2
+	@echo "revision fault: the folded field fails, as it must"
+
+# the project's own checks on revision B's layout
+revb_checks: eco_src macro_libs
+	@failed=0; \
+	$(REVB_MAKE) -k $(OWN_CHECKS) check_spares check_spares_fault || failed=1; \
+	$(MAKE) -k check_revision check_revision_fault REVISION_NETLIST=$(REVB_DIR)/flow/9_final.v || failed=1; \
+	$(REVB_MAKE) reset_x RESET_NETLIST=$(REVB_DIR)/flow/9_final.v \
+	  SIM_CHECKS_DIR=$(REVB_DIR)/sim_checks/final || failed=1; \
+	exit $$failed
+
+# each bin's whole sign-off of the one layout
+signoff_900_b: revb
+	$(REVB_MAKE) power_sources
+	signoff run signoff/tss_900_b.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss_900_b; status=$$?; \
+	$(call signoff_passed,$(SIGNOFF_DIR)/tss_900_b) || status=1; \
+	[ $$status -eq 0 ]
+
+signoff_b: revb
+	$(REVB_MAKE) power_sources
+	signoff run signoff/tss_b.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss_b; status=$$?; \
+	$(call signoff_passed,$(SIGNOFF_DIR)/tss_b) || status=1; \
+	[ $$status -eq 0 ]
+
+# hand-off views of revision B for each bin, from that bin's sign-off run
+.PHONY: revb_handoff
+revb_handoff:
+	$(REVB_MAKE) handoff handoff_checks handoff_faults $(HANDOFF_REVB_ARGS)
+	$(REVB_MAKE) handoff handoff_checks handoff_faults $(HANDOFF_REVB_800_ARGS)
+
+# in CI: each bin's lock and design checks, and its bench
+signoff_revb_quick: eco_src macro_libs
+	signoff run signoff/tss_900_b.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_900_b_quick; a=$$?; \
+	signoff run signoff/tss_b.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_b_quick; b=$$?; \
+	[ $$a -eq 0 ] && [ $$b -eq 0 ]
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIGNOFF_DIR)/quick $(SIGNOFF_DIR)/early

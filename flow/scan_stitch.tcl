@@ -1,6 +1,11 @@
 # Scan chains of tss, stitched by placement into 16 chains
 source flow/load.tcl
-load_stage $::env(RESULTS_DIR)/4_global_place.odb
+# A build with spare cells starts from the spare stage.
+set start 4_global_place
+if {[info exists ::env(SCAN_STITCH_START)]} {
+  set start $::env(SCAN_STITCH_START)
+}
+load_stage $::env(RESULTS_DIR)/$start.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -13,6 +13,13 @@ HANDOFF_PERIOD   = $(or $(CORE_PERIOD_PS),1250)
 HANDOFF_GRADE_ARGS = HANDOFF_FROM=build/tss_900/flow HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/tss_900 \
                      HANDOFF_DIR=build/tss_900/handoff HANDOFF_CONFIG=signoff/tss_900.toml
 
+# Revision B's one layout, handed over in each bin from that bin's sign-off
+# run, with GRADE=revb
+HANDOFF_REVB_ARGS     = HANDOFF_FROM=build/revb/flow HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/tss_900_b \
+                        HANDOFF_DIR=build/revb/handoff_900 HANDOFF_CONFIG=signoff/tss_900_b.toml
+HANDOFF_REVB_800_ARGS = HANDOFF_FROM=build/revb/flow HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/tss_b \
+                        HANDOFF_DIR=build/revb/handoff_800 HANDOFF_CONFIG=signoff/tss_b.toml CORE_PERIOD_PS=1250
+
 # The final layout is named by its absolute path, so that no rule of the flow
 # rebuilds it here. The views must come from the layout that sign-off judged.
 HANDOFF_LAYOUT   = $(abspath $(HANDOFF_FROM))/9_final
