@@ -217,6 +217,16 @@ $(HANDOFF_WORK)/context/%.arrivals: $(HANDOFF_WORK)/context/%.references $(HANDO
                                     scripts/handoff/reference_arrival.tcl
 	$(call layout_stage,scripts/handoff/reference_arrival.tcl,$(HANDOFF_WORK)/context/$*.arrivals.log)
 
+$(HANDOFF_WORK)/context/%.inputs: export HANDOFF_LIBS = $(call handoff_libs,$(call handoff_corner,$*))
+$(HANDOFF_WORK)/context/%.inputs: export HANDOFF_ODB = $(HANDOFF_LAYOUT).odb
+$(HANDOFF_WORK)/context/%.inputs: export HANDOFF_SPEF = $(HANDOFF_SIGNOFF)/parasitics/$(call handoff_corner,$*).spef
+$(HANDOFF_WORK)/context/%.inputs: export HANDOFF_SDC = $(HANDOFF_DIR)/sdc/tss_$(call handoff_mode,$*).sdc
+$(HANDOFF_WORK)/context/%.inputs: export HANDOFF_SIGNOFF_TABLE = $(HANDOFF_SIGNOFF)/timing/$(call handoff_mode,$*)/$(call handoff_corner,$*)/sta.tsv
+$(HANDOFF_WORK)/context/%.inputs: export HANDOFF_INPUT_PATHS = $@
+$(HANDOFF_WORK)/context/%.inputs: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SDC) $(HANDOFF_SEQ_LIBS) scripts/handoff/input_paths.tcl
+	@mkdir -p $(dir $@)
+	$(call layout_stage,scripts/handoff/input_paths.tcl,$(HANDOFF_WORK)/context/$*.inputs.log)
+
 $(HANDOFF_WORK)/context/%.max: export HANDOFF_LIBS = $(call handoff_libs,$(call handoff_corner,$*))
 $(HANDOFF_WORK)/context/%.max: export HANDOFF_LIBERTY = $(HANDOFF_DIR)/lib/tss_$*.lib
 $(HANDOFF_WORK)/context/%.max: export HANDOFF_WRAPPER = $(HANDOFF_WORK)/context.v
@@ -229,11 +239,11 @@ $(HANDOFF_WORK)/context/%.max: $(HANDOFF_DIR)/lib/tss_%.lib $(HANDOFF_WORK)/cont
 
 HANDOFF_CONTEXTS = $(patsubst $(HANDOFF_DIR)/lib/tss_%.lib,%,$(HANDOFF_LIBERTY))
 .SECONDARY: $(foreach run,$(HANDOFF_CONTEXTS),$(HANDOFF_WORK)/context/$(run).references)
-handoff_check_liberty: $(foreach run,$(HANDOFF_CONTEXTS),$(HANDOFF_WORK)/context/$(run).max $(HANDOFF_WORK)/context/$(run).arrivals)
+handoff_check_liberty: $(foreach run,$(HANDOFF_CONTEXTS),$(foreach kind,max arrivals inputs,$(HANDOFF_WORK)/context/$(run).$(kind)))
 	@failed=0; for run in $(HANDOFF_CONTEXTS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
 	  $(HANDOFF_CHECK) liberty $(HANDOFF_DIR)/lib/tss_$$run.lib $(HANDOFF_SIGNOFF)/timing/$$mode/$$corner/sta.tsv \
-	    $(HANDOFF_WORK)/context/$$run.arrivals $(HANDOFF_WORK)/context/$$run || failed=1; \
+	    $(HANDOFF_WORK)/context/$$run.arrivals $(HANDOFF_WORK)/context/$$run.inputs $(HANDOFF_WORK)/context/$$run || failed=1; \
 	done; exit $$failed
 
 # faults
@@ -293,5 +303,5 @@ $(HANDOFF_FAULTS)/func_SS.max: export HANDOFF_PORTS = $(HANDOFF_FAULTS)/func_SS
 $(HANDOFF_FAULTS)/func_SS.max: $(HANDOFF_SWAPPED) $(HANDOFF_WORK)/context.v $(HANDOFF_CONTEXT_SDC) scripts/handoff/model_context.tcl
 	$(call layout_stage,scripts/handoff/model_context.tcl,$(HANDOFF_FAULTS)/func_SS.context.log)
 
-handoff_fault_liberty: $(HANDOFF_FAULTS)/func_SS.max $(HANDOFF_WORK)/context/func_SS.arrivals
-	$(call handoff_fault,$(HANDOFF_CHECK) liberty $(HANDOFF_SWAPPED) $(HANDOFF_SIGNOFF)/timing/func/SS/sta.tsv $(HANDOFF_WORK)/context/func_SS.arrivals $(HANDOFF_FAULTS)/func_SS,$(HANDOFF_FAULTS)/liberty.log,^FAIL  clocked setup)
+handoff_fault_liberty: $(HANDOFF_FAULTS)/func_SS.max $(HANDOFF_WORK)/context/func_SS.arrivals $(HANDOFF_WORK)/context/func_SS.inputs
+	$(call handoff_fault,$(HANDOFF_CHECK) liberty $(HANDOFF_SWAPPED) $(HANDOFF_SIGNOFF)/timing/func/SS/sta.tsv $(HANDOFF_WORK)/context/func_SS.arrivals $(HANDOFF_WORK)/context/func_SS.inputs $(HANDOFF_FAULTS)/func_SS,$(HANDOFF_FAULTS)/liberty.log,^FAIL  clocked setup)

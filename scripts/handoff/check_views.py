@@ -532,11 +532,13 @@ def read_signoff_timing(check, table):
 
     Slacks are kept as the worst of each kind: ("clocked", OUTPUT), from a
     register to an output, ("input", INPUT) from an input to a register, and
-    ("through", INPUT, OUTPUT) from an input to an output."""
+    ("through", INPUT, OUTPUT) from an input to an output, each with the
+    endpoint of that worst path."""
     delays = {}
     references = {}
     periods = {}
     figures = {"max": {}, "min": {}}
+    ends = {"max": {}, "min": {}}
     lines = read_text(check, table).splitlines()
     for line in lines:
         fields = line.split("\t")
@@ -566,10 +568,28 @@ def read_signoff_timing(check, table):
             else:
                 continue
             slack = float(slack) * 1000
-            figures[side][key] = min(figures[side].get(key, slack), slack)
+            if slack < figures[side].get(key, float("inf")):
+                figures[side][key] = slack
+                ends[side][key] = end
     if lines[-1:] != ["end"] or not delays or not references or not periods:
         check.cannot(f"{table} is cut off, or holds no port delays, reference registers or clocks")
-    return delays, references, periods, figures
+    return delays, references, periods, figures, ends
+
+
+def read_input_paths(check, path):
+    """Slacks of the flat block from each input: to an endpoint, and the worst."""
+    paths = {}
+    worst = {}
+    for line in read_text(check, path).splitlines():
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] not in ("path", "worst"):
+            check.cannot(f"{path}: line not understood: {line[:60]}")
+        kind, side, start, end, slack = fields
+        if kind == "path":
+            paths[(side, start, end)] = float(slack)
+        else:
+            worst[(side, start)] = (end, float(slack))
+    return paths, worst
 
 
 def read_context(check, path, ports):
@@ -598,7 +618,8 @@ def read_context(check, path, ports):
 
 def check_liberty(arguments):
     check = Check(f"liberty {Path(arguments.liberty).name}")
-    delays, references, periods, figures = read_signoff_timing(check, arguments.signoff_table)
+    delays, references, periods, figures, ends = read_signoff_timing(check, arguments.signoff_table)
+    paths, worst = read_input_paths(check, arguments.inputs)
     ports = set(delays) | {"rst_n", "trst_n", "clk", "tck"}
     context = {side: read_context(check, f"{arguments.context}.{side}", ports) for side in ("max", "min")}
 
@@ -625,14 +646,33 @@ def check_liberty(arguments):
     # clock port's driver as in the top. An input also gains that driver's
     # spread between early and late. A path from an input to an output, or
     # one under set_max_delay, needs neither.
+    #
+    # The model's arc at an input is the worst path from it. Sign-off's table
+    # keeps only the worst path at each endpoint, so where another start beats
+    # an input at the endpoint of its worst path, the table gives a later one.
+    # That input's figure then moves by the difference of the two paths in the
+    # flat block.
     results = {}
     missing = []
     unbounded = set()
+    moved = []
     for side in ("max", "min"):
         for key, figure in figures[side].items():
             if key[0] == "input" and key[1] not in delays:
                 unbounded.add(key[1])
                 continue
+            if key[0] == "input":
+                end = ends[side][key]
+                if (side, key[1], end) not in paths or (side, key[1]) not in worst:
+                    check.cannot(f"{arguments.inputs} has no {side} path from {key[1]} to {end}, or no worst one")
+                worst_end, worst_slack = worst[(side, key[1])]
+                if worst_end != end:
+                    shift = worst_slack - paths[(side, key[1], end)]
+                    if shift > 0:
+                        check.cannot(f"{arguments.inputs}: the worst {side} path from {key[1]} "
+                                     f"has more slack than the one to {end}")
+                    figure += shift
+                    moved.append((shift, f"{key[1]} {'setup' if side == 'max' else 'hold'}", worst_end, end))
             model = context[side].get(key)
             label = " ".join(key[1:]) + (" setup" if side == "max" else " hold")
             if model is None:
@@ -658,6 +698,9 @@ def check_liberty(arguments):
         print(f"NOTE  not compared, as no input delay times them: {some(sorted(unbounded))}")
     if not results:
         check.cannot("no port of sign-off's timing to compare")
+    if moved:
+        print(f"NOTE  {len(moved)} inputs compared on a worst path that sign-off's table does not hold: "
+              + some(f"{label} {shift:+.1f} at {worst_end} for {end}" for shift, label, worst_end, end in sorted(moved)))
 
     # The layout tool's timer takes the slowest, and for hold the fastest, of
     # a cell's conditional arcs, where sign-off's takes another. A few inputs
@@ -735,6 +778,7 @@ def main():
     liberty.add_argument("liberty")
     liberty.add_argument("signoff_table")
     liberty.add_argument("arrivals")
+    liberty.add_argument("inputs")
     liberty.add_argument("context")
     liberty.add_argument("--tolerance", type=float, default=3.0)
     liberty.add_argument("--setup-pessimism", type=float, default=0.02)
