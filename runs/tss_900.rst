@@ -222,14 +222,65 @@ three ``func`` models, and each of the seven planted faults was caught::
    FAIL  input setup: 605 paths, model minus sign-off -48.92 to +0.06 ps (at most 3 optimistic, 2% of the
          period pessimistic), worst cmd_data[35] setup, 192.8 for 241.7; 12 outside: ...
 
-The ``func`` models are up to 48.9 ps (SS), 33.0 ps (TT) and 23.2 ps (FF)
-pessimistic at 12, 12 and 2 of the ``cmd_data`` inputs, against the
-check's allowance of 2% of the period (22.2 ps). The failing inputs reach
-``u_cmd_decoder.main_q`` through a hold cell, the input buffer and an
-AO332, whose conditional arcs the model takes at their slowest, where
-sign-off's timer takes another. The models are on the safe side, but the
-check fails and is left as it is. The widest input-hold gap is 17.3 ps
-(``cmd_data[34]`` at SS), against 25 ps allowed.
+The ``func`` models came out up to 48.9 ps (SS), 33.0 ps (TT) and 23.2 ps
+(FF) pessimistic at 12, 12 and 2 of the ``cmd_data`` inputs, against the
+check's allowance of 2% of the period (22.2 ps). The widest input-hold gap
+was 17.3 ps (``cmd_data[34]`` at SS), against 25 ps allowed.
+
+The models were right and the check's figure was wrong. Sign-off's table
+(``sta.tsv``) keeps one path for each endpoint, the worst, and the check took
+an input's figure from the lines that start at it. ``cmd_data[35]`` has two
+paths, to ``u_cmd_decoder.main_q[35]`` through the AO332 and to
+``skid_q[35]`` through an AO32. At ``main_q[35]`` the worst start is
+``cmd_valid`` (157.8 ps), so the table holds only the ``skid_q[35]`` path of
+``cmd_data[35]``::
+
+   slack  max  setup  0  0.157827  u_cmd_decoder.main_q[35]$_SDFFE_PP0P_/D  cmd_valid
+   slack  max  setup  0  0.241730  u_cmd_decoder.skid_q[35]$_SDFFE_PP0P_/D  cmd_data[35]
+
+Timed in sign-off's own session (its libraries, layout, SPEF and script
+settings), the path to ``main_q[35]`` has 193.4 ps, against the model's
+192.8. The two timers agree stage by stage on it, and the AO332's arc
+differs by 0.5 ps::
+
+                                  sign-off           model's session
+   hold6424/Y  (HB3xp67)          76.92              76.92
+   input3439/Y (HB2xp67)          67.04              67.05
+   _40017_/Y   (AO332x1, A3)      72.09              72.59
+   hold7670/Y  (BUFx2)            33.10              33.11
+   library setup time             16.71              16.66
+   slack to main_q[35]            193.40             (model 192.8)
+   slack to skid_q[35]            241.73
+
+125 inputs at SS (116 at TT, 109 at FF) have their worst path at an endpoint
+where another start is worse. The check now times each input in the flat
+block too (``scripts/handoff/input_paths.tcl``), both to the endpoint that
+the table names and to its worst endpoint. Where the two differ, sign-off's
+figure moves by the difference of the two paths, both taken from that one
+session. Inputs whose worst path the table holds are compared as before.
+The models, rebuilt in a folder of their own, are byte for byte those of the
+first build, so no change of the model writer was needed.
+
+================  =====================  =====================
+``func`` model    input setup before     input setup after
+================  =====================  =====================
+SS                -48.92 to +0.06 FAIL   -12.22 to +0.06 PASS
+TT                up to -33.0 FAIL       -8.18 to +0.02 PASS
+FF                up to -23.2 FAIL       -6.13 to -0.05 PASS
+================  =====================  =====================
+
+The widest input-hold gap is now 14.5 ps (``tb_evict_valid`` at SS). Every
+other Liberty item, and the ``shift`` models, pass as before, and the
+swapped-corner fault is still caught. A copy of the SS model whose
+``cmd_data[35]`` setup arc was made 15 ps optimistic fails the new check
+(+14.9 ps, against 3 allowed), where the old one had read it as 33.9 ps
+pessimistic::
+
+   FAIL  input setup: 605 paths, model minus sign-off -12.22 to +14.91 ps (at most 3 optimistic,
+         2% of the period pessimistic), worst cmd_data[35] setup, 207.8 for 192.9; 1 outside: ...
+
+Only ``handoff_check_liberty`` and ``handoff_fault_liberty`` were run again;
+the other views and their checks are unchanged.
 
 Release run
 -----------
@@ -248,8 +299,9 @@ What failed or was not checked
 
 * run14 stopped on the frozen pins and run15 on one unbuffered port, both
   described above; grade-a's hold of +7.0 ps was under the aim.
-* The ``func`` Liberty models fail the hand-off's input setup item by up to
-  48.9 ps on the safe side.
+* The ``func`` Liberty models failed the hand-off's input setup item by up to
+  48.9 ps on the safe side, because the check compared them with paths that
+  were not the inputs' worst. The item passes since the check was mended.
 * Sign-off's mutants 22 and 24 survive the locked bench; the grade's proof
   against release 1.2's pick catches them.
 * ``make grade_equiv_fault``: release 1.2's netlist does not pass the

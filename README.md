@@ -17,7 +17,7 @@ Release 1.3 adds the 900 MHz grade (`tss_900`) beside the 800 MHz part, at commi
 * Release 1.2's layout timed at 1,111 ps missed by 0.9 ps, with 229 endpoints in twenty families under the grade's 55.6 ps margin. Each family was fixed at its cause by a restructure that keeps every cycle count: the victim pick's four-way compares run side by side, the row product is carry-save, the late AXI readies, `tb_fill_ready` and `cmd_valid` join at the last gate of their cones, the credit and occupancy counts are formed ahead and selected late, and the AXI valids take the reset from a select cell of their own. Each restructure is proved equal to release 1.2's module (`make grade_proofs`, `make grade_row_product`). No stage was added, and the restructures cost about 60 um2.
 * `make grade` builds the grade in `build/tss_900/` by the same stage scripts, with repair aimed at 80 ps of setup and 15 ps of hold slack, and with every pin taken from release 1.2's final DEF.
 * `signoff/tss_900.toml` includes the locked `signoff/tss_900.limits.toml`, names the grade's design description, and has a frozen table from release 1.2's final DEF that keeps the ports, pins, pin order and outline.
-* run16 (`signoff run signoff/tss_900.toml --record` at 9253f17) gave **SIGNOFF PASS**, 29 checks, with setup +130.9 ps at SS and hold +15.3 ps at FF in every mode. run17 judged the same layout at c0b89b2 with `--release`: **SIGNOFF PASS**, 30 checks, with the record compared (19 of 19 figures). The project's own checks passed on the grade's layout (`make grade_checks`), and `make grade_handoff` built and checked its hand-off views: every check passed but the input-setup item of the three `func` timing models, which are up to 48.9 ps pessimistic at 12 `cmd_data` inputs against the 22 ps that the check allows, and each of the seven planted faults was caught.
+* run16 (`signoff run signoff/tss_900.toml --record` at 9253f17) gave **SIGNOFF PASS**, 29 checks, with setup +130.9 ps at SS and hold +15.3 ps at FF in every mode. run17 judged the same layout at c0b89b2 with `--release`: **SIGNOFF PASS**, 30 checks, with the record compared (19 of 19 figures). The project's own checks passed on the grade's layout (`make grade_checks`), and `make grade_handoff` built and checked its hand-off views: every check passed but the input-setup item of the three `func` timing models, and each of the seven planted faults was caught. That item had compared 12 `cmd_data` inputs with paths that were not their worst, because sign-off's table keeps one path an endpoint. With the check mended, all six models pass within 12.2 ps of pessimism in setup, against the 22 ps allowed (`runs/tss_900.rst`).
 * `make signoff` now signs off release 1.1, ECO 1 and then the grade, and fails unless each configuration's report gives the verdict PASS, since an open item exits 0 (`make signoff_passed_fault` shows an OPEN report failing, in CI). It was not run end to end for release 1.3 (see What is closed and what is open).
 
 ## Release 1.2: ECO 1 on release 1.1
@@ -113,7 +113,7 @@ Open, or weak:
 * `make signoff` was seen refusing an OPEN verdict only on a written report (`make signoff_passed_fault`), and refusing run15's real FAIL, not on a real OPEN run, since every configuration keeps an empty pending list.
 * Sign-off's mutant check lists two more survivors on the grade, 22 and 24, in the restructured victim pick. The locked bench does not see either change of the victim order. The grade's register-by-register proof against release 1.2's pick fails on each (`make grade_mutants`), which covers them, but no bench run does.
 * Release 1.2's netlist does not pass the grade's equivalence proof (`make grade_equiv_fault`), but the checker ends INCONCLUSIVE after its budget of 1,370 s rather than with a difference, because the carry-save row product leaves it no pairing of registers. The row product itself is proved equal to release 1.2's at its ports (`make grade_row_product`).
-* The grade's `func` timing models fail the hand-off's input-setup item: they are up to 48.9 ps (SS) pessimistic at 12 `cmd_data` inputs, whose paths pass an AO332 whose conditional arcs the model takes at their slowest, against the check's allowance of 2% of the period. The models err on the safe side, and the item stays failing (`runs/tss_900.rst`).
+* The hand-off's Liberty check now takes an input's worst path from the flat block where sign-off's table holds another start at that endpoint. Only the Liberty check and its planted fault were run again on the grade's views after that change.
 * The grade has 2,027 hold cells against release 1.1's 1,840. They are now grouped by the paths that they lengthen (`make hold_cells`, `runs/tss_900.rst`): 1,104 sit behind input ports, most of them behind `m_axi_rdata` and `tb_spill_data`.
 * The ECO's net list is written without DEF escapes, so a later ECO whose changed nets have brackets in their names stops at the routing step with a missing net until the names are escaped. The routing step's wiring check passes nets that are held as special wiring, so held nets without wiring are covered only by the step's own count of shapes and by a fresh session's check of the spliced DEF.
 * The unpatched reset simulation starts `tck` low, which the simulator takes as a falling edge at time 0, so its check of `tdo` after the first falling edge cannot see a `tdo` register without reset in the RTL. ECO 1's reset bench holds `tck` high from power-up for that reason.
