@@ -1,17 +1,26 @@
 #!/usr/bin/env python3
 """Draw a placed or routed DEF of tss as a PNG, with KLayout.
 
-usage: layout_picture.py LAYOUT.def OUT.png [WIDTH_PX]
+usage: layout_picture.py LAYOUT.def OUT.png [WIDTH_PX] [--mark PATTERN]...
 The LEF files come from the ASAP7 platform of the installed flow ($FLOW_HOME).
+Each --mark draws the instances whose names match a pattern (such as 'spare_*')
+as bright squares over the layout, one colour a pattern.
 """
+import argparse
+import fnmatch
 import os
-import sys
+import re
 
 import klayout.db as db
 import klayout.lay as lay
 
-layout_def, picture = sys.argv[1], sys.argv[2]
-width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+parser = argparse.ArgumentParser()
+parser.add_argument("layout_def")
+parser.add_argument("picture")
+parser.add_argument("width", nargs="?", type=int, default=800)
+parser.add_argument("--mark", action="append", default=[], help="instance name pattern to draw")
+arguments = parser.parse_args()
+layout_def, picture, width = arguments.layout_def, arguments.picture, arguments.width
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 lefs = [os.path.join(platform, "lef", name) for name in (
@@ -40,6 +49,45 @@ view.set_config("text-visible", "false")
 view.load_layout(layout_def, options, True)
 view.max_hier()
 view.add_missing_layers()
+
+# marked instances
+# A cell is a few pixels wide at this scale, so each mark is a square of at
+# least MARK_SIZE um around the cell.
+MARK_SIZE = 1.2
+COLOURS = [0xff00ff, 0x00e000, 0xff8000, 0x00c0ff]
+if arguments.mark:
+    sizes = {}
+    for lef in lefs:
+        for name, x, y in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.M | re.S):
+            sizes[name] = (float(x), float(y))
+    text = open(layout_def).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    placed = re.findall(r"^\s*- (\S+) (\S+) [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components, re.M)
+    cell_view = view.cellview(view.active_cellview_index)
+    layout, top = cell_view.layout(), cell_view.cell
+    for index, pattern in enumerate(arguments.mark):
+        layer = layout.layer(db.LayerInfo(1000 + index, 0))
+        count = 0
+        for name, master, x, y in placed:
+            if not fnmatch.fnmatchcase(name.replace("\\", ""), pattern):
+                continue
+            cell_width, cell_height = sizes.get(master, (0.0, 0.0))
+            centre_x = int(x) / units + cell_width / 2
+            centre_y = int(y) / units + cell_height / 2
+            half_x = max(cell_width, MARK_SIZE) / 2
+            half_y = max(cell_height, MARK_SIZE) / 2
+            top.shapes(layer).insert(db.DBox(centre_x - half_x, centre_y - half_y, centre_x + half_x, centre_y + half_y))
+            count += 1
+        if count == 0:
+            raise SystemExit(f"layout picture: no instance matches {pattern}")
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{1000 + index}/0@{view.active_cellview_index + 1}"
+        properties.fill_color = properties.frame_color = COLOURS[index % len(COLOURS)]
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+        print(f"marked {count} instances matching {pattern}")
+
 view.zoom_fit()
 
 height = int(width * 1.25)
