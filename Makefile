@@ -246,6 +246,9 @@ include scripts/layout_checks.mk
 # hand-off views from the final layout and its sign-off run, each with a check
 include scripts/handoff.mk
 
+# spare cells of a build that has them
+include scripts/spares.mk
+
 # the functional ECO on the final layout, and its sign-off
 include eco/eco.mk
 

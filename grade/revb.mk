@@ -22,8 +22,12 @@ EQUIV_DIR   = $(GRADE_DIR)/equiv
 SIM_DIR     = $(GRADE_DIR)/sim
 
 # spare cells, placed after global placement and before scan stitching
+# The stage stops above 118 um2: the 190 um2 left under the band's top of 54%
+# less the 72 um2 over which the grade's own layouts spread.
 SPARES = 1
 export SPARE_CELLS = 1
+export SPARE_CLUSTERS = 80
+export SPARE_AREA_CAP = 118
 export SCAN_STITCH_START = 4_spares
 
 # the project's own checks on revision B's layout
