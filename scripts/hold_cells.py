@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Groups hold cells by the registers or ports at the ends of the shortest path through each."""
+"""Groups hold cells by the registers or ports at the ends of the shortest path through each, and the pin at its end."""
 import argparse
 import re
 from collections import defaultdict
@@ -21,7 +21,10 @@ def main():
         if mode == "none":
             unpathed.append(cell)
             continue
-        groups[(mode, register(start), register(end))].append((float(slack), master))
+        # The pin keeps a scan link between two bits of one register (SI) apart
+        # from a path into the same register's data input (D).
+        pin = end.rsplit("/", 1)[1] if "/" in end else ""
+        groups[(mode, register(start), register(end) + (f"/{pin}" if pin else ""))].append((float(slack), master))
     total = sum(len(g) for g in groups.values()) + len(unpathed)
     if total == 0:
         raise SystemExit("hold cells: no hold cells")
