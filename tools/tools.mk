@@ -22,6 +22,12 @@ define synthesize
 	@grep -E "FLOW-04[0-6]|^cells|^area|^worst slack" $(1)/synth.log
 endef
 
+# Hold repair tops up ends that meet the margin unless told not to. A build's
+# settings ask for repair of the missed ends alone with HOLD_MISSED_ONLY.
+ifneq ($(HOLD_MISSED_ONLY),)
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
+endif
+
 # layout stage: $(call layout_stage,SCRIPT,LOG)
 define layout_stage
 	@echo "layout stage $(1), log in $(2)"
