@@ -17,7 +17,12 @@ set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -co
 # The last setup and hold misses are mended on the extracted routes, each round
 # routed again in place and undone if it loses.
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -extract_args $extraction
+set hold_options [hold_repair_options]
+if {[llength $hold_options]} {
+  repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -extract_args $extraction -hold_args $hold_options
+} else {
+  repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -extract_args $extraction
+}
 buffer_bare_ports check
 
 # fill

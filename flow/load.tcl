@@ -41,6 +41,14 @@ proc load_stage {previous {corners single}} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Further options for hold repair, where a build's settings give them
+proc hold_repair_options {} {
+  if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+    return $::env(HOLD_REPAIR_OPTIONS)
+  }
+  return {}
+}
+
 # Every endpoint must be timed. Unmatched names in the constraints are caught
 # from the log, where the timer reports them as warnings.
 proc check_constraints {} {

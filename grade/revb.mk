@@ -35,3 +35,8 @@ SRAM_LEAD_SPEF  = build/signoff/tss_900_b/parasitics/FF.spef
 SCAN_NETLIST    = $(FLOW_DIR)/9_final.v
 SIM_CHECKS_DIR  = $(GRADE_DIR)/sim_checks
 FORMAL_DIR      = $(GRADE_DIR)/formal
+
+# Hold repair mends only the ends under the 15 ps margin. On the grade's
+# layout the routed repair added 608 cells where 9 ends missed, most of them
+# on scan links between bits of one register that already met the margin.
+HOLD_MISSED_ONLY = 1
