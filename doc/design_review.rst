@@ -414,9 +414,64 @@ architecture is reviewed the same way.
      - ``make signoff_passed_fault`` in CI, where an OPEN report fails;
        ``--release`` on the grade in run17, as on ``tss`` in run11 and on
        ``tss_eco1`` in run13
+   * - DR-43
+     - The locked bench compares both IDCODE reads with 32'h0A5B_0001, so
+       revision B's resets and bist runs, and its gate-level simulation and
+       mutants with them, fail on an RTL that reads 32'h1A5B_0001, while
+       editing ``tb/`` breaks the lock of every configuration.
+     - high
+     - The lock holds the limits alone from revision B on, and the bench
+       expects the IDCODE of the ``TSS_IDCODE`` define, which a design
+       description sets and which is 32'h0A5B_0001 by default.
+     - ``make revb_bench_fault``, in which revision B's RTL fails the
+       resets run on both IDCODE reads with the default; revision B's bench
+       passing in its sign-off runs; the lock, design and bench groups of
+       every configuration in CI
+   * - DR-44
+     - Release 1.2's ECO scripts copy every changed register's cone and
+       each tie cell afresh and sweep unloaded ties, so a version flip made
+       with them adds and removes cells, and a rehearsal judged by frozen
+       and goals alone would pass with an open on the new wire.
+     - high
+     - The rehearsal is a short script that moves the capture pins of bits
+       28 and 29 to the opposite tie cells and routes those nets alone, and
+       it is judged by frozen (placement and clock tree, no cell excepted),
+       routing, LVS, equivalence and the RTL comparison at version 2.
+     - the rehearsal's sign-off groups with no cell added, removed, resized
+       or moved, and its planted fault (a spare moved by one site) failing
+       the frozen check
+   * - DR-45
+     - A spare scan flop kept from repair stops the tree builder, and scan
+       stitching and the clock-tree stage rewire every scan flop's scan
+       input.
+     - medium
+     - Only spare gates and ties are ``dont_touch``. Spare flops stay free,
+       are found by name, and are leaves of the ``clk`` tree on the chains.
+     - the clock-tree stage of revision B completing; the chain check with
+       every scan flop, spares included, on a chain within 2%
+   * - DR-46
+     - No spare can serve a TAP register. The block's one ECO so far was a
+       ``tck`` register cleared by ``trst_n``, and the only planned spare
+       flop was a ``clk`` scan flop without an asynchronous reset.
+     - medium
+     - Two ``tck`` spares with asynchronous set and reset, inputs tied
+       inactive, off the chains, on the ``tck`` tree at the TAP, and a
+       spare inverter for a falling-edge clock.
+     - ``make check_spares``, which finds both on the ``tck`` tree and off
+       the chains; the four-state reset simulation of the routed netlist
+   * - DR-47
+     - The *xp* sizes are barred, so a cluster takes 1.2 to 1.4 um2, and
+       100 clusters would take up to 143 um2 of the roughly 190 um2 under
+       54%, before the spare flops' chain links and their hold cells.
+     - medium
+     - 80 clusters of 1.327 um2, and a spare stage that reports its area
+       and stops above 118 um2.
+     - the utilization check on revision B's routed layout, with the spare
+       area stated
 
 DR-28 to DR-32 come from a review of the changes made after the plan's
 review: the room credits, parked OPENs, RELEASE, the refusal rules, the BIST
 status and the TAP reset. DR-33 to DR-37 come from a review of the ECO 1
-plan, and DR-38 to DR-42 from a review of the 900 MHz grade's plan against
-a sign-off timing of the released layout at 1.25 ns.
+plan, DR-38 to DR-42 from a review of the 900 MHz grade's plan against a
+sign-off timing of the released layout at 1.25 ns, and DR-43 to DR-47 from a
+review of revision B's plan against the released repository and the lock.

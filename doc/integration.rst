@@ -17,6 +17,14 @@ The block was built and signed off in orientation N. Any other orientation
 moves the keep-out and the supply landings, and the drop figures below then
 no longer hold.
 
+Revision B (release 1.4) is one layout for both bins: one GDS, one LEF
+and one netlist, with two sets of timing views, the 900 MHz bin's
+(``tss_900_b``, ``clk`` at 1.111 ns) and the 800 MHz bin's (``tss_b``,
+``clk`` at 1.25 ns). It uses the same socket as the releases before it, and
+it holds spare cells for later metal-only changes. ``make revb_handoff``
+builds both sets, each with the core period of its bin written into its
+constraints.
+
 The 900 MHz grade (``tss_900``) uses the same socket. Its outline,
 keep-out, ports and every pin's position, layer and order are release 1.2's,
 and its port budgets are the same absolute figures, so the notes below hold
@@ -489,9 +497,12 @@ TDO outputs. Its flop launches on the falling edge of ``tck`` and is
 cleared by ``trst_n``, so ``tdo`` is 0 from the assertion of ``trst_n``,
 with ``tck`` running or stopped. In release 1.1 the flop had no reset, and
 ``tdo`` kept its last value from the assertion of ``trst_n`` until the first
-falling edge of ``tck``, which ECO 1 (release 1.2) corrected. The IDCODE
-reads 32'h0A5B_0001, whose manufacturer field is 0 in the hardened netlist,
-so a value for the chip needs a new netlist. The
+falling edge of ``tck``, which ECO 1 (release 1.2) corrected. Releases 1.1
+to 1.3 read the IDCODE 32'h0A5B_0001 and revision B (release 1.4) reads
+32'h1A5B_0001. Its version field comes from four revision cells at the TAP,
+so each metal revision of base B raises it by one without new base layers.
+The manufacturer field is 0 in the hardened netlist, so a value for the chip
+needs a new netlist. The
 settings for each test mode, the chains and the BIST sequence are in
 Asabra-TSS scan chains and memory BIST.
 

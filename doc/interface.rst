@@ -958,7 +958,8 @@ Codes not in the table select BYPASS.
    * - 4'h2
      - IDCODE
      - IDCODE (32 bits)
-     - Reads 32'h0A5B_0001. Selected in Test-Logic-Reset.
+     - Reads 32'h0A5B_0001 in releases 1.1 to 1.3 and 32'h1A5B_0001 in
+       revision B (release 1.4). Selected in Test-Logic-Reset.
    * - 4'h8
      - MBIST_CTRL
      - start (1 bit)

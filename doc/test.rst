@@ -608,7 +608,7 @@ which is small against that margin.
      - does nothing
    * - IDCODE
      - 32
-     - 32'h0A5B_0001
+     - the IDCODE of the release (below)
      - does nothing
    * - start
      - 1
@@ -629,8 +629,9 @@ which is small against that margin.
      - Note
    * - 31:28
      - version
-     - 4'h0
-     -
+     - 4'h0, or 4'h1 in revision B
+     - In revision B, read from the four revision cells at the TAP. Each
+       metal revision of base B raises it by one.
    * - 27:12
      - part number
      - 16'hA5B0
@@ -643,6 +644,26 @@ which is small against that margin.
      - always 1
      - 1
      -
+
+A tester picks its pattern set by IDCODE, and each release below orders its
+scan chains differently.
+
+.. list-table:: IDCODE by release
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Release
+     - IDCODE
+     - Version field
+   * - 1.1, 1.2 and 1.3
+     - 32'h0A5B_0001
+     - 0, a constant of the TAP
+   * - 1.4 (revision B)
+     - 32'h1A5B_0001
+     - 1, from the revision cells
+   * - first metal revision of base B
+     - 32'h2A5B_0001
+     - 2, by metal alone
 
 .. list-table:: Status register
    :header-rows: 1
