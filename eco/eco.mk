@@ -35,14 +35,16 @@ $(ECO_FLOW)/edits.txt: $(ECO_SYNTH) $(ECO_START) scripts/eco_cone.py eco/$(ECO)/
 	cat $(ECO_FLOW)/edits.log
 
 # layout steps, each saved
-$(ECO_FLOW)/1_netlist.odb: export RESULTS_DIR = $(ECO_FLOW)
+# The steps' RESULTS_DIR is private, so that release 1.1's stages, when a
+# clean build reaches them through the ECO's start DEF, keep their own.
+$(ECO_FLOW)/1_netlist.odb: private export RESULTS_DIR = $(ECO_FLOW)
 $(ECO_FLOW)/1_netlist.odb: export ECO_START_DEF = $(ECO_START)
 $(ECO_FLOW)/1_netlist.odb: export ECO_EDITS = $(ECO_FLOW)/edits.txt
 $(ECO_FLOW)/1_netlist.odb: $(ECO_FLOW)/edits.txt flow/eco_netlist.tcl $(LOAD)
 	$(call layout_stage,flow/eco_netlist.tcl,$(ECO_FLOW)/1_netlist.log)
 	grep "^eco:" $(ECO_FLOW)/1_netlist.log
 
-$(ECO_FLOW)/2_place.odb: export RESULTS_DIR = $(ECO_FLOW)
+$(ECO_FLOW)/2_place.odb: private export RESULTS_DIR = $(ECO_FLOW)
 $(ECO_FLOW)/2_place.odb: export ECO_EDITS = $(ECO_FLOW)/edits.txt
 $(ECO_FLOW)/2_place.odb: export ECO_NETS = $(ECO_FLOW)/nets.txt
 $(ECO_FLOW)/2_place.odb: $(ECO_FLOW)/1_netlist.odb flow/eco_place.tcl $(LOAD)
@@ -79,7 +81,7 @@ $(ECO_FLOW)/0_start_timing.log: $(ECO_START) flow/eco_timing.tcl $(LOAD)
 	grep "^eco timing" $@
 
 # fill and the final views
-$(ECO_FLOW)/9_final.odb: export RESULTS_DIR = $(ECO_FLOW)
+$(ECO_FLOW)/9_final.odb: private export RESULTS_DIR = $(ECO_FLOW)
 $(ECO_FLOW)/9_final.odb: $(ECO_FLOW)/3_route.def $(ECO_FLOW)/3_timing.log $(ECO_FLOW)/0_start_timing.log \
                          flow/eco_final.tcl $(LOAD)
 	$(call layout_stage,flow/eco_final.tcl,$(ECO_FLOW)/9_final.log)

@@ -368,6 +368,20 @@ every such path is functional (2,025 of 2,027). The largest groups:
 
 By kind, 1,104 cells lie behind input ports, where the constraints give a
 minimum input delay of 0 at the mean port-register arrival, 133 behind SRAM
-outputs, 431 on paths between registers, and 359 at D pins whose shortest
-path is the register's own hold loop through its enable select. The list is ``build/tss_900/flow/hold_cells/groups.txt``, 156
+outputs, 431 on paths between registers, and 359 on paths that start and
+end in the same register. The list is ``build/tss_900/flow/hold_cells/groups.txt``, 156
 groups in all.
+
+Those 359 were first read as each register's own hold loop through its
+enable select, since the grouping dropped the bit index and the end pin.
+Timed again for revision B, every one of them sits on a scan link from one
+bit's QN to another bit's SI in the same register (179 of them in
+``u_axi_master.w_out_data_q``), and the enable loops themselves carry no
+hold cell and have about +40 ps at FF. A bare link on one clock leaf has
+about +15 ps at FF, the flop's clock-to-QN less the SI hold time and the
+8 ps uncertainty, which is just the grade's 15 ps hold margin. Before the
+routed repair, 302 of the 307 links that it then padded already met that
+margin; the repair found 9 ends under it and added 608 cells, because by
+default it also tops up ends that meet the margin narrowly. ``make
+hold_cells`` now groups by the end pin (``.../SI`` or ``.../D``), and
+revision B repairs only the ends under the margin (revision B's record).
