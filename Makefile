@@ -385,6 +385,9 @@ revb_handoff:
 	$(REVB_MAKE) handoff handoff_checks handoff_faults $(HANDOFF_REVB_ARGS)
 	$(REVB_MAKE) handoff handoff_checks handoff_faults $(HANDOFF_REVB_800_ARGS)
 
+# the metal-only rehearsal of the revision cells, never released
+include eco/rehearsal.mk
+
 # in CI: each bin's lock and design checks, and its bench
 signoff_revb_quick: eco_src macro_libs
 	signoff run signoff/tss_900_b.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_900_b_quick; a=$$?; \

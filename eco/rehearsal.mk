@@ -61,10 +61,10 @@ rehearsal_revision: rehearsal rehearsal_synth
 	  echo "revision: $$netlist fails as version 1, as it must"; \
 	done
 
-# Sign-off of the groups that a change of metal can affect. The run is partial,
-# so its goals on figures of other groups (bench, timing, die area) cannot be
-# judged, and every other item must pass.
-REHEARSAL_CHECKS  = frozen,routing,lvs,equiv,rtl,goals
+# Sign-off of the groups that a change of metal can affect, with the slack,
+# bench and placement groups that measure the locked goals' figures, so that
+# every goal is judged and every item must pass.
+REHEARSAL_CHECKS  = frozen,routing,lvs,equiv,rtl,slack,bench,placement,goals
 REHEARSAL_SIGNOFF = $(SIGNOFF_DIR)/tss_b_rehearsal
 signoff_rehearsal: rehearsal rehearsal_synth macro_libs
 	signoff run signoff/tss_b_rehearsal.toml -j $(THREADS) --only $(REHEARSAL_CHECKS) --out $(REHEARSAL_SIGNOFF); \

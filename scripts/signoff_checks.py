@@ -4,15 +4,13 @@
 usage: signoff_checks.py OUT_DIR --checks CHECK,...   every named check ran and passed
        signoff_checks.py OUT_DIR --fails CHECK:ITEM   that item failed, as a planted fault must make it
 
-A goal on a figure that only a group outside the run measures is listed as not
-judged. Any other item that did not pass fails the run.
+Any item that did not pass fails the run, a goal whose figure the run did not
+measure too.
 """
 import argparse
 import json
 import os
 import sys
-
-UNMEASURED = "this run measured no figure"
 
 
 def main():
@@ -57,8 +55,6 @@ def main():
             key = f"{check}:{entry['name']}"
             if entry["status"] == "pass":
                 print(f"pass  {key}: {entry['text']}")
-            elif check == "goals" and entry["text"].startswith(UNMEASURED):
-                print(f"----  {key}: not judged, {entry['text']}")
             else:
                 print(f"FAIL  {key} is {entry['status']}: {entry['text']}")
                 failed = True
