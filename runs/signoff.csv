@@ -33,6 +33,23 @@ tss_900,setup_slack_ns,0.130903
 tss_900,synth_cells,35618
 tss_900,timed_endpoints,95290
 tss_900,wire_length_um,347766
+tss_900_b,bench_bist_cycles,2830
+tss_900_b,bench_fill_beats_per_cycle,1
+tss_900_b,bench_first_read_latency_cycles,7
+tss_900_b,bench_spill_beats_per_cycle,1
+tss_900_b,cell_area_um2,6580.36
+tss_900_b,core_area_um2,31249
+tss_900_b,die_area_um2,32805
+tss_900_b,excepted_endpoints,17594
+tss_900_b,exceptions,16
+tss_900_b,hold_slack_ns,0.014283
+tss_900_b,max_delays_ns,11.111
+tss_900_b,period_ns,1.111
+tss_900_b,power_mw,29.6435
+tss_900_b,setup_slack_ns,0.116951
+tss_900_b,synth_cells,35550
+tss_900_b,timed_endpoints,95702
+tss_900_b,wire_length_um,353792
 tss_eco1,bench_bist_cycles,2806
 tss_eco1,bench_fill_beats_per_cycle,1
 tss_eco1,bench_first_read_latency_cycles,7
