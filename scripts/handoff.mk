@@ -178,9 +178,11 @@ handoff_check_gds: $(HANDOFF_GDS)
 handoff_check_lef: $(HANDOFF_LEF)
 	$(HANDOFF_CHECK) lef $< $(HANDOFF_LAYOUT).def $(KEEPOUT_SIZE)
 
-# netlists: the same logic with and without the physical-only cells
+# netlists: the same logic with and without the physical-only cells, which
+# are the masters without a signal pin in the cell and macro LEF files
+HANDOFF_CELL_LEFS = $(SC_LEFS) $(MACRO_LEFS)
 handoff_check_netlist: $(HANDOFF_NETLIST) $(HANDOFF_LOGIC)
-	$(HANDOFF_CHECK) netlist $(HANDOFF_NETLIST) $(HANDOFF_LOGIC)
+	$(HANDOFF_CHECK) netlist $(HANDOFF_NETLIST) $(HANDOFF_LOGIC) $(HANDOFF_CELL_LEFS)
 
 # SPEF: the nets and connections of the netlist, in every corner
 handoff_check_spef: $(HANDOFF_LOGIC) $(HANDOFF_SPEF)
@@ -269,10 +271,16 @@ handoff_fault_lef: $(HANDOFF_LEF)
 	python3 scripts/handoff/plant_faults.py lef $< $(HANDOFF_FAULTS)/tss.lef
 	$(call handoff_fault,$(HANDOFF_CHECK) lef $(HANDOFF_FAULTS)/tss.lef $(HANDOFF_LAYOUT).def $(KEEPOUT_SIZE),$(HANDOFF_FAULTS)/lef.log,^FAIL  each on the DEF's layer and place)
 
+# A build with spare cells also drops a spare tie cell, which has no
+# connections at all but must stay in the logic netlist.
 handoff_fault_netlist: $(HANDOFF_NETLIST) $(HANDOFF_LOGIC)
 	@mkdir -p $(HANDOFF_FAULTS)
 	python3 scripts/handoff/plant_faults.py netlist $(HANDOFF_LOGIC) $(HANDOFF_FAULTS)/tss_logic.v
-	$(call handoff_fault,$(HANDOFF_CHECK) netlist $(HANDOFF_NETLIST) $(HANDOFF_FAULTS)/tss_logic.v,$(HANDOFF_FAULTS)/netlist.log,^FAIL  every logic instance)
+	$(call handoff_fault,$(HANDOFF_CHECK) netlist $(HANDOFF_NETLIST) $(HANDOFF_FAULTS)/tss_logic.v $(HANDOFF_CELL_LEFS),$(HANDOFF_FAULTS)/netlist.log,^FAIL  every logic instance)
+ifneq ($(SPARES),)
+	python3 scripts/handoff/plant_faults.py spare $(HANDOFF_LOGIC) $(HANDOFF_FAULTS)/tss_logic_spare.v
+	$(call handoff_fault,$(HANDOFF_CHECK) netlist $(HANDOFF_NETLIST) $(HANDOFF_FAULTS)/tss_logic_spare.v $(HANDOFF_CELL_LEFS),$(HANDOFF_FAULTS)/netlist_spare.log,^FAIL  every logic instance .*missing 1: spare_)
+endif
 
 handoff_fault_spef: $(HANDOFF_LOGIC) $(HANDOFF_DIR)/spef/tss_SS.spef
 	@mkdir -p $(HANDOFF_FAULTS)

@@ -155,17 +155,39 @@ def check_gds(arguments):
 
 # netlists with and without the physical-only cells
 
+def signal_pins(check, paths):
+    """The signal pins of every macro in the cell and macro LEF files."""
+    masters = {}
+    for path in paths:
+        for name, body in re.findall(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", read_text(check, path), re.M | re.S):
+            pins = re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S)
+            masters[name] = {pin for pin, text in pins
+                             if not re.search(r"^\s*USE (POWER|GROUND)\s*;", text, re.M)}
+    if not masters:
+        check.cannot(f"no macros in {some(paths)}")
+    return masters
+
+
 def check_netlist(arguments):
     check = Check("netlist")
     full_ports, full = read_netlist(check, arguments.full)
     logic_ports, logic = read_netlist(check, arguments.logic)
+    masters = signal_pins(check, arguments.lef)
     check.result(full_ports == logic_ports, f"the same {len(full_ports)} ports in both netlists")
 
-    # Taps, fill and decap have supply pins only, so nothing connects to them.
-    physical = {name for name, (_, pins) in full.items() if not pins}
+    # A master without a signal pin is a tap, fill or decap cell, which is
+    # how the netlist writer picks the cells that it leaves out. A spare cell
+    # with nothing connected is logic and must stay.
+    unknown = sorted({cell for cell, _ in full.values() if cell not in masters})
+    if unknown:
+        check.cannot(f"cells of {arguments.full} in no LEF: {some(unknown)}")
+    physical = {name for name, (cell, _) in full.items() if not masters[cell]}
     expected = {name: value for name, value in full.items() if name not in physical}
     cells = sorted({full[name][0] for name in physical})
+    bare = sorted(name for name, (_, pins) in expected.items() if not pins)
     print(f"NOTE  {len(full)} instances, {len(physical)} of them physical-only ({some(cells, 6)})")
+    if bare:
+        print(f"NOTE  {len(bare)} logic instances without connections ({some(bare)})")
     missing = sorted(set(expected) - set(logic))
     extra = sorted(set(logic) - set(expected))
     changed = sorted(name for name in set(expected) & set(logic) if expected[name] != logic[name])
@@ -749,6 +771,7 @@ def main():
     netlist = views.add_parser("netlist")
     netlist.add_argument("full")
     netlist.add_argument("logic")
+    netlist.add_argument("lef", nargs="+")
     netlist.set_defaults(run=check_netlist)
 
     spef = views.add_parser("spef")

@@ -4,6 +4,7 @@ usage: plant_faults.py VIEW INPUT OUTPUT
   gds      a shape on M1 one micron outside the die
   lef      the first M4 pin one track (48 nm) up
   netlist  the first logic instance taken out
+  spare    the first logic instance without connections (a spare tie cell) taken out
   spef     the first net's parasitics taken out
   sdc      the functional clock period 50 ps longer than the core period (INPUT and OUTPUT are folders)
   chains   the last flop of chain 5 moved to the end of chain 6, with the chains' headers to match
@@ -50,6 +51,15 @@ def plant_netlist(source, target):
         fail(f"no instance in {source}")
     Path(target).write_text(text[:cell.start()] + text[cell.end():])
     print(f"removed instance {cell.group(2).strip()}")
+
+
+def plant_spare(source, target):
+    text = Path(source).read_text()
+    cell = re.search(r"^ (\w+) (\\\S+ |\w+) \(\);\n", text, re.M)
+    if not cell:
+        fail(f"no instance without connections in {source}")
+    Path(target).write_text(text[:cell.start()] + text[cell.end():])
+    print(f"removed instance {cell.group(2).strip()}, which has no connections")
 
 
 def plant_spef(source, target):
@@ -105,7 +115,7 @@ def plant_chains(source, target):
     print(f"moved {fields[2]} from chain 5 to chain 6")
 
 
-PLANTERS = {"gds": plant_gds, "lef": plant_lef, "netlist": plant_netlist, "spef": plant_spef,
+PLANTERS = {"gds": plant_gds, "lef": plant_lef, "netlist": plant_netlist, "spare": plant_spare, "spef": plant_spef,
             "sdc": plant_sdc, "chains": plant_chains}
 
 if __name__ == "__main__":
