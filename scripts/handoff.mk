@@ -164,7 +164,7 @@ $(HANDOFF_DIR)/lib/tss_%.lib: export HANDOFF_LIBRARY = tss_$*
 $(HANDOFF_DIR)/lib/tss_%.lib: export HANDOFF_LIBERTY = $@
 $(HANDOFF_DIR)/lib/tss_%.lib: $(HANDOFF_LAYOUT).odb $(HANDOFF_SEQ_LIBS) $(HANDOFF_VIEWS_SDC) \
                               $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef) \
-                              scripts/handoff/timing_model.tcl
+                              scripts/handoff/timing_model.tcl tools/timing_report.tcl
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)
 	$(call layout_stage,scripts/handoff/timing_model.tcl,$(HANDOFF_WORK)/tss_$*.log)
 	@grep -q "^library (tss_$*)" $@ || { echo "$@: no library tss_$*"; exit 1; }
@@ -216,7 +216,7 @@ $(HANDOFF_WORK)/context/%.arrivals: export HANDOFF_CONTEXT_SDC = $(HANDOFF_WORK)
 $(HANDOFF_WORK)/context/%.arrivals: export HANDOFF_REFERENCES = $(HANDOFF_WORK)/context/$*.references
 $(HANDOFF_WORK)/context/%.arrivals: export HANDOFF_ARRIVALS = $@
 $(HANDOFF_WORK)/context/%.arrivals: $(HANDOFF_WORK)/context/%.references $(HANDOFF_CONTEXT_SDC) $(HANDOFF_SDC) $(HANDOFF_SEQ_LIBS) \
-                                    scripts/handoff/reference_arrival.tcl
+                                    scripts/handoff/reference_arrival.tcl tools/timing_report.tcl
 	$(call layout_stage,scripts/handoff/reference_arrival.tcl,$(HANDOFF_WORK)/context/$*.arrivals.log)
 
 $(HANDOFF_WORK)/context/%.inputs: export HANDOFF_LIBS = $(call handoff_libs,$(call handoff_corner,$*))
@@ -225,7 +225,8 @@ $(HANDOFF_WORK)/context/%.inputs: export HANDOFF_SPEF = $(HANDOFF_SIGNOFF)/paras
 $(HANDOFF_WORK)/context/%.inputs: export HANDOFF_SDC = $(HANDOFF_DIR)/sdc/tss_$(call handoff_mode,$*).sdc
 $(HANDOFF_WORK)/context/%.inputs: export HANDOFF_SIGNOFF_TABLE = $(HANDOFF_SIGNOFF)/timing/$(call handoff_mode,$*)/$(call handoff_corner,$*)/sta.tsv
 $(HANDOFF_WORK)/context/%.inputs: export HANDOFF_INPUT_PATHS = $@
-$(HANDOFF_WORK)/context/%.inputs: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SDC) $(HANDOFF_SEQ_LIBS) scripts/handoff/input_paths.tcl
+$(HANDOFF_WORK)/context/%.inputs: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SDC) $(HANDOFF_SEQ_LIBS) scripts/handoff/input_paths.tcl \
+                                    tools/timing_report.tcl
 	@mkdir -p $(dir $@)
 	$(call layout_stage,scripts/handoff/input_paths.tcl,$(HANDOFF_WORK)/context/$*.inputs.log)
 

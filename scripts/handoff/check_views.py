@@ -724,11 +724,11 @@ def check_liberty(arguments):
         print(f"NOTE  {len(moved)} inputs compared on a worst path that sign-off's table does not hold: "
               + some(f"{label} {shift:+.1f} at {worst_end} for {end}" for shift, label, worst_end, end in sorted(moved)))
 
-    # The layout tool's timer takes the slowest, and for hold the fastest, of
-    # a cell's conditional arcs, where sign-off's takes another. A few inputs
-    # through such cells come out more pessimistic in the model. In setup that
-    # may cost the top 2% of the port clock's period, and in hold 25 ps, the
-    # same share of the core period.
+    # A few inputs may come out more pessimistic in the model than in
+    # sign-off. In setup that may cost the top 2% of the port clock's period,
+    # and in hold 25 ps, the same share of the core period. The model and the
+    # flat sessions time inputs that share a net one at a time, as sign-off
+    # does, since the router's timer otherwise widened these gaps.
     for (kind, side), found in sorted(results.items()):
         def under(result):
             if side == "min":

@@ -3,6 +3,7 @@ foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
 read_db $::env(HANDOFF_ODB)
+source tools/timing_report.tcl
 read_spef $::env(HANDOFF_SPEF)
 
 set references {}
