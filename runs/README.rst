@@ -295,3 +295,4 @@ The records of the runs that decided something:
 * ECO 1, its trial, sign-off and release runs (eco1-trial, run12 and run13), in ``eco1.rst``.
 * The 900 MHz grade's trial on release 1.2's layout (g900-trial), in ``tss_900_trial.rst``.
 * The 900 MHz grade's layouts, sign-off and release runs (grade-a, grade-b, run14 to run17), in ``tss_900.rst``.
+* Revision B's hand-off views in the 900 MHz bin, in ``revb_handoff.rst``.
