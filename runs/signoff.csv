@@ -50,6 +50,23 @@ tss_900_b,setup_slack_ns,0.116951
 tss_900_b,synth_cells,35550
 tss_900_b,timed_endpoints,95702
 tss_900_b,wire_length_um,353792
+tss_b,bench_bist_cycles,2806
+tss_b,bench_fill_beats_per_cycle,1
+tss_b,bench_first_read_latency_cycles,7
+tss_b,bench_spill_beats_per_cycle,1
+tss_b,cell_area_um2,6580.36
+tss_b,core_area_um2,31249
+tss_b,die_area_um2,32805
+tss_b,excepted_endpoints,17594
+tss_b,exceptions,16
+tss_b,hold_slack_ns,0.014283
+tss_b,max_delays_ns,11.25
+tss_b,period_ns,1.25
+tss_b,power_mw,26.5158
+tss_b,setup_slack_ns,0.255951
+tss_b,synth_cells,35550
+tss_b,timed_endpoints,95702
+tss_b,wire_length_um,353792
 tss_eco1,bench_bist_cycles,2806
 tss_eco1,bench_fill_beats_per_cycle,1
 tss_eco1,bench_first_read_latency_cycles,7
