@@ -10,7 +10,7 @@ REHEARSAL_MAKE    = $(MAKE) --no-print-directory GRADE=revb
 
 # The layout steps run with revision B's settings, from the final DEF that
 # make revb leaves.
-rehearsal:
+rehearsal: revb
 	$(REHEARSAL_MAKE) $(REHEARSAL_FINAL).gds
 
 rehearsal_synth: eco_src
