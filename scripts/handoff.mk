@@ -41,7 +41,7 @@ HANDOFF_CHECK    = python3 scripts/handoff/check_views.py
 
 .PHONY: handoff handoff_checks handoff_faults handoff_period handoff_check_gds handoff_check_lef handoff_check_liberty \
         handoff_check_netlist handoff_check_spef handoff_check_sdc handoff_check_chains \
-        handoff_fault_gds handoff_fault_lef handoff_fault_liberty handoff_fault_netlist \
+        handoff_fault_gds handoff_fault_lef handoff_fault_liberty handoff_fault_liberty_hidden handoff_fault_netlist \
         handoff_fault_spef handoff_fault_sdc handoff_fault_chains
 
 handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) $(HANDOFF_LOGIC) \
@@ -57,7 +57,7 @@ $(HANDOFF_DIR)/README.rst: scripts/handoff/README.rst $(HANDOFF_DIR)/sdc/tss_per
 handoff_checks: handoff_check_gds handoff_check_lef handoff_check_liberty handoff_check_netlist \
                 handoff_check_spef handoff_check_sdc handoff_check_chains
 
-handoff_faults: handoff_fault_gds handoff_fault_lef handoff_fault_liberty handoff_fault_netlist \
+handoff_faults: handoff_fault_gds handoff_fault_lef handoff_fault_liberty handoff_fault_liberty_hidden handoff_fault_netlist \
                 handoff_fault_spef handoff_fault_sdc handoff_fault_chains
 
 # GDS, the merged and filled one that sign-off judged
@@ -314,3 +314,24 @@ $(HANDOFF_FAULTS)/func_SS.max: $(HANDOFF_SWAPPED) $(HANDOFF_WORK)/context.v $(HA
 
 handoff_fault_liberty: $(HANDOFF_FAULTS)/func_SS.max $(HANDOFF_WORK)/context/func_SS.arrivals $(HANDOFF_WORK)/context/func_SS.inputs
 	$(call handoff_fault,$(HANDOFF_CHECK) liberty $(HANDOFF_SWAPPED) $(HANDOFF_SIGNOFF)/timing/func/SS/sta.tsv $(HANDOFF_WORK)/context/func_SS.arrivals $(HANDOFF_WORK)/context/func_SS.inputs $(HANDOFF_FAULTS)/func_SS,$(HANDOFF_FAULTS)/liberty.log,^FAIL  clocked setup)
+
+# The slow model with one input's setup 15 ps optimistic, an input whose worst
+# path sign-off's table does not hold. Only the move to that path shows it as
+# optimistic, since the table's figure alone leaves it pessimistic.
+HANDOFF_HIDDEN      = $(HANDOFF_FAULTS)/hidden/tss_func_SS.lib
+HANDOFF_HIDDEN_PORT = $(HANDOFF_FAULTS)/hidden/tss_func_SS.port
+$(HANDOFF_HIDDEN) $(HANDOFF_HIDDEN_PORT) &: $(HANDOFF_DIR)/lib/tss_func_SS.lib $(HANDOFF_WORK)/context/func_SS.inputs scripts/handoff/plant_faults.py
+	@mkdir -p $(dir $@)
+	python3 scripts/handoff/plant_faults.py hidden $< $(HANDOFF_HIDDEN) $(HANDOFF_SIGNOFF)/timing/func/SS/sta.tsv $(HANDOFF_WORK)/context/func_SS.inputs
+
+$(HANDOFF_FAULTS)/hidden/func_SS.max: export HANDOFF_LIBS = $(call handoff_libs,SS)
+$(HANDOFF_FAULTS)/hidden/func_SS.max: export HANDOFF_LIBERTY = $(HANDOFF_HIDDEN)
+$(HANDOFF_FAULTS)/hidden/func_SS.max: export HANDOFF_WRAPPER = $(HANDOFF_WORK)/context.v
+$(HANDOFF_FAULTS)/hidden/func_SS.max: export HANDOFF_CONTEXT_SDC = $(HANDOFF_WORK)/context_sdc/tss_func.sdc
+$(HANDOFF_FAULTS)/hidden/func_SS.max: export HANDOFF_PORTS = $(HANDOFF_FAULTS)/hidden/func_SS
+$(HANDOFF_FAULTS)/hidden/func_SS.max: $(HANDOFF_HIDDEN) $(HANDOFF_WORK)/context.v $(HANDOFF_CONTEXT_SDC) scripts/handoff/model_context.tcl
+	$(call layout_stage,scripts/handoff/model_context.tcl,$(HANDOFF_FAULTS)/hidden/func_SS.context.log)
+
+handoff_fault_liberty_hidden: $(HANDOFF_FAULTS)/hidden/func_SS.max $(HANDOFF_HIDDEN_PORT) $(HANDOFF_WORK)/context/func_SS.arrivals \
+                              $(HANDOFF_WORK)/context/func_SS.inputs
+	$(call handoff_fault,$(HANDOFF_CHECK) liberty $(HANDOFF_HIDDEN) $(HANDOFF_SIGNOFF)/timing/func/SS/sta.tsv $(HANDOFF_WORK)/context/func_SS.arrivals $(HANDOFF_WORK)/context/func_SS.inputs $(HANDOFF_FAULTS)/hidden/func_SS,$(HANDOFF_FAULTS)/liberty_hidden.log,^FAIL  input setup: .* outside: .*$$(sed 's/[][]/\\&/g' $(HANDOFF_HIDDEN_PORT)) setup +)

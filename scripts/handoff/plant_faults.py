@@ -1,6 +1,6 @@
 """Copies of hand-off views with one known fault each, for the checks' failing runs.
 
-usage: plant_faults.py VIEW INPUT OUTPUT
+usage: plant_faults.py VIEW INPUT OUTPUT [TABLE PATHS]
   gds      a shape on M1 one micron outside the die
   lef      the first M4 pin one track (48 nm) up
   netlist  the first logic instance taken out
@@ -8,6 +8,8 @@ usage: plant_faults.py VIEW INPUT OUTPUT
   spef     the first net's parasitics taken out
   sdc      the functional clock period 50 ps longer than the core period (INPUT and OUTPUT are folders)
   chains   the last flop of chain 5 moved to the end of chain 6, with the chains' headers to match
+  hidden   the setup arc of one input 15 ps optimistic in a timing model, where the input's worst path
+           ends elsewhere than sign-off's table (TABLE) names, as the flat block's paths (PATHS) show
 """
 import re
 import shutil
@@ -115,10 +117,72 @@ def plant_chains(source, target):
     print(f"moved {fields[2]} from chain 5 to chain 6")
 
 
+def signoff_input_ends(table):
+    ends = {}
+    for line in Path(table).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 7 or fields[:2] != ["slack", "max"] or fields[3] != "0" or "/" in fields[6]:
+            continue
+        slack, end, start = float(fields[4]) * 1000, fields[5], fields[6]
+        if slack < ends.get(start, ("", float("inf")))[1]:
+            ends[start] = (end, slack)
+    return {start: end for start, (end, slack) in ends.items()}
+
+
+def plant_hidden(source, target, table, input_paths, amount=15.0):
+    paths = {}
+    worst = {}
+    for line in Path(input_paths).read_text().splitlines():
+        kind, side, start, end, slack = line.split("\t")
+        if side != "max":
+            continue
+        if kind == "path":
+            paths[(start, end)] = float(slack)
+        else:
+            worst[start] = (end, float(slack))
+
+    # The input whose worst path lies furthest below the one that sign-off's
+    # table holds. Compared with the table's figure alone, its optimistic
+    # model then still reads as pessimistic.
+    gaps = []
+    for start, end in signoff_input_ends(table).items():
+        if start in worst and worst[start][0] != end and (start, end) in paths:
+            gaps.append((worst[start][1] - paths[(start, end)], start, worst[start][0], end))
+    if not gaps:
+        fail(f"no input in {input_paths} whose worst path ends elsewhere than {table} names")
+    gap, port, worst_end, end = min(gaps)
+    if gap > -amount:
+        fail(f"no input whose worst path is more than {amount:g} ps below the table's, {port} has {gap:+.1f}")
+
+    text = Path(source).read_text()
+    if 'time_unit : "1ps";' not in text:
+        fail(f"{source} does not count time in ps")
+    pin = re.search(rf'^    pin\("{re.escape(port)}"\) {{\n(?:(?!    }}\n).*\n)*?    }}\n', text, re.M)
+    if not pin:
+        fail(f"no pin {port} in {source}")
+    arc = re.search(r"^      timing\(\) {\n(?:(?!      }\n).*\n)*?        timing_type : setup_rising;\n"
+                    r"(?:(?!      }\n).*\n)*?      }\n", pin.group(), re.M)
+    if not arc:
+        fail(f"no setup arc at {port} in {source}")
+
+    def earlier(values):
+        return re.sub(r"-?[0-9.]+(?:e[-+]?[0-9]+)?", lambda number: f"{round(float(number.group()) - amount, 2):g}",
+                      values.group())
+
+    tables, count = re.subn(r"values\(.*?\);", earlier, arc.group(), flags=re.S)
+    if count != 2:
+        fail(f"setup arc at {port} in {source} has {count} tables, not a rise and a fall one")
+    start = pin.start() + arc.start()
+    Path(target).write_text(text[:start] + tables + text[start + len(arc.group()):])
+    Path(target).with_suffix(".port").write_text(port + "\n")
+    print(f"setup of {port} {amount:g} ps optimistic, whose worst path ends at {worst_end}, "
+          f"{-gap:.1f} ps below the table's to {end}")
+
+
 PLANTERS = {"gds": plant_gds, "lef": plant_lef, "netlist": plant_netlist, "spare": plant_spare, "spef": plant_spef,
-            "sdc": plant_sdc, "chains": plant_chains}
+            "sdc": plant_sdc, "chains": plant_chains, "hidden": plant_hidden}
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4 or sys.argv[1] not in PLANTERS:
+    if len(sys.argv) != (6 if sys.argv[1:2] == ["hidden"] else 4) or sys.argv[1] not in PLANTERS:
         sys.exit(__doc__)
-    PLANTERS[sys.argv[1]](sys.argv[2], sys.argv[3])
+    PLANTERS[sys.argv[1]](*sys.argv[2:])
