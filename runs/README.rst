@@ -204,7 +204,66 @@ stage reached.
      - 
      - 0, 0
      - 16,426
-
+   * - revb-a
+     - 2fdc554
+     - 48
+     - revision B, spares, GDS, flow figures
+     - +119.8
+     - 0
+     - +16.9
+     - 
+     - 0
+     - 16,567
+   * - revb-b
+     - 11dcf12
+     - 48
+     - revision B, missed hold ends only, GDS, ``--only slack``
+     - +117.0
+     - 0
+     - +14.3
+     - 
+     - 0
+     - 16,483
+   * - run18
+     - 8bab0f5
+     - 48
+     - revision B (revb-b), ``tss_900_b``, SIGNOFF PASS with ``--record``
+     - +117.0
+     - 0
+     - +14.3
+     - 
+     - 0, 0
+     - 16,483
+   * - run19
+     - 8d48e34
+     - 48
+     - revision B (revb-b), ``tss_b``, SIGNOFF PASS with ``--record``
+     - +256.0
+     - 0
+     - +14.3
+     - 
+     - 0, 0
+     - 16,483
+   * - run20
+     - 7f02bc1
+     - 48
+     - revision B, ``tss_900_b``, release run in ``make signoff``
+     - +117.0
+     - 0
+     - +14.3
+     - 
+     - 0, 0
+     - 16,483
+   * - run21
+     - 7f02bc1
+     - 48
+     - revision B, ``tss_b``, release run in ``make signoff``
+     - +256.0
+     - 0
+     - +14.3
+     - 
+     - 0, 0
+     - 16,483
 Cell counts
 -----------
 
@@ -284,6 +343,13 @@ threads, and run14 was stopped once its frozen check had failed. run16 is
 the grade's whole sign-off with ``--record``, and run17 the release run on
 the same layout at c0b89b2, with run16's record committed.
 
+The rows from revb-a on belong to revision B, timed at 1.111 ns in the
+900 MHz bin unless the row names ``tss_b``, whose slack is against 1.25 ns.
+revb-a's figures are the flow's final report, and revb-b's sign-off's slack
+group. run18 and run19 are the whole sign-off of the one layout in each bin
+with ``--record``, and run20 and run21 the release runs of one ``make signoff`` on a clean
+clone of 7f02bc1, with run18's and run19's records committed.
+
 The records of the runs that decided something:
 
 * Trial placement (trial-32 and trial-48).
@@ -295,4 +361,5 @@ The records of the runs that decided something:
 * ECO 1, its trial, sign-off and release runs (eco1-trial, run12 and run13), in ``eco1.rst``.
 * The 900 MHz grade's trial on release 1.2's layout (g900-trial), in ``tss_900_trial.rst``.
 * The 900 MHz grade's layouts, sign-off and release runs (grade-a, grade-b, run14 to run17), in ``tss_900.rst``.
+* Revision B's layouts, spare cells, sign-off in both bins, rehearsal and release runs (revb-a, revb-b, run18 to run21), in ``revb.rst``.
 * Revision B's hand-off views in the 900 MHz bin, in ``revb_handoff.rst``.
