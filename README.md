@@ -181,7 +181,7 @@ The SoC test team's description of the chains, the TAP and the BIST sequence is 
 
 ## Running the checks
 
-`make ci` runs what continuous integration runs (`.ci/run` calls it). On a clean checkout of f48eb59, with an empty HOME, it took 20.3 minutes (1,216 s), with revision B's 800 MHz sign-off run and a hand-off build running beside it. The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest, beside a third lane with the lock, design and bench groups of ECO 1's configuration on the patched copies (`signoff_eco_quick`) and of the grade's configuration (`signoff_grade_quick`), whose bench groups took about six minutes each, and beside a fourth lane for revision B: the lock, design and bench groups of both bins (`signoff_revb_quick`), its bench failing with the old IDCODE (`revb_bench_fault`), and the revision field on its synthesized netlist with its folded fault (`check_revision`, `check_revision_fault`). Before revision B, CI took 15.4 minutes on a clean checkout of 33cf370. The chain holds synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, the mutant proofs (`make formal`), the grade's proofs with their planted faults (`grade_proofs`, `grade_row_product`), and the verdict check on an OPEN report (`signoff_passed_fault`). With the grade's groups in the chain, the same CI took 23.6 minutes on a clean checkout of 62e6fbb.
+`make ci` runs what continuous integration runs (`.ci/run` calls it). On a clean checkout of 04c3409, with an empty HOME and nothing else running, it took 21.8 minutes (1,309 s). A trial of f48eb59, with revision B's 800 MHz sign-off run and a hand-off build beside it, took 20.3 minutes. The quick sign-off groups (lock, design, bench, mutants, coverage) run beside a chain of the rest, beside a third lane with the lock, design and bench groups of ECO 1's configuration on the patched copies (`signoff_eco_quick`) and of the grade's configuration (`signoff_grade_quick`), whose bench groups took about six minutes each, and beside a fourth lane for revision B: the lock, design and bench groups of both bins (`signoff_revb_quick`), its bench failing with the old IDCODE (`revb_bench_fault`), and the revision field on its synthesized netlist with its folded fault (`check_revision`, `check_revision_fault`). Before revision B, CI took 15.4 minutes on a clean checkout of 33cf370. The chain holds synthesis and the layout flow through scan stitching, an equivalence proof of the placed netlist against the RTL, the early sign-off run on the placed layout, the layout check on that layout and on layouts with planted faults (`tests/cases/`), the scan shift simulation through every chain of the placed netlist and on a broken chain, the four-state reset simulation on the RTL and on the RTL with a reset removed, the mutant proofs (`make formal`), the grade's proofs with their planted faults (`grade_proofs`, `grade_row_product`), and the verdict check on an OPEN report (`signoff_passed_fault`). With the grade's groups in the chain, the same CI took 23.6 minutes on a clean checkout of 62e6fbb.
 
 `make signoff` signs off release 1.4: it builds release 1.1 and ECO 1 (whose final DEF gives the pins), then revision B (`make revb`), runs the whole sign-off of the 900 MHz bin (`signoff_900_b`) and of the 800 MHz bin (`signoff_b`), and then the project's own checks on the layout (`revb_checks`), and it fails unless each report's verdict is PASS. `SIGNOFF_FLAGS` passes `--record` or `--release` to the sign-off runs. The own checks are utilization, keep-out, pin sides, layers, SLVT share and chains (`check_layout_final`, with its faults), the SRAM clock lead (`check_sram_lead`, with its faults and inputs it cannot run on), the scan shift simulation of the routed netlist (`scan_shift`), the four-state reset simulation of the RTL and the routed netlist (`reset_x`), the spare cells (`check_spares`, with five planted faults) and the revision field (`check_revision`, with its fault). The stages can also be run one at a time (`make synth`, `floorplan`, `power_grid`, `scan_swap`, `place`, `scan_stitch`, `clock_tree`, `global_route`, `detail_route`, `final`). Each saves its database and DEF in `build/flow/` and starts from the one before; revision B adds `spares` after `place`. `make eco` runs the ECO alone on an existing build, saving each step in `build/eco1/flow/`. `make sim` runs every bench run in the simulator. The grade's targets run the same recipes with `GRADE=tss_900` in `build/tss_900/`: `make grade` (its layout, after release 1.2's), `grade_synth`, `grade_sim`, `grade_formal`, `grade_equiv`, `grade_checks` and `grade_handoff`. Revision B's run with `GRADE=revb` in `build/revb/`: `make revb`, `revb_synth`, `revb_sim`, `revb_equiv`, `revb_checks`, `revb_handoff`, and the rehearsal's `rehearsal`, `signoff_rehearsal` and `rehearsal_fault` in `build/revb_rehearsal/`. Any stage can be run alone as `make GRADE=NAME STAGE`. `make path_families` and `make hold_cells` group a routed layout's setup endpoints and hold cells by the registers and pins at their ends.
 
