@@ -8,7 +8,7 @@ The picture is revision B's routed and filled layout (`runs/routed_revb.png`, fu
 
 ## Release 1.4: revision B
 
-Release 1.4 is commit 7f02bc1, the commit that the release runs judged; the commits after it change only documents and records. Releases 1.2 and 1.3 are two layouts of one function, and neither holds a spare cell, so a fix after tape-out needed new base layers, as ECO 1 did. Revision B is one base layout for both bins: the 900 MHz grade's RTL and settings, closed at 1,111 ps, with spare cells and a metal-programmable IDCODE version field. It drops into release 1.2's socket (same ports, pin boxes, layers and order, and outline), and its function is release 1.3's, except that its IDCODE reads 32'h1A5B_0001. The specification's section Revision B gives the spare plan with its sizes, the revision cells and the binning, and `runs/revb.rst` is its record.
+Release 1.4 is commit 7f02bc1, the commit that the release runs judged; the commits after it change documents and records, add one planted fault to the hand-off checks and make `make rehearsal` build revision B first. Releases 1.2 and 1.3 are two layouts of one function, and neither holds a spare cell, so a fix after tape-out needed new base layers, as ECO 1 did. Revision B is one base layout for both bins: the 900 MHz grade's RTL and settings, closed at 1,111 ps, with spare cells and a metal-programmable IDCODE version field. It drops into release 1.2's socket (same ports, pin boxes, layers and order, and outline), and its function is release 1.3's, except that its IDCODE reads 32'h1A5B_0001. The specification's section Revision B gives the spare plan with its sizes, the revision cells and the binning, and `runs/revb.rst` is its record.
 
 * `make revb` builds it in `build/revb/` from one settings file, `grade/revb.mk`, which takes the grade's settings, adds the define `TSS_REVB` and runs the spare stage (`flow/spares.tcl`) between global placement and scan stitching. Without those settings, `make final`, `make eco` and `make grade` rebuild releases 1.1, 1.2 and 1.3 byte for byte (md5 6904c46c..., b799c188... and 0d1769f9..., on a clean clone of 2e24f56).
 * The spare stage places 80 clusters of twelve RVT cells (two INVx1, two NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x2, BUFx2, a tie of each kind and an SDFHx1), denser over the control logic, with two `tck` flops with asynchronous set and reset and an inverter at the TAP: 965 cells, 107.0 um2, 0.35% of the core, and every control cell within 13.9 um of a spare of each kind. Spare gates and ties are `dont_touch`; the 80 spare flops are free, clocked by `clk` and on the chains. The stage stops above 118 um2.
