@@ -388,6 +388,9 @@ revb_handoff:
 # the metal-only rehearsal of the revision cells, never released
 include eco/rehearsal.mk
 
+# ECO 2, metal-only on revision B: revision B1, release 1.5
+include eco/eco2.mk
+
 # in CI: each bin's lock and design checks, and its bench
 signoff_revb_quick: eco_src macro_libs
 	signoff run signoff/tss_900_b.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_900_b_quick; a=$$?; \
