@@ -363,3 +363,6 @@ The records of the runs that decided something:
 * The 900 MHz grade's layouts, sign-off and release runs (grade-a, grade-b, run14 to run17), in ``tss_900.rst``.
 * Revision B's layouts, spare cells, sign-off in both bins, rehearsal and release runs (revb-a, revb-b, run18 to run21), in ``revb.rst``.
 * Revision B's hand-off views in the 900 MHz bin, in ``revb_handoff.rst``.
+
+The release history, in ``releases.rst``, gives each release's commit, runs,
+records, rebuild and sign-off targets and open items.

@@ -605,4 +605,4 @@ What failed or was not checked
   hold was run on revision B's views only, and it stops with an error on
   views where no input lies over 15 ps below the table's path.
 * Releases 1.1 to 1.3 were not signed off again from main. Their final DEFs
-  rebuild byte for byte, and the README gives each one's target.
+  rebuild byte for byte, and the release history gives each one's target.
