@@ -382,7 +382,9 @@ Release 1.1
 Release 1.1 is commit 52a0767. Its layout is run10, a clean checkout of
 db236c5 with ``make signoff SIGNOFF_FLAGS=--record``, which gave **SIGNOFF
 PASS** with 28 checks, and its release run is run11 (**SIGNOFF PASS**, 29
-checks). ``runs/signoff.csv`` holds run10's figures under ``tss``. The records
+checks). Its configuration, ``signoff/tss.toml``, includes the locked
+``signoff/tss.limits.toml``, and ``runs/signoff.csv`` holds run10's figures
+under ``tss``. The records
 are `SRAM clock lead at the earliest register <sram_lead.rst>`__, `Closure on
 the frozen outline, with the review fixes <closure.rst>`__ and the runs table.
 ``make handoff`` builds its hand-off views from the final layout in
