@@ -590,7 +590,9 @@ What failed or was not checked
   bins, as on the grade. ``make formal`` and ``make grade_mutants`` cover
   them, but no bench run does.
 * Revision B has 4,802 LVT cells (11.5%) against the grade's 3,319 (7.9%).
-  The cause was not traced.
+  The section LVT share below traces them to the clock-tree and
+  global-route stages' setup repair. Whether the netlist or the spare cells
+  set the course of that repair was not tested by a run.
 * The spares' distances are measured between cell places on the routed
   layout, not as routed wire, and the largest over all cells (32 to 36 um)
   lies at the port buffers on the die's edge. No change has used a spare
@@ -606,3 +608,129 @@ What failed or was not checked
   views where no input lies over 15 ps below the table's path.
 * Releases 1.1 to 1.3 were not signed off again from main. Their final DEFs
   rebuild byte for byte, and the README gives each one's target.
+
+LVT share
+---------
+
+Revision B's routed layout holds 4,802 LVT cells (627.2 um2) where the
+grade's holds 3,319 (427.1 um2). The counts below are the LVT masters in
+each stage's DEF, without taps, fill and macros, by ``scripts/vt_stages.py``.
+They were read from release 1.3's grade layout (``build/tss_900/flow``,
+c0b89b2, final DEF md5 0d1769f9...) and release 1.4's revb-b
+(``build/revb/flow``, 7f02bc1, md5 221f7f50...). lvt-1 is revision B's
+stages from the clock tree to the final stage, run again in a build of its
+own at 70fdf3f from revb-b's scan-stitched database with ``make GRADE=revb
+HOLD_MISSED_ONLY= THREADS=4``, so that hold repair tops up as it did for
+revb-a. It took 8 minutes, and its final DEF is revb-a's byte for byte (md5
+faf09e1e...), so it gives revb-a's stages too.
+
+.. list-table:: LVT cells by stage
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - grade
+     - revb-b
+     - lvt-1 (topping up)
+   * - synthesized netlist, floorplan to scan swap
+     - 2,118
+     - 1,995
+     -
+   * - global placement
+     - 4,691
+     - 3,683
+     -
+   * - spare cells
+     -
+     - 3,683
+     -
+   * - scan stitching
+     - 6,004
+     - 4,999
+     - 4,999 (revb-b's)
+   * - clock tree
+     - 3,088
+     - 4,173
+     - 4,173
+   * - global route (and detail route)
+     - 3,321
+     - 4,802
+     - 4,314
+   * - final
+     - 3,319
+     - 4,802
+     - 4,297
+
+Revision B has fewer LVT cells than the grade up to scan stitching. The two
+part ways in the clock-tree stage, which makes 1,085 of the 1,483. Scan
+stitching adds about 1,315 LVT port buffers in both, and the setup repair
+after the tree, which sizes every cell of the block, turns about 1,290 of
+them back to RVT in both. The difference lies in the logic. In the grade the
+repair turned 1,821 logic cells to RVT and 295 to LVT, and 1,651 of those
+it handed back were among the 2,611 that timing-driven placement had made
+LVT. In revision B it turned 640 to RVT (610 of the 2,048 that placement had
+made LVT) and 811 to LVT. In all, the grade's repair made 8,654 Vt changes
+and revision B's 4,199.
+
+The grade's repair went further because it started further from its 80 ps
+aim. Six ends were short, the worst at 13.3 ps on
+``u_residency.scr_count_q[15]``, and five were still short after the sizing
+round, so it went on to buffering and rebuilding rounds that took out 594
+buffers and resized 12,681 cells. Revision B's started with seven ends, the
+worst at 42.1 ps on ``m_axi_rready``. Its sizing round met them all, its
+buffering round was taken back, and it stopped at 7,037 cells. The timing
+gap is older than the spare cells. After global placement the grade's worst
+setup slack was 31.4 ps (``u_residency.delta_bits_q[6]`` to
+``scr_count_q[15]``) and revision B's 114.3 ps, and the spare stage left it
+at 114.3 ps. Up to that stage the two builds differ only in the synthesized
+netlist, and synthesis maps the whole block anew with ``TSS_REVB``, so
+revision B's paths differ well away from the TAP. The hold setting plays no
+part in this stage, because setup repair runs before hold repair there, and
+lvt-1 gave the same 4,173 LVT cells and the same repair rounds.
+
+.. list-table:: Worst setup slack at SS in the flow (ps)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - stage
+     - grade
+     - revb-b
+   * - global placement
+     - +31.4
+     - +114.3
+   * - scan stitching
+     - +23.4
+     - +70.6
+   * - clock tree, before repair
+     - +13.3
+     - +42.1
+   * - clock tree, end of stage
+     - +91.8
+     - +72.3
+   * - global route, before repair
+     - +94.0
+     - +78.4
+   * - global route, end of stage
+     - +110.1
+     - +109.4
+   * - final
+     - +126.6
+     - +121.5
+
+The global-route stage adds 396 more and the final stage 2. In the
+global-route stage revb-b's setup repair started from one end under the aim,
+turned 822 cells to LVT (198 of them port buffers) and 279 to RVT, and added
+227 LVT cells, most of them in the 190 cones that it rebuilt. In lvt-1 the
+same stage turned 640 cells to LVT and 565 to RVT and ended at 4,314. The
+two clock-tree databases hold the same cells but for four hold buffers, so
+mending only the missed hold ends accounts for 505 LVT cells of the final
+difference (4,802 against revb-a's 4,297). It does so through the different
+course that the next setup repair took, not through the hold cells, which
+are RVT. The other 978 are revision B's under either hold setting. The
+repair's rounds and summaries are in ``tools/logs/lvt_share.txt``.
+
+Which of the netlist and the spare cells set the clock-tree repair's course
+was not tested by a run. The repair reports its Vt changes for the whole
+command only, so the round that handed back the grade's cells is not known.
+Sign-off limits the SLVT share alone, and the workload's power is 29.6 mW
+on both layouts (run16 and run18).
