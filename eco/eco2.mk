@@ -25,3 +25,24 @@ eco2_synth: eco2_src
 
 eco2_sim: eco2_src
 	$(REVB1_MAKE) sim
+
+# simulator files of revision B1's bench, and the same with revision B's RTL
+ECO2_SIM_FILES  = $(shell python3 -c 'import json; d = json.load(open("grade/tss_900_b1.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+ECO2_FAULT_DIR  = $(REVB1_DIR)/bench_fault
+ECO2_FAULT_LOG  = $(ECO2_FAULT_DIR)/test_config.log
+ECO2_REFUSED    = CONFIG of register_number 4 value 000000000f answered
+ECO2_OLD_CACHE  = with cache 0011, expected AXI_CACHE 1111
+
+.PHONY: eco2_bench_fault
+
+# The patched bench must fail on revision B's RTL, which refuses register 4
+# and sends 4'b0011 on every burst.
+eco2_bench_fault: eco2_src
+	@mkdir -p $(ECO2_FAULT_DIR)
+	@if $(REVB1_MAKE) sim SIM_FILES="$(subst $(ECO2_SRC)/rtl/,$(ECO_SRC)/rtl/,$(ECO2_SIM_FILES))" \
+	    SIM_RUNS=+test=config SIM_DIR=$(ECO2_FAULT_DIR); then \
+	  echo "ECO 2 bench fault: FAIL, the patched bench passed revision B's RTL"; exit 1; fi
+	@grep -q "$(ECO2_REFUSED)" $(ECO2_FAULT_LOG) && grep -q "$(ECO2_OLD_CACHE)" $(ECO2_FAULT_LOG) \
+	  || { tail -5 $(ECO2_FAULT_LOG); echo "ECO 2 bench fault: FAIL, the run failed elsewhere"; exit 1; }
+	@grep -m 2 "$(ECO2_REFUSED)\|$(ECO2_OLD_CACHE)" $(ECO2_FAULT_LOG)
+	@echo "ECO 2 bench fault: the patched bench fails on revision B's RTL, as it must"
