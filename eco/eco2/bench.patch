@@ -40,7 +40,7 @@
                 40'hA};
      foreach (registers_tried[i]) begin
        config_expect(registers_tried[i], values[i], $sformatf("DR-07 register %0d value %h", registers_tried[i],
-@@ -874,6 +874,96 @@
+@@ -874,6 +874,99 @@
      release_all(one_tile(tiles[2]), "tracked release");
      config_expect(3, 40'h6, "sizes with the table empty");
      round_trip(group_tiles(6, 12, 3), "final map");
@@ -63,7 +63,10 @@
 +  endfunction
 +
 +  task automatic cache_mark(logic [3:0] value);
-+    cache_marks = '{model.aw_cache_count[value], cache_total(0), model.ar_cache_count[value], cache_total(1)};
++    cache_marks[0] = model.aw_cache_count[value];
++    cache_marks[1] = cache_total(0);
++    cache_marks[2] = model.ar_cache_count[value];
++    cache_marks[3] = cache_total(1);
 +  endtask
 +
 +  task automatic cache_seen(logic [3:0] value, string where);
@@ -137,7 +140,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -1252,6 +1342,32 @@
+@@ -1252,6 +1345,32 @@
                               partial, model.state[partial].name(), model.bits[partial],
                               ar_count(partial, ar_mark), spilled_count));
        end
