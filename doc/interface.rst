@@ -432,7 +432,12 @@ Configuration registers
      - 40'hA (4 KB for both)
      - Bits [1:0] the pixel size code, bits [3:2] the scratch size code,
        each 0, 1 or 2. Bits [39:4] zero.
-   * - 4 to 15
+   * - 4
+     - AXI_CACHE
+     - 40'h3 (normal, non-cacheable, bufferable)
+     - Bits [3:0] the AxCACHE value of every burst, with bits [3:2] both 0
+       or bit 1 set. Bits [39:4] zero. Release 1.5 on.
+   * - 5 to 15
      - none
      - none
      - Always refused.
@@ -458,6 +463,11 @@ Configuration registers
      - 128
      - 16
 
+Register 4 exists from release 1.5 (revision B1) on. Releases 1.1 to 1.4
+refuse registers 4 to 15 and send 4'b0011 on every burst. Each accepted
+CONFIG writes the register that it names and no other, so REC_SIZE changes
+only through register 3.
+
 A CONFIG packet is a barrier. The block holds it, with ``cmd_ready`` low
 behind it, until no spill or fill is queued or in flight and no AXI
 transaction is outstanding. An OPEN parked for credits has issued nothing,
@@ -471,7 +481,8 @@ it, leaving the register unchanged, when:
 * it writes SCR_BASE while any scratch record (4 to 7) is spilled,
 * it writes PITCH while any record is spilled,
 * it writes REC_SIZE while any record is spilled or any tile is tracked
-  (open, closed, or otherwise in the block's table).
+  (open, closed, or otherwise in the block's table),
+* it writes AXI_CACHE while any record is spilled.
 
 The block does not check that a row of 64 tiles fits into PITCH or that the
 two surfaces do not overlap. Software must keep PITCH at least 256 times the
@@ -704,10 +715,15 @@ AXI4 master
      - 8
      - Beats - 1 (31, 63 or 127).
      - east
-   * - ``m_axi_awsize``, ``m_axi_awburst``, ``m_axi_awcache``, ``m_axi_awprot``
+   * - ``m_axi_awsize``, ``m_axi_awburst``, ``m_axi_awprot``
      - out
-     - 3, 2, 4, 3
+     - 3, 2, 3
      - Fixed (table below).
+     - east
+   * - ``m_axi_awcache``
+     - out
+     - 4
+     - AXI_CACHE (see Cache attribute).
      - east
    * - ``m_axi_wvalid``, ``m_axi_wready``
      - out, in
@@ -764,10 +780,15 @@ AXI4 master
      - 8
      - Beats - 1 (31, 63 or 127).
      - east
-   * - ``m_axi_arsize``, ``m_axi_arburst``, ``m_axi_arcache``, ``m_axi_arprot``
+   * - ``m_axi_arsize``, ``m_axi_arburst``, ``m_axi_arprot``
      - out
-     - 3, 2, 4, 3
+     - 3, 2, 3
      - Fixed (table below).
+     - east
+   * - ``m_axi_arcache``
+     - out
+     - 4
+     - AXI_CACHE (see Cache attribute).
      - east
    * - ``m_axi_rvalid``, ``m_axi_rready``
      - in, out
@@ -808,9 +829,6 @@ AXI4 master
    * - ``awburst``, ``arburst``
      - 2'd1
      - INCR
-   * - ``awcache``, ``arcache``
-     - 4'b0011
-     - normal, non-cacheable, bufferable
    * - ``awprot``, ``arprot``
      - 3'd0
      - unprivileged, secure, data
@@ -826,6 +844,53 @@ this document). The bound comes from the block's job tracking, not from the
 number of tiles it tracks, and the fabric throttles with its readies. The
 AXI4 channel dependencies hold, so the
 block may offer W beats before the AW handshake of their burst.
+
+Cache attribute
+---------------
+
+Every AW and AR carries AXI_CACHE[3:0], configuration register 4, as its
+AxCACHE. Both channels carry the same value, so a record is read back as the
+memory type that it was written with, and the value can change only while
+no record is spilled. Releases 1.1 to 1.4 send 4'b0011 on both channels.
+
+Bit 0 (bufferable) and bit 1 (modifiable) mean the same on both channels.
+AXI4 names the allocate bits by channel. On AW, bit 3 is Allocate, the write
+allocate hint, and bit 2 is Other Allocate, which says that a read of the
+line may allocate. On AR, bit 2 is Allocate, the read allocate hint, and bit
+3 is Other Allocate. On both channels, then, bit 2 is about read allocation
+and bit 3 about write allocation, and one value names one memory type.
+
+.. list-table:: Legal AXI_CACHE values
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Value
+     - AXI4 memory type on both channels
+   * - 4'b0000
+     - Device non-bufferable
+   * - 4'b0001
+     - Device bufferable
+   * - 4'b0010
+     - Normal non-cacheable non-bufferable
+   * - 4'b0011
+     - Normal non-cacheable bufferable (reset)
+   * - 4'b0110
+     - Write-through read-allocate
+   * - 4'b0111
+     - Write-back read-allocate
+   * - 4'b1010
+     - Write-through write-allocate
+   * - 4'b1011
+     - Write-back write-allocate
+   * - 4'b1110
+     - Write-through read and write-allocate
+   * - 4'b1111
+     - Write-back read and write-allocate
+
+The other six values set an allocate bit with bit 1 clear, which AXI4
+reserves, and are refused. AXI4 encodes the write-through and write-back
+no-allocate types with different values on AR and AW (4'b1010 with 4'b0110,
+and 4'b1011 with 4'b0111), so one field cannot give them.
 
 Addresses
 ---------
@@ -958,8 +1023,9 @@ Codes not in the table select BYPASS.
    * - 4'h2
      - IDCODE
      - IDCODE (32 bits)
-     - Reads 32'h0A5B_0001 in releases 1.1 to 1.3 and 32'h1A5B_0001 in
-       revision B (release 1.4). Selected in Test-Logic-Reset.
+     - Reads 32'h0A5B_0001 in releases 1.1 to 1.3, 32'h1A5B_0001 in
+       revision B (release 1.4) and 32'h2A5B_0001 in revision B1 (release
+       1.5). Selected in Test-Logic-Reset.
    * - 4'h8
      - MBIST_CTRL
      - start (1 bit)
