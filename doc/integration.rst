@@ -25,6 +25,11 @@ it holds spare cells for later metal-only changes. ``make revb_handoff``
 builds both sets, each with the core period of its bin written into its
 constraints.
 
+Revision B1 (release 1.5) is revision B changed by metal alone, with the
+same base layers, socket and bins (``tss_900_b1`` and ``tss_b1``). It makes
+the AXI cache attribute a configuration register, which puts a duty on the
+SoC's software (see AXI memory type).
+
 The 900 MHz grade (``tss_900``) uses the same socket. Its outline,
 keep-out, ports and every pin's position, layer and order are release 1.2's,
 and its port budgets are the same absolute figures, so the notes below hold
@@ -240,6 +245,40 @@ Either reset may be released first. A reset of one domain alone leaves the
 other running, as the Asabra-TSS interface, section Clocks and resets,
 describes. A BIST run needs ``rst_n`` released and the bitmap clear
 finished, which takes about 260 ``clk`` edges from the release.
+
+
+AXI memory type
+===============
+
+From release 1.5 on, every AW and AR carries the value of configuration
+register 4, AXI_CACHE, as its AxCACHE. It resets to 4'b0011 (normal,
+non-cacheable, bufferable), the attribute of every earlier release, so a
+system whose software never writes it sees release 1.4's traffic. In an SoC
+with a system cache, a write-back allocating type such as 4'b1111 lets the
+records that come back on a tile's next pass be read from the cache rather
+than from DRAM. Where the surfaces must bypass the cache, the reset value stays.
+The legal values and their memory types are listed in the Asabra-TSS
+interface, section AXI4 master.
+
+The block refuses a change of AXI_CACHE while any record, pixel or scratch,
+is spilled. It answers REFUSED and raises the CONFIG error, so software
+should check the answer and try again once the spilled tiles have been
+opened or released. A record is then never read with another memory type
+than it was written with.
+
+That check cannot see the system cache. Dirty lines left there by spills
+under a cacheable type can be evicted after the change over records written
+under the new type, and a cacheable type can hit stale lines of records
+written before. Software must therefore change the memory type with nothing
+spilled, in these steps:
+
+1. Bring back or release every spilled tile, and keep the block from
+   spilling until step 3 is answered. A block with no closed tile has no
+   victim, so it cannot spill.
+2. Clean and invalidate both surfaces in the system cache, the pixel
+   surface from PIX_BASE and the scratch surface from SCR_BASE, over the
+   extent that PITCH and REC_SIZE give them.
+3. Send the CONFIG of register 4 and check that it is answered OK.
 
 
 Port budgets
@@ -498,13 +537,13 @@ cleared by ``trst_n``, so ``tdo`` is 0 from the assertion of ``trst_n``,
 with ``tck`` running or stopped. In release 1.1 the flop had no reset, and
 ``tdo`` kept its last value from the assertion of ``trst_n`` until the first
 falling edge of ``tck``, which ECO 1 (release 1.2) corrected. Releases 1.1
-to 1.3 read the IDCODE 32'h0A5B_0001 and revision B (release 1.4) reads
-32'h1A5B_0001. Its version field comes from four revision cells at the TAP,
-so each metal revision of base B raises it by one without new base layers.
-The manufacturer field is 0 in the hardened netlist, so a value for the chip
-needs a new netlist. The
-settings for each test mode, the chains and the BIST sequence are in
-Asabra-TSS scan chains and memory BIST.
+to 1.3 read the IDCODE 32'h0A5B_0001, revision B (release 1.4) reads
+32'h1A5B_0001 and revision B1 (release 1.5) 32'h2A5B_0001. From revision B
+on, the version field comes from four revision cells at the TAP, so each
+metal revision of base B raises it by one without new base layers. The
+manufacturer field is 0 in the hardened netlist, so a value for the chip
+needs a new netlist. The settings for each test mode, the chains and the
+BIST sequence are in Asabra-TSS scan chains and memory BIST.
 
 
 Hand-off views
