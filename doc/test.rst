@@ -427,6 +427,23 @@ measured the length and inversion that the trace gave, with no wrong bit in
 3,023 checked cycles per chain of 597 flops and 3,022 per chain of 598, and
 ``scan_out`` read 0 with ``scan_en`` low.
 
+Spare flops
+-----------
+
+Revision B adds a spare scan flop (``spare_N_flop``) to each of its 80 spare
+clusters. Each is an ordinary leaf of the ``clk`` tree and stands on a
+placement-ordered chain like any other scan flop, with its D tied low, so in
+revision B it shifts like the others and captures 0.
+
+Revision B1 (release 1.5) puts some of them to use as the bits of AXI_CACHE,
+configuration register 4, by metal alone. They keep their places on the
+tree and on the chains, so the chain order and the chain file are revision
+B's. These flops now capture the register's next state instead of 0, and
+their QN drives the new logic as well as the next chain link. Patterns made
+for revision B therefore expect the wrong values there, and revision B1 has
+its own pattern set, picked by its IDCODE (32'h2A5B_0001). The used-spares
+list of the edit step names them, with the register bit that each holds.
+
 
 Shift and capture
 =================
@@ -629,9 +646,9 @@ which is small against that margin.
      - Note
    * - 31:28
      - version
-     - 4'h0, or 4'h1 in revision B
-     - In revision B, read from the four revision cells at the TAP. Each
-       metal revision of base B raises it by one.
+     - 4'h0, 4'h1 in revision B, 4'h2 in revision B1
+     - From revision B on, read from the four revision cells at the TAP.
+       Each metal revision of base B raises it by one.
    * - 27:12
      - part number
      - 16'hA5B0
@@ -661,9 +678,9 @@ scan chains differently.
    * - 1.4 (revision B)
      - 32'h1A5B_0001
      - 1, from the revision cells
-   * - first metal revision of base B
+   * - 1.5 (revision B1)
      - 32'h2A5B_0001
-     - 2, by metal alone
+     - 2, from the revision cells, set by metal alone
 
 .. list-table:: Status register
    :header-rows: 1
