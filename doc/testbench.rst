@@ -404,9 +404,15 @@ complete and every tile released.
        that the OPEN's tile takes a different entry each time. An OPEN
        right behind a CLOSE of its tile, and an OPEN of a tile issued from
        8 beats before to 5 cycles after the last fill beat of its prefetch,
-       at 14 points. Last, all 48
+       at 14 points. Then all 48
        entries hold closed tiles, and every tile is opened and closed
-       again, with no transfer on ``tb_req``, AW or AR.
+       again, with no transfer on ``tb_req``, AW or AR. Last, the victim
+       order across the pick tree: forty tiles opened into an empty table
+       take entries 0 to 39, and ten pairs of them are closed at chosen
+       entries and distances before one eviction each. The pairs have equal
+       distances in one group, across two groups and across two
+       supergroups, and distances that differ in bit 7. The eviction must
+       spill the larger distance, or the earlier close of two equal ones.
      - DR-12
 
 The hazards and resets runs are also listed with a second seed, so the
@@ -703,6 +709,68 @@ reset of its domain (``tdo`` only after Test-Logic-Reset).
 
 The scan inputs of the routed netlist are held at 0 in these runs, so the
 chains themselves are not exercised here.
+
+Revision B1
+===========
+
+Revision B1 (release 1.5) runs the released bench with two patches from
+``eco/eco2/``, applied to a copy together with the RTL patch, so ``tb/``
+stays as every earlier release runs it. ``model.patch`` teaches the model
+register 4, AXI_CACHE: its reset value, its legality rule and its refusal
+while any record is spilled. The model then checks the AxCACHE of every AW
+and AR against the register, and every AR also against the value that its
+record was written with. ``bench.patch`` passes the cache ports to the model
+in place of the bench's check against a constant, and adds the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Register 4 cases
+   * - config
+     - Every burst since power-on carries 4'b0011. A write of 40'hF
+       (write-back, read and write allocate) and then of 40'hA, each
+       followed by a round trip in which every AW and AR must carry the new
+       value, while the model checks each record's size and burst length
+       against REC_SIZE. A write refused with a tile spilled, the fill that
+       follows under the old value, and the same write accepted once the
+       tile is back. The six values with an allocate bit set and bit 1
+       clear, and three values with bits of [39:4] set, each refused with
+       the register unchanged. Registers 5 to 15 refused, and a round trip
+       under 4'b0110. Last, ``rst_n``, after which every burst carries
+       4'b0011 again. The DR-07 case now tries 40'h4 at register 4, since
+       40'h0 is legal there.
+   * - limits
+     - An OPEN taken as soon as a spill starts leaves a tile with pixel
+       records alone in DRAM. A write of 40'hF to register 4 must be refused
+       then, and a PREFETCH brings the tile back.
+
+``make eco2_sim`` runs all twelve runs of the patched bench on the patched
+RTL. ``make eco2_bench_fault`` runs the patched config run on revision B's
+RTL, which refuses register 4, and passes only when that run fails with the
+legal write of 40'hF answered REFUSED and an AW carrying 4'b0011 where
+4'b1111 is expected.
+
+``make eco2_mutants`` applies each of the twelve patches in
+``eco/eco2/mutants/`` to a copy of the patched RTL. The config and limits
+runs must pass on the copy as it is, and one of them must end in BENCH FAIL
+on every mutant. A mutant that survives, or whose copy does not build, fails
+the target. The mutants:
+
+* invert the legality check, ignore bit 1, take bit 0 for bit 1, or leave
+  bits [39:4] unchecked,
+* drop the pixel spill term, or both spill terms, from the refusal,
+* flip bit 0 of the reset value, or lose the reset,
+* load REC_SIZE from register 4 as well,
+* keep AW or AR at 4'b0011,
+* accept register 5.
+
+``make eco2_mutants`` catches all twelve, eleven in the config run and the
+dropped pixel term in the limits run. No mutant drops the scratch term
+alone. Spills run from record 0 up and fills from the lowest spilled record,
+and a CONFIG waits for both, so scratch records are never spilled while no
+pixel record is, and such a mutant survives every run.
 
 What is not covered
 ===================
