@@ -468,10 +468,78 @@ architecture is reviewed the same way.
        and stops above 118 um2.
      - the utilization check on revision B's routed layout, with the spare
        area stated
+   * - DR-48
+     - The first plan gave register 4 a read field and a write field, each
+       checked alone against AXI4. With nothing spilled, 40'h0F is then
+       legal and makes reads Device non-bufferable and writes write-back
+       allocate. A spill can stay in a system cache, and its fill, read as
+       Device memory from DRAM, returns the old contents with OKAY.
+     - high
+     - One field gives the AxCACHE of both channels, so a record is read as
+       the type that it was written with. A change is refused while any
+       record is spilled, and the integration notes require software to
+       clean and invalidate both surfaces in the system cache before it
+       changes the type with nothing spilled.
+     - the register 4 cases of ``eco/eco2/bench.patch``: a write-back value
+       on every AW and AR, a write refused with a tile spilled and accepted
+       once it is back, the allocate values without bit 1 and values with
+       bits [39:4] set refused, and the refusal with pixel records alone
+       spilled in the limits run; ``make eco2_mutants``, in which each of
+       the twelve mutants of the change must fail the config or limits run
+   * - DR-49
+     - Release 1.4's decoder loads REC_SIZE in the default arm of its case,
+       from every accepted register but 0 to 2. Once register 4 is
+       accepted, a legal write of 40'hF there also sets both size codes to
+       3, which the address generator and the packers do not handle.
+     - medium
+     - REC_SIZE loads only from register 3. The edit step compares the next
+       state of every register of the changed modules, and every output,
+       with revision B's final netlist, so no changed cone is left out of
+       the patch.
+     - the config run's write of 40'hF to register 4 followed by a round
+       trip whose record sizes and burst lengths the model checks against
+       REC_SIZE, on which the mutant that loads REC_SIZE from register 4
+       fails; equivalence and the RTL comparison of ``tss_900_b1`` and
+       ``tss_b1`` with ``--record``, in run22 and run23, which are planned
+       and not yet made
+   * - DR-50
+     - The plan put ECO 2 under a define in ``rtl/`` and ``tb/``, which
+       would change revision B's released RTL and the bench of every
+       earlier release, where an ECO's changes belong in patches applied
+       to a copy.
+     - medium
+     - Patches in ``eco/eco2/`` to the RTL, the reference model and the
+       bench, applied to a copy of revision B's sources, with design
+       descriptions that name the copies.
+     - ``rtl/`` as released, and ``tb/`` changed since release 1.4 only by
+       the victim-order case, which every release's bench runs; releases
+       1.1 to 1.4 rebuilt byte for byte in release 1.5's release run, which
+       is not yet made, and their lock, design and bench groups in CI
+   * - DR-51
+     - The eight AxCACHE ports are driven by tie cells, have no port buffer
+       and are listed as constant outputs. Driven by a register, each needs
+       a port buffer, which a metal-only change can only take from the
+       spares, and the register is judged as a port register for its clock
+       arrival. The old list entry would then match no constant output, and
+       the spare check, which wants every spare input tied, would fail on
+       the used spares.
+     - medium
+     - A spare buffer drives each cache port, the ECO's configurations drop
+       the cache ports from the constant outputs, and the spare check takes
+       the list of used spares.
+     - sign-off's electrical and clocks groups in both bins, in run22 and
+       run23 (planned); ``make check_spares`` with ``SPARES_USED`` on the
+       ECO's layout, and ``make check_spares_used_fault``, in which a used
+       spare left out of the list must fail the check; until that layout
+       exists, ``make check_spares_used_case`` on a copy of revision B's
+       final DEF
 
 DR-28 to DR-32 come from a review of the changes made after the plan's
 review: the room credits, parked OPENs, RELEASE, the refusal rules, the BIST
 status and the TAP reset. DR-33 to DR-37 come from a review of the ECO 1
 plan, DR-38 to DR-42 from a review of the 900 MHz grade's plan against a
-sign-off timing of the released layout at 1.25 ns, and DR-43 to DR-47 from a
-review of revision B's plan against the released repository and the lock.
+sign-off timing of the released layout at 1.25 ns, DR-43 to DR-47 from a
+review of revision B's plan against the released repository and the lock, and
+DR-48 to DR-51 from a review of ECO 2's plan. The runs run22 and run23 are the
+planned record runs of revision B1 in the 900 MHz and 800 MHz bins, and have
+not been made yet.
