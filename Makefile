@@ -22,8 +22,8 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/tss.v
 GRADE_SETTINGS = $(if $(GRADE),grade/$(GRADE).mk)
 LOAD         = flow/load.tcl flow/config.mk $(GRADE_SETTINGS) $(CONSTRAINTS)
 
-.PHONY: sim ci ci_layout ci_configs ci_revb synth floorplan power_grid scan_swap place spares scan_stitch clock_tree global_route \
-        detail_route final macro_libs power_sources signoff signoff_1_3 signoff_base equiv early signoff_quick \
+.PHONY: sim ci ci_layout ci_configs ci_revb ci_revb1 synth floorplan power_grid scan_swap place spares scan_stitch clock_tree global_route \
+        detail_route final macro_libs power_sources signoff signoff_1_3 signoff_1_4 signoff_base equiv early signoff_quick \
         scan_checks_placed clean
 .DELETE_ON_ERROR:
 
@@ -38,8 +38,11 @@ CI_CONFIGS = signoff_eco_quick signoff_grade_quick
 # Revision B's two bins, its bench against the old IDCODE and its revision
 # field run in a fourth.
 CI_REVB = signoff_revb_quick revb_bench_fault check_revision check_revision_fault
+# Revision B1's two bins, its bench against revision B's RTL and the edit
+# step's planted fault run in a fifth.
+CI_REVB1 = signoff_revb1_quick eco2_bench_fault eco2_edit_fault
 ci: macro_libs
-	$(MAKE) -k -j4 signoff_quick ci_layout ci_configs ci_revb
+	$(MAKE) -k -j5 signoff_quick ci_layout ci_configs ci_revb ci_revb1
 
 ci_layout: macro_libs
 	$(MAKE) -k -j1 $(CI_LAYOUT)
@@ -49,6 +52,9 @@ ci_configs: macro_libs
 
 ci_revb: macro_libs
 	$(MAKE) -k -j1 $(CI_REVB)
+
+ci_revb1: macro_libs
+	$(MAKE) -k -j1 $(CI_REVB1)
 
 # every bench run in the simulator, from the runs listed in design.json
 SIM_FILES    = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
@@ -129,15 +135,20 @@ $(FLOW_DIR)/8_detail_route.odb: $(FLOW_DIR)/7_global_route.odb flow/detail_route
 	$(call layout_stage,flow/detail_route.tcl,$(FLOW_DIR)/8_detail_route.log)
 	grep -E "^open wiring|violations" $(FLOW_DIR)/8_detail_route.log | tail -3
 
+# A metal-only revision (METAL_ONLY in its settings) makes its final layout by
+# its own edit stages, so these two rules must not add the full flow to it.
+PYTHON_EXE ?= /opt/eda/bin/python
+METAL_ONLY ?=
+ifeq ($(METAL_ONLY),)
 final: $(FLOW_DIR)/9_final.gds
 $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_detail_route.odb flow/final.tcl tools/timing_report.tcl $(LOAD)
 	$(call layout_stage,flow/final.tcl,$(FLOW_DIR)/9_final.log)
 	grep -E "^open wiring|^worst slack|^tns" $(FLOW_DIR)/9_final.log
 
 # the GDS, streamed from the final DEF with the open layout tools
-PYTHON_EXE ?= /opt/eda/bin/python
 $(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.odb scripts/merge_gds.py
 	GDS_VARIANTS="$(GDS_VARIANTS)" $(PYTHON_EXE) scripts/merge_gds.py $(FLOW_DIR)/9_final.def $@
+endif
 
 # sign-off inputs: the SRAM views without internal power, and the bump feed points
 # of the final grid, which signoff/power_sources.toml holds
@@ -161,10 +172,15 @@ signoff_base: final macro_libs power_sources
 	  SIM_CHECKS_DIR=build/sim_checks/final || own=1; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ]
 
-# Release 1.4: revision B's layout signed off in the 900 MHz bin and in the
+# Release 1.5: revision B1's layout signed off in the 900 MHz bin and in the
 # 800 MHz bin, then the project's own checks on it. An open item exits 0, so
 # each configuration must also report PASS.
 signoff:
+	$(MAKE) signoff_900_b1; fast=$$?; $(MAKE) signoff_b1; slow=$$?; $(MAKE) -k revb1_checks; own=$$?; \
+	[ $$fast -eq 0 ] && [ $$slow -eq 0 ] && [ $$own -eq 0 ]
+
+# Release 1.4: revision B's layout in both bins, with its own checks
+signoff_1_4:
 	$(MAKE) signoff_900_b; fast=$$?; $(MAKE) signoff_b; slow=$$?; $(MAKE) -k revb_checks; own=$$?; \
 	[ $$fast -eq 0 ] && [ $$slow -eq 0 ] && [ $$own -eq 0 ]
 

@@ -123,6 +123,7 @@ eco_checks: eco eco_src macro_libs
 # The ECO must leave every scan chain as it was: the flops of every chain, in
 # shift order, traced in the release's routed netlist and in the ECO's, must be
 # equal, and a copy with two flops swapped must not be.
+ECO_CHAINS_BASE ?= release 1.1
 .PHONY: eco_chains
 eco_chains: $(VT_CELL_MODELS)
 	@mkdir -p $(ECO_CHECKS)/chains
@@ -140,7 +141,7 @@ eco_chains: $(VT_CELL_MODELS)
 	  echo "eco chains: FAIL, a copy with two flops swapped compares equal"; exit 1; fi; \
 	echo "eco chains: a copy with two flops swapped differs, as it must"; \
 	if cmp -s $$dir/base_order.txt $$dir/eco_order.txt; then \
-	  echo "eco chains: all $$(wc -l < $$dir/eco_order.txt) lines of the chain order equal release 1.1's"; \
+	  echo "eco chains: all $$(wc -l < $$dir/eco_order.txt) lines of the chain order equal $(ECO_CHAINS_BASE)'s"; \
 	else diff $$dir/base_order.txt $$dir/eco_order.txt | head; echo "eco chains: FAIL"; exit 1; fi
 
 # hand-off views of the ECO's layout, from its sign-off run

@@ -13,6 +13,9 @@ GRADE_DIR   = build/revb1
 DESIGN_JSON = grade/tss_900_b1.json
 RTL_DEFINES = TSS_900 TSS_REVB TSS_REVB_VERSION=2
 
+# The final layout comes from the edit stages of eco/eco2.mk alone.
+METAL_ONLY  = 1
+
 # build folders
 SYNTH_DIR   = $(GRADE_DIR)/synth
 FLOW_DIR    = $(GRADE_DIR)/flow
@@ -24,3 +27,10 @@ SRAM_LEAD_SPEF  = build/signoff/tss_900_b1/parasitics/FF.spef
 SCAN_NETLIST    = $(FLOW_DIR)/9_final.v
 SIM_CHECKS_DIR  = $(GRADE_DIR)/sim_checks
 FORMAL_DIR      = $(GRADE_DIR)/formal
+
+# The reset simulation runs ECO 2's copy of the reset bench, and a copy of the
+# patched RTL whose AXI_CACHE has lost its reset must fail it at the cache port.
+RESET_TB         = build/eco2/src/tb/scan/tss_reset_tb.sv
+RESET_FAULT      = eco/eco2/mutants/reset_lost.patch
+RESET_FAULT_RTL  = build/eco2/src/rtl
+RESET_FAULT_PORT = m_axi_awcache

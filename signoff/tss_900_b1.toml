@@ -131,7 +131,9 @@ keep = ["placement", "clock_tree", "base_layers", "ports", "pins", "pin_order", 
 reason = "ECO 2 is a change of metal alone on revision B's base layers, which both bins share"
 
 # cells and wiring
-# The nets that the edit stage reconnects are the only wiring that may change.
+# The nets that the edit stage reconnects are the only wiring that may change:
+# 51 nets of revision B (two of them left without loads) and the patch's 38
+# new nets, as the edit stage plans them.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -150,4 +152,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 89
