@@ -4,7 +4,8 @@
 usage: layout_picture.py LAYOUT.def OUT.png [WIDTH_PX] [--mark PATTERN]...
 The LEF files come from the ASAP7 platform of the installed flow ($FLOW_HOME).
 Each --mark draws the instances whose names match a pattern (such as 'spare_*')
-as bright squares over the layout, one colour a pattern.
+as bright squares over the layout, one colour a pattern. A pattern @FILE names
+the instances in the first column of FILE.
 """
 import argparse
 import fnmatch
@@ -52,8 +53,9 @@ view.add_missing_layers()
 
 # marked instances
 # A cell is a few pixels wide at this scale, so each mark is a square of at
-# least MARK_SIZE um around the cell.
+# least MARK_SIZE um around the cell, and LISTED_SIZE for a listed cell.
 MARK_SIZE = 1.2
+LISTED_SIZE = 3.0
 COLOURS = [0xff00ff, 0x00e000, 0xff8000, 0x00c0ff]
 if arguments.mark:
     sizes = {}
@@ -69,14 +71,21 @@ if arguments.mark:
     for index, pattern in enumerate(arguments.mark):
         layer = layout.layer(db.LayerInfo(1000 + index, 0))
         count = 0
+        listed = None
+        if pattern.startswith("@"):
+            listed = {line.split()[0] for line in open(pattern[1:]) if line.strip() and not line.startswith("#")}
         for name, master, x, y in placed:
-            if not fnmatch.fnmatchcase(name.replace("\\", ""), pattern):
+            plain = name.replace("\\", "")
+            if listed is not None and plain not in listed:
+                continue
+            if listed is None and not fnmatch.fnmatchcase(plain, pattern):
                 continue
             cell_width, cell_height = sizes.get(master, (0.0, 0.0))
             centre_x = int(x) / units + cell_width / 2
             centre_y = int(y) / units + cell_height / 2
-            half_x = max(cell_width, MARK_SIZE) / 2
-            half_y = max(cell_height, MARK_SIZE) / 2
+            size = MARK_SIZE if listed is None else LISTED_SIZE
+            half_x = max(cell_width, size) / 2
+            half_y = max(cell_height, size) / 2
             top.shapes(layer).insert(db.DBox(centre_x - half_x, centre_y - half_y, centre_x + half_x, centre_y + half_y))
             count += 1
         if count == 0:
