@@ -444,6 +444,28 @@ for revision B therefore expect the wrong values there, and revision B1 has
 its own pattern set, picked by its IDCODE (32'h2A5B_0001). The used-spares
 list of the edit step names them, with the register bit that each holds.
 
+.. list-table:: Spare flops that carry function in revision B1
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Flop
+     - Holds
+     - Place (um)
+   * - ``spare_75_flop``
+     - AXI_CACHE bit 0 (reset 1)
+     - (158.2, 59.9)
+   * - ``spare_69_flop``
+     - AXI_CACHE bit 1 (reset 1)
+     - (140.0, 67.5)
+   * - ``spare_24_flop``
+     - AXI_CACHE bit 2 (reset 0)
+     - (145.7, 18.4)
+   * - ``spare_49_flop``
+     - AXI_CACHE bit 3 (reset 0)
+     - (144.9, 6.5)
+
+Every other spare flop still captures 0.
+
 
 Shift and capture
 =================

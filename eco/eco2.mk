@@ -277,3 +277,10 @@ $(REVB1_FLOW)/0_clock_arrival.txt: $(ECO2_START) flow/eco_clock_arrival.tcl $(LO
 	$(call layout_stage,flow/eco_clock_arrival.tcl,$(REVB1_FLOW)/0_clock_arrival.log)
 	mv $@.tmp $@
 	grep "^mean" $@
+
+# the layers whose shapes the edit changed, against revision B's GDS
+.PHONY: revb1_masks
+revb1_masks: $(REVB1_FLOW)/mask_diff.txt
+$(REVB1_FLOW)/mask_diff.txt: build/revb/flow/9_final.gds $(REVB1_FLOW)/9_final.gds scripts/mask_diff.py
+	$(PYTHON_EXE) scripts/mask_diff.py build/revb/flow/9_final.gds $(REVB1_FLOW)/9_final.gds -o $@.tmp
+	mv $@.tmp $@
