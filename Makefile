@@ -41,7 +41,9 @@ CI_REVB = signoff_revb_quick revb_bench_fault check_revision check_revision_faul
 # Revision B1's two bins, its bench against revision B's RTL and the edit
 # step's planted fault run in a fifth.
 CI_REVB1 = signoff_revb1_quick eco2_bench_fault eco2_edit_fault
-ci: macro_libs
+# The patched copies are made before the lanes start, since three lanes
+# need them and would otherwise copy them at once.
+ci: macro_libs eco_src eco2_src
 	$(MAKE) -k -j5 signoff_quick ci_layout ci_configs ci_revb ci_revb1
 
 ci_layout: macro_libs
