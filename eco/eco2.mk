@@ -211,7 +211,7 @@ revb1_checks: eco2_src macro_libs
 	$(REVB1_MAKE) reset_x RESET_NETLIST=$(REVB1_FLOW)/9_final.v SIM_CHECKS_DIR=$(REVB1_DIR)/sim_checks/final \
 	  || failed=1; \
 	$(MAKE) revb1_chains || failed=1; \
-	$(MAKE) eco2_edit_fault eco2_cut_check || failed=1; \
+	$(MAKE) eco2_edit_fault eco2_cut_check eco2_bracket_case || failed=1; \
 	exit $$failed
 
 revb1_chains:
@@ -284,3 +284,34 @@ revb1_masks: $(REVB1_FLOW)/mask_diff.txt
 $(REVB1_FLOW)/mask_diff.txt: build/revb/flow/9_final.gds $(REVB1_FLOW)/9_final.gds scripts/mask_diff.py
 	$(PYTHON_EXE) scripts/mask_diff.py build/revb/flow/9_final.gds $(REVB1_FLOW)/9_final.gds -o $@.tmp
 	mv $@.tmp $@
+
+# A patch that reads bus-bit nets must be edited, routed and spliced like any
+# other: their DEF names have escaped brackets.
+BRACKET_DIR = $(ECO2_DIR)/bracket
+.PHONY: eco2_bracket_case eco2_bracket_run
+eco2_bracket_case:
+	@$(REVB1_MAKE) eco2_bracket_run
+
+eco2_bracket_run: export ECO_START_DEF = $(ECO2_START)
+eco2_bracket_run: export ECO_EDITS = $(BRACKET_DIR)/edits.txt
+eco2_bracket_run: export ECO_NETS = $(BRACKET_DIR)/nets.txt
+eco2_bracket_run: export ECO_ROUTE_NETS = $(BRACKET_DIR)/route_nets.txt
+eco2_bracket_run: export ECO_EDITED_DEF = $(BRACKET_DIR)/1_edit.def
+eco2_bracket_run: export ECO_EDITED_NETLIST = $(BRACKET_DIR)/1_edit.v
+eco2_bracket_run: export ECO_FUNCTIONAL_NETLIST = $(BRACKET_DIR)/1_functional.v
+eco2_bracket_run: export ECO_PLACED_DEF = $(BRACKET_DIR)/1_edit.def
+eco2_bracket_run: export ECO_SCRATCH_DEF = $(BRACKET_DIR)/2_scratch.def
+eco2_bracket_run: export ECO_ROUTED_DEF = $(BRACKET_DIR)/2_splice.def
+eco2_bracket_run:
+	@rm -rf $(BRACKET_DIR) && mkdir -p $(BRACKET_DIR)
+	$(ECO2_SPARES_PY) tests/cases/eco2_bracket.txt $(ECO2_START) --clusters $(SPARE_CLUSTERS) -o $(BRACKET_DIR)/edits.txt \
+	  --nets $(BRACKET_DIR)/nets.txt > $(BRACKET_DIR)/spares.log
+	$(call layout_stage,flow/eco_spares.tcl,$(BRACKET_DIR)/1_edit.log)
+	@grep -q '\\\[' $(BRACKET_DIR)/route_nets.txt \
+	  || { cat $(BRACKET_DIR)/route_nets.txt; echo "eco2 bracket case: FAIL, no escaped name among the nets to route"; exit 1; }
+	$(call layout_stage,flow/eco_route.tcl,$(BRACKET_DIR)/2_route.log)
+	python3 scripts/eco_splice.py --nets $(BRACKET_DIR)/route_nets.txt --placed $(BRACKET_DIR)/1_edit.def \
+	  --routed $(BRACKET_DIR)/2_scratch.def --start $(ECO2_START) -o $(BRACKET_DIR)/2_splice.def > $(BRACKET_DIR)/2_splice.log
+	$(call layout_stage,flow/eco_check.tcl,$(BRACKET_DIR)/2_check.log)
+	@grep -E "^routed nets" $(BRACKET_DIR)/2_route.log
+	@echo "eco2 bracket case: $$(tr '\n' ' ' < $(BRACKET_DIR)/route_nets.txt)edited, routed alone and spliced"

@@ -5,6 +5,16 @@ read_def $::env(ECO_START_DEF)
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
+# A bus bit's net is named in the DEF with its brackets escaped, as the
+# database keeps it, while the edits name it plainly.
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
 proc pin_of {block instance pin} {
   set inst [$block findInst $instance]
   if {$inst eq "NULL"} {
@@ -31,7 +41,7 @@ foreach line $edits {
   switch $action {
     create {
       set name [lindex $fields 1]
-      if {[$block findNet $name] ne "NULL"} {
+      if {[find_net $block $name] ne "NULL"} {
         error "net $name exists already"
       }
       odb::dbNet_create $block $name
@@ -39,7 +49,7 @@ foreach line $edits {
     connect {
       lassign $fields action instance pin name
       set iterm [pin_of $block $instance $pin]
-      set net [$block findNet $name]
+      set net [find_net $block $name]
       if {$net eq "NULL"} {
         error "net $name is not in the layout"
       }
@@ -68,7 +78,7 @@ close $file
 set destroyed 0
 set routed {}
 foreach name $names {
-  set net [$block findNet $name]
+  set net [find_net $block $name]
   if {$net eq "NULL"} {
     error "changed net $name is not in the layout"
   }
@@ -78,7 +88,7 @@ foreach name $names {
   }
   # A net left with its driver alone keeps no wiring.
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend routed $name
+    lappend routed [$net getName]
   } else {
     puts "eco net $name is left without loads and keeps no wiring"
   }
