@@ -500,8 +500,9 @@ architecture is reviewed the same way.
        trip whose record sizes and burst lengths the model checks against
        REC_SIZE, on which the mutant that loads REC_SIZE from register 4
        fails; equivalence and the RTL comparison of ``tss_900_b1`` and
-       ``tss_b1`` with ``--record``, in run22 and run23, which are planned
-       and not yet made
+       ``tss_b1`` with ``--record`` in run22 and run23, and the edit step's
+       comparison, in which REC_SIZE's registers compare equal with
+       revision B's
    * - DR-50
      - The plan put ECO 2 under a define in ``rtl/`` and ``tb/``, which
        would change revision B's released RTL and the bench of every
@@ -513,11 +514,12 @@ architecture is reviewed the same way.
        descriptions that name the copies.
      - ``rtl/`` as released, and ``tb/`` changed since release 1.4 only by
        the victim-order case, which every release's bench runs; releases
-       1.1 to 1.4 rebuilt byte for byte in release 1.5's release run, which
-       is not yet made, and their lock, design and bench groups in CI
+       1.1 to 1.4 rebuilt byte for byte on a clean clone of aab977d (the
+       ECO 2 record gives the md5 sums), and their lock, design and bench
+       groups in CI
    * - DR-51
-     - The eight AxCACHE ports are driven by tie cells, have no port buffer
-       and are listed as constant outputs. Driven by a register, each needs
+     - The eight AxCACHE ports are driven by tie cells and are listed as
+       constant outputs. Driven by a register, each needs
        a port buffer, which a metal-only change can only take from the
        spares, and the register is judged as a port register for its clock
        arrival. The old list entry would then match no constant output, and
@@ -528,11 +530,10 @@ architecture is reviewed the same way.
        the cache ports from the constant outputs, and the spare check takes
        the list of used spares.
      - sign-off's electrical and clocks groups in both bins, in run22 and
-       run23 (planned); ``make check_spares`` with ``SPARES_USED`` on the
-       ECO's layout, and ``make check_spares_used_fault``, in which a used
-       spare left out of the list must fail the check; until that layout
-       exists, ``make check_spares_used_case`` on a copy of revision B's
-       final DEF
+       run23; ``make check_spares`` with ``SPARES_USED`` on the ECO's
+       layout, and ``make check_spares_used_fault``, in which a used spare
+       left out of the list must fail the check (both in ``make
+       revb1_checks``)
 
 DR-28 to DR-32 come from a review of the changes made after the plan's
 review: the room credits, parked OPENs, RELEASE, the refusal rules, the BIST
@@ -540,6 +541,5 @@ status and the TAP reset. DR-33 to DR-37 come from a review of the ECO 1
 plan, DR-38 to DR-42 from a review of the 900 MHz grade's plan against a
 sign-off timing of the released layout at 1.25 ns, DR-43 to DR-47 from a
 review of revision B's plan against the released repository and the lock, and
-DR-48 to DR-51 from a review of ECO 2's plan. The runs run22 and run23 are the
-planned record runs of revision B1 in the 900 MHz and 800 MHz bins, and have
-not been made yet.
+DR-48 to DR-51 from a review of ECO 2's plan. run22 and run23 are the record
+runs of revision B1 in the 900 MHz and 800 MHz bins.

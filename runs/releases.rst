@@ -10,9 +10,36 @@ name.
 Release 1.5: revision B1
 ------------------------
 
-Release 1.5 is revision B1, ECO 2 (the programmable AXI cache attribute) made
-on revision B's spare cells as a change of metal alone, and it is judged by the
-configurations ``tss_900_b1`` and ``tss_b1``.
+Release 1.5 is revision B1: ECO 2, which makes the AXI cache attribute
+CONFIG register 4 (AXI_CACHE), made on revision B's final layout with its
+spare cells and metal alone. Both bins keep revision B's base masks, and the
+change needs 12 new masks, M2 to M7 and V1 to V6. It is judged by
+``tss_900_b1`` and ``tss_b1``. The specification's section ECO 2: revision B1
+gives the register and the edit step, and the record is `ECO 2: AXI_CACHE on
+revision B's spares <eco2.rst>`__.
+
+.. image:: routed_revb1_small.png
+   :width: 240px
+   :alt: routed layout of revision B1, the used spares in green
+
+* The RTL, reference model and bench changes are patches in ``eco/eco2/``,
+  applied by ``make eco2_src`` to a copy of revision B's sources in
+  ``build/eco2/src/``. ``rtl/`` is as released, and ``tb/`` changed only by
+  the table run's victim-order case, which every release's bench runs and
+  which catches the grade's and revision B's sign-off mutants 22 and 24.
+* ``make revb1`` builds the layout in ``build/revb1/flow/`` by the edit
+  stages of ``eco/eco2.mk`` from revision B's final DEF. The patch
+  (``eco/eco2/patch.txt``) is 38 gates, 4 flops and 8 port buffers on 50
+  spares. No cell was added, removed, resized or moved, and 89 nets were
+  rerouted, 87 of them routed alone with every other net held.
+* ``make revb1_checks`` runs the project's own checks on the layout, the
+  spare check with the used list among them. ``make eco2_edit_fault`` shows a
+  planted patch that needs 30 spare flops near the decoder stopping the step.
+* ``make signoff`` now signs off release 1.5 (``signoff_900_b1`` and
+  ``signoff_b1``, then ``revb1_checks``). Release 1.4 keeps ``make
+  signoff_1_4``.
+
+.. RELEASE15
 
 Release 1.4: revision B
 -----------------------
@@ -138,7 +165,11 @@ Open items of release 1.4:
   cone onto spare gates comes with the first real change. The spares'
   distances are measured on placement, not as routed wire.
 * Revision B has 4,802 LVT cells (11.5%) against the grade's 3,319 (7.9%),
-  with half the hold cells. The cause of the rise was not traced.
+  with half the hold cells. The revision B record's section LVT share traces
+  1,085 of the 1,483 more to the clock-tree stage's setup repair, which handed
+  fewer placement LVT cells back to RVT than the grade's, since revision B's
+  placement started nearer its setup aim. What sets that gap in the
+  synthesized netlists was not traced.
 * The rehearsal was judged by the groups that a metal change can affect and
   those that measure the goals' figures. Coverage, mutants, gate-level
   simulation, DRC and IR drop were not run on it.
@@ -475,7 +506,7 @@ Continuous integration
 ----------------------
 
 ``make ci`` runs what continuous integration runs (``.ci/run`` calls it), in
-four lanes side by side:
+five lanes side by side:
 
 * the quick sign-off groups (lock, design, bench, mutants, coverage),
 * a chain of the rest, which holds synthesis and the layout flow through scan
@@ -493,7 +524,12 @@ four lanes side by side:
 * revision B's lane, with the lock, design and bench groups of both bins
   (``signoff_revb_quick``), its bench failing with the old IDCODE
   (``revb_bench_fault``), and the revision field on its synthesized netlist
-  with its folded fault (``check_revision``, ``check_revision_fault``).
+  with its folded fault (``check_revision``, ``check_revision_fault``),
+* revision B1's lane, with the lock, design and bench groups of both bins
+  (``signoff_revb1_quick``), the patched bench failing on revision B's RTL
+  (``eco2_bench_fault``) and the edit step's planted patch on a cut of
+  revision B's layout (``eco2_edit_fault``). The patched copies are made
+  before the lanes start.
 
 Every time below is of ``make ci`` on a clean checkout of the named commit.
 
@@ -507,3 +543,5 @@ Every time below is of ``make ci`` on a clean checkout of the named commit.
    "33cf370", "ECO 1's and the grade's quick groups in a third lane, empty HOME, nothing else running", "15.4 minutes (921 s), of which the mutant check 917 s"
    "f48eb59", "a trial with revision B's lane, beside revision B's 800 MHz sign-off run and a hand-off build", "20.3 minutes (1,216 s)"
    "04c3409", "revision B's lane added, empty HOME, nothing else running", "21.8 minutes (1,309 s)"
+   "aab977d", "a trial with revision B1's lane, empty HOME: three lanes copied the patched sources at once and failed", "14.9 minutes (892 s), failed"
+   "0dffcb5", "revision B1's lane added, the copies made first, empty HOME, beside run23 (whole sign-off, eight threads), a hand-off build and the own checks", "14.2 minutes (853 s)"

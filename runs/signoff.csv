@@ -50,6 +50,23 @@ tss_900_b,setup_slack_ns,0.116951
 tss_900_b,synth_cells,35550
 tss_900_b,timed_endpoints,95702
 tss_900_b,wire_length_um,353792
+tss_900_b1,bench_bist_cycles,2830
+tss_900_b1,bench_fill_beats_per_cycle,1
+tss_900_b1,bench_first_read_latency_cycles,7
+tss_900_b1,bench_spill_beats_per_cycle,1
+tss_900_b1,cell_area_um2,6580.36
+tss_900_b1,core_area_um2,31249
+tss_900_b1,die_area_um2,32805
+tss_900_b1,excepted_endpoints,17610
+tss_900_b1,exceptions,16
+tss_900_b1,hold_slack_ns,0.013968
+tss_900_b1,max_delays_ns,11.111
+tss_900_b1,period_ns,1.111
+tss_900_b1,power_mw,29.6445
+tss_900_b1,setup_slack_ns,0.087074
+tss_900_b1,synth_cells,35556
+tss_900_b1,timed_endpoints,95750
+tss_900_b1,wire_length_um,355448
 tss_b,bench_bist_cycles,2806
 tss_b,bench_fill_beats_per_cycle,1
 tss_b,bench_first_read_latency_cycles,7
@@ -67,6 +84,23 @@ tss_b,setup_slack_ns,0.255951
 tss_b,synth_cells,35550
 tss_b,timed_endpoints,95702
 tss_b,wire_length_um,353792
+tss_b1,bench_bist_cycles,2806
+tss_b1,bench_fill_beats_per_cycle,1
+tss_b1,bench_first_read_latency_cycles,7
+tss_b1,bench_spill_beats_per_cycle,1
+tss_b1,cell_area_um2,6580.36
+tss_b1,core_area_um2,31249
+tss_b1,die_area_um2,32805
+tss_b1,excepted_endpoints,17610
+tss_b1,exceptions,16
+tss_b1,hold_slack_ns,0.013968
+tss_b1,max_delays_ns,11.25
+tss_b1,period_ns,1.25
+tss_b1,power_mw,26.5167
+tss_b1,setup_slack_ns,0.226074
+tss_b1,synth_cells,35556
+tss_b1,timed_endpoints,95750
+tss_b1,wire_length_um,355448
 tss_eco1,bench_bist_cycles,2806
 tss_eco1,bench_fill_beats_per_cycle,1
 tss_eco1,bench_first_read_latency_cycles,7
