@@ -285,7 +285,10 @@ constants, a chain order with two flops swapped, and the planted patch of
 The hand-off views of the 900 MHz bin (``make revb1_handoff``, from run22,
 into ``build/revb1/handoff_900/``) passed all 102 items, with every timing
 model within 1.2 ps of sign-off on its paths, and each of the nine planted
-faults was caught. HANDOFF800
+faults was caught. The 800 MHz bin's views (from run23, into
+``build/revb1/handoff_800/`` at 1,250 ps) passed all 102 items in the same
+way, within 1.2 ps, with the nine faults caught. Each set was written one
+timing corner per session.
 
 Rebuilds
 --------
