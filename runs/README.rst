@@ -294,6 +294,27 @@ stage reached.
      - 
      - 0, 0
      - 16,483
+   * - run24
+     - 07611ab
+     - 48
+     - revision B1, ``tss_900_b1``, release run in ``make signoff``
+     - +87.1
+     - 0
+     - +14.0
+     - 
+     - 0, 0
+     - 16,483
+   * - run25
+     - 07611ab
+     - 48
+     - revision B1, ``tss_b1``, release run in ``make signoff``
+     - +226.1
+     - 0
+     - +14.0
+     - 
+     - 0, 0
+     - 16,483
+
 Cell counts
 -----------
 
@@ -384,7 +405,8 @@ revb1 is revision B1, built by ``make revb1`` on revb-b's final DEF, with
 the flow's timing of the edit stage at 1,111 ps. Its area is revision B's,
 since no cell was added, and its 89 rerouted nets were routed alone. run22
 and run23 are the whole sign-off of that layout in each bin with
-``--record``.
+``--record``, and run24 and run25 the release runs of one ``make signoff`` on
+a clean clone of 07611ab, with run22's and run23's records committed.
 
 The records of the runs that decided something:
 
@@ -398,7 +420,7 @@ The records of the runs that decided something:
 * The 900 MHz grade's trial on release 1.2's layout (g900-trial), in ``tss_900_trial.rst``.
 * The 900 MHz grade's layouts, sign-off and release runs (grade-a, grade-b, run14 to run17), in ``tss_900.rst``.
 * Revision B's layouts, spare cells, sign-off in both bins, rehearsal and release runs (revb-a, revb-b, run18 to run21), in ``revb.rst``.
-* ECO 2 on revision B's spares, its edit stages, timing forms and sign-off in both bins (revb1, run22, run23), in ``eco2.rst``.
+* ECO 2 on revision B's spares, its edit stages, timing forms and sign-off and release runs in both bins (revb1, run22 to run25), in ``eco2.rst``.
 * Revision B's hand-off views in the 900 MHz bin, in ``revb_handoff.rst``.
 
 The release history, in ``releases.rst``, gives each release's commit, runs,

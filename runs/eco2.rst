@@ -190,6 +190,16 @@ beside a CI trial and the own checks::
           SIGNOFF PASS tss_900_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    run23  SIGNOFF PASS tss_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+run24 and run25 are the release runs of one ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` on a clean clone of 07611ab, which
+rebuilt the layout byte for byte, signed off both bins and ran the project's
+own checks, which passed, in 108.1 minutes, and exited 0::
+
+   run24  PASS  record       19 of 19 items passed, 0 s
+          SIGNOFF PASS tss_900_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   run25  PASS  record       19 of 19 items passed, 0 s
+          SIGNOFF PASS tss_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The goals read ``cells_added 0``, ``cells_removed 0``, ``cells_resized 0``,
 ``cells_moved 0`` and ``nets_rerouted 89 (at most 89)`` in both runs, and the
 frozen check found 0 changes of placement, clock tree, base layers, ports,

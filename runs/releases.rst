@@ -39,7 +39,52 @@ revision B's spares <eco2.rst>`__.
   ``signoff_b1``, then ``revb1_checks``). Release 1.4 keeps ``make
   signoff_1_4``.
 
-.. RELEASE15
+.. csv-table:: Release 1.5's sign-off runs
+   :header: "run", "configuration", "flags", "commit", "verdict", "setup at SS", "hold at FF"
+
+   "run22", "``tss_900_b1``", "``--record``", "829bbfe", "SIGNOFF PASS, 29 checks", "+87.1 ps", "+14.0 ps"
+   "run23", "``tss_b1``", "``--record``", "0dffcb5", "SIGNOFF PASS, 29 checks", "+226.1 ps", "+14.0 ps"
+   "run24", "``tss_900_b1``", "``--release``", "07611ab", "SIGNOFF PASS, 30 checks, record 19 of 19", "+87.1 ps", "+14.0 ps"
+   "run25", "``tss_b1``", "``--release``", "07611ab", "SIGNOFF PASS, 30 checks, record 19 of 19", "+226.1 ps", "+14.0 ps"
+
+run24 and run25 came from one ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` on a clean clone of 07611ab, the commit that holds run22's and
+run23's rows, with an empty HOME. It built releases 1.1 and 1.2, revision B
+and revision B1 in about 10 minutes, with every final DEF equal to the
+released one (revision B1's md5 4f7932ca...), signed off both bins with
+``--release`` (run24 in 50.3 minutes beside a CI trial, run25 in 42.2
+minutes) and then ran the project's own checks, which passed. The whole
+``make signoff`` took 108.1 minutes and exited 0. Release 1.5 is commit
+07611ab; the commits after it change records and documents alone.
+
+Release 1.5's measured figures are run22's for the 900 MHz bin and run23's
+for the 800 MHz bin, and ``make revb1_checks``'s, on the layout in
+``build/revb1/flow/`` (final DEF md5 4f7932ca...). The README's table gives
+them against their targets. Where they differ from release 1.4's, the reason
+is the patch: setup is 29.9 ps lower in both bins, on a path through the new
+refusal term, hold is 0.3 ps lower on a path that no spare touches, and two
+more of sign-off's mutants are caught, by the victim-order case.
+
+``make revb1_handoff`` builds both bins' hand-off views from the one layout,
+each from its bin's record run: run22's into ``build/revb1/handoff_900/`` at
+1,111 ps and run23's into ``build/revb1/handoff_800/`` at 1,250 ps. Each set passed all 102 of its
+checks, with every timing model within 1.2 ps of sign-off on its paths, and
+caught each of its nine planted faults.
+
+Open items of release 1.5:
+
+* The assignment of patch cells to spares weighs distance alone. Timing
+  enters through the patch's ``near`` lines and the edit's timing stage,
+  which is read and does not stop the step.
+* The edit's comparison stage is a random and directed simulation, and the
+  proof of the edited netlist is sign-off's equivalence check.
+* Around the decoder the patch took most of the clusters' NAND2, NOR2 and
+  buffers, so the control logic's nearest unused NAND2 or NOR2 lies up to
+  37.6 um away and the nearest buffer up to 47.9 um.
+* No test pattern set was made for the four spare flops that now capture
+  AXI_CACHE.
+* The GDS of two builds of one final DEF differ in their md5 sums, so the
+  releases are compared by their final DEFs.
 
 Release 1.4: revision B
 -----------------------
@@ -479,12 +524,15 @@ for byte and runs its whole sign-off and its own checks.
 ``SIGNOFF_FLAGS=--release`` compares each run with that release's rows of
 ``runs/signoff.csv``. The md5 of the final DEF was taken on a clean clone of
 2e24f56 for releases 1.1 to 1.3 (``make grade THREADS=4``, 13.6 minutes) and
-on a clean clone of 7f02bc1 for release 1.4.
+on a clean clone of 7f02bc1 for release 1.4. On a clean clone of aab977d,
+``make final eco grade revb revb1 THREADS=8`` rebuilt all five byte for byte
+in 15.0 minutes (the ECO 2 record gives the full sums).
 
 .. csv-table::
    :header: "release", "commit", "rebuild", "final DEF md5", "sign-off", "configuration", "hand-off views"
 
-   "1.4", "7f02bc1", "``make revb``", "221f7f50...", "``make signoff``", "``signoff/tss_900_b.toml``, ``signoff/tss_b.toml``", "``make revb_handoff``"
+   "1.5", "07611ab", "``make revb1``", "4f7932ca...", "``make signoff``", "``signoff/tss_900_b1.toml``, ``signoff/tss_b1.toml``", "``make revb1_handoff``"
+   "1.4", "7f02bc1", "``make revb``", "221f7f50...", "``make signoff_1_4``", "``signoff/tss_900_b.toml``, ``signoff/tss_b.toml``", "``make revb_handoff``"
    "1.3", "c0b89b2", "``make grade``", "0d1769f9...", "``make signoff_grade``, then ``make grade_checks``", "``signoff/tss_900.toml``", "``make grade_handoff``"
    "1.2", "ad876e3", "``make eco``", "b799c188...", "``make signoff_eco`` (after ``make final``)", "``signoff/tss_eco1.toml``", "``make eco_handoff``, renewed from the new run"
    "1.1", "52a0767", "``make final``", "6904c46c...", "``make signoff_base``", "``signoff/tss.toml``", "``make handoff``"
@@ -545,3 +593,4 @@ Every time below is of ``make ci`` on a clean checkout of the named commit.
    "04c3409", "revision B's lane added, empty HOME, nothing else running", "21.8 minutes (1,309 s)"
    "aab977d", "a trial with revision B1's lane, empty HOME: three lanes copied the patched sources at once and failed", "14.9 minutes (892 s), failed"
    "0dffcb5", "revision B1's lane added, the copies made first, empty HOME, beside run23 (whole sign-off, eight threads), a hand-off build and the own checks", "14.2 minutes (853 s)"
+   "529bcba", "the same lanes, empty HOME, beside release 1.5's release run (whole sign-off, eight threads)", "15.5 minutes (928 s)"

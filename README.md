@@ -8,7 +8,7 @@ Revision B1's routed layout, with the spare cells in magenta and the 50 that ECO
 
 ## Targets and measured results
 
-The figures are release 1.5's, measured on the layout that `make revb1` builds (final DEF md5 4f7932ca..., the same on a clean clone). Sign-off figures come from the whole sign-off with `--record` named in the column's head. Project checks were run by `make revb1_checks` on the same layout. Timing is sign-off's on extracted parasitics, setup at SS (0.63 V, 100 C) and hold at FF, with 5% derates (10% on the SRAMs). Paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates. Every other target of release 1.2's table in the [release history](runs/releases.rst) holds for both bins.
+The figures are release 1.5's, measured on the layout that `make revb1` builds (final DEF md5 4f7932ca..., the same on a clean clone). Sign-off figures come from the whole sign-off with `--record` named in the column's head, and the release runs run24 and run25 (`make signoff` on a clean clone of 07611ab) judged the same layout again with `--release` and matched every recorded figure (19 of 19 in each bin). Project checks were run by `make revb1_checks` on the same layout. Timing is sign-off's on extracted parasitics, setup at SS (0.63 V, 100 C) and hold at FF, with 5% derates (10% on the SRAMs). Paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates. Every other target of release 1.2's table in the [release history](runs/releases.rst) holds for both bins.
 
 | target | specification | 900 MHz bin: run22 (`tss_900_b1`, 829bbfe) | 800 MHz bin: run23 (`tss_b1`, 0dffcb5) | source |
 |---|---|---|---|---|
@@ -36,11 +36,10 @@ Closed:
 * The specification, the interface, the design review table (DR-01 to DR-51) and the ordering models (`make model`, outside CI).
 * The RTL with 48 hazard entries, a self-checking testbench of twelve runs that also passes on the synthesized and routed netlists, and proofs that the mutants no bench run catches change no output.
 * Releases 1.1 to 1.4, each with SIGNOFF PASS in its release runs and the project's own checks passed on its layout, and each rebuilt byte for byte from main.
-* Release 1.5: ECO 2 on revision B's spares, signed off in both bins with `--record`, with its own checks and both bins' hand-off views.
+* Release 1.5: ECO 2 on revision B's spares, with SIGNOFF PASS in both bins' record and release runs (run22 to run25), its own checks passed and both bins' hand-off views.
 
 Open, or weak (the release history gives these and the smaller items in full):
 
-* RELEASEOPEN
 * `make signoff` has not been seen refusing a real OPEN run, only a written OPEN report and a real FAIL, because every configuration keeps an empty pending list.
 * Releases 1.1 to 1.3 were not signed off again from main, although their final DEFs rebuild byte for byte.
 * Four mutant survivors (14, 90, 91, 104) are covered by proofs, not by a bench run. The grade's 22 and 24 are now caught by the victim-order case.
