@@ -41,7 +41,7 @@ between named nets of revision B.
        ``_13597_``), the decoder's zero checks (``_13604_``, ``_13606_``,
        ``net5008``, ``_13626_``), the residency's compares of the spill
        counts with zero (``_13602_`` pixel, ``_13613_`` scratch)
-     - 6 NAND2, 5 NOR2, 1 inverter
+     - 6 NAND2, 4 NOR2, 1 inverter
    * - answer and error: a legal register-4 write is not refused
      - the decoder's refusal term ``_13636_``; two of its loads
        (``_52354_/C1``, ``remap5053/A1``) move to the new term
@@ -49,7 +49,7 @@ between named nets of revision B.
    * - load, and the value held or reset
      - CONFIG decided with the reset released (``_26431_``), the reset
        (``_10987_``)
-     - 5 NAND2, 2 NOR2, 3 inverters
+     - 3 NAND2, 2 NOR2, 3 inverters
    * - distance: load terms, reset and value carried east
      - ``_00333_`` to ``_00336_``, ``_10987_``
      - 7 buffers
@@ -117,8 +117,8 @@ The edit created 38 nets, connected 130 pins and disconnected 8, the outputs
 of revision B's buffers on the cache ports, whose inputs stay on tie cells.
 51 of revision B's nets changed their pins. Two of them (``_34078_`` and
 ``_34081_``, the revision cells' nets of version 1) were left without loads
-and keep no wiring, as in the rehearsal. The routing step routed the other 87 with
-42,941 nets held as they were, changed no held net's shapes, and left no
+and keep no wiring, as in the rehearsal. The routing step routed the other
+87 with 42,941 nets held as they were, changed no held net's shapes, and left no
 open wiring or rule violation in a fresh session. 89 nets differ from
 revision B's final DEF, which is the planned number in both configurations'
 goals.
