@@ -58,5 +58,10 @@ for cell in list(layout.top_cells()):
         layout.prune_cell(cell.cell_index(), -1)
 used = set(top.called_cells())
 
-layout.write(out_file)
+# The writer stamps the library and every structure with the time of writing.
+# Zero dates are written instead, so two builds of one DEF give the same bytes.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print(f"merge_gds: {out_file}, top cell {top.name}, {len(used)} cells, {len(macros)} macros as LEF pins")
