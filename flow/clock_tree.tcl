@@ -229,6 +229,14 @@ proc scan_sink {net} {
   error "scan chain broken at net [$net getName]"
 }
 
+# Chains in horizontal strips (SCAN_STRIPS rows) are ordered from east to
+# west instead.
+set rows [expr {[info exists ::env(SCAN_STRIPS)] && $::env(SCAN_STRIPS) eq "rows"}]
+proc along {inst} {
+  lassign [$inst getLocation] x y
+  expr {$::rows ? $x : $y}
+}
+
 proc leaf_order {flops last} {
   set leaves {}
   foreach flop $flops {
@@ -238,11 +246,11 @@ proc leaf_order {flops last} {
   dict for {leaf members} $leaves {
     set height 0
     foreach flop $members {
-      incr height [lindex [$flop getLocation] 1]
+      incr height [along $flop]
     }
     set height [expr {$height / [llength $members]}]
     set members [lmap entry [lsort -integer -decreasing -index 0 \
-      [lmap flop $members {list [lindex [$flop getLocation] 1] $flop}]] {lindex $entry 1}]
+      [lmap flop $members {list [along $flop] $flop}]] {lindex $entry 1}]
     if {$last in $members} {
       set height -1
       set members [concat [lsearch -all -inline -not -exact $members $last] $last]

@@ -19,10 +19,22 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # branches taken from north to south and the flops of a branch likewise, so a
 # chain runs down its strip and ends near the south edge where its scan_out pin
 # lies. The clock tree stage orders each branch's flops again by clock leaf.
+# With SCAN_STRIPS set to rows the same is done turned a quarter: the strips
+# are cut by y from north to south, and each chain runs west to end near the
+# west edge.
+set rows [expr {[info exists ::env(SCAN_STRIPS)] && $::env(SCAN_STRIPS) eq "rows"}]
+proc across {inst} {
+  lassign [$inst getLocation] x y
+  expr {$::rows ? -$y : $x}
+}
+proc along {inst} {
+  lassign [$inst getLocation] x y
+  expr {$::rows ? $x : $y}
+}
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list [lindex [$inst getLocation] 0] $inst]
+    lappend flops [list [across $inst] $inst]
   }
 }
 set flops [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
@@ -35,11 +47,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach flop [lrange $flops $first $last] {
     dict lappend branches [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  # The branch that holds the strip's southmost flop goes last, so the chain
-  # ends on that flop.
+  # The branch that holds the strip's southmost (westmost) flop goes last, so
+  # the chain ends on that flop.
   set lowest ""
   foreach flop [lrange $flops $first $last] {
-    if {$lowest eq "" || [lindex [$flop getLocation] 1] < [lindex [$lowest getLocation] 1]} {
+    if {$lowest eq "" || [along $flop] < [along $lowest]} {
       set lowest $flop
     }
   }
@@ -48,10 +60,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   dict for {branch members} $branches {
     set height 0
     foreach flop $members {
-      incr height [lindex [$flop getLocation] 1]
+      incr height [along $flop]
     }
     set members [lmap entry [lsort -integer -decreasing -index 0 \
-      [lmap flop $members {list [lindex [$flop getLocation] 1] $flop}]] {lindex $entry 1}]
+      [lmap flop $members {list [along $flop] $flop}]] {lindex $entry 1}]
     set centroid [expr {$height / [llength $members]}]
     if {$branch eq $last_branch} {
       set centroid -1
@@ -72,19 +84,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend chain_lists $order
 }
 
-# scan_out pins from west to east take the strips in the same order, and move
-# along the south edge to the foot of their chain's last flop
+# scan_out pins from west to east (north to south) take the strips in the
+# same order, and move along their edge to the end of their chain's last flop
 set outs {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  lappend outs [list [$box xMin] $chain]
+  lappend outs [list [expr {$rows ? -[$box yMin] : [$box xMin]}] $chain]
 }
 set outs [lmap entry [lsort -integer -index 0 $outs] {lindex $entry 1}]
 
-# The south edge's other pins keep their places, and the scan pins step round them.
+# The edge's other pins keep their places, and the scan pins step round them.
 # A speed grade keeps the scan pins of the part that it replaces.
-if {![info exists ::env(REFERENCE_PINS)]} {
+if {![info exists ::env(REFERENCE_PINS)] && !$rows} {
   set used_x {}
   foreach bterm [$block getBTerms] {
     if {[string match scan_* [$bterm getName]]} continue
@@ -104,6 +116,36 @@ if {![info exists ::env(REFERENCE_PINS)]} {
     lappend used_x $x [expr {$x + 1.0}]
     place_pin -pin_name "scan_out\[$chain\]" -layer M7 -location [list $x 0] -force_to_die_boundary
     place_pin -pin_name "scan_in\[$chain\]" -layer M7 -location [list [expr {$x + 1.0}] 0] -force_to_die_boundary
+  }
+}
+
+# On the west edge a pin steps to the nearest free place, up or down, and
+# stays clear of the TAP at the north end.
+if {$rows} {
+  set used_y {}
+  set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box xMin] == 0} {
+        lappend used_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  for {set strip 0} {$strip < $chains} {incr strip} {
+    set chain [lindex $outs $strip]
+    set wanted [expr {[lindex [[lindex $chain_lists $strip end] getLocation] 1] / double($dbu)}]
+    set wanted [expr {min(max($wanted, 4.0), $die_height - 32.0)}]
+    for {set step 0} {1} {incr step} {
+      set y [expr {$wanted + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * 2.0}]
+      if {$y < 4.0 || $y > $die_height - 32.0} continue
+      set taken [lmap other $used_y {expr {abs($other - $y) < 1.9 || abs($other - $y - 1.0) < 1.9 ? 1 : [continue]}}]
+      if {[llength $taken] == 0} break
+    }
+    lappend used_y $y [expr {$y + 1.0}]
+    place_pin -pin_name "scan_out\[$chain\]" -layer M6 -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name "scan_in\[$chain\]" -layer M6 -location [list 0 [expr {$y + 1.0}]] -force_to_die_boundary
   }
 }
 
@@ -170,7 +212,11 @@ for {set strip 0} {$strip < $chains} {incr strip} {
   [$gate findITerm B] connect $scan_enable
   [$gate findITerm Y] connect $out_net
   set pin [[lindex [$out_bterm getBPins] 0] getBBox]
-  $gate setLocation [$pin xMin] [expr {[[$block getCoreArea] yMin]}]
+  if {$rows} {
+    $gate setLocation [[$block getCoreArea] xMin] [$pin yMin]
+  } else {
+    $gate setLocation [$pin xMin] [expr {[[$block getCoreArea] yMin]}]
+  }
   $gate setPlacementStatus PLACED
 }
 puts "scan stitch: $total flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"

@@ -293,6 +293,28 @@ foreach inst [$block getInsts] {
   }
 }
 set revision_cells {}
+
+# Sites that the revision cells hold: every bit's driving cell, and each spare
+# once placed. A spare must not land on one of them, since both are locked.
+set revision_held {}
+foreach inst [$block getInsts] {
+  if {![string match u_tap.u_revision.u_rev* [$inst getName]]} continue
+  set net [[$inst findITerm [expr {[string match *_hi [$inst getName]] ? "H" : "L"}]] getNet]
+  if {$net ne "NULL" && ([llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] > 0
+                          || [llength [$net getBTerms]] > 0)} {
+    lappend revision_held [$inst getBBox]
+  }
+}
+proc revision_clear {x y width} {
+  global revision_held row_height
+  foreach held $revision_held {
+    if {$x < [$held xMax] && $x + $width > [$held xMin] && $y < [$held yMax] && $y + $row_height > [$held yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 for {set bit 0} {$bit < 4} {incr bit} {
   set loaded {}
   set unloaded {}
@@ -324,8 +346,12 @@ for {set bit 0} {$bit < 4} {incr bit} {
   set box [$drive getBBox]
   set width [[$spare getMaster] getWidth]
   set placed 0
-  foreach candidate [list [$box xMax] [expr {[$box xMin] - $width}]] {
-    set clear 1
+  set candidates [list [$box xMax] [expr {[$box xMin] - $width}]]
+  for {set step 1} {$step <= 8} {incr step} {
+    lappend candidates [expr {[$box xMax] + $step * $site_width}] [expr {[$box xMin] - $width - $step * $site_width}]
+  }
+  foreach candidate $candidates {
+    set clear [revision_clear $candidate $y $width]
     foreach tap $taps {
       if {$candidate < [$tap xMax] && $candidate + $width > [$tap xMin] && $y < [$tap yMax] && $y + $row_height > [$tap yMin]} {
         set clear 0
@@ -342,6 +368,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
     if {$clear} {
       $spare setOrient [$drive getOrient]
       $spare setLocation $candidate $y
+      lappend revision_held [$spare getBBox]
       set placed 1
       break
     }
