@@ -1,5 +1,19 @@
 # Holds a placed or routed tss to its floorplan and scan targets
 
+# part
+# The phone part unless CHECK_PART names derivative W. The parts share every
+# rule but the outline, the keep-out corner, the pin edges and the macro
+# groups, which each part's block below holds.
+set part phone
+if {[info exists ::env(CHECK_PART)] && $::env(CHECK_PART) ne ""} {
+  set part $::env(CHECK_PART)
+}
+if {$part ni {phone w}} {
+  puts "FAIL  part $part is phone or w (CHECK_PART)"
+  puts "floorplan check: cannot run"
+  exit 1
+}
+
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -49,6 +63,221 @@ proc file_text {path} {
   return $text
 }
 
+# phone part
+# Portrait outline, keep-out at the north-east corner. tb_ west and m_axi_
+# east on M4 or M6, the AXI pins below the keep-out. The rest on the south
+# edge on M5 or M7, the TAP in the south-west corner, clk and rst_n at the
+# centre.
+proc phone_outline {} {
+  global width height
+  result [expr {abs($height / $width - 1.25) <= 0.01}] \
+    [format "outline %.2f x %.2f um, height over width %.3f (1.25)" $width $height [expr {$height / $width}]]
+}
+
+proc phone_keepout {size} {
+  global die
+  list [expr {[$die xMax] - $size}] [expr {[$die yMax] - $size}] [$die xMax] [$die yMax]
+}
+
+proc phone_pin {name x0 y0 x1 y1 layer} {
+  global die width keepout_box
+  set x [um [expr {($x0 + $x1) / 2}]]
+  if {[string match tb_* $name]} {
+    return [expr {$x0 == [$die xMin] && $layer in {M4 M6}}]
+  } elseif {[string match m_axi_* $name]} {
+    return [expr {$x1 == [$die xMax] && $layer in {M4 M6} && $y1 <= [lindex $keepout_box 1]}]
+  } elseif {$name in {tck tms tdi tdo trst_n}} {
+    return [expr {$y0 == [$die yMin] && $layer in {M5 M7} && $x <= 30.0}]
+  } elseif {$name in {clk rst_n}} {
+    return [expr {$y0 == [$die yMin] && $layer in {M5 M7} && abs($x - $width / 2) <= 3.0}]
+  }
+  expr {$y0 == [$die yMin] && $layer in {M5 M7}}
+}
+
+# Staging: 2x2 about the vertical centre line in the upper middle, spill above
+# fill, west column MY so every pin edge faces the channel. Bitmap: 2x2 in the
+# south-east with the same mirroring. Queue: south, west of the bitmap group,
+# pins facing west.
+proc phone_macros {} {
+  global width
+  set ::centre [expr {$width / 2}]
+  set spill_west [macro fakeram7_64x256 {spill.*stage0}]
+  set spill_east [macro fakeram7_64x256 {spill.*stage1}]
+  set fill_west [macro fakeram7_64x256 {fill.*stage0}]
+  set fill_east [macro fakeram7_64x256 {fill.*stage1}]
+  set upper_middle {$y0 >= 0.4 * $::height && $y1 <= $::height - 2.0}
+  macro_at $spill_west MY "$upper_middle && \$x1 < \$::centre" "staging, upper row, west"
+  macro_at $spill_east R0 "$upper_middle && \$x0 > \$::centre" "staging, upper row, east"
+  macro_at $fill_west MY "$upper_middle && \$x1 < \$::centre" "staging, lower row, west"
+  macro_at $fill_east R0 "$upper_middle && \$x0 > \$::centre" "staging, lower row, east"
+  if {$spill_west ne "" && $fill_west ne "" && $spill_east ne ""} {
+    set channel_west [um [[$spill_west getBBox] xMax]]
+    set channel_east [um [[$spill_east getBBox] xMin]]
+    result [expr {[[$spill_west getBBox] yMin] > [[$fill_west getBBox] yMax]
+                  && abs(($channel_west + $channel_east) / 2 - $::centre) <= 2.0}] \
+      [format "staging channel %.1f to %.1f um about the centre, spill row above fill row" $channel_west $channel_east]
+  }
+  set south_east {$x0 > $::centre && $y1 <= 0.5 * $::height}
+  set bitmap0 [macro fakeram_256x64 {bitmap\D*0}]
+  macro_at $bitmap0 MY $south_east "bitmap, west column"
+  macro_at [macro fakeram_256x64 {bitmap\D*1}] R0 $south_east "bitmap, east column"
+  macro_at [macro fakeram_256x64 {bitmap\D*2}] MY $south_east "bitmap, west column"
+  macro_at [macro fakeram_256x64 {bitmap\D*3}] R0 $south_east "bitmap, east column"
+  if {$bitmap0 ne ""} {
+    set beside "\$y1 <= 0.5 * \$::height && \$x1 <= [um [[$bitmap0 getBBox] xMin]]"
+    macro_at [macro fakeram7_256x32 {queue\D*0}] R0 $beside "prefetch queue, west of the bitmap group"
+    macro_at [macro fakeram7_256x32 {queue\D*1}] R0 $beside "prefetch queue, west of the bitmap group"
+  }
+}
+
+# derivative W
+# Landscape outline on the width grid, keep-out at the south-east corner.
+# tb_ north and m_axi_ south on M5 or M7, the AXI pins west of the keep-out.
+# The rest on the west edge on M4 or M6, the TAP at its north end, clk and
+# rst_n at the centre.
+proc w_outline {} {
+  global die core width height dbu
+  result [expr {[$die dx] == round(203.04 * $dbu) && [$die dy] == round(161.46 * $dbu)}] \
+    [format "outline %.2f x %.2f um (203.04 x 161.46)" $width $height]
+  result [expr {abs($width / $height - 1.25) <= 0.01}] \
+    [format "width over height %.4f (1.25 within 0.01)" [expr {$width / $height}]]
+  set area [expr {$width * $height}]
+  result [expr {$area <= 32805.0}] [format "die area %.1f um2 (32805 at most)" $area]
+  set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+                    [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+  set smallest [tcl::mathfunc::min {*}$margins]
+  set largest [tcl::mathfunc::max {*}$margins]
+  result [expr {$smallest == round(2.16 * $dbu) && $largest == $smallest}] \
+    [format "core margin %.2f to %.2f um (2.16 on every side)" [um $smallest] [um $largest]]
+}
+
+proc w_keepout {size} {
+  global die
+  list [expr {[$die xMax] - $size}] [$die yMin] [$die xMax] [expr {[$die yMin] + $size}]
+}
+
+proc w_pin {name x0 y0 x1 y1 layer} {
+  global die height keepout_box
+  set y [um [expr {($y0 + $y1) / 2 - [$die yMin]}]]
+  if {[string match tb_* $name]} {
+    return [expr {$y1 == [$die yMax] && $layer in {M5 M7}}]
+  } elseif {[string match m_axi_* $name]} {
+    return [expr {$y0 == [$die yMin] && $layer in {M5 M7} && $x1 <= [lindex $keepout_box 0]}]
+  } elseif {$name in {tck tms tdi tdo trst_n}} {
+    return [expr {$x0 == [$die xMin] && $layer in {M4 M6} && $height - $y <= 30.0}]
+  } elseif {$name in {clk rst_n}} {
+    return [expr {$x0 == [$die xMin] && $layer in {M4 M6} && abs($y - $height / 2) <= 3.0}]
+  }
+  expr {$x0 == [$die xMin] && $layer in {M4 M6}}
+}
+
+# The kit's SRAMs keep their pins on M4 at the west edge in R0 and MX and at
+# the east edge in MY and R180, so a macro's orientation says which way its
+# pins face.
+proc faces_east {inst} {
+  expr {[$inst getOrient] in {MY R180}}
+}
+
+proc box_um {inst} {
+  set box [$inst getBBox]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+# Staging: one row in the upper middle, spill pair west and fill pair east,
+# each pair about a channel of its own, the fill pair flipped about the x axis.
+# Bitmap: two columns in the south-west about their own channel. Queue: south
+# of the staging row, level with the bitmap group.
+proc w_macros {} {
+  global width height
+  set centre [expr {$width / 2}]
+  set spill_west [macro fakeram7_64x256 {spill.*stage0}]
+  set spill_east [macro fakeram7_64x256 {spill.*stage1}]
+  set fill_west [macro fakeram7_64x256 {fill.*stage0}]
+  set fill_east [macro fakeram7_64x256 {fill.*stage1}]
+  set upper_middle {($y0 + $y1) / 2 >= 0.5 * $::height && $y1 <= $::height - 2.0}
+  macro_at $spill_west MY $upper_middle "staging row, spill pair, west of its channel"
+  macro_at $spill_east R0 $upper_middle "staging row, spill pair, east of its channel"
+  macro_at $fill_west R180 $upper_middle "staging row, fill pair, west of its channel"
+  macro_at $fill_east MX $upper_middle "staging row, fill pair, east of its channel"
+
+  set staging [list $spill_west $spill_east $fill_west $fill_east]
+  set staging_bottom $height
+  if {"" ni $staging} {
+    set boxes [lmap inst $staging {box_um $inst}]
+    lassign $boxes spill0 spill1 fill0 fill1
+    set row_bottom [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 1}]]
+    set row_top [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 3}]]
+    set staging_bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    result [expr {$row_bottom < $row_top && [lindex $spill1 2] <= [lindex $fill0 0]}] \
+      [format "staging macros in one row (%.1f to %.1f um shared), spill pair west of the fill pair" $row_bottom $row_top]
+    set spill_channel [list [lindex $spill0 2] [lindex $spill1 0]]
+    set fill_channel [list [lindex $fill0 2] [lindex $fill1 0]]
+    result [expr {[lindex $spill_channel 0] < [lindex $spill_channel 1]
+                  && [lindex $spill_channel 0] + [lindex $spill_channel 1] < 2 * $centre}] \
+      [format "spill channel %.1f to %.1f um, west of the centre" {*}$spill_channel]
+    result [expr {[lindex $fill_channel 0] < [lindex $fill_channel 1]
+                  && [lindex $fill_channel 0] + [lindex $fill_channel 1] > 2 * $centre
+                  && [lindex $fill_channel 1] <= [um $::keepout_left]}] \
+      [format "fill channel %.1f to %.1f um, east of the centre and west of the keep-out" {*}$fill_channel]
+
+    # The buses run the length of each channel from the tb_ pins to the AXI
+    # pins, so no other macro may stand across a channel's span.
+    set across {}
+    foreach inst $::macros {
+      if {$inst in $staging} continue
+      lassign [box_um $inst] x0 y0 x1 y1
+      foreach span [list $spill_channel $fill_channel] {
+        if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+          lappend across [$inst getName]
+        }
+      }
+    }
+    result [expr {[llength $across] == 0}] "no macro across a staging channel ([llength $across] found[some $across])"
+  }
+
+  set bitmaps {}
+  foreach index {0 1 2 3} {
+    set inst [macro fakeram_256x64 "bitmap\\D*$index"]
+    if {$inst eq ""} continue
+    lappend bitmaps $inst
+    set column [expr {[faces_east $inst] ? "west column, pins east" : "east column, pins west"}]
+    macro_at $inst {R0 MY MX R180} "\$x1 <= $centre && \$y0 < 0.5 * $height && \$y1 <= $staging_bottom" \
+      "bitmap, $column, south-west below the staging row"
+  }
+  if {[llength $bitmaps] == 0} return
+  set west_column [lmap inst $bitmaps {expr {[faces_east $inst] ? [box_um $inst] : [continue]}}]
+  set east_column [lmap inst $bitmaps {expr {[faces_east $inst] ? [continue] : [box_um $inst]}}]
+  set ok [expr {[llength $west_column] == 2 && [llength $east_column] == 2}]
+  set channel {0.0 0.0}
+  if {[llength $west_column] && [llength $east_column]} {
+    set channel [list [tcl::mathfunc::max {*}[lmap box $west_column {lindex $box 2}]] \
+                      [tcl::mathfunc::min {*}[lmap box $east_column {lindex $box 0}]]]
+  }
+  if {$ok} {
+    foreach column [list $west_column $east_column] {
+      lassign $column upper lower
+      if {[lindex $upper 0] >= [lindex $lower 2] || [lindex $lower 0] >= [lindex $upper 2]} {
+        set ok 0
+      }
+    }
+    set ok [expr {$ok && [lindex $channel 0] < [lindex $channel 1]}]
+  }
+  result $ok [format "bitmap columns about a channel %.1f to %.1f um (%d facing east, %d facing west)" \
+    {*}$channel [llength $west_column] [llength $east_column]]
+
+  set group [lmap inst $bitmaps {box_um $inst}]
+  set group_left [tcl::mathfunc::min {*}[lmap box $group {lindex $box 0}]]
+  set group_right [tcl::mathfunc::max {*}[lmap box $group {lindex $box 2}]]
+  set group_bottom [tcl::mathfunc::min {*}[lmap box $group {lindex $box 1}]]
+  set group_top [tcl::mathfunc::max {*}[lmap box $group {lindex $box 3}]]
+  set level "\$y1 <= $staging_bottom && \$y0 < $group_top && \$y1 > $group_bottom
+             && (\$x1 <= $group_left || \$x0 >= $group_right)"
+  foreach index {0 1} {
+    macro_at [macro fakeram7_256x32 "queue\\D*$index"] {R0 MY MX R180} $level \
+      "prefetch queue, south of the staging row, level with the bitmap group"
+  }
+}
+
 # layers
 # Every rule below names layers by routing level, so a technology without
 # exactly M1 to M9 at levels 1 to 9 stops the check here.
@@ -71,16 +300,16 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-result [expr {abs($height / $width - 1.25) <= 0.01}] \
-  [format "outline %.2f x %.2f um, height over width %.3f (1.25)" $width $height [expr {$height / $width}]]
+${part}_outline
 
 # utilization
 # Standard cells with taps, without fill and decap, plus macros, over the core
 # less the keep-out.
 set keepout 24.0
-set keepout_box [list [expr {[$die xMax] - round($keepout * $dbu)}] [expr {[$die yMax] - round($keepout * $dbu)}] [$die xMax] [$die yMax]]
-set overlap_x [expr {max(0, [$core xMax] - [lindex $keepout_box 0])}]
-set overlap_y [expr {max(0, [$core yMax] - [lindex $keepout_box 1])}]
+set keepout_box [${part}_keepout [expr {round($keepout * $dbu)}]]
+lassign $keepout_box keepout_left keepout_bottom keepout_right keepout_top
+set overlap_x [expr {max(0, min([$core xMax], $keepout_right) - max([$core xMin], $keepout_left))}]
+set overlap_y [expr {max(0, min([$core yMax], $keepout_top) - max([$core yMin], $keepout_bottom))}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]] - [um $overlap_x] * [um $overlap_y]}]
 set cell_area 0.0
 set macro_area 0.0
@@ -120,7 +349,7 @@ if {$final} {
 result [expr {$slvt <= 0.25 * $cells}] [format "SLVT %d of %d cells, %.1f%% (25%% at most)" $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}]]
 
 # keep-out
-# No cell, row, pin, fill, wire or via on M1 to M7 may touch the north-east
+# No cell, row, pin, fill, wire or via on M1 to M7 may touch the keep-out
 # corner, special nets included. M8 and M9 pass over it.
 proc box_touches {box} {
   lassign $::keepout_box left bottom right top
@@ -271,9 +500,6 @@ foreach blockage [$block getBlockages] {
 result $placement_blocked "placement blockage over the keep-out"
 
 # pins
-# tb_ west and m_axi_ east on M4 or M6, the AXI pins below the keep-out. The
-# rest on the south edge on M5 or M7, the TAP in the south-west corner, clk and
-# rst_n at the centre.
 proc pin_place {bterm} {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
@@ -294,28 +520,14 @@ foreach bterm [$block getBTerms] {
   lassign $place x0 y0 x1 y1 layer
   set x [um [expr {($x0 + $x1) / 2}]]
   set y [um [expr {($y0 + $y1) / 2}]]
-  if {[string match tb_* $name]} {
-    set ok [expr {$x0 == [$die xMin] && $layer in {M4 M6}}]
-  } elseif {[string match m_axi_* $name]} {
-    set ok [expr {$x1 == [$die xMax] && $layer in {M4 M6} && $y1 <= [lindex $keepout_box 1]}]
-  } elseif {$name in {tck tms tdi tdo trst_n}} {
-    set ok [expr {$y0 == [$die yMin] && $layer in {M5 M7} && $x <= 30.0}]
-  } elseif {$name in {clk rst_n}} {
-    set ok [expr {$y0 == [$die yMin] && $layer in {M5 M7} && abs($x - $width / 2) <= 3.0}]
-  } else {
-    set ok [expr {$y0 == [$die yMin] && $layer in {M5 M7}}]
-  }
-  if {!$ok} {
+  if {![${part}_pin $name $x0 $y0 $x1 $y1 $layer]} {
     lappend misplaced [format "%s at (%.1f, %.1f) on %s" $name $x $y $layer]
   }
 }
 result [expr {[llength $misplaced] == 0}] "pins on their edges and layers ([llength $misplaced] off[some $misplaced])"
 
 # macros
-# Found by master and path. Staging: 2x2 about the vertical centre line in the
-# upper middle, spill above fill, west column MY so every pin edge faces the
-# channel. Bitmap: 2x2 in the south-east with the same mirroring. Queue: south,
-# west of the bitmap group, pins facing west.
+# Found by master and path, and held to the part's groups.
 proc macro {master pattern} {
   set found {}
   foreach inst $::macros {
@@ -329,44 +541,17 @@ proc macro {master pattern} {
   }
   return [lindex $found 0]
 }
-proc macro_at {inst orient test text} {
+proc macro_at {inst orients test text} {
   if {$inst eq ""} return
   set box [$inst getBBox]
   set x0 [um [$box xMin]]
   set y0 [um [$box yMin]]
   set x1 [um [$box xMax]]
   set y1 [um [$box yMax]]
-  set ok [expr {[$inst getOrient] eq $orient && [$inst isFixed] && [expr $test]}]
+  set ok [expr {[$inst getOrient] in $orients && [$inst isFixed] && [expr $test]}]
   result $ok [format "%s %s at (%.1f, %.1f), %s" [$inst getName] [$inst getOrient] $x0 $y0 $text]
 }
-set centre [expr {$width / 2}]
-set spill_west [macro fakeram7_64x256 {spill.*stage0}]
-set spill_east [macro fakeram7_64x256 {spill.*stage1}]
-set fill_west [macro fakeram7_64x256 {fill.*stage0}]
-set fill_east [macro fakeram7_64x256 {fill.*stage1}]
-set upper_middle {$y0 >= 0.4 * $::height && $y1 <= $::height - 2.0}
-macro_at $spill_west MY "$upper_middle && \$x1 < \$::centre" "staging, upper row, west"
-macro_at $spill_east R0 "$upper_middle && \$x0 > \$::centre" "staging, upper row, east"
-macro_at $fill_west MY "$upper_middle && \$x1 < \$::centre" "staging, lower row, west"
-macro_at $fill_east R0 "$upper_middle && \$x0 > \$::centre" "staging, lower row, east"
-if {$spill_west ne "" && $fill_west ne "" && $spill_east ne ""} {
-  set channel_west [um [[$spill_west getBBox] xMax]]
-  set channel_east [um [[$spill_east getBBox] xMin]]
-  result [expr {[[$spill_west getBBox] yMin] > [[$fill_west getBBox] yMax]
-                && abs(($channel_west + $channel_east) / 2 - $centre) <= 2.0}] \
-    [format "staging channel %.1f to %.1f um about the centre, spill row above fill row" $channel_west $channel_east]
-}
-set south_east {$x0 > $::centre && $y1 <= 0.5 * $::height}
-set bitmap0 [macro fakeram_256x64 {bitmap\D*0}]
-macro_at $bitmap0 MY $south_east "bitmap, west column"
-macro_at [macro fakeram_256x64 {bitmap\D*1}] R0 $south_east "bitmap, east column"
-macro_at [macro fakeram_256x64 {bitmap\D*2}] MY $south_east "bitmap, west column"
-macro_at [macro fakeram_256x64 {bitmap\D*3}] R0 $south_east "bitmap, east column"
-if {$bitmap0 ne ""} {
-  set beside "\$y1 <= 0.5 * \$::height && \$x1 <= [um [[$bitmap0 getBBox] xMin]]"
-  macro_at [macro fakeram7_256x32 {queue\D*0}] R0 $beside "prefetch queue, west of the bitmap group"
-  macro_at [macro fakeram7_256x32 {queue\D*1}] R0 $beside "prefetch queue, west of the bitmap group"
-}
+${part}_macros
 
 # routing layers
 # Signal wires, vias and pins stay on M1 to M7. M8 and M9 carry VDD and VSS alone.
