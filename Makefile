@@ -22,8 +22,8 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/tss.v
 GRADE_SETTINGS = $(if $(GRADE),grade/$(GRADE).mk)
 LOAD         = flow/load.tcl flow/config.mk $(GRADE_SETTINGS) $(CONSTRAINTS)
 
-.PHONY: sim ci ci_layout ci_configs ci_revb ci_revb1 synth floorplan power_grid scan_swap place spares scan_stitch clock_tree global_route \
-        detail_route final macro_libs power_sources signoff signoff_1_3 signoff_1_4 signoff_base equiv early signoff_quick \
+.PHONY: sim ci ci_layout ci_configs ci_revb ci_revb1 ci_w synth floorplan power_grid scan_swap place spares scan_stitch clock_tree global_route \
+        detail_route final macro_libs power_sources signoff signoff_1_3 signoff_1_4 signoff_1_5 signoff_base equiv early signoff_quick \
         scan_checks_placed clean
 .DELETE_ON_ERROR:
 
@@ -41,10 +41,13 @@ CI_REVB = signoff_revb_quick revb_bench_fault check_revision check_revision_faul
 # Revision B1's two bins, its bench against revision B's RTL and the edit
 # step's planted fault run in a fifth.
 CI_REVB1 = signoff_revb1_quick eco2_bench_fault eco2_edit_fault
-# The patched copies are made before the lanes start, since three lanes
+# Derivative W's two bins, its bench against ECO 2's RTL and its placed
+# layout's checks with their faults run in a sixth.
+CI_W = signoff_w_quick w_bench_fault w_check_placed w_check_placed_faults
+# The patched copies are made before the lanes start, since several lanes
 # need them and would otherwise copy them at once.
-ci: macro_libs eco_src eco2_src
-	$(MAKE) -k -j5 signoff_quick ci_layout ci_configs ci_revb ci_revb1
+ci: macro_libs eco_src eco2_src w_src
+	$(MAKE) -k -j6 signoff_quick ci_layout ci_configs ci_revb ci_revb1 ci_w
 
 ci_layout: macro_libs
 	$(MAKE) -k -j1 $(CI_LAYOUT)
@@ -57,6 +60,9 @@ ci_revb: macro_libs
 
 ci_revb1: macro_libs
 	$(MAKE) -k -j1 $(CI_REVB1)
+
+ci_w: macro_libs
+	$(MAKE) -k -j1 $(CI_W)
 
 # every bench run in the simulator, from the runs listed in design.json
 SIM_FILES    = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
@@ -91,10 +97,12 @@ $(REFERENCE_PINS): $(REFERENCE_PINS_DEF) scripts/pins_from_def.py
 endif
 
 # layout stages, each restarting from the database of the one before
+# A part with an outline of its own names its floorplan script in its settings.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 floorplan: $(FLOW_DIR)/1_floorplan.odb
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(LOAD) $(REFERENCE_PINS)
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPT) $(LOAD) $(REFERENCE_PINS)
 	mkdir -p $(FLOW_DIR)
-	$(call layout_stage,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+	$(call layout_stage,$(FLOORPLAN_SCRIPT),$(FLOW_DIR)/1_floorplan.log)
 
 power_grid: $(FLOW_DIR)/2_power_grid.odb
 $(FLOW_DIR)/2_power_grid.odb: $(FLOW_DIR)/1_floorplan.odb flow/power_grid.tcl $(LOAD)
@@ -152,15 +160,21 @@ $(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.odb scripts/merge_gds.py
 	GDS_VARIANTS="$(GDS_VARIANTS)" $(PYTHON_EXE) scripts/merge_gds.py $(FLOW_DIR)/9_final.def $@
 endif
 
+# two streams of one final DEF must give the same GDS bytes
+include scripts/gds_repeat.mk
+
 # sign-off inputs: the SRAM views without internal power, and the bump feed points
-# of the final grid, which signoff/power_sources.toml holds
+# of the final grid, which signoff/power_sources.toml holds. A part with an
+# outline of its own keeps its feed points in a file of its own.
+POWER_SOURCES ?= signoff/power_sources.toml
 macro_libs: $(addprefix build/macros/,$(addsuffix .lib,$(MACROS)))
 build/macros/%.lib: scripts/macro_liberty.py
 	python3 scripts/macro_liberty.py build/macros $(LIB_DIR)/$*.lib
 
 power_sources: $(FLOW_DIR)/9_final.odb
-	python3 scripts/power_sources.py $(FLOW_DIR)/9_final.def signoff/power_sources.toml
-	git diff --exit-code signoff/power_sources.toml
+	git ls-files --error-unmatch $(POWER_SOURCES) > /dev/null
+	python3 scripts/power_sources.py $(FLOW_DIR)/9_final.def $(POWER_SOURCES)
+	git diff --exit-code $(POWER_SOURCES)
 
 # the whole sign-off on the final layout, then the project's own checks on it,
 # every one of them even when the sign-off or another check fails
@@ -174,10 +188,15 @@ signoff_base: final macro_libs power_sources
 	  SIM_CHECKS_DIR=build/sim_checks/final || own=1; \
 	[ $$status -eq 0 ] && [ $$own -eq 0 ]
 
-# Release 1.5: revision B1's layout signed off in the 900 MHz bin and in the
+# Release 1.6: derivative W's layout signed off in the 900 MHz bin and in the
 # 800 MHz bin, then the project's own checks on it. An open item exits 0, so
 # each configuration must also report PASS.
 signoff:
+	$(MAKE) signoff_900_w; fast=$$?; $(MAKE) signoff_w_800; slow=$$?; $(MAKE) -k w_checks; own=$$?; \
+	[ $$fast -eq 0 ] && [ $$slow -eq 0 ] && [ $$own -eq 0 ]
+
+# Release 1.5: revision B1's layout in both bins, with its own checks
+signoff_1_5:
 	$(MAKE) signoff_900_b1; fast=$$?; $(MAKE) signoff_b1; slow=$$?; $(MAKE) -k revb1_checks; own=$$?; \
 	[ $$fast -eq 0 ] && [ $$slow -eq 0 ] && [ $$own -eq 0 ]
 
@@ -408,6 +427,9 @@ include eco/rehearsal.mk
 
 # ECO 2, metal-only on revision B: revision B1, release 1.5
 include eco/eco2.mk
+
+# derivative W, release 1.6: release 1.5's function in a landscape outline
+include derivative/w.mk
 
 # in CI: each bin's lock and design checks, and its bench
 signoff_revb_quick: eco_src macro_libs
