@@ -12,6 +12,9 @@ include derivative/w_checks.mk
 # the IDCODE shifted out of the routed netlist
 include derivative/w_idcode.mk
 
+# hand-off views of both bins
+include derivative/w_handoff.mk
+
 .PHONY: w w_final signoff_900_w signoff_w_800 signoff_1_6
 
 # the full-layer layout, from synthesis of the patched RTL to the GDS

@@ -4,6 +4,10 @@ HANDOFF_FROM    ?= build/flow
 HANDOFF_SIGNOFF ?= build/signoff/tss
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_CONFIG  ?= signoff/tss.toml
+HANDOFF_README  ?= scripts/handoff/README.rst
+
+# the corner of the die that the abstract leaves open for the SoC's process monitor
+KEEPOUT_CORNER  ?= north-east
 
 # core period of the part handed over, in ps (1111 for the 900 MHz grade)
 HANDOFF_PERIOD   = $(or $(CORE_PERIOD_PS),1250)
@@ -42,14 +46,14 @@ HANDOFF_CHECK    = python3 scripts/handoff/check_views.py
 .PHONY: handoff handoff_checks handoff_faults handoff_period handoff_check_gds handoff_check_lef handoff_check_liberty \
         handoff_check_netlist handoff_check_spef handoff_check_sdc handoff_check_chains \
         handoff_fault_gds handoff_fault_lef handoff_fault_liberty handoff_fault_liberty_hidden handoff_fault_netlist \
-        handoff_fault_spef handoff_fault_sdc handoff_fault_chains
+        handoff_fault_spef handoff_fault_sdc handoff_fault_chains handoff_fault_lef_corner
 
 handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) $(HANDOFF_LOGIC) \
          $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_RESOLVED) $(HANDOFF_CHAINS) $(HANDOFF_DIR)/README.rst
 
 # The README gives the core period of the part that it ships with, 1111 as 1,111.
 handoff_ps = $(shell echo $(1) | sed ':a;s/\B[0-9]\{3\}\>/,&/;ta')
-$(HANDOFF_DIR)/README.rst: scripts/handoff/README.rst $(HANDOFF_DIR)/sdc/tss_period.tcl
+$(HANDOFF_DIR)/README.rst: $(HANDOFF_README) $(HANDOFF_DIR)/sdc/tss_period.tcl
 	@mkdir -p $(dir $@)
 	sed 's/^\.\. |core_period| replace:: .*/.. |core_period| replace:: $(call handoff_ps,$(HANDOFF_PERIOD))/' $< > $@
 	@grep -q '^\.\. |core_period| replace:: $(call handoff_ps,$(HANDOFF_PERIOD))$$' $@ || { echo "$@: no core period to set"; exit 1; }
@@ -57,8 +61,9 @@ $(HANDOFF_DIR)/README.rst: scripts/handoff/README.rst $(HANDOFF_DIR)/sdc/tss_per
 handoff_checks: handoff_check_gds handoff_check_lef handoff_check_liberty handoff_check_netlist \
                 handoff_check_spef handoff_check_sdc handoff_check_chains
 
+HANDOFF_CORNER_FAULT = $(if $(filter-out north-east,$(KEEPOUT_CORNER)),handoff_fault_lef_corner)
 handoff_faults: handoff_fault_gds handoff_fault_lef handoff_fault_liberty handoff_fault_liberty_hidden handoff_fault_netlist \
-                handoff_fault_spef handoff_fault_sdc handoff_fault_chains
+                handoff_fault_spef handoff_fault_sdc handoff_fault_chains $(HANDOFF_CORNER_FAULT)
 
 # GDS, the merged and filled one that sign-off judged
 $(HANDOFF_GDS): $(HANDOFF_LAYOUT).gds
@@ -75,7 +80,7 @@ $(HANDOFF_WORK)/raw.lef $(HANDOFF_LOGIC) &: $(HANDOFF_LAYOUT).odb scripts/handof
 
 $(HANDOFF_LEF): $(HANDOFF_WORK)/raw.lef $(HANDOFF_LAYOUT).def scripts/handoff/abstract_lef.py
 	@mkdir -p $(dir $@)
-	python3 scripts/handoff/abstract_lef.py $< $(HANDOFF_LAYOUT).def $(TECH_LEF) $(KEEPOUT_SIZE) $@
+	python3 scripts/handoff/abstract_lef.py $< $(HANDOFF_LAYOUT).def $(TECH_LEF) $(KEEPOUT_SIZE) $(KEEPOUT_CORNER) $@
 
 $(HANDOFF_NETLIST): $(HANDOFF_LAYOUT).v
 	@mkdir -p $(dir $@)
@@ -176,7 +181,7 @@ handoff_check_gds: $(HANDOFF_GDS)
 
 # LEF: pins as in the DEF, the keep-out open, supplies on their straps
 handoff_check_lef: $(HANDOFF_LEF)
-	$(HANDOFF_CHECK) lef $< $(HANDOFF_LAYOUT).def $(KEEPOUT_SIZE)
+	$(HANDOFF_CHECK) lef $< $(HANDOFF_LAYOUT).def $(KEEPOUT_SIZE) $(KEEPOUT_CORNER)
 
 # netlists: the same logic with and without the physical-only cells, which
 # are the masters without a signal pin in the cell and macro LEF files
@@ -270,7 +275,14 @@ handoff_fault_gds: $(HANDOFF_GDS)
 handoff_fault_lef: $(HANDOFF_LEF)
 	@mkdir -p $(HANDOFF_FAULTS)
 	python3 scripts/handoff/plant_faults.py lef $< $(HANDOFF_FAULTS)/tss.lef
-	$(call handoff_fault,$(HANDOFF_CHECK) lef $(HANDOFF_FAULTS)/tss.lef $(HANDOFF_LAYOUT).def $(KEEPOUT_SIZE),$(HANDOFF_FAULTS)/lef.log,^FAIL  each on the DEF's layer and place)
+	$(call handoff_fault,$(HANDOFF_CHECK) lef $(HANDOFF_FAULTS)/tss.lef $(HANDOFF_LAYOUT).def $(KEEPOUT_SIZE) $(KEEPOUT_CORNER),$(HANDOFF_FAULTS)/lef.log,^FAIL  each on the DEF's layer and place)
+
+# A part with its keep-out at another corner must fail its check on an
+# abstract opened at the north-east corner, where the phone part has it.
+handoff_fault_lef_corner: $(HANDOFF_WORK)/raw.lef $(HANDOFF_LAYOUT).def
+	@mkdir -p $(HANDOFF_FAULTS)
+	python3 scripts/handoff/abstract_lef.py $< $(HANDOFF_LAYOUT).def $(TECH_LEF) $(KEEPOUT_SIZE) north-east $(HANDOFF_FAULTS)/tss_north_east.lef
+	$(call handoff_fault,$(HANDOFF_CHECK) lef $(HANDOFF_FAULTS)/tss_north_east.lef $(HANDOFF_LAYOUT).def $(KEEPOUT_SIZE) $(KEEPOUT_CORNER),$(HANDOFF_FAULTS)/lef_corner.log,^FAIL  M1 obstruction .* none in the $(KEEPOUT_CORNER) keep-out. but)
 
 # A build with spare cells also drops a spare tie cell, which has no
 # connections at all but must stay in the logic netlist.

@@ -1,6 +1,7 @@
 """Abstract LEF of tss for the SoC, from the layout tool's abstract and the final DEF.
 
-usage: abstract_lef.py RAW.lef FINAL.def TECH.lef KEEPOUT_UM OUT.lef
+usage: abstract_lef.py RAW.lef FINAL.def TECH.lef KEEPOUT_UM CORNER OUT.lef
+  CORNER  the keep-out's corner of the die: north-east, south-east, south-west or north-west
 """
 import re
 import sys
@@ -14,6 +15,7 @@ LANDING = 16.0
 
 SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 SUPPLY_LAYERS = ["M8", "M9"]
+CORNERS = ("north-east", "south-east", "south-west", "north-west")
 
 
 def fail(message):
@@ -111,7 +113,11 @@ def rect_line(box, units, indent):
 
 
 def main():
-    raw_lef, def_file, tech_lef, keepout_um, out_lef = sys.argv[1:6]
+    if len(sys.argv) != 7:
+        sys.exit(__doc__)
+    raw_lef, def_file, tech_lef, keepout_um, corner, out_lef = sys.argv[1:7]
+    if corner not in CORNERS:
+        fail(f"keep-out corner '{corner}' is none of {', '.join(CORNERS)}")
     units, die, straps = read_def(def_file)
     pitches = read_pitches(tech_lef)
     header, pins = read_raw(raw_lef)
@@ -123,7 +129,9 @@ def main():
         return int(round(value * units))
 
     keepout = dbu(float(keepout_um))
-    keepout_box = db.Box(die.right - keepout, die.top - keepout, die.right, die.top)
+    left = die.right - keepout if corner.endswith("east") else die.left
+    bottom = die.top - keepout if corner.startswith("north") else die.bottom
+    keepout_box = db.Box(left, bottom, left + keepout, bottom + keepout)
 
     # landings of the bumps, by rail
     landings = {"VDD": [], "VSS": []}

@@ -482,6 +482,8 @@ def read_def_pins(check, text, path, units):
 
 def check_lef(arguments):
     check = Check("lef")
+    if arguments.corner not in ("north-east", "south-east", "south-west", "north-west"):
+        check.cannot(f"keep-out corner '{arguments.corner}' is none of north-east, south-east, south-west, north-west")
     text = read_text(check, arguments.def_file)
     units, die = die_area(check, text, arguments.def_file)
     size, lef_pins, obstructions = read_lef_pins(check, arguments.lef)
@@ -508,19 +510,29 @@ def check_lef(arguments):
 
     # obstructions: M1 to M7 closed but for the keep-out
     keepout = float(arguments.keepout)
-    corner = (width - keepout, height - keepout)
+    east = arguments.corner.endswith("east")
+    north = arguments.corner.startswith("north")
+
+    def in_keepout(box):
+        across = box[2] > width - keepout + 1e-6 if east else box[0] < keepout - 1e-6
+        up = box[3] > height - keepout + 1e-6 if north else box[1] < keepout - 1e-6
+        return across and up
+
+    # The north-east corner keeps its lines as they were worded, so that its
+    # earlier hand-offs still compare line for line.
+    where = "the keep-out" if arguments.corner == "north-east" else f"the {arguments.corner} keep-out"
     for level in range(1, 8):
         layer = f"M{level}"
         boxes = obstructions.get(layer, [])
         area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in boxes)
-        inside = [box for box in boxes if box[2] > corner[0] + 1e-6 and box[3] > corner[1] + 1e-6]
+        inside = [box for box in boxes if in_keepout(box)]
         pins_area = sum((x2 - x1) * (y2 - y1) for _, (_, shapes) in signals.items()
                         for shape_layer, (x1, y1, x2, y2) in shapes if shape_layer == layer)
         # the obstruction leaves the keep-out and each pin with its clearance open, and little else
         open_area = width * height - keepout * keepout - area
         check.result(not inside and area > 0 and open_area >= pins_area and open_area < 0.01 * width * height,
                      f"{layer} obstruction covers {area:.1f} of {width * height:.1f} um2, "
-                     f"none in the keep-out" + (f", but {some(inside)}" if inside else ""))
+                     f"none in {where}" + (f", but {some(inside)}" if inside else ""))
 
     # supply pins on the straps of their own rail
     straps = {}
@@ -795,6 +807,7 @@ def main():
     lef.add_argument("lef")
     lef.add_argument("def_file")
     lef.add_argument("keepout")
+    lef.add_argument("corner")
     lef.set_defaults(run=check_lef)
 
     liberty = views.add_parser("liberty")
