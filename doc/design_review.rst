@@ -534,6 +534,71 @@ architecture is reviewed the same way.
        layout, and ``make check_spares_used_fault``, in which a used spare
        left out of the list must fail the check (both in ``make
        revb1_checks``)
+   * - DR-52
+     - The phone part's outline turned, 202.50 x 162.00 um, is 93.75 steps
+       of the 2.16 um width grid, and the floorplan script stops on it. At
+       162.00 um the grid widths beside it fail a budget. 203.04 um gives
+       32,892 um2, over the locked goal of 32,805 um2, and 200.88 um puts
+       revision B's 16,483 um2 of cells and macros at 54.0% of the core
+       less the keep-out, the band's top before ECO 2's gates. The phone
+       part's script also stops below a height of 198 um, its macro stack,
+       and puts the keep-out at the north-east corner.
+     - high
+     - 203.04 x 161.46 um, 94 steps by 598 rows: 32,783 um2, width over
+       height 1.2575, and 53.6% with revision B's cells. A floorplan script
+       of the derivative's own (``flow/floorplan_w.tcl``) checks the grid,
+       the rows, the area goal and the ratio before it builds the outline,
+       with the keep-out at the south-east corner.
+     - the floorplan stage at 203.04 x 161.46 um; the outline, ratio,
+       area and utilization checks of ``make w_checks`` on the routed
+       layout, with their planted faults, among them the die grown to
+       203.04 x 162.00 um and cut to a ratio of 1.204; sign-off's
+       die-area goal in both bins, in run26 and run27
+   * - DR-53
+     - Every configuration includes the one committed feed-point file,
+       which ``make power_sources`` writes from the build's final DEF and
+       compares with the committed copy. The phone part's file feeds bumps
+       up to y 187.5 um, above the derivative's top edge, and none in its
+       fifth bump column at x 180 um. Written from the derivative's DEF, the
+       comparison fails and the derivative's sign-off stops. Committed
+       instead, it breaks the same comparison for releases 1.2 to 1.5, and
+       left as it is, it feeds the derivative's drop analysis at points off
+       the die.
+     - high
+     - A feed-point file for each outline. The target's output is the make
+       variable ``POWER_SOURCES``, whose default is the phone part's file,
+       and the derivative's settings name
+       ``signoff/power_sources_w.toml``, which both of its configurations
+       include. The target stops if the named file is not committed.
+     - ``make power_sources GRADE=w``, which compares the derivative's file
+       with its own final DEF, and ``make power_sources`` with the default
+       on release 1.5's layout (``GRADE=revb1``), both passing; the
+       IR-drop check in both of the derivative's bins, in run26 and run27;
+       release 1.5's configurations still including
+       ``signoff/power_sources.toml``, unchanged
+   * - DR-54
+     - The TAP's IDCODE is a parameter that the top sets from no define,
+       and a design description carries defines alone. Under revision B's
+       define the TAP captures the revision cells' version followed by
+       IDCODE bits [27:0]. Set by a define alone, the derivative reads 32'h1A5B_0001,
+       revision B's IDCODE, and a tester would load revision B's patterns
+       for chains that are ordered otherwise. Release 1.5's settings also
+       build version 2, which would read 32'h2A5B_1001.
+     - medium
+     - A patch of the derivative's own (``derivative/part.patch``), applied
+       after ECO 2's, sets IDCODE bits [27:12] from ``TSS_PART_NUMBER``.
+       That define and ``TSS_REVB_VERSION=1`` stand in ``RTL_DEFINES`` of
+       ``grade/w.mk`` and in both design descriptions, and the bench
+       expects ``TSS_IDCODE`` 32'h1A5B_1001.
+     - the bench reading 32'h1A5B_1001 on the RTL and on both netlists
+       (sign-off's bench and gatesim groups), and equivalence in both bins,
+       in run26 and run27; ``make check_revision`` reading version 1 and
+       ``make w_idcode`` reading 32'h1A5B_1001 from the routed netlist in
+       ``make w_checks``; ``make
+       w_bench_fault``, in which the derivative's bench must fail on ECO
+       2's RTL without the patch, which reads 32'h1A5B_0001, and ``make
+       w_equiv_fault``, in which the netlist must fail the proof against
+       that RTL
 
 DR-28 to DR-32 come from a review of the changes made after the plan's
 review: the room credits, parked OPENs, RELEASE, the refusal rules, the BIST
@@ -541,5 +606,7 @@ status and the TAP reset. DR-33 to DR-37 come from a review of the ECO 1
 plan, DR-38 to DR-42 from a review of the 900 MHz grade's plan against a
 sign-off timing of the released layout at 1.25 ns, DR-43 to DR-47 from a
 review of revision B's plan against the released repository and the lock, and
-DR-48 to DR-51 from a review of ECO 2's plan. run22 and run23 are the record
-runs of revision B1 in the 900 MHz and 800 MHz bins.
+DR-48 to DR-51 from a review of ECO 2's plan, and DR-52 to DR-54 from a
+review of derivative W's plan against the released repository's floorplan
+script, sign-off configurations, RTL and records. run22 and run23 are the
+record runs of revision B1 in the 900 MHz and 800 MHz bins.

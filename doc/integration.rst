@@ -30,6 +30,14 @@ same base layers, socket and bins (``tss_900_b1`` and ``tss_b1``). It makes
 the AXI cache attribute a configuration register, which puts a duty on the
 SoC's software (see AXI memory type).
 
+Derivative W (release 1.6) is release 1.5's function laid out anew for a
+second SoC, a tablet part, whose shader core abuts the block from the north.
+Its outline, pins, keep-out corner, supply feed points, IDCODE and chain
+file are its own (see Derivative W). The rules on clocks, resets, the AXI
+memory type and the port budgets hold for it on its own edges, while the
+layout figures of run10 do not. These notes call releases 1.1 to 1.5 the
+phone part.
+
 The 900 MHz grade (``tss_900``) uses the same socket. Its outline,
 keep-out, ports and every pin's position, layer and order are release 1.2's,
 and its port budgets are the same absolute figures, so the notes below hold
@@ -588,3 +596,130 @@ final routed layout.
    * - Chain file
      - The 16 chains, each flop in shift order from ``scan_in`` to
        ``scan_out``, lockup latches included.
+
+
+Derivative W
+============
+
+Derivative W is a new layout of release 1.5's function in a landscape
+outline, with its own part number. It is not the phone part turned, so its
+LEF abstract, pins, GDS, netlist and timing views are its own, and no view
+of the phone part can stand in for one of the derivative's. It is built
+and signed off in orientation N, with the tile-buffer port on the north
+edge, where the core abuts, and the AXI4 master on the south edge.
+
+Outline and keep-out
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Derivative W
+   * - die
+     - 203.04 x 161.46 um, 32,783 um2
+   * - core
+     - 198.72 x 157.14 um
+   * - keep-out
+     - x 179.04 to 203.04, y 0 to 24
+
+The keep-out is 24 x 24 um at the south-east corner of the die, with the
+same placement and routing blockages on M1 to M7 as the phone part's, and
+only the block's M8 and M9 straps cross it. The east edge has no pins, and
+the AXI pins stop 2 um west of the keep-out, so the process monitor can be
+wired on M1 to M7 from the south and east.
+
+Pins
+----
+
+The signal pins are on M5 and M7 on the north and south edges and on M4
+and M6 on the west edge. The floorplan holds each group to the span below,
+and the derivative's LEF abstract gives every pin's exact shape.
+
+.. list-table:: Pin groups of derivative W, spans allowed by the floorplan
+   :header-rows: 1
+   :widths: 12 46 28 14
+
+   * - Edge
+     - Ports
+     - Span
+     - Layers
+   * - north
+     - ``tb_spill_*``
+     - x 37.1 to 85.1
+     - M5, M7
+   * - north
+     - ``tb_req_*``, ``tb_credit``, ``tb_evict_*``
+     - x 86.1 to 130.6
+     - M5, M7
+   * - north
+     - ``tb_fill_*``
+     - x 131.6 to 179.6
+     - M5, M7
+   * - south
+     - AR channel (``m_axi_ar*``)
+     - x 4.0 to 36.1
+     - M5, M7
+   * - south
+     - W channel (``m_axi_w*``)
+     - x 37.1 to 85.1
+     - M5, M7
+   * - south
+     - AW and B channels (``m_axi_aw*``, ``m_axi_b*``)
+     - x 86.1 to 130.6
+     - M5, M7
+   * - south
+     - R channel (``m_axi_r*``)
+     - x 131.6 to 177.0
+     - M5, M7
+   * - west
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - y 135.5 to 157.5
+     - M4, M6
+   * - west
+     - ``cmd_*``, ``test_mode``, ``scan_en``
+     - y 86.7 to 110.7
+     - M4, M6
+   * - west
+     - ``clk``, ``rst_n``
+     - y 80.7 and 79.7
+     - M4
+   * - west
+     - ``scan_in``, ``scan_out``
+     - y 4.0 to 130.5, each pair 1 um apart at the west end of its chain
+     - M6
+
+Supply
+------
+
+The bumps follow the phone part's rule on the new outline: a 40 um grid
+from 20 um in at the south-west corner with a VDD bump there, VDD and VSS
+alternating, 5 x 4 bumps.
+
+::
+
+     y (um)
+     140   VSS   VDD   VSS   VDD   VSS
+     100   VDD   VSS   VDD   VSS   VDD
+      60   VSS   VDD   VSS   VDD   VSS
+      20   VDD   VSS   VDD   VSS   VDD   (landing on the keep-out)
+            20    60   100   140   180   x (um)
+
+The grid, strap widths and offsets are the phone part's, and the M8 and M9
+straps run out to the die edges on the same 10 um pitch. The drop analysis
+feeds each rail at every crossing of its M8 and M9 straps under each of its
+landings, as for the phone part. The derivative's own file,
+``signoff/power_sources_w.toml``, lists these points from its routed DEF,
+and the phone part's ``signoff/power_sources.toml`` does not apply to it.
+
+Test access
+-----------
+
+The TAP and the scan pins work as in the phone part, on the west edge. The
+derivative reads the IDCODE 32'h1A5B_1001, with version 1 and its own part
+number, 16'hA5B1. Its chains lie in horizontal strips and end at the west
+edge, so their order differs from every phone part's. The test program
+must load the chain file of the derivative's hand-off
+(``scan/tss_chains.txt``) and the patterns made for it, and pick them by
+that IDCODE.

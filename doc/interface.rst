@@ -5,7 +5,8 @@ Asabra-TSS interface
 Asabra-TSS sits beside one shader core. The core's tile buffer is on the
 west edge, the GPU fabric is reached through an AXI4 master on the east edge,
 and the tile commands arrive on the south edge. The TAP and the scan pins are
-on the south and south-west. This document gives what a partner or a
+on the south and south-west. Derivative W (release 1.6) has the same ports
+on other edges (see Derivative W). This document gives what a partner or a
 testbench sees at those ports. The specification describes the design behind
 them and derives its sizes.
 
@@ -1024,8 +1025,9 @@ Codes not in the table select BYPASS.
      - IDCODE
      - IDCODE (32 bits)
      - Reads 32'h0A5B_0001 in releases 1.1 to 1.3, 32'h1A5B_0001 in
-       revision B (release 1.4) and 32'h2A5B_0001 in revision B1 (release
-       1.5). Selected in Test-Logic-Reset.
+       revision B (release 1.4), 32'h2A5B_0001 in revision B1 (release
+       1.5) and 32'h1A5B_1001 in derivative W (release 1.6). Selected in
+       Test-Logic-Reset.
    * - 4'h8
      - MBIST_CTRL
      - start (1 bit)
@@ -1264,3 +1266,63 @@ ports.
 In the workload run spill and fill go on together at full rate, tiles mix
 records of 1, 2 and 4 KB, the tile buffer and the AXI model never stall, and
 every macro is active. Its activity is used for power and IR drop.
+
+
+Derivative W
+============
+
+Derivative W (release 1.6) is release 1.5's function in a landscape outline,
+203.04 x 161.46 um, for an SoC whose shader core abuts the block from the
+north and whose fabric lies to the south. Its ports, widths, handshakes,
+budgets, drivers and loads are release 1.5's. The edges are turned a
+quarter-turn clockwise, and the Edge columns above give those of the phone
+part, releases 1.1 to 1.5.
+
+.. list-table:: Pin edges of derivative W
+   :header-rows: 1
+   :widths: 26 20 38 16
+
+   * - Interface
+     - Phone part (release 1.5)
+     - Derivative W
+     - Layers in derivative W
+   * - tile-buffer port ``tb_*``
+     - west
+     - north. ``tb_spill`` over the spill pair's channel, ``tb_fill`` over
+       the fill pair's, ``tb_req``, ``tb_credit`` and ``tb_evict`` between
+       them.
+     - M5, M7
+   * - AXI4 master ``m_axi_*``
+     - east, below the keep-out
+     - south, west of the keep-out. AR under the bitmap group, W under the
+       spill channel, AW and B between, R under the fill channel.
+     - M5, M7
+   * - command stream ``cmd_*``, ``test_mode``, ``scan_en``
+     - south
+     - west, above the centre
+     - M4, M6
+   * - ``scan_in``, ``scan_out``
+     - south
+     - west, each chain's pair at the west end of its strip
+     - M6
+   * - TAP ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - south-west
+     - west, north end
+     - M4, M6
+   * - ``clk``, ``rst_n``
+     - south, centre
+     - west, centre
+     - M4
+   * - process-monitor keep-out, 24 x 24 um
+     - north-east corner
+     - south-east corner
+     - no cells, no routing on M1 to M7
+
+The budgets hold as before in all four modes: 500 ps on ``tb_*``, 625 ps on
+``m_axi_*``, 560 ps on ``cmd_*`` and ``test_mode``, and 40% of their clock's
+period on the scan and TAP pins. Outputs drive 5 fF on the north edge, where
+the core abuts, and 10 fF elsewhere. The TAP reads the IDCODE 32'h1A5B_1001,
+whose part number field is the derivative's own (16'hA5B1). Its scan chains
+are ordered otherwise than the phone part's, so a tester needs the
+derivative's chain file and patterns (Asabra-TSS scan chains and memory
+BIST, section Scan chains).

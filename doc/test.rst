@@ -466,6 +466,39 @@ list of the edit step names them, with the register bit that each holds.
 
 Every other spare flop still captures 0.
 
+Derivative W
+------------
+
+Derivative W (release 1.6) is a layout of its own, and its chains are
+stitched afresh in another order. The scan flops are cut by y into 16
+horizontal strips of equal flop count, chain 0 the northmost and chain 15
+the southmost. Inside a strip the clock branches are taken from east to
+west and the flops of a branch likewise, with the branch that holds the
+strip's westmost flop last, so each chain starts at the east end of its
+strip and ends on that flop near the west edge. After the clock tree the
+stretches between lockup latches are ordered again by clock leaf, also from
+east to west.
+
+The scan pins are on M6 on the west edge. Scan stitching moves each chain's
+``scan_out`` level with its last flop and puts ``scan_in`` 1 um above it.
+Where another west pin is in the way, the pair steps up or down in 2 um
+steps to the nearest free place. No pair is placed within 31 um of the north
+edge, which keeps the pins of the northern chains below the TAP pins. Each
+chain's AND2 at ``scan_out`` is placed at the core's west edge, level with
+its pin. The rest is as described above: a lockup latch between branches,
+the inversion by each flop, ``scan_out`` gated by ``scan_en``, the 40%
+budgets and the shift and capture waveforms. AXI_CACHE is ordinary logic in
+the derivative, synthesized from ECO 2's patched RTL, so every spare flop
+captures 0, as in revision B.
+
+The chain file of the derivative's hand-off (``scan/tss_chains.txt``) is
+written from its routed layout and lists each chain's flops in shift order,
+lockup latches included. A tester must load this file and the pattern set
+made for it, picked by the IDCODE 32'h1A5B_1001. The chain files and
+patterns of releases 1.1 to 1.5 do not fit the derivative. The scan shift simulation
+(``make scan_shift``) traces and shifts the derivative's chains from its
+routed netlist as part of ``make w_checks``.
+
 
 Shift and capture
 =================
@@ -668,13 +701,14 @@ which is small against that margin.
      - Note
    * - 31:28
      - version
-     - 4'h0, 4'h1 in revision B, 4'h2 in revision B1
+     - 4'h0, 4'h1 in revision B, 4'h2 in revision B1, 4'h1 in derivative W
      - From revision B on, read from the four revision cells at the TAP.
-       Each metal revision of base B raises it by one.
+       Each metal revision of base B raises it by one. Derivative W has
+       base layers of its own and starts at 1.
    * - 27:12
      - part number
-     - 16'hA5B0
-     -
+     - 16'hA5B0, 16'hA5B1 in derivative W
+     - Derivative W sets it from ``TSS_PART_NUMBER``.
    * - 11:1
      - manufacturer identity
      - 11'h000
@@ -703,6 +737,9 @@ scan chains differently.
    * - 1.5 (revision B1)
      - 32'h2A5B_0001
      - 2, from the revision cells, set by metal alone
+   * - 1.6 (derivative W)
+     - 32'h1A5B_1001
+     - 1, from the revision cells of its own base layers
 
 .. list-table:: Status register
    :header-rows: 1
