@@ -314,6 +314,66 @@ stage reached.
      - 
      - 0, 0
      - 16,483
+   * - w-try1
+     - working tree of 1203f07
+     - 48
+     - derivative W's first floorplan on revision B1's netlist, global route, flow figures
+     - +108.4
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 16,419
+   * - w-try2
+     - working tree of 1203f07
+     - 48
+     - derivative W, TAP and BIST held north-west, revision B1's netlist, GDS, flow figures
+     - +110.2
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 16,391
+   * - w-a
+     - working tree of 1203f07, rebuilt equal at 766738b
+     - 48
+     - derivative W (``make w``), GDS, flow figures
+     - +94.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 16,440
+   * - w900-try
+     - working tree of 1203f07
+     - 48
+     - w-a, ``tss_900_w``, sign-off's layout and timing groups alone
+     - +92.8
+     - 0
+     - +14.2
+     - 
+     - 
+     - 16,440
+   * - run26
+     - 766738b
+     - 48
+     - derivative W (w-a), ``tss_900_w``, SIGNOFF PASS with ``--record``
+     - +92.8
+     - 0
+     - +14.2
+     - 
+     - 0, 0
+     - 16,440
+   * - run27
+     - b820188
+     - 48
+     - derivative W (w-a), ``tss_w``, SIGNOFF PASS with ``--record``
+     - +231.8
+     - 0
+     - +14.2
+     - 
+     - 0, 0
+     - 16,440
 
 Cell counts
 -----------
@@ -408,6 +468,14 @@ and run23 are the whole sign-off of that layout in each bin with
 ``--record``, and run24 and run25 the release runs of one ``make signoff`` on
 a clean clone of 07611ab, with run22's and run23's records committed.
 
+w-try1, w-try2 and w-a are derivative W's layouts, timed by the flow at
+1,111 ps. w-try1 and w-try2 placed and routed revision B1's synthesized
+netlist on the derivative's floorplan while its own sources were being
+patched, and w-a is ``make w``, whose final DEF the rebuild inside run26
+gave again byte for byte. w900-try ran sign-off's layout and timing groups
+on w-a, and run26 and run27 are the whole sign-off of that layout in each
+bin with ``--record``.
+
 The records of the runs that decided something:
 
 * Trial placement (trial-32 and trial-48).
@@ -421,6 +489,7 @@ The records of the runs that decided something:
 * The 900 MHz grade's layouts, sign-off and release runs (grade-a, grade-b, run14 to run17), in ``tss_900.rst``.
 * Revision B's layouts, spare cells, sign-off in both bins, rehearsal and release runs (revb-a, revb-b, run18 to run21), in ``revb.rst``.
 * ECO 2 on revision B's spares, its edit stages, timing forms and sign-off and release runs in both bins (revb1, run22 to run25), in ``eco2.rst``.
+* Derivative W's floorplan, layouts, sign-off in both bins and release runs (w-try1 to w-a, w900-try, run26 onwards), in ``tss_w.rst``.
 * Revision B's hand-off views in the 900 MHz bin, in ``revb_handoff.rst``.
 
 The release history, in ``releases.rst``, gives each release's commit, runs,

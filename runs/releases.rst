@@ -7,6 +7,76 @@ byte for byte under a target of its own. The newest release comes first. Run nam
 each configuration's recorded figures stand in ``runs/signoff.csv`` under its
 name.
 
+Release 1.6: derivative W
+-------------------------
+
+Release 1.6 is derivative W: release 1.5's function (revision B with ECO 2)
+laid out anew for a second SoC, whose shader core abuts the block from the
+north and whose fabric lies to the south. It is a new full-layer layout and a
+part of its own, with IDCODE 32'h1A5B_1001 (part number 16'hA5B1, version
+1), in a landscape outline of 203.04 x 161.46 um with the keep-out at the
+south-east corner. It is judged by ``tss_900_w`` and ``tss_w``. Release 1.5
+stays the phone part, unchanged and rebuilt byte for byte. The
+specification's section Derivative W gives the outline, edges, floorplan and
+identity, and the record is `Derivative W <tss_w.rst>`__.
+
+.. image:: routed_w_small.png
+   :width: 300px
+   :alt: routed layout of derivative W
+
+* ``make w_src`` copies ECO 2's patched sources into ``build/w/src/`` and
+  applies ``derivative/part.patch``, which sets IDCODE bits [27:12] from
+  ``TSS_PART_NUMBER``. ``rtl/`` and ``tb/`` are as released.
+* ``make w`` builds the layout in ``build/w/flow/`` with the settings
+  ``grade/w.mk`` and the floorplan script ``flow/floorplan_w.tcl``. The other
+  stage scripts are shared, and with no setting they do what they did for
+  the phone part (releases 1.1 to 1.5 rebuilt byte for byte with them).
+* The derivative's feed points are its own, ``signoff/power_sources_w.toml``,
+  written from its final DEF and compared with it by ``make power_sources``
+  (DR-53).
+* ``make w_checks`` runs the project's own checks on the layout, each with
+  its planted faults, and ``make w_handoff`` builds and checks both bins'
+  hand-off views, whose abstract opens the south-east corner.
+* ``make signoff`` now signs off release 1.6 (``signoff_900_w`` and
+  ``signoff_w_800``, then ``w_checks``). Release 1.5 keeps ``make
+  signoff_1_5``.
+* The GDS is written without time stamps, so two streams of one DEF give
+  the same bytes (``make gds_repeat``). Every earlier release's GDS streamed
+  from main now carries zero dates, and its shapes are those of the GDS that
+  its sign-off judged.
+
+.. csv-table:: Release 1.6's sign-off runs
+   :header: "run", "configuration", "flags", "commit", "verdict", "setup at SS", "hold at FF"
+
+   "run26", "``tss_900_w``", "``--record``", "766738b", "SIGNOFF PASS, 28 checks", "+92.8 ps", "+14.2 ps"
+   "run27", "``tss_w``", "``--record``", "b820188", "SIGNOFF PASS, 28 checks", "+231.8 ps", "+14.2 ps"
+
+Release 1.6's measured figures are run26's for the 900 MHz bin and run27's
+for the 800 MHz bin, and ``make w_checks``'s, on the layout in
+``build/w/flow/`` (final DEF md5 73346319600886492f6439b0d36140e4, GDS md5
+3fbdf84464f769cb710c125f7ef6546e). The README's table gives them against
+their targets.
+
+``make w_handoff`` built both bins' hand-off views from the one layout, each
+from its bin's record run: run26's into ``build/w/handoff_900/`` at 1,111
+ps and run27's into ``build/w/handoff_800/`` at 1,250 ps. The 900 MHz set
+passed all 102 of its checks, with every timing model within 1.3 ps of
+sign-off on its paths, and caught each of its ten planted faults, the
+abstract opened at the phone part's corner among them.
+
+Open items of release 1.6:
+
+* The derivative's synthesized netlist has 453 fewer cells than release
+  1.5's from the same RTL, and it missed its own estimate by 163 ps against
+  92 ps. The cause was not traced, nor that of its 109 more hold cells.
+* The floorplan was judged on revision B1's netlist until the derivative's
+  own sources existed, and the channels' track use is that of the global
+  route's guides.
+* The project's proofs read the TAP as a black box, so the part number
+  reaches the bench, the gate-level runs and equivalence but no proof.
+* No test pattern set was made for the derivative's chain order; the
+  chain file is in its hand-off views.
+
 Release 1.5: revision B1
 ------------------------
 
@@ -526,12 +596,17 @@ for byte and runs its whole sign-off and its own checks.
 2e24f56 for releases 1.1 to 1.3 (``make grade THREADS=4``, 13.6 minutes) and
 on a clean clone of 7f02bc1 for release 1.4. On a clean clone of aab977d,
 ``make final eco grade revb revb1 THREADS=8`` rebuilt all five byte for byte
-in 15.0 minutes (the ECO 2 record gives the full sums).
+in 15.0 minutes (the ECO 2 record gives the full sums). On a clean clone of
+766738b, which holds derivative W's changes to the shared stage scripts,
+``make revb1 THREADS=8`` rebuilt releases 1.1, 1.2, 1.4 and 1.5 in 10.9
+minutes and ``make grade THREADS=8`` release 1.3 in 3.9 minutes, every final
+DEF byte for byte.
 
 .. csv-table::
    :header: "release", "commit", "rebuild", "final DEF md5", "sign-off", "configuration", "hand-off views"
 
-   "1.5", "07611ab", "``make revb1``", "4f7932ca...", "``make signoff``", "``signoff/tss_900_b1.toml``, ``signoff/tss_b1.toml``", "``make revb1_handoff``"
+   "1.6", "see release 1.6", "``make w``", "73346319...", "``make signoff``", "``signoff/tss_900_w.toml``, ``signoff/tss_w.toml``", "``make w_handoff``"
+   "1.5", "07611ab", "``make revb1``", "4f7932ca...", "``make signoff_1_5``", "``signoff/tss_900_b1.toml``, ``signoff/tss_b1.toml``", "``make revb1_handoff``"
    "1.4", "7f02bc1", "``make revb``", "221f7f50...", "``make signoff_1_4``", "``signoff/tss_900_b.toml``, ``signoff/tss_b.toml``", "``make revb_handoff``"
    "1.3", "c0b89b2", "``make grade``", "0d1769f9...", "``make signoff_grade``, then ``make grade_checks``", "``signoff/tss_900.toml``", "``make grade_handoff``"
    "1.2", "ad876e3", "``make eco``", "b799c188...", "``make signoff_eco`` (after ``make final``)", "``signoff/tss_eco1.toml``", "``make eco_handoff``, renewed from the new run"
@@ -554,7 +629,7 @@ Continuous integration
 ----------------------
 
 ``make ci`` runs what continuous integration runs (``.ci/run`` calls it), in
-five lanes side by side:
+six lanes side by side:
 
 * the quick sign-off groups (lock, design, bench, mutants, coverage),
 * a chain of the rest, which holds synthesis and the layout flow through scan
@@ -576,8 +651,13 @@ five lanes side by side:
 * revision B1's lane, with the lock, design and bench groups of both bins
   (``signoff_revb1_quick``), the patched bench failing on revision B's RTL
   (``eco2_bench_fault``) and the edit step's planted patch on a cut of
-  revision B's layout (``eco2_edit_fault``). The patched copies are made
-  before the lanes start.
+  revision B's layout (``eco2_edit_fault``),
+* derivative W's lane, with the lock, design and bench groups of both bins
+  (``signoff_w_quick``), its bench failing on release 1.5's part number
+  (``w_bench_fault``), and its synthesis and layout through scan stitching
+  with the layout check and its planted faults (``w_check_placed``,
+  ``w_check_placed_faults``). The patched copies are made before the lanes
+  start.
 
 Every time below is of ``make ci`` on a clean checkout of the named commit.
 

@@ -67,6 +67,23 @@ tss_900_b1,setup_slack_ns,0.087074
 tss_900_b1,synth_cells,35556
 tss_900_b1,timed_endpoints,95750
 tss_900_b1,wire_length_um,355448
+tss_900_w,bench_bist_cycles,2830
+tss_900_w,bench_fill_beats_per_cycle,1
+tss_900_w,bench_first_read_latency_cycles,7
+tss_900_w,bench_spill_beats_per_cycle,1
+tss_900_w,cell_area_um2,6573.84
+tss_900_w,core_area_um2,31226.9
+tss_900_w,die_area_um2,32782.8
+tss_900_w,excepted_endpoints,17610
+tss_900_w,exceptions,16
+tss_900_w,hold_slack_ns,0.014184
+tss_900_w,max_delays_ns,11.111
+tss_900_w,period_ns,1.111
+tss_900_w,power_mw,29.5056
+tss_900_w,setup_slack_ns,0.092835
+tss_900_w,synth_cells,35103
+tss_900_w,timed_endpoints,95746
+tss_900_w,wire_length_um,339546
 tss_b,bench_bist_cycles,2806
 tss_b,bench_fill_beats_per_cycle,1
 tss_b,bench_first_read_latency_cycles,7
@@ -118,3 +135,20 @@ tss_eco1,setup_slack_ns,0.1381
 tss_eco1,synth_cells,35059
 tss_eco1,timed_endpoints,95296
 tss_eco1,wire_length_um,349047
+tss_w,bench_bist_cycles,2806
+tss_w,bench_fill_beats_per_cycle,1
+tss_w,bench_first_read_latency_cycles,7
+tss_w,bench_spill_beats_per_cycle,1
+tss_w,cell_area_um2,6573.84
+tss_w,core_area_um2,31226.9
+tss_w,die_area_um2,32782.8
+tss_w,excepted_endpoints,17610
+tss_w,exceptions,16
+tss_w,hold_slack_ns,0.014184
+tss_w,max_delays_ns,11.25
+tss_w,period_ns,1.25
+tss_w,power_mw,26.3933
+tss_w,setup_slack_ns,0.231835
+tss_w,synth_cells,35103
+tss_w,timed_endpoints,95746
+tss_w,wire_length_um,339546

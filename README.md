@@ -1,12 +1,33 @@
 # Asabra-TSS
 
-Asabra-TSS is the tile-memory spill and prefetch scheduler of a mobile GPU's shader core. When a tile's records overflow the tile buffer, it evicts them to DRAM over a 256-bit AXI4 master in a swizzled layout, and it reads them back ahead of the tile's next pass. It is built in ASAP7 as one flat block of about 42,000 placed cells with ten SRAM macros, sixteen scan chains, memory BIST and an IEEE 1149.1 TAP, on a 162.00 x 202.50 um outline. The current release, 1.5, is revision B1: revision B's one layout for the GPU's 800 MHz and 900 MHz bins, with the AXI cache attribute made a configuration register (CONFIG register 4, AXI_CACHE) by a change of metal alone on its spare cells. The behaviour is set out in the [Asabra-TSS specification](doc/specification.rst) and, port by port, in the [Asabra-TSS interface](doc/interface.rst).
+Asabra-TSS is the tile-memory spill and prefetch scheduler of a mobile GPU's shader core. When a tile's records overflow the tile buffer, it evicts them to DRAM over a 256-bit AXI4 master in a swizzled layout, and it reads them back ahead of the tile's next pass. It is built in ASAP7 as one flat block of about 41,000 placed cells with ten SRAM macros, sixteen scan chains, memory BIST and an IEEE 1149.1 TAP. It comes in two parts with one function. The phone part (release 1.5, revision B1) has a portrait outline of 162.00 x 202.50 um, and derivative W (release 1.6) is the same function laid out anew for a tablet SoC in a landscape outline of 203.04 x 161.46 um, with the tile-buffer port on the north edge, the AXI master on the south, the process-monitor keep-out at the south-east corner and a part number of its own (IDCODE 32'h1A5B_1001). Each part serves the GPU's 800 MHz and 900 MHz bins with one layout. The behaviour is set out in the [Asabra-TSS specification](doc/specification.rst) and, port by port, in the [Asabra-TSS interface](doc/interface.rst).
 
-<img src="runs/routed_revb1_small.png" alt="routed layout of revision B1" width="240">
+<img src="runs/routed_w_small.png" alt="routed layout of derivative W" width="300">
 
-Revision B1's routed layout, with the spare cells in magenta and the 50 that ECO 2 used in green ([full size](runs/routed_revb1.png)).
+Derivative W's routed layout: the staging row across the top with a channel for each pair, the bitmap group in the south-west, the prefetch queue south of the spill pair and the keep-out at the south-east corner ([full size](runs/routed_w.png), record in [Derivative W](runs/tss_w.rst)).
 
 ## Targets and measured results
+
+### Derivative W (release 1.6)
+
+Measured on the layout that `make w` builds (final DEF md5 73346319..., the same in both builds so far), by the whole sign-off with `--record` named in each column's head and by `make w_checks`. The record is [Derivative W](runs/tss_w.rst). Timing is sign-off's on extracted parasitics, setup at SS and hold at FF.
+
+| target | specification | 900 MHz bin: run26 (`tss_900_w`, 766738b) | 800 MHz bin: run27 (`tss_w`, b820188) | source |
+|---|---|---|---|---|
+| core clock in `func`, `capture`, `bist` | 1.111 ns with 55.6 ps to spare, 1.25 ns with 62.5 ps aimed at | setup +92.8 ps at SS | setup +231.8 ps at SS | sign-off |
+| hold at FF | met in every mode, +10 ps aimed at | +14.2 ps | +14.2 ps | sign-off |
+| port registers near the mean clock arrival | within 5% of the period | 14.1 ps | 14.1 ps | sign-off |
+| static IR drop at peak load, each bin's SRAM powers | 2.4% per rail | 0.84% (5.3 mV) | 0.75% (4.7 mV) | sign-off |
+| throughput, first read, BIST | one beat per cycle each way, at most 8 cycles, under 20,000 cycles | 1 and 1, 7, 2,830 | 1 and 1, 7, 2,806 | sign-off, bench |
+| DRC, LVS | clean | 0, LVS passes | 0, LVS passes | sign-off |
+| outline, die area | 203.04 x 161.46 um, within 32,805 um2 | 203.04 x 161.46 um, 32,783 um2, ratio 1.2575 | the same layout | sign-off, `make w_checks` |
+| utilization, spares included | within one point of 53%, at most 54% | 53.5% | the same layout | `make w_checks` |
+| SLVT share | at most 25% | 0% | the same layout | `make w_checks` |
+| pins, keep-out | every port on its edge and layers, keep-out clear at the south-east corner | 0 pins off, nothing on M1 to M7 in the keep-out | the same layout | `make w_checks` |
+| scan chains | 16 within 2%, pins on the west edge | 602 to 603 flops, every bit shifted through the routed netlist | the same layout | `make w_checks` |
+| IDCODE | 32'h1A5B_1001, version 1 from the revision cells | read from the routed netlist; bench passes on RTL and both netlists | the same layout | `make w_idcode`, sign-off |
+
+### Phone part (release 1.5)
 
 The figures are release 1.5's, measured on the layout that `make revb1` builds (final DEF md5 4f7932ca..., the same on a clean clone). Sign-off figures come from the whole sign-off with `--record` named in the column's head, and the release runs run24 and run25 (`make signoff` on a clean clone of 07611ab) judged the same layout again with `--release` and matched every recorded figure (19 of 19 in each bin). Project checks were run by `make revb1_checks` on the same layout. Timing is sign-off's on extracted parasitics, setup at SS (0.63 V, 100 C) and hold at FF, with 5% derates (10% on the SRAMs). Paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates. Every other target of release 1.2's table in the [release history](runs/releases.rst) holds for both bins.
 
@@ -33,47 +54,43 @@ The figures are release 1.5's, measured on the layout that `make revb1` builds (
 
 Closed:
 
-* The specification, the interface, the design review table (DR-01 to DR-51) and the ordering models (`make model`, outside CI).
+* The specification, the interface, the design review table (DR-01 to DR-54) and the ordering models (`make model`, outside CI).
 * The RTL with 48 hazard entries, a self-checking testbench of twelve runs that also passes on the synthesized and routed netlists, and proofs that the mutants no bench run catches change no output.
-* Releases 1.1 to 1.4, each with SIGNOFF PASS in its release runs and the project's own checks passed on its layout, and each rebuilt byte for byte from main.
-* Release 1.5: ECO 2 on revision B's spares, with SIGNOFF PASS in both bins' record and release runs (run22 to run25), its own checks passed and both bins' hand-off views.
+* Releases 1.1 to 1.5, each with SIGNOFF PASS in its release runs and its own checks passed, each rebuilt byte for byte from main.
+* Release 1.6, derivative W: a new full-layer layout in the landscape outline, SIGNOFF PASS in both bins with `--record` (run26, run27), its own checks and both bins' hand-off views passed, and two streams of its final DEF give the same GDS.
 
 Open, or weak (the release history gives these and the smaller items in full):
 
 * `make signoff` has not been seen refusing a real OPEN run, only a written OPEN report and a real FAIL, because every configuration keeps an empty pending list.
 * Releases 1.1 to 1.3 were not signed off again from main, although their final DEFs rebuild byte for byte.
-* Four mutant survivors (14, 90, 91, 104) are covered by proofs, not by a bench run. The grade's 22 and 24 are now caught by the victim-order case.
-* ECO 2's spare assignment weighs distance alone, with timing drawn in by the patch's `near` lines and read from its timing stage, and its comparison is a simulation that sign-off's equivalence then proves. No test pattern set was made for the spare flops that now capture function.
-* ECO 2 took most spares of its clusters around the decoder: the control logic's nearest unused NAND2 or NOR2 now lies up to 37.6 um away, and buffer up to 47.9 um.
-* What sets revision B's LVT share (11.5% against the grade's 7.9%) was traced to the clock-tree stage's setup repair, but not to the synthesized netlists behind it. The causes of the hold cell counts were not traced.
+* Four mutant survivors (14, 90, 91, 104) are covered by proofs, not by a bench run. In derivative W those proofs read the TAP as a black box, so the part number reaches the bench, the gate-level runs and equivalence but no proof.
+* ECO 2's spare assignment weighs distance alone, its comparison is a simulation that sign-off's equivalence then proves, and no test pattern set was made for the spare flops that capture AXI_CACHE in release 1.5.
+* Derivative W's synthesized netlist has 453 fewer cells than release 1.5's from the same RTL and missed its own estimate by 163 ps; the cause was not traced. Nor were the causes of its 109 more hold cells.
 * The reference model's prefetch check misses a scheduler that skips only some patterns of spilled records, and release 1.2's netlist against the grade's equivalence proof ends INCONCLUSIVE.
-* The rehearsal ran no coverage, mutants, gate-level simulation, DRC or IR drop, and the hand-off views of releases 1.2 and 1.3 were not built again with the later timing-model sessions.
 
 ## Building and checking
 
 | target | what it does |
 |---|---|
-| `make revb1` | builds release 1.5's layout in `build/revb1/flow/` by ECO 2's edit stages, from revision B's final DEF (`make revb`) |
-| `make eco2_src`, `eco2_synth`, `eco2_sim` | the patched RTL and bench copies in `build/eco2/src/`, their synthesis and every bench run |
-| `make eco2_bench_fault`, `eco2_mutants`, `eco2_edit_fault` | the patched bench failing on revision B's RTL, the mutants of the change, and a planted patch that the spares cannot carry |
-| `make revb1_checks`, `revb1_masks` | the project's own checks on release 1.5's layout, and its changed layers against revision B's GDS |
-| `make revb1_handoff` | both bins' hand-off views, into `build/revb1/handoff_900/` and `build/revb1/handoff_800/` |
-| `make revb`, `make GRADE=NAME STAGE` | revision B's layout, and one stage of the flow with the settings `grade/NAME.mk` |
-| `make sim` | every bench run in the simulator |
-| `make model`, `make formal` | the ordering models (outside CI), and the proofs that the surviving mutants change no output |
+| `make w` | builds derivative W's layout in `build/w/flow/` from synthesis of its patched RTL (`build/w/src/`, `make w_src`) |
+| `make w_sim`, `w_bench_fault`, `w_equiv`, `w_formal` | every bench run on the derivative's RTL, the bench failing on release 1.5's part number, equivalence of its synthesized netlist, and the proofs |
+| `make w_checks`, `w_handoff`, `w_channels` | the project's own checks on its layout, both bins' hand-off views, and the staging channels' track use |
+| `make revb1`, `revb1_checks`, `revb1_handoff` | release 1.5's layout by ECO 2's edit stages, its own checks and its hand-off views |
+| `make GRADE=NAME STAGE` | one stage of the flow with the settings `grade/NAME.mk` (`w` for derivative W) |
+| `make sim`, `make model`, `make formal` | every bench run, the ordering models (outside CI), and the mutant proofs |
 
 The earlier releases' targets are listed in the release history.
 
-`make ci` runs what continuous integration runs (`.ci/run` calls it). Five lanes run side by side: the quick sign-off groups, a chain of synthesis and layout through scan stitching with its checks and proofs, the quick groups of ECO 1 and the grade, revision B's quick groups with its IDCODE checks, and revision B1's quick groups with its bench fault and the edit step's planted fault. On a clean checkout of 0dffcb5 with an empty HOME it took 14.2 minutes, beside a whole sign-off run. The release history lists every lane's contents and the earlier times.
+`make ci` runs what continuous integration runs (`.ci/run` calls it). Six lanes run side by side: the quick sign-off groups, a chain of synthesis and layout through scan stitching with its checks and proofs, the quick groups of ECO 1 and the grade, revision B's and revision B1's quick groups with their faults, and derivative W's quick groups with its bench fault and its placed layout's checks and faults. The release history gives the lanes in full and their times.
 
-`make signoff` signs off release 1.5. It builds releases 1.1 and 1.2 (whose final DEF gives the pins), revision B and revision B1, runs the whole sign-off of each bin (`signoff_900_b1`, `signoff_b1`) and then the project's own checks (`revb1_checks`), and fails unless each verdict is PASS. `SIGNOFF_FLAGS` passes `--record` or `--release`. `make signoff_1_4` signs off release 1.4 the same way.
+`make signoff` signs off release 1.6. It builds derivative W, writes its feed points from the final DEF and compares them with `signoff/power_sources_w.toml`, runs the whole sign-off of each bin (`signoff_900_w`, `signoff_w_800`) and then the project's own checks (`w_checks`), and fails unless each verdict is PASS. `SIGNOFF_FLAGS` passes `--record` or `--release`. `make signoff_1_5` and `make signoff_1_4` sign off the phone part's releases 1.5 and 1.4 the same way.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, and only its SIGNOFF PASS is a sign-off. Release 1.5 is configured in `signoff/tss_900_b1.toml` and `signoff/tss_b1.toml`, which include the locked limits `signoff/tss_900.limits.toml` and `signoff/tss.limits.toml`. Synthesis, layout, simulation and equivalence run on the tools described, with their versions, in [Tools](tools/README.rst). OpenROAD, KLayout, Verilator, SymbiYosys, Rumur and the ASAP7 platform of the installed flow do the rest.
+The project needs the installed `signoff` command, which is its sign-off, and only its SIGNOFF PASS is a sign-off. Release 1.6 is configured in `signoff/tss_900_w.toml` and `signoff/tss_w.toml` and release 1.5 in `signoff/tss_900_b1.toml` and `signoff/tss_b1.toml`, which include the locked limits `signoff/tss_900.limits.toml` and `signoff/tss.limits.toml`. Synthesis, layout, simulation and equivalence run on the tools described, with their versions, in [Tools](tools/README.rst). OpenROAD, KLayout, Verilator, SymbiYosys, Rumur and the ASAP7 platform of the installed flow do the rest.
 
 ## Documents
 
 * [Release history](runs/releases.rst): each release's commit, changes, sign-off runs, records, measured figures, open items, how to rebuild and sign it off again, and the CI times.
-* [Runs](runs/README.rst): the table of runs and the records of those that decided something, ECO 2's in [ECO 2: AXI_CACHE on revision B's spares](runs/eco2.rst).
+* [Runs](runs/README.rst): the table of runs and the records of those that decided something, derivative W's in [Derivative W](runs/tss_w.rst) and ECO 2's in [ECO 2: AXI_CACHE on revision B's spares](runs/eco2.rst).
 * Under `doc/`: the [specification](doc/specification.rst), the [interface](doc/interface.rst), the [integration notes](doc/integration.rst), the [scan chains and memory BIST](doc/test.rst), the [testbench](doc/testbench.rst), the [ordering models](doc/ordering.rst) and the [design review](doc/design_review.rst).
