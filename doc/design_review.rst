@@ -575,7 +575,9 @@ architecture is reviewed the same way.
        on release 1.5's layout (``GRADE=revb1``), both passing; the
        IR-drop check in both of the derivative's bins, in run26 and run27;
        release 1.5's configurations still including
-       ``signoff/power_sources.toml``, unchanged
+       ``signoff/power_sources.toml``, unchanged, with ``tss_900_b1``'s
+       power and IR-drop groups passing on it at 1.16%, as in run22
+       (b1-ir)
    * - DR-54
      - The TAP's IDCODE is a parameter that the top sets from no define,
        and a design description carries defines alone. Under revision B's

@@ -374,6 +374,16 @@ stage reached.
      - 
      - 0, 0
      - 16,440
+   * - b1-ir
+     - 6b75379
+     - 48
+     - revision B1, ``tss_900_b1``, power and IR-drop groups alone, on release 1.5's own feed points
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16,483
 
 Cell counts
 -----------
@@ -474,7 +484,9 @@ netlist on the derivative's floorplan while its own sources were being
 patched, and w-a is ``make w``, whose final DEF the rebuild inside run26
 gave again byte for byte. w900-try ran sign-off's layout and timing groups
 on w-a, and run26 and run27 are the whole sign-off of that layout in each
-bin with ``--record``.
+bin with ``--record``. b1-ir judged release 1.5's layout again in its power
+and IR-drop groups alone, to show it still fed by its own bumps' file (1.16%
+on VDD, as in run22).
 
 The records of the runs that decided something:
 

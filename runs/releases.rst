@@ -59,10 +59,10 @@ their targets.
 
 ``make w_handoff`` built both bins' hand-off views from the one layout, each
 from its bin's record run: run26's into ``build/w/handoff_900/`` at 1,111
-ps and run27's into ``build/w/handoff_800/`` at 1,250 ps. The 900 MHz set
-passed all 102 of its checks, with every timing model within 1.3 ps of
-sign-off on its paths, and caught each of its ten planted faults, the
-abstract opened at the phone part's corner among them.
+ps and run27's into ``build/w/handoff_800/`` at 1,250 ps. Each set passed
+all 102 of its checks, with every timing model within 1.3 ps of sign-off on
+its paths, and caught each of its ten planted faults, the abstract opened at
+the phone part's corner among them.
 
 Open items of release 1.6:
 
@@ -674,3 +674,4 @@ Every time below is of ``make ci`` on a clean checkout of the named commit.
    "aab977d", "a trial with revision B1's lane, empty HOME: three lanes copied the patched sources at once and failed", "14.9 minutes (892 s), failed"
    "0dffcb5", "revision B1's lane added, the copies made first, empty HOME, beside run23 (whole sign-off, eight threads), a hand-off build and the own checks", "14.2 minutes (853 s)"
    "529bcba", "the same lanes, empty HOME, beside release 1.5's release run (whole sign-off, eight threads)", "15.5 minutes (928 s)"
+   "6b75379", "derivative W's lane added, empty HOME, beside release 1.6's release run (whole sign-off, eight threads)", "14.2 minutes (850 s)"

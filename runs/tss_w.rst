@@ -245,7 +245,11 @@ Static IR drop at the workload's power is 0.84% on VDD (5.29 mV, at
 (run26), and 0.75% and 0.68% at 26.4 mW in the 800 MHz bin (run27),
 against 2.4%.
 The derivative's feed points are its own bumps, 5 by 4 sites on the 40 um
-grid, the landing at (180, 20) um over the keep-out included.
+grid, the landing at (180, 20) um over the keep-out included. Release 1.5
+keeps its own file: ``make power_sources GRADE=revb1`` still finds it equal
+to release 1.5's final DEF, and b1-ir (``signoff run
+signoff/tss_900_b1.toml --only power,ir`` at 6b75379) read 1.16% on VDD
+with it, as run22 did.
 
 .. list-table:: Derivative W against revision B1 in the 900 MHz bin
    :header-rows: 1
@@ -328,9 +332,50 @@ planted fault:
 * the revision field in the routed netlist fed by the revision cells at
   version 1, and a folded field failing,
 * the IDCODE shifted out of the routed netlist, 32'h1A5B_1001, and release
-  1.5's routed netlist failing the same check with 32'h2A5B_0001,
+  1.5's synthesized netlist failing the same check with 32'h2A5B_0001,
 * two streams of the final DEF giving the same GDS (md5 3fbdf844...), and a
   changed byte failing the comparison.
+
+Hand-off views
+--------------
+
+``make w_handoff`` built both bins' views from the one layout, run26's into
+``build/w/handoff_900/`` (1,111 ps) and run27's into
+``build/w/handoff_800/`` (1,250 ps). The abstract has the derivative's 1,413
+signal pins and opens M1 to M7 at the south-east corner only, and its README
+says that the abstract, pins, chain file and IDCODE are the derivative's own.
+Each set passed its 102 checks, with the timing models within 1.21 ps of
+sign-off on every clocked and input path, and caught its ten planted faults,
+one of them an abstract opened at the phone part's north-east corner.
+
+Builds
+------
+
+The derivative's changes to the shared stage scripts leave the phone part's
+stages as they were. On a clean clone of 766738b, ``make revb1 THREADS=8``
+(10.9 minutes) and ``make grade THREADS=8`` (3.9 minutes) rebuilt every
+earlier release's final DEF byte for byte.
+
+.. csv-table:: Final DEFs rebuilt on a clean clone of 766738b
+   :header: "release", "target", "final DEF", "md5"
+
+   "1.1", "``make final``", "``build/flow/9_final.def``", "6904c46cfdca4da3dcf5ca2a6017fe68"
+   "1.2", "``make eco``", "``build/eco1/flow/9_final.def``", "b799c18815874c3ec2b503f06ef73617"
+   "1.3", "``make grade``", "``build/tss_900/flow/9_final.def``", "0d1769f97a8bd8aa9a477259c5934acc"
+   "1.4", "``make revb``", "``build/revb/flow/9_final.def``", "221f7f50763bb022b913487ed53c8dc3"
+   "1.5", "``make revb1``", "``build/revb1/flow/9_final.def``", "4f7932ca62a7932a4f82b7fd8332d7da"
+   "1.6", "``make w``", "``build/w/flow/9_final.def``", "73346319600886492f6439b0d36140e4"
+
+The GDS of one DEF used to differ between builds because the GDS writer
+stamped the library and each of its 206 structures with the time of
+writing: two streams of release 1.5's final DEF differed in 414 bytes, all
+of them seconds fields, and in nothing else. ``scripts/merge_gds.py`` now
+writes zero dates, and ``make gds_repeat`` streams a DEF twice, compares the
+files and shows the comparison failing on a copy with one byte changed.
+KLayout's layout comparison found the zero-dated GDS of release 1.5 equal to
+the one that its sign-off judged. The derivative's GDS had md5 3fbdf844...
+in w-a, in run26's rebuild and on the release clone, and release 1.5's
+gave 51aa6b1e... in each of three streams since.
 
 What failed or went unchecked
 -----------------------------

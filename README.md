@@ -81,7 +81,7 @@ Open, or weak (the release history gives these and the smaller items in full):
 
 The earlier releases' targets are listed in the release history.
 
-`make ci` runs what continuous integration runs (`.ci/run` calls it). Six lanes run side by side: the quick sign-off groups, a chain of synthesis and layout through scan stitching with its checks and proofs, the quick groups of ECO 1 and the grade, revision B's and revision B1's quick groups with their faults, and derivative W's quick groups with its bench fault and its placed layout's checks and faults. The release history gives the lanes in full and their times.
+`make ci` runs what continuous integration runs (`.ci/run` calls it). Six lanes run side by side: the quick sign-off groups, a chain of synthesis and layout through scan stitching with its checks and proofs, the quick groups of ECO 1 and the grade, revision B's and revision B1's quick groups with their faults, and derivative W's quick groups with its bench fault and its placed layout's checks and faults. On a clean checkout of 6b75379 with an empty HOME it took 14.2 minutes, beside release 1.6's release run. The release history gives the lanes in full and the earlier times.
 
 `make signoff` signs off release 1.6. It builds derivative W, writes its feed points from the final DEF and compares them with `signoff/power_sources_w.toml`, runs the whole sign-off of each bin (`signoff_900_w`, `signoff_w_800`) and then the project's own checks (`w_checks`), and fails unless each verdict is PASS. `SIGNOFF_FLAGS` passes `--record` or `--release`. `make signoff_1_5` and `make signoff_1_4` sign off the phone part's releases 1.5 and 1.4 the same way.
 
