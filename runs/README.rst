@@ -374,6 +374,46 @@ stage reached.
      - 
      - 0, 0
      - 16,440
+   * - run28
+     - 6b75379
+     - 48
+     - derivative W, ``tss_900_w``, release run in ``make signoff`` (own checks could not run)
+     - +92.8
+     - 0
+     - +14.2
+     - 
+     - 0, 0
+     - 16,440
+   * - run29
+     - 6b75379
+     - 48
+     - derivative W, ``tss_w``, release run in ``make signoff`` (own checks could not run)
+     - +231.8
+     - 0
+     - +14.2
+     - 
+     - 0, 0
+     - 16,440
+   * - run30
+     - 298d96b
+     - 48
+     - derivative W, ``tss_900_w``, release run in ``make signoff``
+     - +92.8
+     - 0
+     - +14.2
+     - 
+     - 0, 0
+     - 16,440
+   * - run31
+     - 298d96b
+     - 48
+     - derivative W, ``tss_w``, release run in ``make signoff``
+     - +231.8
+     - 0
+     - +14.2
+     - 
+     - 0, 0
+     - 16,440
    * - b1-ir
      - 6b75379
      - 48
@@ -484,7 +524,9 @@ netlist on the derivative's floorplan while its own sources were being
 patched, and w-a is ``make w``, whose final DEF the rebuild inside run26
 gave again byte for byte. w900-try ran sign-off's layout and timing groups
 on w-a, and run26 and run27 are the whole sign-off of that layout in each
-bin with ``--record``. b1-ir judged release 1.5's layout again in its power
+bin with ``--record``. run28 to run31 are the release runs of two ``make
+signoff`` on clean clones, the first (6b75379) stopped in the own checks by
+a fault that could not run, the second (298d96b) passed. b1-ir judged release 1.5's layout again in its power
 and IR-drop groups alone, to show it still fed by its own bumps' file (1.16%
 on VDD, as in run22).
 

@@ -50,6 +50,27 @@ identity, and the record is `Derivative W <tss_w.rst>`__.
 
    "run26", "``tss_900_w``", "``--record``", "766738b", "SIGNOFF PASS, 28 checks", "+92.8 ps", "+14.2 ps"
    "run27", "``tss_w``", "``--record``", "b820188", "SIGNOFF PASS, 28 checks", "+231.8 ps", "+14.2 ps"
+   "run28", "``tss_900_w``", "``--release``", "6b75379", "SIGNOFF PASS, 29 checks, record 19 of 19; the own checks after it could not run", "+92.8 ps", "+14.2 ps"
+   "run29", "``tss_w``", "``--release``", "6b75379", "SIGNOFF PASS, 29 checks, record 19 of 19; the own checks after it could not run", "+231.8 ps", "+14.2 ps"
+   "run30", "``tss_900_w``", "``--release``", "298d96b", "SIGNOFF PASS, 29 checks, record 19 of 19", "+92.8 ps", "+14.2 ps"
+   "run31", "``tss_w``", "``--release``", "298d96b", "SIGNOFF PASS, 29 checks, record 19 of 19", "+231.8 ps", "+14.2 ps"
+
+run28 and run29 came from one ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` on a clean clone of 6b75379, the commit that holds run26's and
+run27's rows, with an empty HOME. It built derivative W from synthesis in
+3.6 minutes with the final DEF and GDS of w-a, found the feed points equal
+to the committed file, and signed off both bins with ``--release``, each
+matching all 19 recorded figures. The own checks then failed: the IDCODE
+check's planted fault read release 1.5's routed netlist, which ``make
+signoff`` does not build, so it could not run, and ``make signoff`` exited 2
+after 95.6 minutes. The fault now reads release 1.5's synthesized netlist
+(e1043b5), which fails the bench for the same value. run30 and run31 came
+from the same command on a clean clone of 298d96b: the layout was built
+again byte for byte, both bins passed with ``--release`` (run30 in 48.3
+minutes beside a CI trial, run31 in 52.0 minutes), ``make w_checks``
+passed, and the whole ``make signoff`` took 111.9 minutes and exited 0.
+Release 1.6 is commit 298d96b; the commits after it change records and
+documents alone.
 
 Release 1.6's measured figures are run26's for the 900 MHz bin and run27's
 for the 800 MHz bin, and ``make w_checks``'s, on the layout in
@@ -605,7 +626,7 @@ DEF byte for byte.
 .. csv-table::
    :header: "release", "commit", "rebuild", "final DEF md5", "sign-off", "configuration", "hand-off views"
 
-   "1.6", "see release 1.6", "``make w``", "73346319...", "``make signoff``", "``signoff/tss_900_w.toml``, ``signoff/tss_w.toml``", "``make w_handoff``"
+   "1.6", "298d96b", "``make w``", "73346319...", "``make signoff``", "``signoff/tss_900_w.toml``, ``signoff/tss_w.toml``", "``make w_handoff``"
    "1.5", "07611ab", "``make revb1``", "4f7932ca...", "``make signoff_1_5``", "``signoff/tss_900_b1.toml``, ``signoff/tss_b1.toml``", "``make revb1_handoff``"
    "1.4", "7f02bc1", "``make revb``", "221f7f50...", "``make signoff_1_4``", "``signoff/tss_900_b.toml``, ``signoff/tss_b.toml``", "``make revb_handoff``"
    "1.3", "c0b89b2", "``make grade``", "0d1769f9...", "``make signoff_grade``, then ``make grade_checks``", "``signoff/tss_900.toml``", "``make grade_handoff``"
@@ -674,4 +695,5 @@ Every time below is of ``make ci`` on a clean checkout of the named commit.
    "aab977d", "a trial with revision B1's lane, empty HOME: three lanes copied the patched sources at once and failed", "14.9 minutes (892 s), failed"
    "0dffcb5", "revision B1's lane added, the copies made first, empty HOME, beside run23 (whole sign-off, eight threads), a hand-off build and the own checks", "14.2 minutes (853 s)"
    "529bcba", "the same lanes, empty HOME, beside release 1.5's release run (whole sign-off, eight threads)", "15.5 minutes (928 s)"
-   "6b75379", "derivative W's lane added, empty HOME, beside release 1.6's release run (whole sign-off, eight threads)", "14.2 minutes (850 s)"
+   "6b75379", "derivative W's lane added, empty HOME, beside release 1.6's first release run (whole sign-off, eight threads)", "14.2 minutes (850 s)"
+   "298d96b", "the same lanes, empty HOME, beside release 1.6's release run (whole sign-off, eight threads)", "18.1 minutes (1,084 s)"

@@ -215,6 +215,10 @@ Sign-off
    "w900-try", "``tss_900_w``", "``--only`` layout and timing groups", "1203f07 (working tree)", "15 of 16 groups passed, goals left without the bench", "+92.8 ps", "+14.2 ps"
    "run26", "``tss_900_w``", "``--record``", "766738b", "SIGNOFF PASS, 28 checks", "+92.8 ps", "+14.2 ps"
    "run27", "``tss_w``", "``--record``", "b820188", "SIGNOFF PASS, 28 checks", "+231.8 ps", "+14.2 ps"
+   "run28", "``tss_900_w``", "``--release``", "6b75379", "SIGNOFF PASS, record 19 of 19", "+92.8 ps", "+14.2 ps"
+   "run29", "``tss_w``", "``--release``", "6b75379", "SIGNOFF PASS, record 19 of 19", "+231.8 ps", "+14.2 ps"
+   "run30", "``tss_900_w``", "``--release``", "298d96b", "SIGNOFF PASS, record 19 of 19", "+92.8 ps", "+14.2 ps"
+   "run31", "``tss_w``", "``--release``", "298d96b", "SIGNOFF PASS, record 19 of 19", "+231.8 ps", "+14.2 ps"
 
 run26 came from ``make signoff_900_w SIGNOFF_FLAGS=--record THREADS=8``,
 which rebuilt the layout from synthesis with the same final DEF (md5
@@ -224,6 +228,15 @@ took 43.0 minutes. run27 came from ``make signoff_w_800
 SIGNOFF_FLAGS=--record THREADS=8`` on the same layout, with nothing to
 rebuild, in 35.3 minutes. Between them b820188 added the hand-off files
 alone.
+
+The release runs came from ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` on clean clones with an empty HOME, each rebuilding the layout
+byte for byte. The first, on 6b75379 (run28, run29), passed both bins and
+then failed the own checks, because the IDCODE check's fault read release
+1.5's routed netlist, which that build does not make; the check stopped
+instead of passing, and ``make signoff`` exited 2 after 95.6 minutes. With
+the fault on release 1.5's synthesized netlist, the second, on 298d96b
+(run30, run31), passed end to end in 111.9 minutes.
 
 The worst setup path in ``func``, ``capture`` and ``bist`` at SS is the
 command port, ``cmd_valid`` to ``u_cmd_decoder.main_q[47]``, +92.8 ps at

@@ -10,7 +10,7 @@ Derivative W's routed layout: the staging row across the top with a channel for 
 
 ### Derivative W (release 1.6)
 
-Measured on the layout that `make w` builds (final DEF md5 73346319..., the same in both builds so far), by the whole sign-off with `--record` named in each column's head and by `make w_checks`. The record is [Derivative W](runs/tss_w.rst). Timing is sign-off's on extracted parasitics, setup at SS and hold at FF.
+Measured on the layout that `make w` builds (final DEF md5 73346319..., the same in every build so far), by the whole sign-off with `--record` named in each column's head and by `make w_checks`. The release runs run30 and run31 (`make signoff` on a clean clone of 298d96b, 111.9 minutes, exit 0) judged the same layout again with `--release` and matched every recorded figure (19 of 19 in each bin). The record is [Derivative W](runs/tss_w.rst). Timing is sign-off's on extracted parasitics, setup at SS and hold at FF.
 
 | target | specification | 900 MHz bin: run26 (`tss_900_w`, 766738b) | 800 MHz bin: run27 (`tss_w`, b820188) | source |
 |---|---|---|---|---|
