@@ -184,10 +184,11 @@ module tss_scheduler
   // port registers
   logic                      credit_q;
   logic                      evict_ready_q;
-  logic                      evict_pending_q;
-  logic                      evict_accept;
+  logic                      evict_request_q;
+  logic                      evict_busy;
   logic                      victim_request_q;
   logic                      spill_evict_q;
+  logic                      spill_job_evict_q;
   logic [CREDIT_W-1:0]       credits_q;
 `ifdef TSS_900
   logic [CREDIT_W-1:0]       credits_kept;
@@ -222,6 +223,7 @@ module tss_scheduler
   logic                      front_grant;
   logic [2:0]                wait_state;
   logic                      hit_busy;
+  logic                      open_refused;
   logic [7:0]                bits_mask;
   logic [2:0]                pixel_count;
   logic [2:0]                scratch_count;
@@ -372,31 +374,34 @@ module tss_scheduler
     end
   end
 
-  // A handshake means a victim will be launched. The request is held until a fresh pick exists,
-  // and ready stays low until then so there is never more than one outstanding. It counts as served
-  // only when the victim's first record is requested. A spill that an OPEN stops before that frees
-  // no room, so the request stays pending and picks another CLOSED tile.
+  // The handshake pairs a request with its victim's first SPILL request. A waiting request
+  // launches a victim when none is under way for it, and ready rises in the cycle in which the
+  // packer takes that first job, which is the first cycle it is offered on tb_req. A spill that an
+  // OPEN stops before then frees no room, so the request keeps waiting and picks another CLOSED
+  // tile. A request with no CLOSED tile to take holds nothing else, and BIST leaves it waiting.
   assign tb_evict_ready = evict_ready_q & rst_n & ~bist_active;
-  assign evict_accept   = tb_evict_valid & tb_evict_ready;
+  assign evict_busy     = spill_evict_q | spill_job_evict_q | evict_ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_active) begin
-      evict_pending_q  <= 1'b0;
-      evict_ready_q    <= 1'b0;
-      victim_request_q <= 1'b0;
-      spill_evict_q    <= 1'b0;
+      evict_request_q   <= 1'b0;
+      evict_ready_q     <= 1'b0;
+      victim_request_q  <= 1'b0;
+      spill_evict_q     <= 1'b0;
+      spill_job_evict_q <= 1'b0;
     end else begin
-      if (evict_accept) begin
-        evict_pending_q <= 1'b1;
-      end else if (spill_issue && spill_evict_q) begin
-        evict_pending_q <= 1'b0;
-      end
+      evict_request_q <= tb_evict_valid & ~evict_ready_q;
       if (launch_fire) begin
         spill_evict_q <= ~victim_request_q;
-      end else if (spill_issue) begin
+      end else if (spill_issue || commit_finish) begin
         spill_evict_q <= 1'b0;
       end
-      evict_ready_q <= ~evict_accept & ~evict_pending_q & closed_any;
+      if (drop_issue || spill_issue) begin
+        spill_job_evict_q <= spill_issue & spill_evict_q;
+      end else if (spill_job_ready) begin
+        spill_job_evict_q <= 1'b0;
+      end
+      evict_ready_q <= spill_job_valid_q & spill_job_ready & spill_job_evict_q;
       if (front_victim) begin
         victim_request_q <= 1'b1;
       end else if (launch_fire || issue_replay) begin
@@ -495,6 +500,10 @@ module tss_scheduler
   assign hit_busy    = res_hit && ((res_state == ST_SPILLING) || (res_state == ST_FILL_DEMAND)
                                    || (res_state == ST_FILL_PREFETCH));
 
+  // An OPEN at the open limit that finds its tile SPILLING is refused at once, and the spill goes
+  // on. Stopping it would leave the tile untracked with its other records still in the tile buffer.
+  assign open_refused = (front_op_q == OP_OPEN) && open_full && res_hit && (res_state == ST_SPILLING);
+
   assign bits_mask     = lookup_bits;
   assign pixel_count   = 3'(bits_mask[0]) + 3'(bits_mask[1]) + 3'(bits_mask[2]) + 3'(bits_mask[3]);
   assign scratch_count = 3'(bits_mask[4]) + 3'(bits_mask[5]) + 3'(bits_mask[6]) + 3'(bits_mask[7]);
@@ -549,7 +558,7 @@ module tss_scheduler
           end else begin
             front_next = FRONT_BITS;
           end
-        end else if (hit_busy) begin
+        end else if (hit_busy && !open_refused) begin
           front_wr        = (res_state == ST_SPILLING) && (front_op_q == OP_OPEN);
           front_wr_state  = ST_SPILLING;
           front_wr_stop   = 1'b1;
@@ -921,7 +930,8 @@ module tss_scheduler
   // spill issuer and job register
 
   // No launch while the front end decides, because its write to a CLOSED entry lands a cycle later.
-  assign launch_req        = (evict_pending_q | victim_request_q) & (spill_q == SPILL_IDLE) & (front_q != FRONT_DECIDE)
+  assign launch_req        = ((evict_request_q & ~evict_busy) | victim_request_q) & (spill_q == SPILL_IDLE)
+                             & (front_q != FRONT_DECIDE)
                              & ~bist_active;
   assign spill_stop        = entry_stop_view[spill_entry_q];
   assign spill_slot_free   = ~spill_job_valid_q | spill_job_ready;
@@ -1259,7 +1269,7 @@ module tss_scheduler
   // refusals keep the parked tile's base, pitch and sizes unchanged.
   assign jobs_idle = ~demand_ready & ~prefetch_busy_q & (spill_q == SPILL_IDLE) & ~spill_job_valid_q
                      & ~fill_pend_valid_q & ~fill_job_valid_q & ~drop_pending_q & (spill_count_q == '0)
-                     & (fill_count_q == '0) & datapath_idle & ~upd_busy & ~evict_pending_q & ~victim_request_q;
+                     & (fill_count_q == '0) & datapath_idle & ~upd_busy & ~(evict_request_q & closed_any) & ~victim_request_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
