@@ -153,7 +153,8 @@ Every channel named ``*_valid`` and ``*_ready`` (``m_axi_*valid`` and
   valid low, and ``m_axi_bready`` and ``m_axi_rready`` as well. Like every
   other output named valid, ``cmd_rsp_valid`` and ``cmd_err_valid`` read 0
   in reset and during a run. The error status itself is kept and shows
-  again after the run.
+  again after the run. The other ``cmd_rsp_*`` and ``cmd_err_*`` outputs
+  keep their values.
 
 Two signals have no handshake. ``cmd_rsp_valid`` is a one-cycle pulse that
 the command source must take. ``tb_credit`` is a plain level that grants
@@ -309,12 +310,13 @@ knew nothing of the tile.
 CONFIG writes a configuration register (see below).
 
 PREFETCH appends 1 to 4 tiles to the prefetch queue, in field order starting
-at bits [12:0]. It is a hint. A packet that does not fit whole into the
-queue is dropped and counted on ``cmd_pf_dropped``, and nothing else
-happens. When a queued tile comes to the head, the block skips it if it is
-already tracked or has no spilled record. Otherwise the block reads its
-spilled records into the tile buffer and the tile becomes closed with
-distance 0, ready for an OPEN that then causes no traffic.
+at bits [12:0]. Tile fields past the count are ignored. It is a hint. A
+packet that does not fit whole into the queue is dropped and counted on
+``cmd_pf_dropped``, and nothing else happens. When a queued tile comes to
+the head, the block skips it if it is already tracked or has no spilled
+record. Otherwise the block reads its spilled records into the tile buffer
+and the tile becomes closed with distance 0, ready for an OPEN that then
+causes no traffic.
 
 CLEAR_ERROR clears ``cmd_err_valid`` and the status fields to 0. It leaves
 ``cmd_err_lost`` and ``cmd_pf_dropped`` alone.
@@ -323,7 +325,9 @@ Commands are taken in order. A command that must wait is held inside the
 block, and every command behind it waits too. The block may take one further
 command into its input buffer before ``cmd_ready`` falls, and that command
 takes effect in order, after the waiting one. A RELEASE waits in this way
-until the tile buffer has accepted its DROP on ``tb_req``. An OPEN whose
+until the tile buffer has accepted its DROP on ``tb_req``. A PREFETCH does
+not wait. It is queued, or dropped, as soon as it reaches the head of the
+input buffer, and it does not count as that further command. An OPEN whose
 tile buffer room (credits) is short is the one exception. It is parked
 inside the block, and the commands behind it go on, a CONFIG included. Only
 a further OPEN that needs credits waits until the parked OPEN has its
@@ -634,8 +638,8 @@ of one record are contiguous. The records of one tile come in ascending
 record order, and records of different tiles may follow one another in any
 order. ``tb_fill_error`` is meaningful only with ``tb_fill_last``. It is set
 when an R beat of the record's burst was not OKAY, when the record's write
-had failed, or when ``cmd_err_lost`` is set. A flagged record still delivers
-all of its beats.
+had failed, or when ``cmd_err_lost`` was set when the block queued the
+record's read. A flagged record still delivers all of its beats.
 
 Credits
 -------
@@ -948,8 +952,9 @@ Error responses
        ``tb_fill_error``.
    * - R not OKAY
      - Every beat of the burst is still delivered to the tile buffer, and the
-       record's last beat has ``tb_fill_error`` set. A READ error is raised
-       with the first bad response of the burst. The record no longer counts
+       record's last beat has ``tb_fill_error`` set. A READ error, carrying
+       the first bad response of the burst, is raised once the tile buffer
+       has taken the record's last beat. The record no longer counts
        as spilled, and the OPEN that asked for it is answered DATA_ERROR.
 
 
@@ -1133,13 +1138,13 @@ or one resource. Where the order is free, either outcome passes.
    * - OPEN of a closed tile
      - The tile is opened without traffic and answered OK.
    * - OPEN during a spill of that tile
-     - The OPEN waits and stops the spill at the next record boundary. No
-       further SPILL request of the tile is sent, but every record already
-       requested on ``tb_req`` is still written. So some first records of the
-       tile, possibly none and possibly all eight, are spilled. When their B
-       responses have returned, the OPEN is carried out from the start and
-       reads back exactly those records. The records never requested stay in
-       the tile buffer. How many records were spilled is free.
+     - The OPEN waits and stops the spill. The SPILL request on offer on
+       ``tb_req``, and at most one more that the block has queued behind it,
+       still go. So some first records of the tile, possibly none and
+       possibly all eight, are spilled. When their B responses have
+       returned, the OPEN is carried out from the start and reads back
+       exactly those records. The records never requested stay in the tile
+       buffer. How many records were spilled is free.
    * - OPEN during a prefetch of that tile
      - The OPEN waits and causes no reads of its own. When the tile buffer
        has taken the prefetch's last beat, the OPEN is answered OK. An error
@@ -1193,6 +1198,9 @@ or one resource. Where the order is free, either outcome passes.
        buffer's evictions, which need a closed tile, so the command source
        must send the CLOSE or RELEASE that frees room ahead of such an OPEN
        when none is closed.
+   * - OPEN with its credits while eight fill records are in flight, or
+       while an earlier OPEN's reads are still being issued
+     - Waits, holding the stream, until its first read is issued.
    * - OPEN parked for credits and a prefetch that already holds credits
      - The prefetch keeps issuing its reads. Its credits were taken before
        the OPEN was parked.
@@ -1207,9 +1215,9 @@ or one resource. Where the order is free, either outcome passes.
    * - B or R not OKAY
      - As in the AXI section above.
    * - Write fails with the failed-record table full
-     - ``cmd_err_lost`` is set and stays set until ``rst_n``. Every later
-       fill is flagged with ``tb_fill_error``, and every OPEN that reads a
-       record is answered DATA_ERROR.
+     - ``cmd_err_lost`` is set and stays set until ``rst_n``. Every fill
+       read queued after that is flagged with ``tb_fill_error``, and an
+       OPEN whose read is flagged is answered DATA_ERROR.
    * - Start of BIST while busy
      - Refused. aborted reads 1, done 0, pass bits 0. Traffic goes on.
    * - Start of BIST during a run

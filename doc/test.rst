@@ -879,8 +879,8 @@ status three ``tck`` cycles later. A program can therefore wait 2,600
 ``clk`` cycles and 4 ``tck`` cycles after the Update-DR of step 4 before the
 Capture-DR of its read. At 800 MHz and 50 MHz that is 167 ``tck`` cycles, of
 which the instruction load of step 5 and the first three cycles of step 7
-take 13, hence the 154 of step 6. If the read shows running, it is repeated.
-With a slower ``clk`` the wait grows in proportion.
+take 13, hence the 154 of step 6. If the read shows running, or 0 in bits 2
+to 0, it is repeated. With a slower ``clk`` the wait grows in proportion.
 
 The testbench's bist run measures the run as the ``clk`` cycles from the
 start write to the Capture-DR of the first status read that shows done,
@@ -979,6 +979,9 @@ The bitmap macro of pass[4 + k] holds the tiles whose bits [12:11] are k.
    * - 13'h0001
      - 001
      - Running. The pass bits read 0, since the start write cleared them.
+   * - 13'h0000
+     - 000
+     - Between running and done, for one ``tck`` cycle. Read again.
    * - any
      - 100
      - Aborted. A start was refused or ``rst_n`` was asserted, and the
