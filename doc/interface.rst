@@ -514,7 +514,7 @@ Tile-buffer port
    * - ``tb_evict_ready``
      - out
      - 1
-     - The block has sent the first SPILL request of a victim.
+     - The block offers the first SPILL request of a victim on ``tb_req``.
      - west
    * - ``tb_credit``
      - in
@@ -672,13 +672,18 @@ no room granted and OPEN C parked, nothing would evict B.
 Eviction
 --------
 
-A handshake on ``tb_evict`` completes when the first SPILL request of a
-victim, picked among the closed tiles, is sent on ``tb_req``; the rest of
-the victim's SPILL requests follow. While no tile is closed,
-``tb_evict_ready`` stays low until one is. If an OPEN stops the victim's
-spill before its first request, the eviction stays pending and another
-closed tile is picked. An OPEN parked for credits does
-not stall the stream, so a CLOSE or RELEASE behind it can still free room.
+While ``tb_evict_valid`` is high, the block picks a victim among the closed
+tiles and starts its spill. ``tb_evict_ready`` is high for one cycle, the
+first in which the victim's first SPILL request is offered on ``tb_req``,
+and the handshake completes in that cycle. The rest of the victim's SPILL
+requests follow. If an OPEN stops the victim's spill before its first
+request is offered, the request keeps waiting and another closed tile is
+picked. A request still waiting when a BIST run starts stays waiting, with
+``tb_evict_ready`` low through the run, and is served after the run once a
+tile is closed. A victim that the block picks for an OPEN that needs a
+table entry completes no handshake on ``tb_evict``. An OPEN parked for
+credits does not stall the stream, so a CLOSE or RELEASE behind it can still
+free room.
 
 Only closed tiles can be evicted. The command source must therefore not
 wait for an OPEN's answer while the tiles that it holds open, together with
@@ -1138,13 +1143,13 @@ or one resource. Where the order is free, either outcome passes.
    * - OPEN of a closed tile
      - The tile is opened without traffic and answered OK.
    * - OPEN during a spill of that tile
-     - The OPEN waits and stops the spill. The SPILL request on offer on
-       ``tb_req``, and at most one more that the block has queued behind it,
-       still go. So some first records of the tile, possibly none and
-       possibly all eight, are spilled. When their B responses have
-       returned, the OPEN is carried out from the start and reads back
-       exactly those records. The records never requested stay in the tile
-       buffer. How many records were spilled is free.
+     - Below the open limit, the OPEN waits and stops the spill. The SPILL
+       request on offer on ``tb_req``, and at most one more that the block
+       has queued behind it, still go. So some first records of the tile,
+       possibly none and possibly all eight, are spilled. When their B
+       responses have returned, the OPEN is carried out from the start and
+       reads back exactly those records. The records never requested stay
+       in the tile buffer. How many records were spilled is free.
    * - OPEN during a prefetch of that tile
      - The OPEN waits and causes no reads of its own. When the tile buffer
        has taken the prefetch's last beat, the OPEN is answered OK. An error
@@ -1171,7 +1176,8 @@ or one resource. Where the order is free, either outcome passes.
        already queued.
    * - ``tb_evict`` with no closed tile
      - ``tb_evict_ready`` stays low until a tile is closed by CLOSE or by a
-       finished prefetch.
+       finished prefetch. The waiting request holds nothing else. It does
+       not hold a CONFIG and does not stop a BIST start.
    * - ``tb_evict`` and a CLOSE, or two picks, in the same cycles
      - Whether the newly closed tile is a candidate for the pick is free. A
        tile being spilled is never picked again, so two picks never choose
@@ -1180,8 +1186,10 @@ or one resource. Where the order is free, either outcome passes.
      - Possible only when a CLOSE and a finished prefetch land in the same
        cycle. Which is picked first is free.
    * - OPEN that would exceed ``MAX_OPEN`` open tiles
-     - REFUSED with OPEN_LIMIT, whether the tile was closed or unknown.
-       Demand fills still running count as open.
+     - REFUSED with OPEN_LIMIT at once, whether the tile was closed,
+       unknown or being spilled. The spill of a spilling tile is not
+       stopped and goes on to its end. Demand fills still running count as
+       open.
    * - OPEN of an unknown tile when no entry is free
      - A closed tile is evicted, and the OPEN waits and is then carried out.
        With no closed tile it waits until one exists. The stream is held
