@@ -22,47 +22,38 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/tss.v
 GRADE_SETTINGS = $(if $(GRADE),grade/$(GRADE).mk)
 LOAD         = flow/load.tcl flow/config.mk $(GRADE_SETTINGS) $(CONSTRAINTS)
 
-.PHONY: sim ci ci_layout ci_configs ci_revb ci_revb1 ci_w synth floorplan power_grid scan_swap place spares scan_stitch clock_tree global_route \
-        detail_route final macro_libs power_sources signoff signoff_1_3 signoff_1_4 signoff_1_5 signoff_base equiv early signoff_quick \
+PHONY_CI = ci ci_revc ci_proofs ci_w_quick ci_w_layout
+.PHONY: sim $(PHONY_CI) synth floorplan power_grid scan_swap place spares scan_stitch clock_tree global_route \
+        detail_route final macro_libs power_sources signoff equiv early signoff_quick \
         scan_checks_placed clean
 .DELETE_ON_ERROR:
 
-# The quick sign-off groups, mutants most of all, run beside the layout checks,
-# which run one after another in their own make.
-CI_LAYOUT = scan_stitch equiv early check_floorplan check_floorplan_faults check_layout_faults \
-            check_layout_cannot_run scan_checks_placed reset_x reset_x_fault formal \
-            grade_proofs grade_proofs_fault grade_row_product grade_row_product_fault signoff_passed_fault
-# ECO 1's and the grade's quick groups run in a third lane, since their bench
-# groups took about seven minutes each in the chain.
-CI_CONFIGS = signoff_eco_quick signoff_grade_quick
-# Revision B's two bins, its bench against the old IDCODE and its revision
-# field run in a fourth.
-CI_REVB = signoff_revb_quick revb_bench_fault check_revision check_revision_fault
-# Revision B1's two bins, its bench against revision B's RTL and the edit
-# step's planted fault run in a fifth.
-CI_REVB1 = signoff_revb1_quick eco2_bench_fault eco2_edit_fault
-# Derivative W's two bins, its bench against ECO 2's RTL and its placed
-# layout's checks with their faults run in a sixth.
-CI_W = signoff_w_quick w_bench_fault w_check_placed w_check_placed_faults
+# Five lanes run side by side, each one target after another in its own make.
+# The shipped parts are release 1.7's two layouts, revision C (the phone part)
+# and derivative W. Each is placed through scan stitching, its stitched netlist
+# is proved equal to its RTL, and each bin's constraints and taps are judged
+# on its placed DEF.
+CI_REVC        = revc_stitch revc_placed revc_check_placed revc_placed_faults revc_scan_checks revc_reset
+CI_PROOFS      = formal grade_proofs grade_proofs_fault grade_row_product grade_row_product_fault \
+                 signoff_passed_fault revc_bench_fault evict_bench_fault
+CI_W_QUICK     = signoff_w_quick w_bench_fault
+CI_W_LAYOUT    = w_check_placed w_placed w_check_placed_faults
 # The patched copies are made before the lanes start, since several lanes
 # need them and would otherwise copy them at once.
 ci: macro_libs eco_src eco2_src w_src
-	$(MAKE) -k -j6 signoff_quick ci_layout ci_configs ci_revb ci_revb1 ci_w
+	$(MAKE) -k -j5 signoff_revc_quick ci_revc ci_proofs ci_w_quick ci_w_layout
 
-ci_layout: macro_libs
-	$(MAKE) -k -j1 $(CI_LAYOUT)
+ci_revc: macro_libs
+	$(MAKE) -k -j1 $(CI_REVC)
 
-ci_configs: macro_libs
-	$(MAKE) -k -j1 $(CI_CONFIGS)
+ci_proofs: macro_libs
+	$(MAKE) -k -j1 $(CI_PROOFS)
 
-ci_revb: macro_libs
-	$(MAKE) -k -j1 $(CI_REVB)
+ci_w_quick: macro_libs
+	$(MAKE) -k -j1 $(CI_W_QUICK)
 
-ci_revb1: macro_libs
-	$(MAKE) -k -j1 $(CI_REVB1)
-
-ci_w: macro_libs
-	$(MAKE) -k -j1 $(CI_W)
+ci_w_layout: macro_libs
+	$(MAKE) -k -j1 $(CI_W_LAYOUT)
 
 # every bench run in the simulator, from the runs listed in design.json
 SIM_FILES    = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
@@ -90,7 +81,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/config.mk $(G
 	$(call synthesize,$(SYNTH_DIR))
 
 # A speed grade's pins, taken from the final DEF of the part that it replaces
-ifneq ($(REFERENCE_PINS),)
+ifneq ($(REFERENCE_PINS_DEF),)
 $(REFERENCE_PINS): $(REFERENCE_PINS_DEF) scripts/pins_from_def.py
 	@mkdir -p $(dir $@)
 	python3 scripts/pins_from_def.py $(REFERENCE_PINS_DEF) -o $@
@@ -182,37 +173,15 @@ OWN_CHECKS = check_layout_final check_layout_final_faults check_sram_lead check_
              check_sram_lead_cannot_run scan_shift scan_shift_fault reset_x reset_x_fault
 # SIGNOFF_FLAGS passes --record or --release to the sign-off run.
 SIGNOFF_FLAGS ?=
-signoff_base: final macro_libs power_sources
-	signoff run signoff/tss.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss; status=$$?; \
-	$(MAKE) -k $(OWN_CHECKS); own=$$?; $(MAKE) reset_x RESET_NETLIST=$(FLOW_DIR)/9_final.v \
-	  SIM_CHECKS_DIR=build/sim_checks/final || own=1; \
-	[ $$status -eq 0 ] && [ $$own -eq 0 ]
-
-# Release 1.6: derivative W's layout signed off in the 900 MHz bin and in the
-# 800 MHz bin, then the project's own checks on it. An open item exits 0, so
-# each configuration must also report PASS.
+# Release 1.7: revision C's layout and derivative W's, each signed off in the
+# 900 MHz bin and in the 800 MHz bin, each followed by the project's own
+# checks on it. An open item exits 0, so each configuration must also report
+# PASS. The targets of releases 1.1 to 1.6 run at 80c0cfa.
 signoff:
-	$(MAKE) signoff_900_w; fast=$$?; $(MAKE) signoff_w_800; slow=$$?; $(MAKE) -k w_checks; own=$$?; \
-	[ $$fast -eq 0 ] && [ $$slow -eq 0 ] && [ $$own -eq 0 ]
-
-# Release 1.5: revision B1's layout in both bins, with its own checks
-signoff_1_5:
-	$(MAKE) signoff_900_b1; fast=$$?; $(MAKE) signoff_b1; slow=$$?; $(MAKE) -k revb1_checks; own=$$?; \
-	[ $$fast -eq 0 ] && [ $$slow -eq 0 ] && [ $$own -eq 0 ]
-
-# Release 1.4: revision B's layout in both bins, with its own checks
-signoff_1_4:
-	$(MAKE) signoff_900_b; fast=$$?; $(MAKE) signoff_b; slow=$$?; $(MAKE) -k revb_checks; own=$$?; \
-	[ $$fast -eq 0 ] && [ $$slow -eq 0 ] && [ $$own -eq 0 ]
-
-# Releases 1.1, 1.2 (the ECO on 1.1) and 1.3 (the 900 MHz grade), each signed
-# off with its own checks, as make signoff ran them up to release 1.3
-signoff_1_3:
-	$(MAKE) signoff_base; base=$$?; $(MAKE) signoff_eco; eco=$$?; $(MAKE) signoff_grade; grade=$$?; \
-	$(call signoff_passed,$(SIGNOFF_DIR)/tss) || base=1; \
-	$(call signoff_passed,$(SIGNOFF_DIR)/tss_$(ECO)) || eco=1; \
-	$(call signoff_passed,$(SIGNOFF_DIR)/tss_900) || grade=1; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$grade -eq 0 ]
+	$(MAKE) signoff_900_c; c_fast=$$?; $(MAKE) signoff_c; c_slow=$$?; $(MAKE) -k revc_checks; c_own=$$?; \
+	$(MAKE) signoff_900_w; w_fast=$$?; $(MAKE) signoff_w_800; w_slow=$$?; $(MAKE) -k w_checks; w_own=$$?; \
+	[ $$c_fast -eq 0 ] && [ $$c_slow -eq 0 ] && [ $$c_own -eq 0 ] && \
+	[ $$w_fast -eq 0 ] && [ $$w_slow -eq 0 ] && [ $$w_own -eq 0 ]
 
 # the verdict of a sign-off run from its report: $(call signoff_passed,OUT_DIR)
 signoff_passed = scripts/signoff_passed.sh $(1)
@@ -270,12 +239,16 @@ $(EQUIV_DIR)/passed: $(FLOW_DIR)/5_scan_stitch.odb
 	$(call prove,$(FLOW_DIR)/5_scan_stitch_functional.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR))
 	touch $@
 
-# sign-off: the quick groups, and constraints and taps on the placed layout
+# sign-off: the quick groups, and each configuration's constraints and taps on the placed layout
 signoff_quick: macro_libs
 	signoff run signoff/tss.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/quick
 
+EARLY_CONFIGS ?= signoff/tss.toml
 early: $(FLOW_DIR)/5_scan_stitch.odb macro_libs
-	signoff run signoff/tss.toml -j $(THREADS) --early $(FLOW_DIR)/5_scan_stitch.def --out $(SIGNOFF_DIR)/early
+	@failed=0; for config in $(EARLY_CONFIGS); do \
+	  signoff run $$config -j $(THREADS) --early $(FLOW_DIR)/5_scan_stitch.def \
+	    --out $(SIGNOFF_DIR)/$$(basename $$config .toml).early || failed=1; \
+	done; exit $$failed
 
 # floorplan, layout and scan targets, each check also on layouts with known faults
 include scripts/layout_checks.mk
@@ -286,156 +259,33 @@ include scripts/handoff.mk
 # spare cells of a build that has them
 include scripts/spares.mk
 
-# the functional ECO on the final layout, and its sign-off
-include eco/eco.mk
-
-# The 900 MHz grade, laid out anew in its own build folder with its own
-# settings (grade/tss_900.mk), by the same stage scripts, from the patched
-# copies of release 1.2's RTL with the grade's define
-GRADE_MAKE = $(MAKE) --no-print-directory GRADE=tss_900
-GRADE_OUT  = $(SIGNOFF_DIR)/tss_900
-.PHONY: grade grade_synth grade_sim grade_formal grade_equiv grade_equiv_fault grade_checks signoff_grade signoff_grade_quick
-
-grade: eco eco_src macro_libs
-	$(GRADE_MAKE) final
-
-grade_synth: eco_src
-	$(GRADE_MAKE) synth
-
-grade_sim: eco_src
-	$(GRADE_MAKE) sim
-
-grade_formal: eco_src
-	$(GRADE_MAKE) formal
-
-# The grade's netlist is proved against the RTL with the define, and release
-# 1.2's netlist, synthesized without it, must fail the same proof.
-grade_equiv: grade_synth
-	$(GRADE_MAKE) prove_synth
-
-grade_equiv_fault: grade_synth eco_synth
-	@if $(GRADE_MAKE) prove_synth PROVE_NETLIST=$(ECO_SYNTH) PROVE_STAGES=$(ECO_DIR)/synth/stages \
-	    PROVE_DIR=build/tss_900/equiv_fault > build/tss_900/equiv_fault.log 2>&1; then \
-	  echo "grade equivalence fault: FAIL, release 1.2's netlist passed the grade's proof"; exit 1; fi
-	@grep -q "Verdict:" build/tss_900/equiv_fault.log \
-	  || { tail -5 build/tss_900/equiv_fault.log; echo "grade equivalence fault: FAIL, the proof did not run"; exit 1; }
-	@grep -o "Verdict: [A-Z]*[^;]*" build/tss_900/equiv_fault.log | head -1
-	@echo "grade equivalence fault: release 1.2's netlist does not pass the grade's proof, as it must"
-
-# the grade's whole sign-off, then the project's own checks on its layout
-signoff_grade: eco grade
-	$(GRADE_MAKE) power_sources
-	signoff run signoff/tss_900.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_OUT); status=$$?; \
-	$(call signoff_passed,$(GRADE_OUT)) || status=1; \
-	$(MAKE) -k grade_checks; own=$$?; \
-	[ $$status -eq 0 ] && [ $$own -eq 0 ]
-
-grade_checks: eco_src macro_libs
-	@failed=0; \
-	$(GRADE_MAKE) -k $(OWN_CHECKS) formal grade_row_product grade_mutants || failed=1; \
-	$(GRADE_MAKE) reset_x RESET_NETLIST=build/tss_900/flow/9_final.v \
-	  SIM_CHECKS_DIR=build/tss_900/sim_checks/final || failed=1; \
-	exit $$failed
-
-# hand-off views of the grade's layout, from its sign-off run
-.PHONY: grade_handoff
-grade_handoff:
-	$(GRADE_MAKE) handoff handoff_checks handoff_faults $(HANDOFF_GRADE_ARGS)
-
-# in CI: the grade configuration's lock and design checks, and its bench
-signoff_grade_quick: eco_src macro_libs
-	signoff run signoff/tss_900.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_900_quick
-
-# Revision B: one base layout for both bins, with spare cells and the revision
-# cells, laid out in its own build folder with its own settings (grade/revb.mk)
-# by the grade's stage scripts and the spare stage. tss_900_b and tss_b judge
-# the same layout at 1,111 ps and 1,250 ps.
-REVB_MAKE = $(MAKE) --no-print-directory GRADE=revb
-REVB_DIR  = build/revb
-.PHONY: revb revb_synth revb_sim revb_bench_fault revb_equiv check_revision check_revision_fault \
-        check_spares check_spares_fault revb_checks signoff_b signoff_900_b revb_handoff signoff_revb_quick
-
-revb: eco eco_src macro_libs
-	$(REVB_MAKE) final
-
-revb_synth: eco_src
-	$(REVB_MAKE) synth
-
-revb_sim: eco_src
-	$(REVB_MAKE) sim
-
-# Revision B's RTL must fail the bench that expects the first releases' IDCODE.
-revb_bench_fault: eco_src
-	@mkdir -p $(REVB_DIR)/bench_fault
-	@if $(REVB_MAKE) sim SIM_DEFINES= SIM_RUNS=+test=resets SIM_DIR=$(REVB_DIR)/bench_fault; then \
-	  echo "bench IDCODE fault: FAIL, the bench took 32'h1A5B_0001 for 32'h0A5B_0001"; exit 1; fi
-	@grep -q "IDCODE reads 1a5b0001" $(REVB_DIR)/bench_fault/test_resets.log \
-	  || { tail -5 $(REVB_DIR)/bench_fault/test_resets.log; echo "bench IDCODE fault: FAIL, the run failed elsewhere"; exit 1; }
-	@echo "bench IDCODE fault: the bench with the old IDCODE fails on revision B, as it must"
-
-revb_equiv: revb_synth
-	$(REVB_MAKE) prove_synth
+# patched copies of the RTL and bench that the shipped parts are built from
+include eco/sources.mk
 
 # The version field must stay logic fed by the revision cells: checked on a
-# netlist (synthesized by default, the routed one in revb_checks), and seen
-# failing on a copy with the field folded to constants.
-REVISION_NETLIST ?= $(REVB_DIR)/synth/tss.v
-REVISION_VERSION ?= 1
+# netlist (revision C's synthesized one by default, the routed ones in the own
+# checks), and seen failing on a copy with the field folded to constants.
+REVISION_NETLIST ?= build/revc/synth/tss.v
+REVISION_VERSION ?= 3
+REVISION_FAULT_DIR = build/revision_fault
 REVISION_MODELS   = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
-check_revision: $(if $(filter $(REVB_DIR)/synth/tss.v,$(REVISION_NETLIST)),revb_synth)
+check_revision: $(if $(filter build/revc/synth/tss.v,$(REVISION_NETLIST)),revc_synth)
 	python3 scripts/check_revision.py $(REVISION_NETLIST) $(REVISION_MODELS) --version $(REVISION_VERSION)
 
-check_revision_fault: $(if $(filter $(REVB_DIR)/synth/tss.v,$(REVISION_NETLIST)),revb_synth)
-	@mkdir -p $(REVB_DIR)/revision_fault
-	python3 tests/cases/fold_revision.py $(REVISION_NETLIST) $(REVB_DIR)/revision_fault/folded.v
-	@if python3 scripts/check_revision.py $(REVB_DIR)/revision_fault/folded.v $(REVISION_MODELS) \
-	    --version $(REVISION_VERSION) > $(REVB_DIR)/revision_fault/check.log; then \
-	  cat $(REVB_DIR)/revision_fault/check.log; echo "revision fault: FAIL, a folded field passed"; exit 1; fi
-	@grep "^FAIL" $(REVB_DIR)/revision_fault/check.log | head -2
+check_revision_fault: $(if $(filter build/revc/synth/tss.v,$(REVISION_NETLIST)),revc_synth)
+	@mkdir -p $(REVISION_FAULT_DIR)
+	python3 tests/cases/fold_revision.py $(REVISION_NETLIST) $(REVISION_FAULT_DIR)/folded.v
+	@if python3 scripts/check_revision.py $(REVISION_FAULT_DIR)/folded.v $(REVISION_MODELS) \
+	    --version $(REVISION_VERSION) > $(REVISION_FAULT_DIR)/check.log; then \
+	  cat $(REVISION_FAULT_DIR)/check.log; echo "revision fault: FAIL, a folded field passed"; exit 1; fi
+	@grep "^FAIL" $(REVISION_FAULT_DIR)/check.log | head -2
 	@echo "revision fault: the folded field fails, as it must"
 
-# the project's own checks on revision B's layout
-revb_checks: eco_src macro_libs
-	@failed=0; \
-	$(REVB_MAKE) -k $(OWN_CHECKS) check_spares check_spares_fault || failed=1; \
-	$(MAKE) -k check_revision check_revision_fault REVISION_NETLIST=$(REVB_DIR)/flow/9_final.v || failed=1; \
-	$(REVB_MAKE) reset_x RESET_NETLIST=$(REVB_DIR)/flow/9_final.v \
-	  SIM_CHECKS_DIR=$(REVB_DIR)/sim_checks/final || failed=1; \
-	exit $$failed
+# revision C, release 1.7: the phone part laid out anew
+include revc/revc.mk
 
-# each bin's whole sign-off of the one layout
-signoff_900_b: revb
-	$(REVB_MAKE) power_sources
-	signoff run signoff/tss_900_b.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss_900_b; status=$$?; \
-	$(call signoff_passed,$(SIGNOFF_DIR)/tss_900_b) || status=1; \
-	[ $$status -eq 0 ]
-
-signoff_b: revb
-	$(REVB_MAKE) power_sources
-	signoff run signoff/tss_b.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss_b; status=$$?; \
-	$(call signoff_passed,$(SIGNOFF_DIR)/tss_b) || status=1; \
-	[ $$status -eq 0 ]
-
-# hand-off views of revision B for each bin, from that bin's sign-off run
-.PHONY: revb_handoff
-revb_handoff:
-	$(REVB_MAKE) handoff handoff_checks handoff_faults $(HANDOFF_REVB_ARGS)
-	$(REVB_MAKE) handoff handoff_checks handoff_faults $(HANDOFF_REVB_800_ARGS)
-
-# the metal-only rehearsal of the revision cells, never released
-include eco/rehearsal.mk
-
-# ECO 2, metal-only on revision B: revision B1, release 1.5
-include eco/eco2.mk
-
-# derivative W, release 1.6: release 1.5's function in a landscape outline
+# derivative W, release 1.7: the same function in a landscape outline
 include derivative/w.mk
-
-# in CI: each bin's lock and design checks, and its bench
-signoff_revb_quick: eco_src macro_libs
-	signoff run signoff/tss_900_b.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_900_b_quick; a=$$?; \
-	signoff run signoff/tss_b.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_b_quick; b=$$?; \
-	[ $$a -eq 0 ] && [ $$b -eq 0 ]
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIGNOFF_DIR)/quick $(SIGNOFF_DIR)/early

@@ -1,4 +1,4 @@
-# Derivative W: release 1.5's function in a landscape outline, release 1.6
+# Derivative W: the phone part's function in a landscape outline, release 1.7
 
 W_MAKE = $(MAKE) --no-print-directory GRADE=w
 W_DIR  = build/w
@@ -15,11 +15,18 @@ include derivative/w_idcode.mk
 # hand-off views of both bins
 include derivative/w_handoff.mk
 
-.PHONY: w w_final signoff_900_w signoff_w_800 signoff_1_6
+.PHONY: w w_final w_placed signoff_900_w signoff_w_800
 
 # the full-layer layout, from synthesis of the patched RTL to the GDS
 w: w_src macro_libs
 	$(W_MAKE) final
+
+# in CI: the stitched netlist of the placed flow proved equal to the RTL, and
+# each bin's constraints and taps on the placed DEF
+W_EARLY = signoff/tss_900_w.toml signoff/tss_w.toml
+w_placed: w_src macro_libs
+	$(W_MAKE) equiv
+	$(W_MAKE) early EARLY_CONFIGS="$(W_EARLY)"
 
 # Each bin's whole sign-off of the one layout. The feed points are written
 # from the final DEF and must equal the committed file first.

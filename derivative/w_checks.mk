@@ -28,13 +28,13 @@ w_check_placed_faults:
 	fi; exit $$failed
 
 # Every check on the routed layout, each run even when another fails. The
-# revision field must read version 1 in the routed netlist, and the IDCODE
-# shifted out of it 32'h1A5B_1001. Two streams of its final DEF must give the
+# revision field must read version 2 in the routed netlist, and the IDCODE
+# shifted out of it 32'h2A5B_1001. Two streams of its final DEF must give the
 # same GDS.
 w_checks: w_src macro_libs
 	@failed=0; \
 	$(W_MAKE) -k $(OWN_CHECKS) check_spares check_spares_fault $(W_LAYOUT_ARGS) || failed=1; \
-	$(MAKE) -k check_revision check_revision_fault REVISION_NETLIST=$(W_DIR)/flow/9_final.v REVISION_VERSION=1 \
+	$(MAKE) -k check_revision check_revision_fault REVISION_NETLIST=$(W_DIR)/flow/9_final.v REVISION_VERSION=2 \
 	  || failed=1; \
 	$(W_MAKE) reset_x RESET_NETLIST=$(W_DIR)/flow/9_final.v SIM_CHECKS_DIR=$(W_DIR)/sim_checks/final \
 	  || failed=1; \

@@ -10,9 +10,10 @@ W_SIM_FILES = $(shell python3 -c 'import json; d = json.load(open("grade/tss_900
 # patched copies of release 1.5's RTL and bench
 w_src: $(W_SRC)/patched
 $(W_SRC)/patched: $(ECO2_SRC)/patched $(W_PATCHES)
-	rm -rf $(W_SRC) && mkdir -p $(W_SRC)
-	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(W_SRC)/
-	for patch in $(W_PATCHES); do patch -p1 -d $(W_SRC) < $$patch || exit 1; done
+	rm -rf $(W_SRC).new && mkdir -p $(W_SRC).new
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(W_SRC).new/
+	for patch in $(W_PATCHES); do patch -p1 -d $(W_SRC).new < $$patch || exit 1; done
+	scripts/update_copy.sh $(W_SRC).new $(W_SRC)
 	touch $@
 
 w_synth: w_src
@@ -21,7 +22,7 @@ w_synth: w_src
 w_sim: w_src
 	$(W_MAKE) sim
 
-# the synthesized netlist against the patched RTL, with the part number and version 1
+# the synthesized netlist against the patched RTL, with the part number and version 2
 w_equiv: w_synth
 	$(W_MAKE) prove_synth
 
@@ -47,10 +48,10 @@ w_formal: w_src
 	  FORMAL_SLANG='read_slang $$(addprefix -D ,$$(RTL_DEFINES)) $(addprefix -v ,$(W_FORMAL_LIBS))'
 
 # The derivative's bench must fail on ECO 2's copy without the part patch,
-# which reads revision B's part number at version 1.
+# which reads the phone part's part number at the derivative's version 2.
 W_FAULT_DIR   = $(W_DIR)/bench_fault
 W_FAULT_LOG   = $(W_FAULT_DIR)/test_resets.log
-W_OLD_IDCODE  = IDCODE reads 1a5b0001
+W_OLD_IDCODE  = IDCODE reads 2a5b0001
 w_bench_fault: w_src
 	@mkdir -p $(W_FAULT_DIR)
 	@if $(W_MAKE) sim SIM_FILES="$(subst $(W_SRC)/rtl/,$(ECO2_SRC)/rtl/,$(W_SIM_FILES))" \

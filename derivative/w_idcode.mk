@@ -1,8 +1,8 @@
 # Derivative W's IDCODE, read through the TAP after Test-Logic-Reset
 
 W_IDCODE_DIR   = $(W_DIR)/sim_checks/idcode
-W_IDCODE       = 1a5b1001
-W_IDCODE_FAULT = 2a5b0001
+W_IDCODE       = 2a5b1001
+W_IDCODE_FAULT = 3a5b0001
 
 .PHONY: w_idcode w_idcode_fault w_idcode_rtl w_idcode_run
 
@@ -10,16 +10,15 @@ W_IDCODE_FAULT = 2a5b0001
 w_idcode:
 	@$(W_MAKE) w_idcode_run IDCODE_NETLIST=$(W_DIR)/flow/9_final.v IDCODE_LOG=$(W_IDCODE_DIR)/final.log
 
-# Release 1.5's synthesized netlist, from the same RTL without the part patch
-# and at version 2, must fail the same bench for its value alone. A run that
-# stops before the value is read is not a catch. The synthesized netlist is
-# taken because make signoff builds no layout of release 1.5.
-w_idcode_fault: eco2_synth
+# Revision C's synthesized netlist, from the same RTL without the part patch
+# and at version 3, must fail the same bench for its value alone. A run that
+# stops before the value is read is not a catch.
+w_idcode_fault: revc_synth
 	@log=$(W_IDCODE_DIR)/fault.log; \
-	if $(W_MAKE) w_idcode_run IDCODE_NETLIST=$(ECO2_SYNTH) IDCODE_LOG=$$log; then \
-	  echo "IDCODE fault: FAIL, release 1.5's netlist passed"; exit 1; fi; \
+	if $(W_MAKE) w_idcode_run IDCODE_NETLIST=build/revc/synth/tss.v IDCODE_LOG=$$log; then \
+	  echo "IDCODE fault: FAIL, revision C's netlist passed"; exit 1; fi; \
 	if [ "$$(tail -1 $$log 2>/dev/null)" = "IDCODE FAIL" ] && grep -qx "IDCODE reads $(W_IDCODE_FAULT)" $$log; then \
-	  echo "IDCODE fault: release 1.5's netlist reads $(W_IDCODE_FAULT), as it must"; \
+	  echo "IDCODE fault: revision C's netlist reads $(W_IDCODE_FAULT), as it must"; \
 	else \
 	  echo "IDCODE fault: FAIL, the run did not read $(W_IDCODE_FAULT)"; exit 1; fi
 

@@ -1,5 +1,5 @@
-# Derivative W (tss_w and tss_900_w, release 1.6): release 1.5's function in a
-# landscape outline for a second SoC, laid out anew in its own build folder.
+# Derivative W (tss_w and tss_900_w, release 1.7): the phone part's function in
+# a landscape outline for a second SoC, laid out anew in its own build folder.
 # It is revision B's settings with ECO 2's patched RTL, the derivative's part
 # number and its own floorplan. The Makefile reads this file after
 # flow/config.mk when GRADE=w.
@@ -8,9 +8,9 @@ include grade/revb.mk
 
 GRADE_DIR   = build/w
 
-# RTL and bench: ECO 2's copies with the part-number patch, at version 1
+# RTL and bench: ECO 2's copies with the part-number patch, at version 2
 DESIGN_JSON = grade/tss_900_w.json
-RTL_DEFINES = TSS_900 TSS_REVB TSS_REVB_VERSION=1 TSS_PART_NUMBER=42417
+RTL_DEFINES = TSS_900 TSS_REVB TSS_REVB_VERSION=2 TSS_PART_NUMBER=42417
 
 # pins come from the derivative's own floorplan, not from an earlier part
 REFERENCE_PINS =

@@ -1,5 +1,5 @@
-# Derivative W (release 1.6) in the 900 MHz bin: release 1.5's function in a new
-# landscape layout of its own, timed at a 1,111 ps core period.
+# Derivative W (release 1.7, version 2) in the 900 MHz bin: the phone part's
+# function in a landscape layout of its own, timed at a 1,111 ps core period.
 include = ["signoff/tss_900.limits.toml", "signoff/coverage.toml", "signoff/power_sources_w.toml"]
 design = "grade/tss_900_w.json"
 

@@ -1,4 +1,4 @@
-# Derivative W (release 1.6) in the 800 MHz bin: the same layout files as
+# Derivative W (release 1.7, version 2) in the 800 MHz bin: the same layout files as
 # tss_900_w.toml, timed at the 800 MHz part's core period of 1,250 ps.
 include = ["signoff/tss.limits.toml", "signoff/coverage.toml", "signoff/power_sources_w.toml"]
 design = "grade/tss_w.json"
