@@ -67,10 +67,23 @@ stream order at their handshake, which is the order in which the block
 carries them out. An OPEN parked for credits has already taken its entry,
 so the commands that pass it find its tile filling. The model takes an OPEN
 whose tile is filling for a demand OPEN with no read issued yet to be
-parked, and lets a CONFIG pass it. An OPEN at the open limit that hits a
-spilling tile waits and stops the spill like any other OPEN, and is refused
-only when it replays. The model raises its OPEN_LIMIT error with that answer
-and leaves the tile free with the records that reached DRAM.
+parked, and lets a CONFIG pass it. The same holds for an OPEN that stopped
+the spill of its own tile and then found no room, since the model settles
+such a spill only at the OPEN's first read. An OPEN at the open limit is
+refused at once with its OPEN_LIMIT error, also when its tile is spilling,
+and that spill goes on to its end.
+
+A handshake on ``tb_evict`` comes with the first SPILL request of its
+victim, so the model takes the victim from ``tb_req`` in that cycle and marks
+it spilling there. The block picks the victim out of sight, at some cycle
+after the request started to wait. The model therefore ranks the victim
+against the tiles that were closed at least 8 cycles before that start and
+are still closed. A SPILL request that starts a spill with no handshake is
+the block's own eviction, and it must follow an OPEN that found no free
+entry. An OPEN of the victim taken at most 8 cycles before the handshake may
+reach the block too late to stop the spill (six cycles were seen in the
+hazards and table runs). The model then lets the spill go on and expects the
+OPEN to read the tile back.
 
 .. list-table:: Checks at each transfer
    :header-rows: 1
@@ -78,12 +91,15 @@ and leaves the tile free with the records that reached DRAM.
 
    * - Transfer
      - Checked
+   * - Eviction handshake
+     - It comes in the first cycle in which a SPILL request of record 0 is
+       offered on ``tb_req``. The victim was closed and ranks first by
+       distance, then by age, among the tiles closed at least 8 cycles
+       before the request started to wait.
    * - SPILL request
-     - The tile was closed and an eviction or an overflowing OPEN asked for
-       a victim. A new victim ranks first by distance, then by age, among
-       the tiles closed at least 8 cycles before the pick. Records come in
-       order 0 to 7 with the configured size, and a spilling tile never
-       starts again at record 0.
+     - A spill starts at record 0, after an eviction handshake or for an
+       OPEN that found no free entry. Records come in order 0 to 7 with the
+       configured size, and a spilling tile never starts again at record 0.
    * - DROP request
      - A RELEASE asked for it, and DROPs come in the order of their
        RELEASEs. Until the DROP is taken the block takes at most one further
@@ -155,7 +171,9 @@ when it rose by exactly their number, and as unknown otherwise. Once the
 counter has stopped at 255, every later packet is unknown.
 
 A quiet point is an edge at which every answer has been given, nothing is
-in flight on any port and no port has moved for 24 cycles. The bench goes
+in flight on any port and no port has moved for 24 cycles. An eviction
+request may still be waiting there, but only while no tile is closed, and a
+run must end with none waiting. The bench goes
 on waiting there while the model holds a queued PREFETCH that the block
 owes. A PREFETCH is owed when its tile is untracked with records spilled
 and has been so since 24 cycles before the packet was taken, because the
@@ -188,18 +206,16 @@ counts every packet on ``cmd_pf_dropped`` fails the hazards run with
 ``cmd_pf_dropped rose from 0 to 1, with 0 PREFETCH packets that might not
 have fitted in the queue``.
 
-The limits run prefetches one tile that is only partly spilled. With
-``MAX_OPEN`` tiles open, the one closed tile is evicted, and its OPEN is
-sent once the first record has left the tile buffer. The OPEN stops the
-spill and is refused at its replay, so the tile is left free with records 0
-to 4 in DRAM and records 5 to 7 in the tile buffer. A PREFETCH of it
-follows, and nothing else touches the tile until the next quiet point, where
-it must be closed with one read for each spilled record. A copy of the
-scheduler that skips every head whose spill bits are not all set passes
-every other run and fails the limits run there with::
-
-   partly spilled prefetch: PREFETCH of tile 576 taken at edge 22632 never read in,
-   with the tile free and records 00011111 spilled since edge 22548 and room granted
+The limits run used to prefetch a tile that was only partly spilled, made by
+an OPEN at the open limit that stopped the spill of its tile and was refused
+at its replay. Since the scheduler fix for the open limit, such an OPEN is
+refused at once and the spill goes on, and a spill that an OPEN below the
+limit stops is always read back by that OPEN. An untracked tile with some of
+its records in DRAM and the rest in the tile buffer can therefore no longer
+arise at the ports. The limits run now prefetches the tile whose spill went
+on past the refused OPEN, with all eight records in DRAM, and a scheduler
+that skips every head whose spill bits are not all set is no longer caught
+there (see What is not covered).
 
 Tile buffer
 -----------
@@ -342,11 +358,13 @@ complete and every tile released.
        tiles open or opening and opens a tile it writes afresh only into
        free room. Then an eviction asked with no closed tile, which waits
        for a CLOSE. ``MAX_OPEN`` tiles open, then OPENs of an unknown and of a closed
-       tile, both refused. A full table with no closed entry (open tiles,
-       spills whose B is held, a prefetch whose R is held): an OPEN waits,
-       the command behind it is not taken, and when the prefetch finishes
-       the waiting OPEN evicts that tile. A partly spilled tile (see
-       Prefetch queue), prefetched and left alone. An OPEN that overflows
+       tile, both refused. An OPEN at the limit of a tile whose spill has
+       started, refused at once, with the spill going on to all eight
+       records, and the tile then prefetched and left alone. A full table
+       with no closed entry (open tiles, spills whose B is held, a second
+       victim picked that cannot send its first record, a prefetch whose R
+       is held): an OPEN waits, the command behind it is not taken, and when
+       the prefetch finishes the waiting OPEN evicts that tile. An OPEN that overflows
        into a closed victim. A full prefetch queue behind a head that waits for an
        entry: two packets dropped, then the count stops at 255, then the
        head fills once an entry is freed. Grants up to 300 KB unused, of
@@ -742,9 +760,13 @@ in place of the bench's check against a constant, and adds the cases below.
        4'b0011 again. The DR-07 case now tries 40'h4 at register 4, since
        40'h0 is legal there.
    * - limits
-     - An OPEN taken as soon as a spill starts leaves a tile with pixel
-       records alone in DRAM. A write of 40'hF to register 4 must be refused
-       then, and a PREFETCH brings the tile back.
+     - First, before any room is granted, an OPEN taken as soon as a spill
+       starts stops it with pixel records alone in DRAM and is parked for
+       room. A write of 40'hF to register 4 behind it must be answered
+       REFUSED while the OPEN stays parked, and the OPEN is answered once
+       the room of those records is granted. The case used to rest on an
+       OPEN at the open limit that stopped the spill, which the scheduler
+       now refuses at once.
 
 ``make eco2_sim`` runs all twelve runs of the patched bench on the patched
 RTL. ``make eco2_bench_fault`` runs the patched config run on revision B's
@@ -794,11 +816,11 @@ A skipped prefetch is caught at a quiet point only if its tile is still
 untracked and spilled there. In many cases a run opens the tile before the
 next quiet point, and the OPEN then reads the records itself and hides the
 skip. These cases rely on the run's own checks, such as the prefetch sweep
-of the errors run, DR-05 and the full queue and the partly spilled tile of
-the limits run. A partly spilled tile is prefetched only once, with records
-0 to 4 spilled and room granted freely, so a block that asked room for the
-whole tile, or that skipped only other patterns of spilled records, would
-still pass. The count on ``cmd_pf_dropped`` is checked only against packets that fitted for certain,
+of the errors run, DR-05 and the full queue and the prefetch after the
+refused OPEN of the limits run. Every prefetched tile has all eight records
+spilled, since an untracked tile with fewer can no longer arise at the
+ports, so no run tells a block that reads any spilled tile at the head from
+one that reads only fully spilled tiles. The count on ``cmd_pf_dropped`` is checked only against packets that fitted for certain,
 and the queue model counts skipped entries as still queued, so after a long
 run of skipped hints most packets near a full queue stay undecided.
 

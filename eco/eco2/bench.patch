@@ -1,6 +1,6 @@
 --- a/tb/tss_tb.sv
 +++ b/tb/tss_tb.sv
-@@ -358,8 +358,8 @@
+@@ -366,8 +366,8 @@
    task automatic check_axi_attributes(string channel, logic [3:0] id, logic [3:0] expected_id,
                                        logic [39:0] addr, logic [7:0] len, logic [2:0] size,
                                        logic [1:0] burst, logic [3:0] cache, logic [2:0] prot);
@@ -11,7 +11,7 @@
        bench_fail($sformatf("%s attributes id %0d size %0d burst %0d cache %0d prot %0d", channel, id,
                             size, burst, cache, prot));
      end
-@@ -522,7 +522,7 @@
+@@ -544,7 +544,7 @@
        burst.addr = m_axi_awaddr;
        burst.beats = int'(m_axi_awlen) + 1;
        write_addrs.push_back(burst);
@@ -20,7 +20,7 @@
      end
      if (m_axi_wvalid && m_axi_wready) begin
        last_activity = cycle;
-@@ -557,7 +557,7 @@
+@@ -579,7 +579,7 @@
          end
        end
        reads.push_back(burst);
@@ -31,7 +31,7 @@
        end
 --- a/tb/tss_tb_runs.svh
 +++ b/tb/tss_tb_runs.svh
-@@ -819,7 +819,7 @@
+@@ -801,7 +801,7 @@
      // DR-07: every illegal value is refused and changes nothing
      registers_tried = '{0, 0, 1, 1, 2, 2, 2, 3, 3, 3, 3, 4, 9, 15};
      values = '{40'h1_2345_0800, 40'h1_0000_4000, 40'h40_0000_0100, 40'h40_0000_7000, 40'h0,
@@ -40,7 +40,7 @@
                 40'hA};
      foreach (registers_tried[i]) begin
        config_expect(registers_tried[i], values[i], $sformatf("DR-07 register %0d value %h", registers_tried[i],
-@@ -874,6 +874,99 @@
+@@ -856,6 +856,99 @@
      release_all(one_tile(tiles[2]), "tracked release");
      config_expect(3, 40'h6, "sizes with the table empty");
      round_trip(group_tiles(6, 12, 3), "final map");
@@ -140,36 +140,54 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -1252,6 +1345,32 @@
-                              partial, model.state[partial].name(), model.bits[partial],
-                              ar_count(partial, ar_mark), spilled_count));
-       end
-+
-+      // The same OPEN taken as soon as the spill starts leaves pixel records alone in DRAM, and
-+      // AXI_CACHE must be refused then too. A PREFETCH brings the tile back as above.
+@@ -1127,6 +1220,50 @@
+     int victims_before;
+     max_cycles = 200000;
+ 
++    // AXI_CACHE with pixel records alone in DRAM: an OPEN taken as soon as a spill starts stops it
++    // after its first records and, with no room granted yet, is parked. The CONFIG behind it does
++    // not wait for the parked OPEN and must be refused. The OPEN is answered once its room comes.
++    begin
++      int tile;
++      longint start;
++      tile = group_tile(26, 0);
++      make_resident(one_tile(tile), 254);
++      wait_cycles(16);
 +      request_ahead = 0;
-+      request_edge[partial] = -1;
++      request_edge[tile] = -1;
 +      evict(1);
-+      while (request_edge[partial] < 0 && cycle < max_cycles) begin
++      while (request_edge[tile] < 0 && cycle < max_cycles) begin
 +        @(posedge clk);
 +      end
-+      open_check(partial, "pixel records spilled");
++      open_tile(tile);
 +      request_ahead = 1000;
-+      $display("pixel records spilled: tile %0d records %b", partial, model.bits[partial]);
-+      if (model.state[partial] != TILE_FREE || model.bits[partial][3:0] == 0 || model.bits[partial][7:4] != 0) begin
-+        bench_fail($sformatf("pixel records spilled: tile %0d is %s with records %b, expected free with pixel records alone",
-+                             partial, model.state[partial].name(), model.bits[partial]));
++      start = cycle;
++      while ((model.spill_outstanding[tile] != 0 || spill_sends.size() != 0) && cycle - start < 5000) begin
++        @(posedge clk);
 +      end
++      wait_cycles(300);
++      $display("pixel records spilled: tile %0d records %b", tile, model.bits[tile]);
++      if (!model.answer_pending(OP_OPEN, tile) || model.bits[tile][3:0] == 0 || model.bits[tile][7:4] != 0) begin
++        bench_fail($sformatf("pixel records spilled: tile %0d with records %b and its OPEN %s, expected it parked with pixel records alone",
++                             tile, model.bits[tile], model.answer_pending(OP_OPEN, tile) ? "waiting" : "answered"));
++      end
++      config_write(4, 40'hF);
++      start = cycle;
++      while (model.answer_pending(OP_CONFIG, 4) && cycle - start < 2000) begin
++        @(posedge clk);
++      end
++      if (model.answer_pending(OP_CONFIG, 4)) begin
++        bench_fail("AXI_CACHE with pixel records spilled: CONFIG not answered beside the parked OPEN");
++      end
++      credit_budget = spilled_kb(tile);
++      wait_answers("pixel records spilled");
++      wait_quiet("pixel records spilled");
 +      clear_error();
 +      check_status("pixel records spilled clear");
-+      config_expect(4, 40'hF, "AXI_CACHE with pixel records spilled");
-+      wait_cycles(2 * SETTLE_CYCLES);
-+      prefetch(one_tile(partial));
-+      wait_quiet("pixel records spilled prefetch");
-+      if (model.state[partial] != TILE_CLOSED || model.bits[partial] != 0) begin
-+        bench_fail($sformatf("pixel records spilled: PREFETCH left tile %0d %s with records %b", partial,
-+                             model.state[partial].name(), model.bits[partial]));
-+      end
-     end
- 
-     // table: MAX_OPEN open, one closed, one free; spill one more tile, leaving its entry free
++      close_tile(tile, 1);
++      release_all(one_tile(tile), "pixel records spilled");
++    end
++
+     // DR-28: open A and closed B fill a 64 KB tile buffer, no room is granted, and the OPEN of spilled
+     // C is parked. Only the tile buffer's own eviction of B can give C its room.
+     begin
