@@ -432,10 +432,82 @@ complete and every tile released.
        supergroups, and distances that differ in bit 7. The eviction must
        spill the larger distance, or the earlier close of two equal ones.
      - DR-12
+   * - evict_handshake
+     - One tile closed and an eviction asked 20 cycles later. The handshake
+       must come in the first cycle in which the tile's first SPILL request
+       is offered. Then two tiles closed with B held. The first victim's
+       eight records fill the spill records in flight, so a second request
+       must see no handshake for 500 cycles, and then get it with its
+       victim's first SPILL request, offered only after B is released. The
+       three tiles are read back at the end.
+     -
+   * - evict_waiting
+     - With 1 KB records, tiles V1 and V2 closed at distances 255 and 200,
+       and B held. The first request spills V1, whose eight records fill the
+       spill records in flight, and a second request picks V2, which cannot
+       send. An OPEN of V2 must be answered OK with no SPILL of V2, and a
+       CONFIG of register 4 sent 0 to 37 cycles after it must be answered,
+       with ``cmd_ready`` high, within 600 cycles of the release of B. The
+       request keeps waiting, and a tile closed for it ends each step. After
+       the last step V1 and V2 are released with the request still waiting,
+       and 200 idle cycles later a BIST start must read running, and the
+       run must pass with ``tb_evict_ready`` low throughout. The next tile
+       closed then completes the waiting request.
+     -
+   * - open_limit_spill
+     - With 1 KB records, ``MAX_OPEN`` tiles open, then V1 and C closed
+       at distances 255 and 200 and B held. The first request spills V1,
+       and a second request picks C, which cannot send. Two more OPENs fill
+       the open limit and the table. An OPEN of C must be refused with
+       OPEN_LIMIT within 32 cycles while B is held. Once B is released all
+       eight SPILL requests of C must follow, the waiting request's
+       handshake with the first. After a RELEASE, a tile closed then must
+       stay closed, since no request waits. C must be free with every record
+       in DRAM and none in the tile buffer, and its next OPEN must be
+       answered after eight reads.
+     -
 
 The hazards and resets runs are also listed with a second seed, so the
-stall patterns and the reset points differ. All twelve runs take about 20
-seconds together in Verilator, half of it in the bist run.
+stall patterns and the reset points differ. The first twelve runs take
+about 20 seconds together in Verilator, half of it in the bist run.
+
+Eviction runs
+-------------
+
+The last three runs check the eviction port as the scheduler fix of the
+``tb_evict`` handshake, the waiting request and the open limit defines it.
+The CONFIG of evict_waiting is answered REFUSED in every release, because
+register 4 does not exist before release 1.5 and is refused while records
+are spilled from release 1.5 on. The check is that it is answered at all.
+
+``make evict_bench_fault`` copies ``rtl/`` to ``build/evict_fault/rtl``,
+applies ``tests/cases/scheduler_before_fix.patch``, which gives back the
+scheduler as it was before that fix, and runs the three runs on the copy.
+It passes only when each run ends in BENCH FAIL with the line below, and
+it fails when given the fixed scheduler. On the old scheduler the port check
+on the handshake fails in each run as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Line on the scheduler before the fix
+   * - evict_handshake
+     - ``evict_handshake first request: handshake at edge 362, but the first
+       SPILL request of tile 1472 was first offered at edge 370``
+   * - evict_waiting
+     - ``evict_waiting gap 0: CONFIG of register 4 not answered within 600
+       cycles of the release of B``
+   * - open_limit_spill
+     - ``open_limit_spill: tile 3648 sent 0 of its 8 records after its
+       refused OPEN``
+
+On the old scheduler evict_waiting stops at its first step, since the
+CONFIG then holds the stream for good, so its BIST step is not reached by
+the target. A copy of the run without the CONFIG, not kept in the
+repository, failed on the old scheduler with the BIST start refused
+(status 13'h0004, aborted).
 
 Resets
 ------

@@ -1,4 +1,5 @@
-# Scan shift and four-state reset simulations, each with a run on a known fault
+# Scan shift and four-state reset simulations, each with a run on a known fault,
+# and the eviction runs of the bench on the scheduler before its eviction fix
 
 SIM_CHECKS_DIR   ?= build/sim_checks
 SCAN_NETLIST     ?= build/flow/9_final.v
@@ -93,3 +94,34 @@ reset_x_fault:
 	    echo "reset x fault: $(RESET_FAULT_PORT) is unknown after reset, as it must be"; \
 	  else \
 	    tail -20 $(RESET_FAULT_DIR)/reset.log; echo "reset x fault: FAIL, the lost reset went unseen"; exit 1; fi
+
+# The three eviction runs on a copy of the RTL with the scheduler before the
+# fix of the tb_evict handshake, the waiting request and the open limit. Each
+# run must end in BENCH FAIL with its own line in the log.
+EVICT_FAULT_DIR   = build/evict_fault
+EVICT_FAULT_PATCH = tests/cases/scheduler_before_fix.patch
+EVICT_FAULT_FILES = $(patsubst rtl/%,$(EVICT_FAULT_DIR)/rtl/%,$(SIM_FILES))
+EVICT_FAULT_LINE_evict_handshake  = evict_handshake first request: handshake at edge
+EVICT_FAULT_LINE_evict_waiting    = CONFIG of register 4 not answered within 600 cycles
+EVICT_FAULT_LINE_open_limit_spill = of its 8 records after its refused OPEN
+
+.PHONY: evict_bench_fault
+evict_bench_fault:
+	@rm -rf $(EVICT_FAULT_DIR) && mkdir -p $(EVICT_FAULT_DIR)
+	@cp -r rtl $(EVICT_FAULT_DIR)/rtl
+	@patch -s -p1 -d $(EVICT_FAULT_DIR) < $(EVICT_FAULT_PATCH)
+	@failed=0; for run in evict_handshake evict_waiting open_limit_spill; do \
+	  log=$(EVICT_FAULT_DIR)/sim/test_$$run.log; \
+	  if $(MAKE) --no-print-directory sim SIM_FILES="$(EVICT_FAULT_FILES)" SIM_RUNS=+test=$$run \
+	      SIM_DIR=$(EVICT_FAULT_DIR)/sim > /dev/null 2>&1; then \
+	    echo "evict bench fault: $$run FAIL, the run passed on the scheduler before the fix"; failed=1; continue; fi; \
+	  case $$run in \
+	    evict_handshake) line="$(EVICT_FAULT_LINE_evict_handshake)";; \
+	    evict_waiting) line="$(EVICT_FAULT_LINE_evict_waiting)";; \
+	    open_limit_spill) line="$(EVICT_FAULT_LINE_open_limit_spill)";; \
+	  esac; \
+	  if [ "$$(tail -1 $$log 2>/dev/null)" = "BENCH FAIL" ] && grep -q "$$line" $$log; then \
+	    echo "evict bench fault: $$run fails, as it must: $$(grep -m 1 "$$line" $$log | cut -d' ' -f4-)"; \
+	  else \
+	    tail -3 $$log 2>/dev/null; echo "evict bench fault: $$run FAIL, the run failed elsewhere"; failed=1; fi; \
+	done; exit $$failed
