@@ -171,8 +171,11 @@ power_sources: $(FLOW_DIR)/9_final.odb
 # every one of them even when the sign-off or another check fails
 OWN_CHECKS = check_layout_final check_layout_final_faults check_sram_lead check_sram_lead_fault \
              check_sram_lead_cannot_run scan_shift scan_shift_fault reset_x reset_x_fault
-# SIGNOFF_FLAGS passes --record or --release to the sign-off run.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off run, and
+# SIGNOFF_THREADS its thread count, which THREADS gives unless set. Layout
+# stages keep THREADS, since their results can change with it.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 # Release 1.7: revision C's layout and derivative W's, each signed off in the
 # 900 MHz bin and in the 800 MHz bin, each followed by the project's own
 # checks on it. An open item exits 0, so each configuration must also report

@@ -32,13 +32,13 @@ w_placed: w_src macro_libs
 # from the final DEF and must equal the committed file first.
 signoff_900_w: w
 	$(W_MAKE) power_sources
-	signoff run signoff/tss_900_w.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss_900_w; status=$$?; \
+	signoff run signoff/tss_900_w.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss_900_w; status=$$?; \
 	$(call signoff_passed,$(SIGNOFF_DIR)/tss_900_w) || status=1; \
 	[ $$status -eq 0 ]
 
 signoff_w_800: w
 	$(W_MAKE) power_sources
-	signoff run signoff/tss_w.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss_w; status=$$?; \
+	signoff run signoff/tss_w.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss_w; status=$$?; \
 	$(call signoff_passed,$(SIGNOFF_DIR)/tss_w) || status=1; \
 	[ $$status -eq 0 ]
 

@@ -45,13 +45,13 @@ revc_bench_fault: eco2_src
 # from the final DEF and must equal the committed file first.
 signoff_900_c: revc
 	$(REVC_MAKE) power_sources
-	signoff run signoff/tss_900_c.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss_900_c; status=$$?; \
+	signoff run signoff/tss_900_c.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss_900_c; status=$$?; \
 	$(call signoff_passed,$(SIGNOFF_DIR)/tss_900_c) || status=1; \
 	[ $$status -eq 0 ]
 
 signoff_c: revc
 	$(REVC_MAKE) power_sources
-	signoff run signoff/tss_c.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss_c; status=$$?; \
+	signoff run signoff/tss_c.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/tss_c; status=$$?; \
 	$(call signoff_passed,$(SIGNOFF_DIR)/tss_c) || status=1; \
 	[ $$status -eq 0 ]
 
