@@ -601,6 +601,38 @@ architecture is reviewed the same way.
        2's RTL without the patch, which reads 32'h1A5B_0001, and ``make
        w_equiv_fault``, in which the netlist must fail the proof against
        that RTL
+   * - DR-55
+     - With a tile closed, the ``tb_evict`` handshake completes at once,
+       sometimes hundreds of cycles before the victim's first SPILL
+       request, to which the interface ties it.
+     - medium
+     - ``tb_evict_valid`` is registered as a waiting request, a victim is
+       launched for it, and ``tb_evict_ready`` is high for one cycle, the
+       first in which the victim's first SPILL request is offered on
+       ``tb_req``.
+     - the evict_handshake run; ``make evict_bench_fault``, in which the
+       run must fail on the scheduler before the fix
+   * - DR-56
+     - An accepted request stays pending until a victim's first SPILL
+       request, and the idle condition of a CONFIG decision requires no
+       pending request. With no closed tile a CONFIG is held for ever, and
+       an idle block refuses a BIST start (status 13'h0004, aborted).
+     - high
+     - A waiting request holds the idle condition only while a closed tile
+       is there for it to take. A BIST run leaves it waiting, since
+       nothing was accepted.
+     - the evict_waiting run; ``make evict_bench_fault``, in which the run
+       must fail on the scheduler before the fix
+   * - DR-57
+     - An OPEN at ``MAX_OPEN`` finds its tile SPILLING, sets the stop bit
+       and waits. The spill settles, the entry goes free and the replayed
+       OPEN is refused, so the tile is untracked with its records left in
+       the tile buffer.
+     - high
+     - Such an OPEN is refused at once with OPEN_LIMIT, and the spill goes
+       on to its end.
+     - the open_limit_spill run; ``make evict_bench_fault``, in which the
+       run must fail on the scheduler before the fix
 
 DR-28 to DR-32 come from a review of the changes made after the plan's
 review: the room credits, parked OPENs, RELEASE, the refusal rules, the BIST
@@ -610,5 +642,7 @@ sign-off timing of the released layout at 1.25 ns, DR-43 to DR-47 from a
 review of revision B's plan against the released repository and the lock, and
 DR-48 to DR-51 from a review of ECO 2's plan, and DR-52 to DR-54 from a
 review of derivative W's plan against the released repository's floorplan
-script, sign-off configurations, RTL and records. run22 and run23 are the
-record runs of revision B1 in the 900 MHz and 800 MHz bins.
+script, sign-off configurations, RTL and records. DR-55 to DR-57 come from
+faults found at the ports of releases 1.5 and 1.6 and from a review of the
+corrected eviction handshake. run22 and run23 are the record runs of
+revision B1 in the 900 MHz and 800 MHz bins.

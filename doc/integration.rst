@@ -30,13 +30,28 @@ same base layers, socket and bins (``tss_900_b1`` and ``tss_b1``). It makes
 the AXI cache attribute a configuration register, which puts a duty on the
 SoC's software (see AXI memory type).
 
-Derivative W (release 1.6) is release 1.5's function laid out anew for a
-second SoC, a tablet part, whose shader core abuts the block from the north.
-Its outline, pins, keep-out corner, supply feed points, IDCODE and chain
-file are its own (see Derivative W). The rules on clocks, resets, the AXI
-memory type and the port budgets hold for it on its own edges, while the
-layout figures of run10 do not. These notes call releases 1.1 to 1.5 the
-phone part.
+Derivative W (releases 1.6 and 1.7) is the phone part's function laid out
+anew for a second SoC, a tablet part, whose shader core abuts the block from
+the north. Its outline, pins, keep-out corner, supply feed points, IDCODE
+and chain file are its own (see Derivative W). The rules on clocks, resets,
+the AXI memory type and the port budgets hold for it on its own edges, while
+the layout figures of run10 do not. These notes call releases 1.1 to 1.5 and
+revision C the phone part.
+
+Release 1.7 corrects the scheduler in both parts and is two new layouts:
+revision C, the phone part (``tss_900_c`` and ``tss_c``), and derivative W
+at version 2. The ``tb_evict`` handshake now completes in the first cycle in
+which the victim's first SPILL request is offered on ``tb_req``, which can
+come long after the request, so the tile buffer must hold
+``tb_evict_valid`` high until then, as the handshake rules have always
+required. A request that waits for a closed tile no longer holds a CONFIG
+or stops a BIST start. An OPEN of a spilling tile at the open limit is
+refused at once with OPEN_LIMIT, and the spill goes on. Revision C's ports,
+pins, layers, outline and LEF abstract are release 1.5's, so it drops into
+the same socket, while its IDCODE (32'h3A5B_0001) and chain file are new.
+``make revc_handoff`` builds its views for both bins. The derivative also
+reads a new IDCODE (32'h2A5B_1001) and has a new chain file, and the test
+program must take each part's chain file from that part's hand-off views.
 
 The 900 MHz grade (``tss_900``) uses the same socket. Its outline,
 keep-out, ports and every pin's position, layer and order are release 1.2's,
@@ -546,11 +561,11 @@ with ``tck`` running or stopped. In release 1.1 the flop had no reset, and
 ``tdo`` kept its last value from the assertion of ``trst_n`` until the first
 falling edge of ``tck``, which ECO 1 (release 1.2) corrected. Releases 1.1
 to 1.3 read the IDCODE 32'h0A5B_0001, revision B (release 1.4) reads
-32'h1A5B_0001 and revision B1 (release 1.5) 32'h2A5B_0001. From revision B
-on, the version field comes from four revision cells at the TAP, so each
-metal revision of base B raises it by one without new base layers. The
-manufacturer field is 0 in the hardened netlist, so a value for the chip
-needs a new netlist. The settings for each test mode, the chains and the
+32'h1A5B_0001, revision B1 (release 1.5) 32'h2A5B_0001 and revision C
+(release 1.7) 32'h3A5B_0001. From revision B on, the version field comes
+from four revision cells at the TAP, so each metal revision of base B raises
+it by one without new base layers. The manufacturer field is 0 in the
+hardened netlist, so a value for the chip needs a new netlist. The settings for each test mode, the chains and the
 BIST sequence are in Asabra-TSS scan chains and memory BIST.
 
 
@@ -601,7 +616,7 @@ final routed layout.
 Derivative W
 ============
 
-Derivative W is a new layout of release 1.5's function in a landscape
+Derivative W is a new layout of the phone part's function in a landscape
 outline, with its own part number. It is not the phone part turned, so its
 LEF abstract, pins, GDS, netlist and timing views are its own, and no view
 of the phone part can stand in for one of the derivative's. It is built
@@ -717,9 +732,9 @@ Test access
 -----------
 
 The TAP and the scan pins work as in the phone part, on the west edge. The
-derivative reads the IDCODE 32'h1A5B_1001, with version 1 and its own part
-number, 16'hA5B1. Its chains lie in horizontal strips and end at the west
-edge, so their order differs from every phone part's. The test program
-must load the chain file of the derivative's hand-off
-(``scan/tss_chains.txt``) and the patterns made for it, and pick them by
-that IDCODE.
+derivative reads the IDCODE 32'h2A5B_1001 in release 1.7, with version 2
+and its own part number, 16'hA5B1 (32'h1A5B_1001, version 1, in release
+1.6). Its chains lie in horizontal strips and end at the west edge, so
+their order differs from every phone part's. The test program must load
+the chain file of the derivative's hand-off (``scan/tss_chains.txt``) and
+the patterns made for it, and pick them by that IDCODE.

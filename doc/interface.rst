@@ -5,9 +5,9 @@ Asabra-TSS interface
 Asabra-TSS sits beside one shader core. The core's tile buffer is on the
 west edge, the GPU fabric is reached through an AXI4 master on the east edge,
 and the tile commands arrive on the south edge. The TAP and the scan pins are
-on the south and south-west. Derivative W (release 1.6) has the same ports
-on other edges (see Derivative W). This document gives what a partner or a
-testbench sees at those ports. The specification describes the design behind
+on the south and south-west. Derivative W (releases 1.6 and 1.7) has the
+same ports on other edges (see Derivative W). This document gives what a
+partner or a testbench sees at those ports. The specification describes the design behind
 them and derives its sizes.
 
 All sizes below are for the block as built, with ``TILE_ENTRIES`` = 48.
@@ -1036,8 +1036,9 @@ Codes not in the table select BYPASS.
      - IDCODE (32 bits)
      - Reads 32'h0A5B_0001 in releases 1.1 to 1.3, 32'h1A5B_0001 in
        revision B (release 1.4), 32'h2A5B_0001 in revision B1 (release
-       1.5) and 32'h1A5B_1001 in derivative W (release 1.6). Selected in
-       Test-Logic-Reset.
+       1.5), 32'h1A5B_1001 in derivative W (release 1.6), and in release
+       1.7 32'h3A5B_0001 in revision C and 32'h2A5B_1001 in derivative W.
+       Selected in Test-Logic-Reset.
    * - 4'h8
      - MBIST_CTRL
      - start (1 bit)
@@ -1287,19 +1288,19 @@ every macro is active. Its activity is used for power and IR drop.
 Derivative W
 ============
 
-Derivative W (release 1.6) is release 1.5's function in a landscape outline,
-203.04 x 161.46 um, for an SoC whose shader core abuts the block from the
-north and whose fabric lies to the south. Its ports, widths, handshakes,
-budgets, drivers and loads are release 1.5's. The edges are turned a
-quarter-turn clockwise, and the Edge columns above give those of the phone
-part, releases 1.1 to 1.5.
+Derivative W (releases 1.6 and 1.7) is the phone part's function in a
+landscape outline, 203.04 x 161.46 um, for an SoC whose shader core abuts
+the block from the north and whose fabric lies to the south. Its ports,
+widths, handshakes, budgets, drivers and loads are the phone part's. The
+edges are turned a quarter-turn clockwise, and the Edge columns above give those of the phone
+part, releases 1.1 to 1.5 and revision C.
 
 .. list-table:: Pin edges of derivative W
    :header-rows: 1
    :widths: 26 20 38 16
 
    * - Interface
-     - Phone part (release 1.5)
+     - Phone part
      - Derivative W
      - Layers in derivative W
    * - tile-buffer port ``tb_*``
@@ -1337,8 +1338,8 @@ part, releases 1.1 to 1.5.
 The budgets hold as before in all four modes: 500 ps on ``tb_*``, 625 ps on
 ``m_axi_*``, 560 ps on ``cmd_*`` and ``test_mode``, and 40% of their clock's
 period on the scan and TAP pins. Outputs drive 5 fF on the north edge, where
-the core abuts, and 10 fF elsewhere. The TAP reads the IDCODE 32'h1A5B_1001,
-whose part number field is the derivative's own (16'hA5B1). Its scan chains
-are ordered otherwise than the phone part's, so a tester needs the
-derivative's chain file and patterns (Asabra-TSS scan chains and memory
-BIST, section Scan chains).
+the core abuts, and 10 fF elsewhere. The TAP reads the IDCODE 32'h2A5B_1001
+in release 1.7 (32'h1A5B_1001 in release 1.6), whose part number field is
+the derivative's own (16'hA5B1). Its scan chains are ordered otherwise
+than the phone part's, so a tester needs the derivative's chain file and
+patterns (Asabra-TSS scan chains and memory BIST, section Scan chains).

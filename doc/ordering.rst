@@ -252,9 +252,9 @@ counterexample that shows what happens without it.
    because no bit is set, lets the core write records that the late DROP
    then discards (MSG-7).
 7. The open count never passes the limit, so an OPEN that hits a CLOSED
-   entry is refused at the limit like a miss. If the count could pass the
-   limit, a miss checked for equality with it would wait for a victim that
-   cannot exist (MSG-8).
+   or SPILLING entry is refused at the limit like a miss, and a spill is
+   not stopped by it. If the count could pass the limit, a miss checked for
+   equality with it would wait for a victim that cannot exist (MSG-8).
 8. A command that waited on a SPILLING or FILLING entry is replayed from
    its compare, with a new bitmap read (PIPE-1).
 9. The write-back of a read-modify-write is forwarded into a read whose
@@ -284,6 +284,23 @@ closed or has nothing spilled passes the parked one. And the model holds a
 later OPEN before it takes an entry, while the RTL finds out that the OPEN
 needs credits only after its bitmap read, so the waiting OPEN already holds
 its entry as FILLING. Neither detail is checked by the models.
+
+The corrected scheduler of release 1.7 differs from the message model in
+two more places, which the models did not decide and which are not changed
+in them. The model's tile buffer has its eviction request taken when the
+victim is picked, before the victim's first SPILL request, which is the old
+handshake. The RTL completes the ``tb_evict`` handshake in the first cycle
+in which that request is offered on tb_req, and a request that waits for a
+closed tile holds nothing else. The model's CONFIG does not wait for such a
+request either, and the model has no BIST. The model's OPEN of a SPILLING
+tile also stops the spill and waits at any open count, which is the old
+rule, while the RTL refuses it at the limit at once with OPEN_LIMIT and lets
+the spill finish (the SPILLING part of rule 7). With the old rule the
+replayed OPEN is refused and the tile is left untracked with records in the
+tile buffer. Neither model checks that a tile without an entry holds no
+record in the tile buffer, so the old rule passes ``make model``. The bench
+checks these corrections in its evict_handshake, evict_waiting and
+open_limit_spill runs.
 
 
 Counterexamples
@@ -427,6 +444,10 @@ What the models leave out
 - Liveness under fairness, as noted above.
 - The two details in which the RTL's credit-wait slot differs from rule 5,
   as described under Rules that the models decided.
+- The ``tb_evict`` handshake at the victim's first SPILL request and the
+  refusal at the limit of an OPEN that hits a SPILLING entry. The message
+  model still has the old handshake at the pick and the old stop of the
+  spill, as described under Rules that the models decided.
 - In the pipeline model, the exact cycles of the RTL after the bitmap bits
   (job choice, address add, job handshake into the AR register). They hold
   no table state, and the model has a single address stage for them.

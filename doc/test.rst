@@ -469,8 +469,8 @@ Every other spare flop still captures 0.
 Derivative W
 ------------
 
-Derivative W (release 1.6) is a layout of its own, and its chains are
-stitched afresh in another order. The scan flops are cut by y into 16
+Derivative W (releases 1.6 and 1.7) is a layout of its own, and its chains
+are stitched afresh in another order. The scan flops are cut by y into 16
 horizontal strips of equal flop count, chain 0 the northmost and chain 15
 the southmost. Inside a strip the clock branches are taken from east to
 west and the flops of a branch likewise, with the branch that holds the
@@ -494,10 +494,22 @@ captures 0, as in revision B.
 The chain file of the derivative's hand-off (``scan/tss_chains.txt``) is
 written from its routed layout and lists each chain's flops in shift order,
 lockup latches included. A tester must load this file and the pattern set
-made for it, picked by the IDCODE 32'h1A5B_1001. The chain files and
-patterns of releases 1.1 to 1.5 do not fit the derivative. The scan shift simulation
-(``make scan_shift``) traces and shifts the derivative's chains from its
-routed netlist as part of ``make w_checks``.
+made for it, picked by the IDCODE (32'h1A5B_1001 in release 1.6). The chain
+files and patterns of releases 1.1 to 1.5 do not fit the derivative. The
+scan shift simulation (``make scan_shift``) traces and shifts the
+derivative's chains from its routed netlist as part of ``make w_checks``.
+
+Release 1.7
+-----------
+
+Release 1.7 lays out both parts anew. The chains of revision C, the phone
+part, are stitched by revision B's rules in vertical strips, and those of
+derivative W in its horizontal strips. Their chain orders are new, so the chain files and patterns of
+releases 1.5 and 1.6 fit neither. Each part's chain file
+(``scan/tss_chains.txt``) comes from its own hand-off views, and a tester
+picks it and its patterns by the IDCODE, 32'h3A5B_0001 for revision C and
+32'h2A5B_1001 for the derivative. In revision C, as in the derivative,
+AXI_CACHE is ordinary logic, so every spare flop captures 0.
 
 
 Shift and capture
@@ -701,10 +713,13 @@ which is small against that margin.
      - Note
    * - 31:28
      - version
-     - 4'h0, 4'h1 in revision B, 4'h2 in revision B1, 4'h1 in derivative W
+     - 4'h0, 4'h1 in revision B, 4'h2 in revision B1, 4'h3 in revision C,
+       4'h1 and then 4'h2 in derivative W
      - From revision B on, read from the four revision cells at the TAP.
-       Each metal revision of base B raises it by one. Derivative W has
-       base layers of its own and starts at 1.
+       Each metal revision of base B raises it by one. Revision C has new
+       base layers and goes on from revision B1 at 3. Derivative W has
+       base layers of its own, starts at 1 and reads 2 in its second
+       layout.
    * - 27:12
      - part number
      - 16'hA5B0, 16'hA5B1 in derivative W
@@ -718,8 +733,9 @@ which is small against that margin.
      - 1
      -
 
-A tester picks its pattern set by IDCODE, and each release below orders its
-scan chains differently.
+A tester picks its chain file and pattern set by IDCODE. Releases 1.1 to
+1.3 read one IDCODE although their chains differ, and release 1.5 keeps
+revision B's chain order but needs patterns of its own (see Spare flops).
 
 .. list-table:: IDCODE by release
    :header-rows: 1
@@ -740,6 +756,12 @@ scan chains differently.
    * - 1.6 (derivative W)
      - 32'h1A5B_1001
      - 1, from the revision cells of its own base layers
+   * - 1.7 (revision C)
+     - 32'h3A5B_0001
+     - 3, from the revision cells of its own base layers
+   * - 1.7 (derivative W)
+     - 32'h2A5B_1001
+     - 2, from the revision cells of its own base layers
 
 .. list-table:: Status register
    :header-rows: 1
