@@ -38,8 +38,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=hazards", "+test=hazards +seed=7", "+test=config",
                  "+test=errors", "+test=limits", "+test=resets", "+test=resets +seed=3", "+test=bist",
-                 "+test=mapping", "+test=table", "+test=evict_handshake", "+test=evict_waiting",
-                 "+test=open_limit_spill"]
+                 "+test=mapping", "+test=table"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tss_ref_model.sv",

@@ -432,7 +432,7 @@ complete and every tile released.
        supergroups, and distances that differ in bit 7. The eviction must
        spill the larger distance, or the earlier close of two equal ones.
      - DR-12
-   * - evict_handshake
+   * - table, then evict_handshake
      - One tile closed and an eviction asked 20 cycles later. The handshake
        must come in the first cycle in which the tile's first SPILL request
        is offered. Then two tiles closed with B held. The first victim's
@@ -441,7 +441,7 @@ complete and every tile released.
        victim's first SPILL request, offered only after B is released. The
        three tiles are read back at the end.
      -
-   * - evict_waiting
+   * - table, then evict_waiting
      - With 1 KB records, tiles V1 and V2 closed at distances 255 and 200,
        and B held. The first request spills V1, whose eight records fill the
        spill records in flight, and a second request picks V2, which cannot
@@ -454,7 +454,7 @@ complete and every tile released.
        run must pass with ``tb_evict_ready`` low throughout. The next tile
        closed then completes the waiting request.
      -
-   * - open_limit_spill
+   * - limits, then open_limit_spill
      - With 1 KB records, ``MAX_OPEN`` tiles open, then V1 and C closed
        at distances 255 and 200 and B held. The first request spills V1,
        and a second request picks C, which cannot send. Two more OPENs fill
@@ -468,13 +468,18 @@ complete and every tile released.
      -
 
 The hazards and resets runs are also listed with a second seed, so the
-stall patterns and the reset points differ. The first twelve runs take
-about 20 seconds together in Verilator, half of it in the bist run.
+stall patterns and the reset points differ. Sign-off takes twelve runs at
+most, so the three eviction cases are not runs of their own. The table run
+goes on, after a reset of ``rst_n``, with evict_handshake and then, after
+another, with evict_waiting, and the limits run goes on with
+open_limit_spill in the same way. Each case can also be run alone
+(``+test=evict_handshake``). The twelve runs take about 20 seconds together
+in Verilator, half of it in the bist run.
 
 Eviction runs
 -------------
 
-The last three runs check the eviction port as the scheduler fix of the
+The three eviction cases check the eviction port as the scheduler fix of the
 ``tb_evict`` handshake, the waiting request and the open limit defines it.
 The CONFIG of evict_waiting is answered REFUSED in every release, because
 register 4 does not exist before release 1.5 and is refused while records
@@ -482,16 +487,16 @@ are spilled from release 1.5 on. The check is that it is answered at all.
 
 ``make evict_bench_fault`` copies ``rtl/`` to ``build/evict_fault/rtl``,
 applies ``tests/cases/scheduler_before_fix.patch``, which gives back the
-scheduler as it was before that fix, and runs the three runs on the copy.
-It passes only when each run ends in BENCH FAIL with the line below, and
+scheduler as it was before that fix, and runs each case alone on the copy.
+It passes only when each case ends in BENCH FAIL with the line below, and
 it fails when given the fixed scheduler. On the old scheduler the port check
-on the handshake fails in each run as well.
+on the handshake fails in each case as well.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
-   * - Run
+   * - Case
      - Line on the scheduler before the fix
    * - evict_handshake
      - ``evict_handshake first request: handshake at edge 362, but the first
