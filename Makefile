@@ -22,35 +22,40 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/tss.v
 GRADE_SETTINGS = $(if $(GRADE),grade/$(GRADE).mk)
 LOAD         = flow/load.tcl flow/config.mk $(GRADE_SETTINGS) $(CONSTRAINTS)
 
-PHONY_CI = ci ci_revc ci_proofs ci_w_quick ci_w_layout
+PHONY_CI = ci ci_revc ci_revc_800 ci_w_900 ci_w_800 ci_w_layout
 .PHONY: sim $(PHONY_CI) synth floorplan power_grid scan_swap place spares scan_stitch clock_tree global_route \
         detail_route final macro_libs power_sources signoff equiv early signoff_quick \
         scan_checks_placed clean
 .DELETE_ON_ERROR:
 
-# Five lanes run side by side, each one target after another in its own make.
+# Six lanes run side by side, each one target after another in its own make.
 # The shipped parts are release 1.7's two layouts, revision C (the phone part)
 # and derivative W. Each is placed through scan stitching, its stitched netlist
 # is proved equal to its RTL, and each bin's constraints and taps are judged
-# on its placed DEF.
-CI_REVC        = revc_stitch revc_placed revc_check_placed revc_placed_faults revc_scan_checks revc_reset
-CI_PROOFS      = formal grade_proofs grade_proofs_fault grade_row_product grade_row_product_fault \
-                 signoff_passed_fault revc_bench_fault evict_bench_fault
-CI_W_QUICK     = signoff_w_quick w_bench_fault
-CI_W_LAYOUT    = w_check_placed w_placed w_check_placed_faults
+# on its placed DEF. Each bin's bench has a lane, since a bench build takes
+# several minutes, and revision C's 900 MHz bin adds mutants and coverage.
+CI_REVC     = revc_stitch revc_placed revc_check_placed revc_placed_faults revc_scan_checks revc_reset
+CI_REVC_800 = signoff_c_quick formal grade_proofs grade_proofs_fault grade_row_product grade_row_product_fault \
+              signoff_passed_fault
+CI_W_900    = signoff_900_w_quick w_bench_fault
+CI_W_800    = signoff_w_800_quick revc_bench_fault evict_bench_fault
+CI_W_LAYOUT = w_check_placed w_placed w_check_placed_faults
 # The patched copies are made before the lanes start, since several lanes
 # need them and would otherwise copy them at once.
 ci: macro_libs eco_src eco2_src w_src
-	$(MAKE) -k -j5 signoff_revc_quick ci_revc ci_proofs ci_w_quick ci_w_layout
+	$(MAKE) -k -j6 signoff_900_c_quick ci_revc ci_revc_800 ci_w_900 ci_w_800 ci_w_layout
 
 ci_revc: macro_libs
 	$(MAKE) -k -j1 $(CI_REVC)
 
-ci_proofs: macro_libs
-	$(MAKE) -k -j1 $(CI_PROOFS)
+ci_revc_800: macro_libs
+	$(MAKE) -k -j1 $(CI_REVC_800)
 
-ci_w_quick: macro_libs
-	$(MAKE) -k -j1 $(CI_W_QUICK)
+ci_w_900: macro_libs
+	$(MAKE) -k -j1 $(CI_W_900)
+
+ci_w_800: macro_libs
+	$(MAKE) -k -j1 $(CI_W_800)
 
 ci_w_layout: macro_libs
 	$(MAKE) -k -j1 $(CI_W_LAYOUT)

@@ -5,7 +5,8 @@ W_PATCHES   = derivative/part.patch
 W_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("grade/tss_900_w.json"))["files"]))')
 W_SIM_FILES = $(shell python3 -c 'import json; d = json.load(open("grade/tss_900_w.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
-.PHONY: w_src w_synth w_sim w_equiv w_equiv_fault w_formal w_bench_fault signoff_w_quick
+.PHONY: w_src w_synth w_sim w_equiv w_equiv_fault w_formal w_bench_fault signoff_w_quick signoff_900_w_quick \
+        signoff_w_800_quick
 
 # patched copies of release 1.5's RTL and bench
 w_src: $(W_SRC)/patched
@@ -62,8 +63,12 @@ w_bench_fault: w_src
 	@grep -m 1 "$(W_OLD_IDCODE)" $(W_FAULT_LOG)
 	@echo "W bench fault: the derivative's bench fails on ECO 2's RTL, as it must"
 
-# in CI: each bin's lock and design checks, and the derivative's bench
-signoff_w_quick: w_src macro_libs
-	signoff run signoff/tss_900_w.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_900_w_quick; a=$$?; \
-	signoff run signoff/tss_w.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_w_quick; b=$$?; \
-	[ $$a -eq 0 ] && [ $$b -eq 0 ]
+# in CI: each bin's lock and design checks, and the derivative's bench, each
+# bin in a lane of its own
+signoff_w_quick: signoff_900_w_quick signoff_w_800_quick
+
+signoff_900_w_quick: w_src macro_libs
+	signoff run signoff/tss_900_w.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_900_w_quick
+
+signoff_w_800_quick: w_src macro_libs
+	signoff run signoff/tss_w.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_w_quick

@@ -4,7 +4,7 @@ REVC_MAKE = $(MAKE) --no-print-directory GRADE=revc
 REVC_DIR  = build/revc
 
 .PHONY: revc revc_synth revc_sim revc_equiv revc_formal revc_bench_fault signoff_900_c signoff_c \
-        signoff_revc_quick revc_stitch revc_scan_checks revc_reset revc_placed revc_check_placed revc_placed_faults revc_pins revc_pins_fault \
+        signoff_revc_quick signoff_900_c_quick signoff_c_quick revc_stitch revc_scan_checks revc_reset revc_placed revc_check_placed revc_placed_faults revc_pins revc_pins_fault \
         revc_checks revc_handoff
 
 # the full-layer layout, from synthesis of ECO 2's patched RTL to the GDS
@@ -56,12 +56,15 @@ signoff_c: revc
 	[ $$status -eq 0 ]
 
 # in CI: both bins' lock and design checks and bench, with mutants and
-# coverage in the 900 MHz bin
-signoff_revc_quick: eco2_src macro_libs
+# coverage in the 900 MHz bin, each bin in a lane of its own
+signoff_revc_quick: signoff_900_c_quick signoff_c_quick
+
+signoff_900_c_quick: eco2_src macro_libs
 	signoff run signoff/tss_900_c.toml -j $(THREADS) --only lock,design,bench,mutants,coverage \
-	  --out $(SIGNOFF_DIR)/tss_900_c_quick; a=$$?; \
-	signoff run signoff/tss_c.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_c_quick; b=$$?; \
-	[ $$a -eq 0 ] && [ $$b -eq 0 ]
+	  --out $(SIGNOFF_DIR)/tss_900_c_quick
+
+signoff_c_quick: eco2_src macro_libs
+	signoff run signoff/tss_c.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/tss_c_quick
 
 # in CI: the flow through scan stitching, its netlist proved equal to the RTL,
 # each bin's constraints and taps on the placed DEF, scan shift through every
