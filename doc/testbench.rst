@@ -104,6 +104,9 @@ OPEN to read the tile back.
      - A RELEASE asked for it, and DROPs come in the order of their
        RELEASEs. Until the DROP is taken the block takes at most one further
        command (its input buffer) and answers no command behind the RELEASE.
+       The interface does not count a PREFETCH, which never waits, but the
+       model counts it, so the check is stricter than the interface. The
+       runs pass with the stricter count.
    * - AW and W
      - Address from the address map, length, ID 0, size 5, INCR, cache and
        protection, 32-byte alignment and no 4 KB crossing. Each W beat is
