@@ -424,6 +424,86 @@ stage reached.
      - 
      - 
      - 16,483
+   * - c-a
+     - working tree of 230e683, rebuilt equal at e87d6ee
+     - 48
+     - revision C (``make revc``), GDS, flow figures
+     - +118.2
+     - 0
+     - +15.0
+     - 4
+     - 0
+     - 16,469
+   * - w2-a
+     - working tree of 230e683, rebuilt equal at e87d6ee
+     - 48
+     - derivative W at version 2 (``make w``), GDS, flow figures
+     - +119.8
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 16,373
+   * - w2-900-layout
+     - working tree of 230e683
+     - 48
+     - w2-a, ``tss_900_w``, sign-off's layout and timing groups alone
+     - +113.7
+     - 0
+     - +13.0
+     - 
+     - 0, 0
+     - 16,373
+   * - run32
+     - e87d6ee
+     - 48
+     - revision C (c-a), ``tss_900_c`` with ``--record``, stopped after its design group failed (15 bench runs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - run33
+     - d7f5759
+     - 48
+     - revision C (c-a), ``tss_900_c``, SIGNOFF PASS with ``--record``
+     - +108.7
+     - 0
+     - +14.8
+     - 
+     - 0, 0
+     - 16,469
+   * - run34
+     - d7f5759
+     - 48
+     - revision C (c-a), ``tss_c``, SIGNOFF PASS with ``--record``
+     - +247.7
+     - 0
+     - +14.8
+     - 
+     - 0, 0
+     - 16,469
+   * - run35
+     - d7f5759
+     - 48
+     - derivative W (w2-a), ``tss_900_w``, SIGNOFF PASS with ``--record``
+     - +113.7
+     - 0
+     - +13.0
+     - 
+     - 0, 0
+     - 16,373
+   * - run36
+     - d7f5759
+     - 48
+     - derivative W (w2-a), ``tss_w``, SIGNOFF PASS with ``--record``
+     - +252.7
+     - 0
+     - +13.0
+     - 
+     - 0, 0
+     - 16,373
 
 Cell counts
 -----------
@@ -543,7 +623,8 @@ The records of the runs that decided something:
 * The 900 MHz grade's layouts, sign-off and release runs (grade-a, grade-b, run14 to run17), in ``tss_900.rst``.
 * Revision B's layouts, spare cells, sign-off in both bins, rehearsal and release runs (revb-a, revb-b, run18 to run21), in ``revb.rst``.
 * ECO 2 on revision B's spares, its edit stages, timing forms and sign-off and release runs in both bins (revb1, run22 to run25), in ``eco2.rst``.
-* Derivative W's floorplan, layouts, sign-off in both bins and release runs (w-try1 to w-a, w900-try, run26 onwards), in ``tss_w.rst``.
+* Derivative W's floorplan, layouts, sign-off in both bins and release runs (w-try1 to w-a, w900-try, run26 to run31), in ``tss_w.rst``.
+* Release 1.7's scheduler faults, bench changes, the layouts of revision C and of W at version 2, and their sign-off runs (c-a, w2-a, w2-900-layout, run32 onwards), in ``release_1_7.rst``.
 * Revision B's hand-off views in the 900 MHz bin, in ``revb_handoff.rst``.
 
 The release history, in ``releases.rst``, gives each release's commit, runs,

@@ -67,23 +67,40 @@ tss_900_b1,setup_slack_ns,0.087074
 tss_900_b1,synth_cells,35556
 tss_900_b1,timed_endpoints,95750
 tss_900_b1,wire_length_um,355448
+tss_900_c,bench_bist_cycles,2830
+tss_900_c,bench_fill_beats_per_cycle,1
+tss_900_c,bench_first_read_latency_cycles,7
+tss_900_c,bench_spill_beats_per_cycle,1
+tss_900_c,cell_area_um2,6565.71
+tss_900_c,core_area_um2,31249
+tss_900_c,die_area_um2,32805
+tss_900_c,excepted_endpoints,17614
+tss_900_c,exceptions,16
+tss_900_c,hold_slack_ns,0.014795
+tss_900_c,max_delays_ns,11.111
+tss_900_c,period_ns,1.111
+tss_900_c,power_mw,29.6653
+tss_900_c,setup_slack_ns,0.108707
+tss_900_c,synth_cells,35162
+tss_900_c,timed_endpoints,95723
+tss_900_c,wire_length_um,355321
 tss_900_w,bench_bist_cycles,2830
 tss_900_w,bench_fill_beats_per_cycle,1
 tss_900_w,bench_first_read_latency_cycles,7
 tss_900_w,bench_spill_beats_per_cycle,1
-tss_900_w,cell_area_um2,6573.84
+tss_900_w,cell_area_um2,6506.91
 tss_900_w,core_area_um2,31226.9
 tss_900_w,die_area_um2,32782.8
-tss_900_w,excepted_endpoints,17610
+tss_900_w,excepted_endpoints,17614
 tss_900_w,exceptions,16
-tss_900_w,hold_slack_ns,0.014184
+tss_900_w,hold_slack_ns,0.013028
 tss_900_w,max_delays_ns,11.111
 tss_900_w,period_ns,1.111
-tss_900_w,power_mw,29.5056
-tss_900_w,setup_slack_ns,0.092835
-tss_900_w,synth_cells,35103
-tss_900_w,timed_endpoints,95746
-tss_900_w,wire_length_um,339546
+tss_900_w,power_mw,29.4004
+tss_900_w,setup_slack_ns,0.113733
+tss_900_w,synth_cells,35581
+tss_900_w,timed_endpoints,95755
+tss_900_w,wire_length_um,338791
 tss_b,bench_bist_cycles,2806
 tss_b,bench_fill_beats_per_cycle,1
 tss_b,bench_first_read_latency_cycles,7
@@ -118,6 +135,23 @@ tss_b1,setup_slack_ns,0.226074
 tss_b1,synth_cells,35556
 tss_b1,timed_endpoints,95750
 tss_b1,wire_length_um,355448
+tss_c,bench_bist_cycles,2806
+tss_c,bench_fill_beats_per_cycle,1
+tss_c,bench_first_read_latency_cycles,7
+tss_c,bench_spill_beats_per_cycle,1
+tss_c,cell_area_um2,6565.71
+tss_c,core_area_um2,31249
+tss_c,die_area_um2,32805
+tss_c,excepted_endpoints,17614
+tss_c,exceptions,16
+tss_c,hold_slack_ns,0.014795
+tss_c,max_delays_ns,11.25
+tss_c,period_ns,1.25
+tss_c,power_mw,26.533
+tss_c,setup_slack_ns,0.247707
+tss_c,synth_cells,35162
+tss_c,timed_endpoints,95723
+tss_c,wire_length_um,355321
 tss_eco1,bench_bist_cycles,2806
 tss_eco1,bench_fill_beats_per_cycle,1
 tss_eco1,bench_first_read_latency_cycles,7
@@ -139,16 +173,16 @@ tss_w,bench_bist_cycles,2806
 tss_w,bench_fill_beats_per_cycle,1
 tss_w,bench_first_read_latency_cycles,7
 tss_w,bench_spill_beats_per_cycle,1
-tss_w,cell_area_um2,6573.84
+tss_w,cell_area_um2,6506.91
 tss_w,core_area_um2,31226.9
 tss_w,die_area_um2,32782.8
-tss_w,excepted_endpoints,17610
+tss_w,excepted_endpoints,17614
 tss_w,exceptions,16
-tss_w,hold_slack_ns,0.014184
+tss_w,hold_slack_ns,0.013028
 tss_w,max_delays_ns,11.25
 tss_w,period_ns,1.25
-tss_w,power_mw,26.3933
-tss_w,setup_slack_ns,0.231835
-tss_w,synth_cells,35103
-tss_w,timed_endpoints,95746
-tss_w,wire_length_um,339546
+tss_w,power_mw,26.2984
+tss_w,setup_slack_ns,0.252733
+tss_w,synth_cells,35581
+tss_w,timed_endpoints,95755
+tss_w,wire_length_um,338791
