@@ -504,6 +504,36 @@ stage reached.
      - 
      - 0, 0
      - 16,373
+   * - run37
+     - 516d6d1
+     - 48
+     - revision C, ``tss_900_c``, release run in ``make signoff``
+     - +108.7
+     - 0
+     - +14.8
+     - 
+     - 0, 0
+     - 16,469
+   * - run38
+     - 516d6d1
+     - 48
+     - revision C, ``tss_c``, release run in ``make signoff``
+     - +247.7
+     - 0
+     - +14.8
+     - 
+     - 0, 0
+     - 16,469
+   * - run39
+     - 516d6d1
+     - 48
+     - derivative W, ``tss_900_w``, release run in ``make signoff``, which was stopped after it
+     - +113.7
+     - 0
+     - +13.0
+     - 
+     - 0, 0
+     - 16,373
 
 Cell counts
 -----------
@@ -624,7 +654,7 @@ The records of the runs that decided something:
 * Revision B's layouts, spare cells, sign-off in both bins, rehearsal and release runs (revb-a, revb-b, run18 to run21), in ``revb.rst``.
 * ECO 2 on revision B's spares, its edit stages, timing forms and sign-off and release runs in both bins (revb1, run22 to run25), in ``eco2.rst``.
 * Derivative W's floorplan, layouts, sign-off in both bins and release runs (w-try1 to w-a, w900-try, run26 to run31), in ``tss_w.rst``.
-* Release 1.7's scheduler faults, bench changes, the layouts of revision C and of W at version 2, and their sign-off runs (c-a, w2-a, w2-900-layout, run32 onwards), in ``release_1_7.rst``.
+* Release 1.7's scheduler faults, bench changes, the layouts of revision C and of W at version 2, and their sign-off runs (c-a, w2-a, w2-900-layout, run32 to run39), in ``release_1_7.rst``.
 * Revision B's hand-off views in the 900 MHz bin, in ``revb_handoff.rst``.
 
 The release history, in ``releases.rst``, gives each release's commit, runs,

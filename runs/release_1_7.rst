@@ -213,8 +213,18 @@ release 1.6, because sign-off's table of this layout holds no path from an
 input straight to an output in hold, and caught each of their ten faults,
 the abstract opened at the phone part's corner among them.
 
+The release runs (``--release``) run37, run38 and run39 judged the same
+layouts in ``tss_900_c``, ``tss_c`` and ``tss_900_w`` at 516d6d1, which
+holds the record runs' rows, and each matched all 19 recorded figures.
+They ran in the clone of the record runs, on its build. Revision C's own
+checks passed again. The command was stopped after run39, so ``tss_w`` has
+no release run.
+
 Unchecked
 ---------
+
+* ``tss_w`` has no release run, and the release runs did not build the
+  layouts again.
 
 * The Murphi message model still takes the eviction request at the pick and
   lets an OPEN stop a spill at any open count. It was not changed and was

@@ -8,7 +8,7 @@ Revision C's routed layout, with the tile-buffer port on the west edge, the AXI 
 
 ## Targets and measured results
 
-Both parts are measured on the layouts that `make revc` and `make w` build (final DEF md5 3f65fa73... and 93b19f72..., the same on a clean clone), by the whole sign-off with `--record` named in each column's head and by the project's own checks (`make revc_checks`, `make w_checks`). The four runs came from one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_THREADS=12` on a clean clone of d7f5759 with an empty HOME, which built both layouts, found each part's feed points equal to its committed file, passed each part's own checks and exited 0 in 158.9 minutes. Timing is sign-off's on extracted parasitics, setup at SS (0.63 V, 100 C) and hold at FF, with 5% derates (10% on the SRAMs). Paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.
+Both parts are measured on the layouts that `make revc` and `make w` build (final DEF md5 3f65fa73... and 93b19f72..., the same on a clean clone), by the whole sign-off with `--record` named in each column's head and by the project's own checks (`make revc_checks`, `make w_checks`). The four runs came from one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_THREADS=12` on a clean clone of d7f5759 with an empty HOME, which built both layouts, found each part's feed points equal to its committed file, passed each part's own checks and exited 0 in 158.9 minutes. The release runs run37 to run39 (`make signoff SIGNOFF_FLAGS=--release` in the same clone at 516d6d1, the commit holding the records) judged the same layouts again in `tss_900_c`, `tss_c` and `tss_900_w` and matched every recorded figure (19 of 19 in each). The command was stopped after run39, so `tss_w` has no release run. Timing is sign-off's on extracted parasitics, setup at SS (0.63 V, 100 C) and hold at FF, with 5% derates (10% on the SRAMs). Paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ### Revision C, the phone part (release 1.7)
 
@@ -64,7 +64,7 @@ Closed:
 
 Open, or weak (the release history gives these and the smaller items in full):
 
-* Release 1.7's runs are `--record` runs. No `--release` run of it has been made yet.
+* `tss_w` has no release run, and the release runs judged the record runs' build rather than a new clean build.
 * `make signoff` has not been seen refusing a real OPEN run, only a written OPEN report and a real FAIL, because every configuration keeps an empty pending list.
 * Four mutant survivors (14, 90, 91 and 103, the last numbered 104 before release 1.7) are covered by proofs, not by a bench run. Those proofs read the TAP as a black box, so the part numbers and versions reach the bench, the gate-level runs and equivalence but no proof.
 * The ordering model of the messages still holds the old eviction handshake and lets an OPEN stop a spill at any open count. It was not changed or run for release 1.7.
