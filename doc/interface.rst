@@ -1152,12 +1152,12 @@ or one resource. Where the order is free, either outcome passes.
        reads back exactly those records. The records never requested stay
        in the tile buffer. How many records were spilled is free.
    * - OPEN during a prefetch of that tile
-     - The OPEN waits and causes no reads of its own. When the tile buffer
-       has taken the prefetch's last beat, the OPEN is answered OK. An error
-       in a prefetched record shows on ``tb_fill_error`` and the error
-       status, not in the answer. Whether the prefetch or the OPEN claims a
-       tile that both reach in the same few cycles is free, and each record
-       is read exactly once either way.
+     - Below the open limit, the OPEN waits and causes no reads of its own.
+       When the tile buffer has taken the prefetch's last beat, the OPEN is
+       answered OK. An error in a prefetched record shows on
+       ``tb_fill_error`` and the error status, not in the answer. Whether the
+       prefetch or the OPEN claims a tile that both reach in the same few
+       cycles is free, and each record is read exactly once either way.
    * - CLOSE or RELEASE during a fill or a spill of that tile
      - Waits until the fill or spill settles, then is carried out. A CLOSE
        that then finds the tile not open (after a spill) raises PROTOCOL and
@@ -1189,8 +1189,9 @@ or one resource. Where the order is free, either outcome passes.
    * - OPEN that would exceed ``MAX_OPEN`` open tiles
      - REFUSED with OPEN_LIMIT at once, whether the tile was closed,
        unknown or being spilled. The spill of a spilling tile is not
-       stopped and goes on to its end. Demand fills still running count as
-       open.
+       stopped and goes on to its end. An OPEN of a tile that a prefetch is
+       reading is refused once the tile buffer has taken the prefetch's
+       last beat. Demand fills still running count as open.
    * - OPEN of an unknown tile when no entry is free
      - A closed tile is evicted, and the OPEN waits and is then carried out.
        With no closed tile it waits until one exists. The stream is held
@@ -1207,8 +1208,9 @@ or one resource. Where the order is free, either outcome passes.
        buffer's evictions, which need a closed tile, so the command source
        must send the CLOSE or RELEASE that frees room ahead of such an OPEN
        when none is closed.
-   * - OPEN with its credits while eight fill records are in flight, or
-       while an earlier OPEN's reads are still being issued
+   * - OPEN with its credits while eight fill records are in flight,
+       while an earlier OPEN's reads are still being issued, or while
+       ``m_axi_arready`` holds back an earlier read
      - Waits, holding the stream, until its first read is issued.
    * - OPEN parked for credits and a prefetch that already holds credits
      - The prefetch keeps issuing its reads. Its credits were taken before
